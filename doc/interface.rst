@@ -174,8 +174,10 @@ total when the four ports send to four different slices and the four slices send
 different channels in the same cycle. Block table writes at one per 16 cycles per slice do
 not reduce this. Two cases run below full rate: a stream in which every lookup misses and
 lands on one bank, and a stream in which every lookup misses while directory words are
-written. Each table access then takes one lookup slot, so a slice runs at 15/16 of full rate
-at the highest write rate.
+written. Each table access then takes one lookup slot. A directory word write or a
+whole-word write is one access, and a slice runs at 15/16 of full rate at the highest write
+rate. A block table entry write is two accesses to its bank, the read and the write-back, so
+a stream on one bank runs at 14/16 when the entries written lie in that bank.
 
 Ordering and collisions
 -----------------------
@@ -327,8 +329,10 @@ both together              Everything is cleared, the migration state included. 
 ``rst_n`` alone            Pipelines, queues and caches are emptied. The SRAM contents and the
                            migration state (``active``, the block, both media blocks and ``W``)
                            are kept. A copy pauses, reads in flight are dropped, ``R`` returns to
-                           ``W`` and the copy resumes from ``W`` when the reset ends, so requests
-                           to the block are steered correctly throughout. The AXI slave keeps
+                           ``W`` (or past the last line whose write command or data was
+                           accepted, when that lies beyond ``W``) and the copy resumes from ``W``
+                           when the reset ends, so requests to the block are steered correctly
+                           throughout. The AXI slave keeps
                            its own registers accessible, holds every access to the tables and
                            to ``MIG_CONTROL`` until the reset ends, and answers ``SLVERR`` to a
                            table write that the reset interrupted.

@@ -1,0 +1,223 @@
+Manduria-ATU design review
+==========================
+
+Each row is a fault shown by a concrete case, with its severity, the fix now in the
+specification and the run that covers it. DR rows come from the review of the plan, SR
+rows from the second review, and SP rows from faults found while the specification was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 9 26 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - With ``W`` at 2,048 a write to line 100 goes to the new block. A reset of ``clk``
+       alone then clears ``active`` while the table still names the old block, so line 100
+       reads stale data and later writes go to the old block.
+     - serious
+     - The steering state is cleared only by the joint reset. A ``clk`` reset pauses the
+       copy, drops reads in flight and resumes from ``W`` (see SP-3 for ``R``).
+     - resets, model migration
+   * - DR-2
+     - A clock gate whose enable is low during reset keeps its flops at their power-on
+       values. A random cache valid bit gives a hit to a random media block, and a credit
+       count of 0 holds ``req_ready`` low for ever.
+     - serious
+     - Every clock gate enable is ORed with its domain's reset.
+     - resets on the netlist from random starts, four-state reset simulation
+   * - DR-3
+     - ``req_ready`` is registered, so in the cycle S0 decides to hold a write the crossbar
+       still hands over the next request, which has nowhere to go.
+     - serious
+     - S0 and every other long hop is a two-entry station with a registered ready.
+     - migration, model pipeline
+   * - DR-4
+     - Entry 300 has two flipped bits and shares word 150 with migrating entry 301. The
+       rewrite recomputes the check bits over the corrupt data, and entry 300 then
+       translates silently to a wrong block.
+     - serious
+     - A double-bit error leaves the word unwritten, keeps ``active`` set and raises
+       ``ecc_stop`` (or ``TABLE_ERROR`` for a software write).
+     - faults
+   * - DR-5
+     - Four slices at one write per 16 cycles need one write per two ``axi_clk`` cycles. With
+       64-bit words in two beats and a 16-bit address the port would need 150% of its write
+       channel.
+     - serious
+     - An 18-bit address maps every entry, one beat carries one entry, and up to four writes
+       are outstanding. See SP-2.
+     - workload
+   * - DR-6
+     - Blocks X and Y share a word. The copy of X ends and rewrites the word, then software
+       maps Y by writing the whole word with its stale value of X, which points X back at
+       its old block.
+     - serious
+     - Software writes single entries, the slice merges them into the word, and a write to
+       the migrating entry is refused while ``active`` is set.
+     - migration
+   * - DR-7
+     - In a stream that misses on every lookup the directory is read in every cycle, so a
+       directory write waited 32 cycles and stalled the shared table port. One bank under a
+       stride of 16 blocks behaves the same.
+     - serious
+     - Each slice parks its write, takes a free cycle within 8 or holds S0 for one. The
+       streams without a free cycle run below full rate and stay listed (see SP-1).
+     - onebank, dirwrite
+   * - DR-8
+     - Staging macros at the strip centre leave only M6 over them, about 1,220 tracks in a
+       72 um strip against about 2,160 wires.
+     - serious
+     - One staging macro at each end of the strip, pins facing inward, each holding half of
+       every line.
+     - the top's trial global route
+   * - DR-9
+     - A 464 to 488 um row at 2.5:1 leaves a strip of 27 to 36 um under 157 um slices, less
+       than a staging macro and half of what the wiring needs.
+     - serious
+     - None within the slice rules. The outline is derived at about 2.0:1 and stays an open
+       item.
+     - the top's trial global route, the floorplan check
+   * - DR-10
+     - Two pairs with 22 um channels take 110.88 um, and the slice is only about 110.3 um
+       wide at 16 cache entries.
+     - serious
+     - The pair channel is (W - 66.88) / 2 um, at least 20 um.
+     - the floorplan check
+   * - DR-11
+     - A shallow ``axi_clk`` tree against a ``clk`` tree padded to the slices' latency needs
+       about 200 ps of hold buffering on every crossing bit.
+     - minor
+     - The ``axi_clk`` tree is built to the ``clk`` insertion delay at the crossing
+       registers.
+     - the clock tree report
+   * - DR-12
+     - Without a station at the media port, media ready (440 ps into the cycle) would have
+       to reach the slice's queue 360 um away in the same cycle.
+     - minor
+     - Two-entry stations with registered readies at every long hop.
+     - backpressure
+   * - DR-13
+     - "After the pipeline has drained" never holds at full rate, so a write response could
+       wait for ever.
+     - minor
+     - The slice waits a fixed pipeline depth, then counts down snapshots of its commands
+       in flight.
+     - tablewrites
+   * - DR-14
+     - With the feedthrough stations on the slice's gated branch, port p's traffic to other
+       slices stops while slice p is idle.
+     - minor
+     - The feedthrough stations have their own clock gates.
+     - backpressure
+   * - DR-15
+     - Overlapping directory ranges let two fabric blocks reach one entry, and a migration
+       steers only one of them.
+     - minor
+     - Overlapping ranges in one slice are forbidden.
+     - the reference model rejects them, and no test relies on them
+   * - DR-16
+     - A one-cycle ``rst_n`` pulse between ``axi_clk`` edges is never seen on the AXI side.
+     - minor
+     - Each reset is held for at least 16 cycles of its clock.
+     - resets
+   * - DR-17
+     - ``W`` rising on the write command alone lets a request steered to the new block
+       overtake the copy's data.
+     - minor
+     - ``W`` rises when the media port has accepted both the command and its data.
+     - migration
+   * - DR-18
+     - An output queue of 8 against a credit loop of 9 cycles gives 8/9 of full rate.
+     - minor
+     - The depth is the exact loop plus one. The slice's loop is 7 cycles and its queue 8
+       entries.
+     - workload
+   * - DR-19
+     - A table write accepted before a ``clk`` reset could wait for its response for ever.
+     - minor
+     - A write lost to the reset is answered ``SLVERR``.
+     - resets
+   * - DR-20
+     - At ten pins per micron the south edge has no room for the AXI, clock and scan pins.
+     - minor
+     - Media pins at two tracks' spacing on M5 and M7 use about 55% of the slots, and the
+       shared pins sit at the centre.
+     - the floorplan check
+   * - DR-21
+     - The strip's cut left out the engine's command bus.
+     - minor
+     - The cut is about 2,260 wires and the strip about 73 um.
+     - the top's trial global route
+   * - SR-1
+     - After power-on the banks hold random words, and every entry write reads its word
+       first, so most writes find an uncorrectable word. The table can be neither
+       initialised nor repaired.
+     - serious
+     - ``WORD_WRITE`` writes a whole word with fresh check bits and no read.
+     - faults
+   * - SR-2
+     - A write that passed S0 before the migration started waits behind a stalled old
+       channel. The first batch's copy read of its line overtakes it, and the write is lost
+       from the new block.
+     - serious
+     - At each fence the slice snapshots every write in flight on the old channel and
+       reports clear only when they have been accepted.
+     - migration, model migration
+   * - SR-3
+     - Software unmaps a media block and reuses it while commands with the old translation
+       still wait in a queue, so they land in the reused block.
+     - serious
+     - A write's response, and the clearing of ``active``, wait until every command
+       translated before them has been accepted at its media port.
+     - faults, model migration
+   * - SR-4
+     - A second table write arrives while the slice's one-entry write register still holds
+       the first, which is overwritten.
+     - serious
+     - The control block sends one operation per slice at a time, after the previous one's
+       done pulse.
+     - tablewrites, model pipeline
+   * - SR-5
+     - A ``clk`` reset falls between a copy write's command and its data. The media
+       controller pairs the next command with the old data beat, and the copy shifts by a
+       line.
+     - serious
+     - The engine keeps its command, data and read counts through the reset and first sends
+       the missing half and drops the owed read beats.
+     - resets, model migration
+   * - SR-6
+     - The cache held only the entry's writable bit, so a hit let a write into a segment
+       whose directory word is not writable.
+     - serious
+     - The cached writable bit is the AND of the segment's and the entry's.
+     - faults
+   * - SP-1
+     - In the one-bank stream an entry write is a read and a write-back on the busy bank,
+       so it takes two lookup slots, and the slice runs at 14/16 at the highest write
+       rate, not 15/16.
+     - minor
+     - None in the design. The specification gives 14/16 for entry writes to the stream's
+       bank and 15/16 for directory and whole-word writes.
+     - onebank
+   * - SP-2
+     - Each of the AXI slave's four write entries is held from address to response for
+       about 24 ``clk`` cycles under full traffic (18 when idle), because the response waits
+       for the slice's drain and crosses the clock boundary twice. The port then carries one
+       write per 6 ``clk`` cycles, against the one per 4 that four slices at one per 16 need.
+     - serious
+     - Open. Eight write entries would carry the rate. The workload run's table write rate
+       decides.
+     - workload
+   * - SP-3
+     - After a ``clk`` reset with ``R`` returned to ``W``, the engine finishes a copy write whose
+       command alone was accepted, and ``W`` passes the line. A fabric write to that line went
+       to the old block after the reset, and the new block keeps stale data.
+     - serious
+     - ``R`` returns to the end of the lines with a half accepted, where that lies beyond
+       ``W``, and writes to them stay held until the engine has finished them.
+     - resets, model migration

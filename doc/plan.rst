@@ -1,0 +1,741 @@
+Manduria-ATU specification
+==========================
+
+Manduria-ATU translates fabric addresses into media addresses for a CXL 3 G-FAM memory
+device. It sits between the device's four fabric ports and its four media channel
+controllers. A request enters at a fabric port, is steered by its segment to one of four
+identical translation slices, is translated there through a small cache or through the
+segment directory and the block table, and leaves as a 96-bit command at the media port of
+its channel. A request outside the mapped space, or one that its source may not make,
+returns a 32-bit fault to the fabric port that it came from. A copy engine moves a 2 MiB
+block from one media location to another while traffic goes on, for wear leveling and hot
+spare, and an AXI4-Lite slave gives software access to the tables and the copy engine.
+
+The design has two levels. ``atu_slice`` is a hardened partition placed four times
+(``u_slice0`` to ``u_slice3``, west to east, all R0). ``atu_top`` holds the slices, the
+request, response and egress crossbars, the broadcast tree, the copy engine with its staging
+buffer, the control block and the reset logic. What is seen at the ports and registers is
+fixed in the Manduria-ATU interface, which this specification does not repeat. Rules marked
+with a finding, such as (DR-3) or (SR-2), have their failing case in the Manduria-ATU design
+review.
+
+Function
+--------
+
+Each slice owns a quarter of the segments and holds, for them:
+
+* a fully associative translation cache of ``CACHE_ENTRIES`` entries (32, legal 16 to 64),
+* a segment directory of 256 words in one 256x32 SRAM,
+* a block table of 4,096 entries of 28 bits, two entries to a 64-bit word under one SEC-DED
+  code, in eight 256x64 SRAM banks,
+* the feedthrough stations of the fabric port above it.
+
+The top adds the three crossbars, the copy engine with a 64-line staging buffer in two
+64x256 SRAMs, and the control block with the AXI4-Lite slave. That makes 38 SRAM macros.
+
+Every slice translates one request per cycle, hit or miss. The translator therefore moves
+four requests per cycle when the four ports send to four different slices and the slices
+send to four different channels. Block table writes at one per 16 cycles per slice do not
+lower this, apart from the two streams given under `Slots`_.
+
+Address map and tables
+----------------------
+
+The fabric address, the request header, the command, the fault response, the directory word
+and the block table entry are laid out in the interface's sections "Formats" and "Tables",
+and the AXI4-Lite addresses in its "Register map". Here we follow one request through them.
+
+Take the fabric address 0x00A0582601010 with ``WINDOW`` set to 0x00A. Bits 51:40 (0x00A)
+match the window. Bits 31:30 are 2, so slice 2 translates it. The local segment (bits 39:32)
+is 5 and the block in the segment (bits 29:21) is 19. The cache tag is the 17-bit pair
+{segment, block}, here 0xA13. Consecutive segments land on different slices, because the
+slice field is the low end of the segment index.
+
+On a miss, slice 2 reads directory word 5 (AXI address 0x10814). Say it holds valid,
+writable, base 256 and count 32. Block 19 is below the count, and the entry is
+(256 + 19) mod 4096 = 275 (AXI address 0x0844C). Entry 275 is the odd half of word 137,
+which lies in bank 1 (word bits 2:0) at row 17 (word bits 10:3). Words are interleaved
+cyclically over the eight banks, following the cyclic array partitioning of Turkington,
+*Co-optimization for FPGA-based Computation* (PhD thesis, Imperial College London), section
+6.5 "Array Partitioning". Neighbouring blocks of a segment thus sit in different single-port
+banks. If the entry is valid, its owner is 0xFFF or the request's source, and the request is
+a read or both the segment and the entry are writable, the command carries media block
+0x1234 and media address {0x1234, address bits 20:0} = 0x246801010. Media block bits 13:12
+are 1, and the command leaves on channel 1. Each channel owns a contiguous 8 GiB of the
+32 GiB media.
+
+The directory ranges of the valid segments of one slice must not overlap (DR-15). The design
+does not check this. An entry reached from two fabric blocks could not be steered correctly
+during a migration.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The (64,56) code is a Hsiao code. Word bits 55:0 are the data (the odd entry above the even
+one) and bits 63:56 the check bits. The 56 data columns of the check matrix are exactly the
+56 eight-bit columns of weight 3, in lexicographic order of their bit sets. Data bit 0 has
+column {0,1,2}, data bit 1 has {0,1,3}, and data bit 55 has {5,6,7}. Check bit i has column
+e\ :sub:`i` and is the XOR of the data bits whose column holds i.
+
+A read recomputes the check bits and takes the syndrome against the stored ones. A zero
+syndrome is a clean word. A syndrome equal to a data column names the data bit to invert,
+and one of weight 1 names a check bit. Both count as a corrected single-bit error. Every
+other syndrome is uncorrectable. A lookup never repairs the stored word. Corrected and
+uncorrectable errors seen by lookups are counted in ``ECC_CORRECTED`` and
+``ECC_UNCORRECTABLE``.
+
+Translation pipeline
+--------------------
+
+Every request takes the same number of cycles, hit or miss. A hit only suppresses the
+directory and bank reads. Fixed latency keeps the requests of one port to one slice in
+order, needs no reorder buffer, and meets both bounds, since the hit bound is the tighter
+one.
+
+=====  =======  =======================  ====================================================
+Cycle  Station  Where                    Work
+=====  =======  =======================  ====================================================
+1      F        slice p, feedthrough     ingress station of the fabric port above slice p
+2      X        strip, below slice s     request queue X[s][p], round robin over four ports
+3      S0       slice s                  input station, window check, steering, admission
+4      S1       slice s                  cache compare and select, directory read on a miss
+5      S2       slice s                  directory checks, entry index, bank read
+6      S3       slice s                  bank data registered
+7      S4       slice s                  SEC-DED correction, entry select, permission checks
+8      S5       slice s                  command or fault composed, cache fill, queue write
+9      Q        slice s                  output queue head, output registers
+10     EQ       strip, at media port c   egress queue EQ[c][s]
+11     E        strip, at media port c   5:1 arbiter, output station at the pins
+=====  =======  =======================  ====================================================
+
+Latency is counted from the fabric handshake edge (edge 0) to the media handshake edge. The
+request passes F at edge 1, enters slice s at edge 2, leaves the slice into EQ at edge 9,
+enters E at edge 10 and is accepted by the media port at edge 11. The latency is thus 11
+cycles for hits and misses when nothing competes for a station on the path. Against the hit
+bound of 12 one cycle is spare, and against the miss bound of 16 five are. A station added
+in closure must come out of that one cycle.
+
+The plan had ten stations. We spent one of its two spare cycles on the egress queues EQ, so
+that no handshake crosses the strip twice in a cycle. Without them the slice's valid would
+reach the arbiter at the media port, and the arbiter's grant would have to come back 360 um
+in the same cycle. Every hop across the strip now starts and ends at a register, and the
+ready that comes back from a two-entry queue is itself a register, used only by the pop
+logic at the near end.
+
+A fault takes the same path up to Q. It then goes through the response queue R[p][s] below
+slice p and the response feedthrough station of slice p, and reaches ``fab<p>_rsp`` at edge
+11 as well.
+
+Every long valid/ready hop (F, X, S0, Q, EQ, E and the response stations) is a two-entry
+station with a registered ready (DR-3, DR-12). The station's spare entry takes the transfer
+that arrives in the cycle the output stalls, and nothing is lost. The slice never stalls
+inside S1 to S5. S0 holds for three reasons only: no output queue credit, a held write of a
+migration, and the one-cycle hold that gives a table access its slot.
+
+Output queue
+~~~~~~~~~~~~
+
+S0 passes a request into S1 only when it holds a credit of the output queue, and the credit
+returns when the entry leaves the queue. For S0 to pass one request per cycle, the queue
+needs as many entries as there are cycles in this credit loop. The depth is the exact loop
+plus one (DR-18).
+
+The loop counts from the edge at which S0 passes a request into S1 to the first edge at
+which S0 can pass another on the credit that the first one returns. Say S0 passes a request
+at edge A. It reaches S5 at edge A+4 and is written into the queue at A+5, straight into
+the head when the queue is empty. It leaves at A+6 at the earliest, and the credit counter
+takes the credit back at that edge, so S0 can use it again at A+7. The loop is 7 cycles,
+and the queue has 8 entries, a head register and a FIFO of 7 behind it. The plan had
+counted a 9-cycle loop with a registered credit return. The slice needs no such register,
+because the readies that decide a pop are already registers of the crossbars.
+
+The queue holds commands and faults together with a type bit. Its head leaves on ``cmd_*``
+when the registered ready of the command's channel is high, or on ``flt_*`` when the
+registered ready of the fault's port is high.
+
+Throughput
+~~~~~~~~~~
+
+At four translations per cycle without contention, every port, slice and channel moves one
+request per cycle. The throughput workload therefore uses rotating permutations of ports to
+slices and of slices to channels. Random traffic meets head-of-line blocking in the
+crossbars, which the bounds exclude as contention.
+
+Cache and table consistency
+---------------------------
+
+Cache
+~~~~~
+
+Each cache entry holds valid, the 17-bit tag, a writable bit, the 12-bit owner and the
+14-bit media block. The cached writable bit is the AND of the directory word's and the
+entry's writable bits. A hit therefore refuses a write to a protected segment just as a miss
+does (SR-6). A hit checks the owner and write permission against the cached fields and reads
+no SRAM.
+
+A miss fills the cache at S5 only when it translated without a fault and its fill was not
+cancelled. A miss at S1 whose tag matches an older miss still in S2 to S5 with its fill
+pending does not fill, so no tag is ever held twice. Replacement takes the lowest invalid
+entry, and when every entry is valid, the entry under a round-robin pointer. The cache holds
+the table's translation even for a block that is being migrated, because steering replaces
+the media block at S5 for hits and misses alike.
+
+Table port
+~~~~~~~~~~
+
+Software writes one 28-bit block table entry or one 32-bit directory word per AXI write, at
+its own address (DR-5, DR-6). The control block forwards each access as one operation on a
+registered table port that all slices share. The operation's one-cycle valid goes to the
+target slice only. The slice never back-pressures this port and parks the operation in its
+own one-entry register.
+
+=================  ======================================================================
+Operation          Work in the slice
+=================  ======================================================================
+``TBL_WR_ENTRY``   read the word, correct it, replace the entry, recompute the check bits,
+                   write the word back
+``TBL_WR_MEDIA``   the same, replacing only the entry's media block (the copy engine's
+                   rewrite)
+``TBL_WR_WORD``    write the word with both entries and fresh check bits, without a read
+``TBL_WR_DIR``     write the directory word
+``TBL_RD_ENTRY``   return the corrected entry
+``TBL_RD_DIR``     return the directory word
+=================  ======================================================================
+
+A double-bit error found by ``TBL_WR_ENTRY`` or ``TBL_WR_MEDIA`` leaves the word unwritten
+and returns an error with the done pulse (DR-4). A read of an uncorrectable word returns 0
+with the error. The injection mask of ``ECC_INJECT`` travels with an entry or whole-word
+write and inverts the named bits of the stored word after the check bits are computed.
+
+Every entry write reads its word first. The block table could therefore be neither
+initialised after power-on, when the banks hold random words, nor repaired after a
+double-bit error. Software uses ``WORD_WRITE`` (``TBL_WR_WORD``) for both (SR-1).
+
+The control block sends an operation to a slice only after the slice has answered the
+previous one, and spaces the writes to one slice at least 16 cycles apart (SR-4). Operations
+to different slices may be outstanding together. The copy engine's rewrite goes ahead of
+software's operations. Up to four AXI writes are outstanding, and their responses return in
+the order of the write addresses.
+
+Slots
+~~~~~
+
+Each SRAM access of a table operation takes a cycle in which no lookup uses that memory. A
+miss reads the directory at S1 and one bank at S2, and a hit reads neither, so in ordinary
+traffic a free cycle comes within a few cycles. A directory write or a whole-word write
+takes one access, and an entry write two on its bank (the read and the write-back). When an
+access has waited 8 cycles without a free one, the slice holds S0 for one cycle. The bubble
+frees the directory one cycle later as it passes S1, and every bank two cycles later as it
+passes S2 (DR-7).
+
+Two streams have no free cycle, because a single-port memory is read in every cycle. In a
+stream in which every lookup misses while directory words are written, each write costs one
+lookup slot, and the slice runs at 15/16 of full rate at the highest write rate. In a stream
+in which every lookup misses on one bank, an entry write to that bank costs two slots (14/16
+at the highest rate) and a whole-word write one (15/16). These are the only cases outside
+full rate.
+
+Invalidation and response
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every write operation invalidates the whole cache of its slice in the cycle in which the
+SRAM is written, and cancels the fills of all misses then in flight. A request in flight at
+the write may see the old or the new contents. The slice answers a write only when the write
+has been made and every command that it translated before the write has been accepted at its
+media port (SR-3). It first waits the pipeline depth, so that every request that was in S1
+to S5 has reached S5. It then takes a snapshot of four per-channel counters of commands in
+flight (raised when S5 writes a command, lowered on ``cmd_done[c]``) and counts each snapshot
+down on ``cmd_done[c]``. Commands of one slice on one channel are accepted in order. When all
+four snapshots reach zero, the older commands have all been accepted. Reads are answered as
+soon as their data is ready.
+
+The AXI response follows the slice's answer. Every request accepted after the response
+therefore sees the new contents (DR-13), and software may reuse a media block as soon as the
+write that unmapped it has been answered.
+
+Migration
+---------
+
+Software writes ``MIG_BLOCK`` (slice and 17-bit block), ``MIG_OLD``, ``MIG_NEW`` and
+``MIG_ENTRY``, which must be the block's own table entry, and then ``MIG_CONTROL.start``. The
+control block hands the values to the engine, which sets ``active`` and starts with
+``W`` = ``R`` = 0. ``W`` counts the lines written to the new block and accepted there, and
+``R`` the lines read from the old block.
+
+Broadcast and steering
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine broadcasts ``active``, ``fence``, ``invalidate``, the block's slice and number,
+both media blocks, ``W`` and ``R`` to every slice, and the control block adds the window
+base, 94 bits in all. The tree has exactly two register stations to each slice, one beside
+the engine and one below each slice, and each slice registers the broadcast once more on
+entry. Every slice thus sees a change after the same delay. The stations carry no reset.
+Each one loads whenever its input has changed, which gives the same values as a reload in
+every cycle, and it loads in every cycle of a reset. Every slice compares, but only the
+owner slice can match.
+
+At S0 the owner slice steers every request to the block by its line ``L`` (address bits
+20:6), as the interface's section "Migration" lists. A write with ``W`` <= ``L`` < ``R`` is
+held, because its line has been read from the old block but not yet written to the new, and
+every write to the block is held while ``fence`` is set. A held write holds S0, so the
+requests behind it wait too. A request outside the window is never steered nor held and
+faults at once. A write that will fault later in the pipeline is held like any other.
+
+Batches
+~~~~~~~
+
+The engine copies in batches of 64 lines. Before each batch it raises ``fence`` and waits a
+fixed 16 cycles, which cover the two broadcast stations, the slice's own register, its wait
+for the pipeline depth and its snapshot, and the two return stations. It then waits for the
+owner slice's ``mig_clear``.
+
+When S0 first applies a new fence, the slice waits the pipeline depth and takes a snapshot
+of its counter of write commands in flight on the old channel (``MIG_OLD`` bits 13:12). The
+counter is raised when S5 writes a write command and lowered when the media port accepts one
+(``cmd_done`` with ``cmd_done_write``). ``mig_clear`` is high only while the fence is set, the
+snapshot has been taken and it has counted down to zero. The snapshot covers every write to
+the old channel that left S0 before the fence. That includes a write that passed S0 before
+the migration started and still waits behind a stalled channel, which the first batch must
+not overtake (SR-2). Writes to other blocks on that channel count as well, which costs a
+little waiting and nothing else. The broadcast stations and the egress queues need no check
+of their own, because the counters come down only at the media port.
+
+With ``mig_clear`` seen, the engine raises ``R`` to the next multiple of 64 above ``W``
+(``W`` + 64, except after a reset), drops ``fence`` and issues the batch's copy reads on the
+old channel. ``R`` and ``fence`` travel in the same broadcast word, so no write to the
+batch's lines can pass S0 between the fence and the new ``R``. Read data returns in issue
+order on the old channel's read bus and is written into the staging buffer, the west macro
+taking bits 255:0 of each line and the east one bits 511:256. Once every read beat of the
+batch has arrived, each line is written to the new channel in ascending order, its command
+on ``med<c>_cmd`` and its data on ``med<c>_wr``. Command and data have their own handshakes
+and may be accepted in either order. The engine raises ``W`` past a line only when the media
+port has accepted both, so a request steered to the new block always arrives behind the
+copy (DR-17). The next batch starts when ``W`` has reached ``R``.
+
+Copy commands follow the interface's command format: opcode 0x000000 for a read and
+0x000001 for a write, the line number as tag, source 0xFFF, the copy bit set and ingress
+port 0. The slices have priority at the egress arbiters, except that the engine gets one
+grant in four on a channel where it is waiting, so a copy always progresses. With the media
+ports idle and ready, a whole block of 32,768 lines must copy in under 150,000 cycles. The
+latency bounds are stated with no copy running.
+
+Rewrite and end
+~~~~~~~~~~~~~~~
+
+When ``W`` reaches 32,768, the engine asks the control block for ``TBL_WR_MEDIA`` on the
+block's entry. This is the slice's read-modify-write, and the neighbouring entry in the word
+is never written from a stale copy (DR-6). The slice answers it like any write, after the
+drain, so every command translated before the rewrite has been accepted at its media port,
+reads steered to the old block included. The write must also come after the owner slice has
+seen ``W`` at 32,768, so that no request steered by an older watermark passes S0 after it.
+The rewrite's SRAM write comes some eight cycles after ``W`` reaches 32,768 at the engine,
+and the slice sees the new ``W`` after three. A change to the rewrite path must keep that
+margin. The engine then broadcasts ``invalidate`` for one
+cycle, which invalidates all four caches and cancels their fills in flight. It waits 16
+cycles for the broadcast and the pipeline, clears ``active`` and sets ``done``. Software may
+reuse the old media block from then on (SR-3).
+
+While ``active`` is set, software's entry write to the migrating entry and its whole-word
+write to the word that holds it are refused with ``SLVERR``.
+
+If the word holding the entry has an uncorrectable error, the rewrite leaves it unwritten
+(DR-4). The engine keeps ``active`` set with ``W`` at 32,768, so every line is still steered
+to the new block, and sets ``ecc_stop``. Software repairs the word with ``WORD_WRITE``, which
+is allowed on the migrating word in this state only, and writes ``MIG_CONTROL.retry``. The
+engine repeats the rewrite and, on success, ends the migration as above.
+
+Resets during a copy
+~~~~~~~~~~~~~~~~~~~~
+
+The steering state (``active``, the block and its slice, both media blocks and ``W``) lives
+in the ``clk`` domain and is cleared only when both domains are in reset together (DR-1). A
+reset of ``clk`` alone pauses the copy, and reads in flight are dropped. When the reset ends,
+the engine resumes from ``W``, and requests to the block are steered correctly before, during
+and after the reset.
+
+The media controllers are not reset with ``clk``. The engine therefore keeps, in registers
+that only the joint reset clears, the counts of copy write commands accepted, of copy write
+data beats accepted, and of copy reads accepted less read beats received (SR-5). A write
+whose command or data alone was accepted before the reset is finished first, from the
+staging buffer, which keeps its contents. The engine then takes and drops exactly the read
+beats still owed, and fences the next batch.
+
+``R`` returns to ``W``, or to the end of the lines whose command or data was already
+accepted where that lies further. Fabric writes to those lines are then held until the
+engine has finished them. With ``R`` at ``W``, such a write would go to the old block after
+the copy of its line had been read, and ``W`` would then pass the line with stale data in
+the new block (SP-3).
+
+Clocks
+------
+
+==============  =======================  ==================================================
+Clock           Period                   Domain
+==============  =======================  ==================================================
+``clk``         0.8889 ns (1.125 GHz)    slices, crossbars, copy engine, control block core
+``axi_clk``     1.7778 ns (562.5 MHz)    AXI4-Lite slave and its registers
+==============  =======================  ==================================================
+
+``axi_clk`` is ``clk`` divided by two outside the block, with rising edges aligned, and the
+SDC declares it as a generated clock on its port. There are no asynchronous clocks, so the
+design has no synchronizers. The crossing between the two domains is synchronous and timed.
+Each direction is a single-cycle ``clk`` path from a register of one domain to a register of
+the other, with no multicycle paths. The handshakes across it are toggles and levels held in
+registers of the sending side's own clock, because a one-cycle ``clk`` pulse can fall between
+two ``axi_clk`` edges. The ``axi_clk`` tree is built to the insertion delay of the ``clk``
+tree at the crossing registers, and the crossing needs no bulk hold repair (DR-11).
+
+Resets
+------
+
+Each domain has its own synchronous, active-low reset (``rst_n`` for ``clk``, ``axi_rst_n``
+for ``axi_clk``), which must be held for at least 16 cycles of its clock (DR-16). The minimum
+also lets the reset-free broadcast stations fill with the engine's values before any slice
+leaves reset. Every clock gate is enabled while its domain is in reset, so every gated flop
+takes the reset (DR-2). While a domain is in reset, no port behind it accepts a transfer, and
+every ready and every valid of that domain is low. The readies rise a few cycles after the
+reset is released, since the reset is registered on its way, and a request offered at once
+waits for them.
+
+===================  ===================================================================
+Reset                Effect
+===================  ===================================================================
+both together        Everything is cleared, the migration state included. SRAM contents
+                     are undefined until software writes them. This is the power-on
+                     reset.
+``rst_n`` alone      Pipelines, queues, credits, counters and caches are emptied, the ECC
+                     counters included, and requests and commands in flight are lost.
+                     SRAM contents, the migration state, the engine's kept counts and
+                     the ``clk`` copies of the window and the migration registers stay.
+                     A copy pauses and resumes as above. The AXI slave keeps its own registers accessible,
+                     accepts addresses into its four write entries but holds every access
+                     to the tables and to ``MIG_CONTROL`` until the reset ends, and
+                     answers ``SLVERR`` to a table access that the reset interrupted, a
+                     read with data 0 (DR-19). ``STATUS`` bit 0 reads 1.
+``axi_rst_n`` alone  AXI transactions in flight are dropped and the AXI registers return
+                     to their reset values. The ``clk`` side finishes an operation that
+                     it has started and discards its answer. Translation and copying go
+                     on.
+===================  ===================================================================
+
+The window base used by the slices is held in the ``clk`` domain and is loaded only by an
+AXI write to ``WINDOW``. A reset of ``axi_clk`` alone returns the ``WINDOW`` register to 0 but
+leaves the ``clk`` copy, so translation goes on in the old window until software writes
+``WINDOW`` again. The engine's copy of the migration registers behaves the same.
+
+Modes
+-----
+
+The modes are ``func`` and ``scan``. In ``scan``, both clock ports run at 100 MHz in phase,
+``scan_en`` is 1 and every flop is on a chain. Clock gates take ``scan_en`` on their test
+enable. There are 9 chains. Chains 0 to 7 hold ``clk`` flops, two of them through each slice
+(chain k passes through slice k / 2), and chain 8 holds the ``axi_clk`` flops. Chains stay
+within one clock domain and need no lockup latches. The flow swaps the flops for scan flops
+after the floorplan and stitches the chains by location after the first global placement.
+The slice's RTL declares the ports of its two chains, with ``scan_out`` tied low until the
+flow stitches them. The scan flops have only an inverted output, so a chain shifts the
+complement of every other stage.
+
+Floorplan and clocking
+----------------------
+
+The four slices sit in a row along the north edge, all R0, with 4 um channels between them
+that carry no signals. A south strip holds the crossbars, the broadcast tree, the copy
+engine, the staging buffer and the control block.
+
+Slice
+~~~~~
+
+A slice is 1.4:1 tall at 54% starting utilization, about 112 x 157 um (derived below). Its
+eight banks sit in two rows across its north part, each row two back-to-back pairs. The west
+macro of a pair is mirrored (MY), and its pins face those of the east macro across a channel
+of (W - 66.88) / 2 um, where W is the slice width and 66.88 um the four macro widths in a
+row. The channel must be at least 20 um (DR-10) to hold the pin buffers and the bank address
+and data wiring. At W = 112 um it is 22.6 um, and at 16 cache entries (about 110.3 um)
+21.7 um. The backs of the pairs meet in the middle, and the outer macros sit flush with the
+slice edges. The two rows take 84 um. The logic fills the southern 70 um or so, with the
+directory macro there beside the compare logic.
+
+The slice's fabric pins (``ft_req_in_*`` and ``ft_rsp_out_*``) are on its north edge, over
+the west third, and the feedthrough leaves on the south edge below them, so its wires run
+straight down M5 over the banks, whose obstructions stop at M4. The other pins are on the
+south edge: the table port west of the middle, ``clk`` at the middle, reset, scan, broadcast
+and status east of it, and the request, command and fault ports in the east third. Slices
+route M1 to M6 and put their supply pins on M6.
+
+Row, strip and pins
+~~~~~~~~~~~~~~~~~~~
+
+One 64x256 staging macro (33.25 x 46.8 um) sits at each end of the strip with its pins
+facing inward, the west one MY and the east one R0. Each holds one 256-bit half of every
+line, so no bus passes over a macro (DR-8).
+
+Each fabric port's pins lie directly above its slice, in port order west to east. Media
+port c's pins lie below slice c on M5 and M7 at two tracks' spacing. A channel has 1,126
+pins (command 98, write data 514, read data 514). Two tracks' spacing on M5 (0.096 um) and
+M7 (0.128 um) gives about 2,040 slots under a 112 um slice, and the port uses about 55% of
+them. The AXI4-Lite, clock, reset and scan pins sit at the centre of the south edge (DR-20).
+
+The top routes to M7. Its power grid is M8 and M9 over the whole block, with M7 landing
+pads and a cut pitch on every via array, and it joins the slices' M6 supply pins from
+above. Static IR drop is at most 3% per rail, split into 1.0% inside a slice and 2.0% at the
+top, since the drops of the two levels add. At the slow corner's 0.63 V these are 6.3 mV and
+12.6 mV.
+
+The clock enters at the south centre. The top's clock tree balances the strip's flops
+against the clock latency of the slices' timing views, and the ``axi_clk`` tree is built to
+the ``clk`` insertion delay at the crossing registers (DR-11).
+
+Outline
+~~~~~~~
+
+The strip's height is set by its wiring. At its centre cut it carries the copy read and
+write buses (1,024 wires), four request buses (424) and four fault buses (136), four command
+buses (396), the engine's command bus (99) and the broadcast and table port (about 180),
+near 2,260 wires (DR-21). The strip routes east-west on M2, M4 and M6. With M4 (20.8 tracks
+per um) and M6 (15.6) at 60% and a third of M2 (27.8), that gives 31 tracks per um, and the
+strip needs about 73 um.
+
+The row is 4 x 112 um of slices plus three 4 um channels, 460 um, and with 2 um margins the
+die is about 464 um wide. The height is 157 um of slices and 73 um of strip, 234 um with the
+margins. The outline is thus about 464 x 234 um, 2.0:1. The requirements ask for about 2.5:1.
+At the row's width that leaves a strip of about 30 um, less than a staging macro and less
+than half of what the wiring needs, and widening the die to 2.5:1 would add about a quarter
+more area of empty silicon. No fix exists within the slice rules, and the outline stays an
+open item with this derivation (DR-9). The top's trial global route sets the lowest strip
+that routes.
+
+Sizes and margins
+-----------------
+
+Cell counts
+~~~~~~~~~~~
+
+The counts below are estimates. The first synthesis replaces them with measured figures.
+
+==================  ===============  ==================================================
+Level               Cells            Notes
+==================  ===============  ==================================================
+``atu_slice``       about 22,000     at 32 cache entries, the value that moves size most
+``atu_top`` logic   about 16,000     crossbars, engine, control block
+placed in all       about 104,000    four slices and the top
+SRAM macros         38               4 x (8 x 256x64 + 256x32) + 2 x 64x256
+==================  ===============  ==================================================
+
+Slice area
+~~~~~~~~~~
+
+The slice's macros take 8 x 16.72 x 42.0 + 8.36 x 42.0 = 5,969 um\ :sup:`2`. At 0.16
+um\ :sup:`2` a cell, 22,000 cells take 3,520 um\ :sup:`2`. At 54% utilization the core is
+9,489 / 0.54 = 17,570 um\ :sup:`2`, and at 1.4:1 tall that is 112.0 x 156.8 um. The floorplan
+script recomputes this from the synthesized cell area.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The budgets hold at the slow corner (SS, 0.63 V, 100 C) with 888.9 ps, 25 ps of setup
+uncertainty (8 ps for hold) and 5% OCV on cells and nets. The SRAM views are typical only
+and take a 10% derate.
+
+============================================  ==================================================
+Path                                          Budget
+============================================  ==================================================
+fabric input, 350 ps outside                  514 ps to the F station in the slice
+fabric output, 350 ps outside                 514 ps from the station register to the pin
+X, feedthrough output to request queue        up to 360 um of strip wire into a two-entry queue
+X to S0                                       4:1 round-robin arbiter and a short wire
+S1, cache compare and select                  17-bit compare, hit OR and 32:1 select, about
+                                              480 ps
+S2, directory to bank                         240 ps SRAM access with 10% derate, 12-bit add,
+                                              bank decode, about 120 um
+Q to EQ                                       up to 360 um of strip wire into a two-entry queue
+EQ to E                                       5:1 arbiter next to the media pins
+media output, 440 ps outside                  424 ps from the E station to the pin
+media input, 440 ps outside                   424 ps from the pin to the pin register
+copy read data                                pin register to the port registers of the far
+                                              staging macro, up to 450 um
+copy write data                               read station of the far staging macro to the
+                                              write pin register, up to 450 um
+AXI4-Lite, 800 ps outside ``axi_clk``         953 ps of the 1,778 ps period
+``axi_clk`` to ``clk`` and back               one 888.9 ps ``clk`` cycle, register to register
+============================================  ==================================================
+
+The customer's port budgets are 350 ps outside for the fabric ports, 440 ps for the media
+ports and 800 ps for the AXI4-Lite port against ``axi_clk``, with 0 ps for hold.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice has one set of port budgets for all four placements, derived from the top's worst
+path to each port. Every south-edge port meets a register in the strip, a two-entry queue or
+a station, and in the worst placement that register sits below the far end of the row, up to
+360 um away (slice 0 to the queues below slice 3, for example). We give such a path 45% of
+the period outside the slice, 400 ps:
+
+=====================================================  ======
+Outside the slice, south ports                         Budget
+=====================================================  ======
+360 um of M4 and M5 with six BUFx4 repeaters           210 ps
+four- or five-way arbiter before the strip register    120 ps
+setup or clock-to-output of the strip register         40 ps
+skew between the strip's tree and the slice's          30 ps
+=====================================================  ======
+
+The north ports meet the top's pins directly above them. They carry the fabric's 350 ps and
+30 ps for the top's pin buffer and the few microns to the slice edge.
+
+=====================================================  =====  =======  =========================
+Ports                                                  Edge   Outside  Inside, after uncertainty
+=====================================================  =====  =======  =========================
+``ft_req_in_*``, ``ft_rsp_out_*``                      north  380 ps   484 ps
+``ft_req_out_*``, ``ft_rsp_in_*``, ``req_*``           south  400 ps   464 ps
+``cmd_*``, ``flt_*``, ``cmd_done*``                    south  400 ps   464 ps
+``tbl_*``, ``bc_data``, ``mig_clear``, ``ecc_*``       south  400 ps   464 ps
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      south  400 ps   464 ps
+=====================================================  =====  =======  =========================
+
+Every minimum is 0 ps. Inputs are driven by a BUFx4, the strip's repeater, and outputs see
+4 fF. The slice's constraints hold these values, and flat timing with extracted parasitics
+across both levels checks that the top's paths fit them.
+
+Power and clock gating
+----------------------
+
+Every register group with an enable sits behind a clock gate wrapper, cache entries, queue
+entries and pipeline stations included. A second gate stops each slice pipeline's branch
+when no request, table operation or broadcast change is in flight. The feedthrough stations
+have their own gates outside that branch, and a port's traffic to other slices never waits
+on its own slice (DR-14). The 512-bit pin and station registers of the copy data open only
+when data moves, and the broadcast stations only when the broadcast changes. At least 90% of
+the flops sit behind clock gates, and standard-cell power with the ports idle and no
+migration is at most 15% of that at full load. SLVT is held to 25% of the cells by the
+synthesis and repair settings, for the device's leakage budget.
+
+SRAM power at full rate is taken as 2.0 mW per 256x64, 1.2 mW per 256x32 and 3.0 mW per
+64x256. That is 17.2 mW per slice, 68.8 mW for the four slices and 6.0 mW for the staging
+buffer, 74.8 mW in all. These are estimates, since the SRAM views are abstract, and every
+figure that rests on them (power, IR drop) is an estimate too.
+
+Slice partition ports
+---------------------
+
+These are the ports of ``atu_slice``. Widths follow the formats of the interface. Where a
+ready comes as one bit per destination, it is a register at the far end, and the slice uses
+it only in its own pop logic.
+
+==============================  =====  =====  ======  =============================================
+Port                            Dir.   Width  Edge    Function
+==============================  =====  =====  ======  =============================================
+``clk``                         in     1      south   core clock, at the middle of the edge
+``rst_n``                       in     1      south   ``clk`` domain reset, registered on entry
+``scan_en``                     in     1      south   shift enable and clock gate test enable
+``scan_in``                     in     2      south   chain inputs (two chains)
+``scan_out``                    out    2      south   chain outputs
+``ft_req_in_valid``             in     1      north   request from the fabric port above
+``ft_req_in_ready``             out    1      north
+``ft_req_in_hdr``               in     104    north   request header
+``ft_rsp_out_valid``            out    1      north   fault response to the fabric port above
+``ft_rsp_out_ready``            in     1      north
+``ft_rsp_out_data``             out    32     north   fault response
+``ft_req_out_valid``            out    1      south   feedthrough request to the request crossbar
+``ft_req_out_ready``            in     4      south   one per destination slice (header bits 31:30)
+``ft_req_out_hdr``              out    104    south
+``ft_rsp_in_valid``             in     1      south   fault response from the response crossbar
+``ft_rsp_in_ready``             out    1      south
+``ft_rsp_in_data``              in     32     south
+``req_valid``                   in     1      south   request from the request crossbar
+``req_ready``                   out    1      south
+``req_data``                    in     106    south   ingress port (2) and header (104)
+``cmd_valid``                   out    1      south   command to the egress crossbar
+``cmd_ready``                   in     4      south   one per channel (command bits 43:42)
+``cmd_data``                    out    96     south   command
+``flt_valid``                   out    1      south   fault to the response crossbar
+``flt_ready``                   in     4      south   one per fabric port (fault bits 33:32)
+``flt_data``                    out    34     south   ingress port (2) and fault (32)
+``cmd_done``                    in     4      south   one of this slice's commands was accepted
+                                                      on channel c
+``cmd_done_write``              in     4      south   the accepted command was a write
+``tbl_valid``                   in     1      south   table operation for this slice, one cycle
+``tbl_op``                      in     3      south   operation
+``tbl_index``                   in     12     south   entry, word or directory index
+``tbl_data``                    in     56     south   write data
+``tbl_inject``                  in     16     south   bit positions to invert in the stored word
+``tbl_done``                    out    1      south   operation finished, one cycle
+``tbl_error``                   out    1      south   uncorrectable word, with ``tbl_done``
+``tbl_rdata``                   out    32     south   read data, with ``tbl_done``
+``bc_data``                     in     94     south   migration broadcast and window base
+``mig_clear``                   out    1      south   no old-channel write in flight from before
+                                                      the fence
+``ecc_corrected``               out    1      south   a lookup corrected an error, one cycle
+``ecc_double``                  out    1      south   a lookup met an uncorrectable word, one cycle
+==============================  =====  =====  ======  =============================================
+
+The ``cmd_done`` and ``cmd_done_write`` pulses come one cycle after the media port accepted
+the command.
+
+Verification plan
+-----------------
+
+A transaction-level reference model holds the tables with their SEC-DED words and injected
+flips, the window, the translation with its fault order, the migration steering rule and
+the table responses. It serves as the testbench's scoreboard. It does not model the caches,
+since no result depends on a hit. It also rejects a table with overlapping directory ranges
+(DR-15).
+
+The self-checking top-level testbench is written from this specification and the interface
+by an engineer other than the RTL's authors. It runs in the simulator in two states and in
+four, and its runs are:
+
+================  ===========================================================================
+Run               What it covers
+================  ===========================================================================
+workload          four translations per cycle on rotating permutations, hits and misses,
+                  entry writes through AXI at one per 16 cycles per slice, the throughput and
+                  both latency figures, the table write rate reached, and the activity for
+                  power (DR-5, DR-18, SP-2)
+idle              ports idle and no migration, for idle power
+migration         reads and writes below, inside and above the window from all four ports,
+                  back-to-back writes into the window, the fence, the rewrite and invalidate,
+                  the neighbouring entry written during and after the copy, write data held
+                  while command ready stays high, a write that passed S0 before the start and
+                  waits behind a stalled channel, and every written line read back (DR-3,
+                  DR-6, DR-17, SR-2)
+resets            ``rst_n`` alone in mid-traffic and mid-copy, a copy write's command accepted
+                  without its data and the reverse, ``axi_rst_n`` alone, a table write
+                  outstanding at the reset, minimum-length resets, and an access in the first
+                  cycle after each reset ends (DR-1, DR-16, DR-19, SR-5, SP-3)
+faults            every fault code, write permission on a hit and on a miss, single and double
+                  errors by injection, a double error beside a migrating entry with repair and
+                  retry, and media block reuse after a write with a stalled queue (DR-4, SR-1,
+                  SR-3, SR-6)
+backpressure      random ready on every media and fabric response port, and slice p idle while
+                  port p sends to the other three (DR-12, DR-14)
+onebank           every lookup misses on one bank while entries are written (DR-7, SP-1)
+dirwrite          every lookup misses while directory words are written (DR-7)
+tablewrites       back-to-back writes to one slice at the highest rate, four writes
+                  outstanding, and every request after a response sees the new entry (DR-13,
+                  SR-4)
+random            a seeded random mix of traffic, table writes and a migration
+================  ===========================================================================
+
+The workload run prints ``FIGURE translations_per_kcycle``, ``FIGURE hit_latency_max`` and
+``FIGURE miss_latency_max``, measured in a steady window. The goals are 4,000 translations
+per thousand cycles and the bounds of 12 and 16 cycles. The onebank and dirwrite runs print
+their own throughput figures, against the rates given under `Slots`_.
+
+Two Murphi models check the protocols at the smallest size at which requests collide. The
+migration model covers the engine, the owner slice's input with its steering, holds and
+fence snapshot, the egress queues, the old and new media channels, software's table writes
+and a reset of ``clk`` alone at any point. The pipeline model steps S0 to S5 and the output
+queue cycle by cycle, with the cache and its fills, invalidation by table writes and by the
+broadcast, the parked table write with its slot hold, and the held writes behind the
+two-entry S0 station. They check ownership, data, order and deadlock, and every
+counterexample becomes a directed case of the testbench. ``make model`` runs them outside
+CI.
+
+Beside sign-off's own checks, the project's scripts run a scan shift simulation through
+every chain, a short four-state simulation in which no control output is unknown after
+reset, flat timing with extracted parasitics across both levels, and the floorplan check
+that holds the placed design to utilization, keep-outs, pin sides, macro orientation,
+chains and routing layers. The top's trial global route and the clock tree report of both
+trees are recorded in the run records.

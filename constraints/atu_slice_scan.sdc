@@ -1,0 +1,59 @@
+# Slice in scan shift: the functional budgets of the slice, at 100 MHz
+# The ports keep the times of the functional mode, as the wires are the same;
+# the scan chain ports come from the strip's stations like every south port.
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Shift mode holds scan_en high, so the chains are timed and the functional
+# inputs of the flops are not.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan chains
+set_input_delay {*}$outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Feedthrough, north edge
+set north_inputs [get_ports {ft_req_in_valid ft_req_in_hdr* ft_rsp_out_ready}]
+set north_outputs [get_ports {ft_req_in_ready ft_rsp_out_valid ft_rsp_out_data*}]
+set_input_delay {*}$outside -max 380 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max 380 $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs
+
+# South edge
+set south_inputs [get_ports {
+  ft_req_out_ready* ft_rsp_in_valid ft_rsp_in_data*
+  req_valid req_data* cmd_ready* cmd_done* flt_ready*
+  tbl_valid tbl_op* tbl_index* tbl_data* tbl_inject* bc_data* rst_n
+}]
+set south_outputs [get_ports {
+  ft_req_out_valid ft_req_out_hdr* ft_rsp_in_ready
+  req_ready cmd_valid cmd_data* flt_valid flt_data*
+  tbl_done tbl_error tbl_rdata* mig_clear ecc_corrected ecc_double
+}]
+set_input_delay {*}$outside -max 400 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max 400 $south_outputs
+set_output_delay {*}$outside -min 0 $south_outputs

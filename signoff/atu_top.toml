@@ -1,0 +1,41 @@
+# Sign-off of the translator, with its four slices as hardened blocks
+include = "signoff/atu_top.limits.toml"
+design = "designs/atu_top.json"
+
+[files]
+synth = "build/atu_top/synth.v"
+def = "build/atu_top/final.def"
+gds = "build/atu_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_top_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/atu_top_scan.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "atu_slice"
+lef = "build/atu_slice/views/atu_slice.lef"
+gds = "build/atu_slice/final.gds"
+lib = { slow = "build/atu_slice/views/atu_slice_slow.lib", fast = "build/atu_slice/views/atu_slice_fast.lib", typical = "build/atu_slice/views/atu_slice_typical.lib" }
+report = "build/signoff/atu_slice/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"

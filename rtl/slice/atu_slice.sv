@@ -8,7 +8,7 @@
 module atu_slice
   import atu_pkg::*;
 #(
-  parameter int CACHE_ENTRIES = 32
+  parameter int CACHE_ENTRIES = 64
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -60,6 +60,7 @@ module atu_slice
   output logic tbl_done,
   output logic tbl_error,
   output logic [31:0] tbl_rdata,
+  output logic tbl_accept,
 
   // Migration broadcast and status
   input  logic [BROADCAST_W-1:0] bc_data,
@@ -727,6 +728,7 @@ module atu_slice
     .tbl_done(tbl_done),
     .tbl_error(tbl_error),
     .tbl_rdata(tbl_rdata),
+    .tbl_accept(tbl_accept),
     .directory_busy(s1_lookup),
     .directory_access(table_directory_access),
     .directory_write(table_directory_write),

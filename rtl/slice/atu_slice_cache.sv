@@ -3,7 +3,7 @@
 // lowest invalid entry, or into the round-robin victim when all are valid,
 // and an invalidation clears every entry and wins over a fill in its cycle.
 module atu_slice_cache #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 64
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -2,8 +2,10 @@
 // each of its memory accesses takes a cycle in which no lookup uses that
 // memory, or after 8 cycles without one holds S0 for one cycle so that the
 // bubble frees the memory. An entry write reads, corrects and merges its word
-// before encoding it into a register and writing it back. A write is answered
-// once the commands translated before it have been accepted at the media.
+// before encoding it into a register and writing it back. Once its accesses
+// are made the operation frees the register with tbl_accept and leaves its
+// response in a queue, where a write waits on one of two drain trackers until
+// the commands translated before it have been accepted at the media.
 module atu_slice_table
   import atu_pkg::*;
 #(
@@ -23,6 +25,7 @@ module atu_slice_table
   output logic tbl_done,
   output logic tbl_error,
   output logic [31:0] tbl_rdata,
+  output logic tbl_accept,
 
   // Directory slot
   input  logic directory_busy,
@@ -54,8 +57,7 @@ module atu_slice_table
     CAPTURE,
     MERGE,
     ENCODE,
-    WRITE,
-    DRAIN
+    WRITE
   } state_t;
 
   state_t state;
@@ -69,6 +71,8 @@ module atu_slice_table
   logic op_merge;
   logic [2:0] bank;
   logic odd;
+  logic access_writes;
+  logic access_ready;
   logic requesting;
   logic granted;
   logic write_issue;
@@ -86,13 +90,21 @@ module atu_slice_table
   logic [55:0] write_source;
   logic [7:0] write_check;
   logic [63:0] inject_mask;
-  logic answer;
-  logic answer_error;
-  logic rdata_load;
+  logic read_made;
+  logic refused;
+  logic refused_made;
+  logic finish;
   logic [31:0] rdata_next;
-  logic rdata_clk;
-  logic drain_active;
-  logic drained;
+  logic response_push;
+  logic response_room;
+  logic response_busy;
+  logic [1:0] tracker_start;
+  logic [1:0] tracker_busy;
+  logic tracker_free;
+  logic tracker_select;
+  logic [1:0] drain_active;
+  logic [1:0] drained;
+  logic [1:0] drain_release;
 
   // Parked operation
   atu_clock_gate u_op_gate (
@@ -118,10 +130,15 @@ module atu_slice_table
   assign bank_row = op_word_write ? index[10:3] : index[11:4];
   assign odd = index[0];
 
-  // Slots
-  assign requesting = (state == ACCESS) | (state == WRITE);
-  assign directory_access = (state == ACCESS) & op_directory & ~directory_busy;
+  // Slots. An access waits without counting while the response queue is
+  // full, and a write also while both drain trackers are busy. The wait count
+  // ignores the grant, which comes late from the cache compare, and is
+  // cleared before the next access anyway.
   assign directory_write = op == TBL_WR_DIR;
+  assign access_writes = (state == WRITE) | ((state == ACCESS) & directory_write);
+  assign access_ready = response_room & (tracker_free | ~access_writes);
+  assign requesting = ((state == ACCESS) | (state == WRITE)) & access_ready;
+  assign directory_access = requesting & op_directory & ~directory_busy;
   assign directory_address = index[7:0];
   assign directory_write_data = data[31:0];
 
@@ -184,44 +201,30 @@ module atu_slice_table
   assign inject_mask = ({63'd0, inject[6]} << inject[5:0]) | ({63'd0, inject[14]} << inject[13:8]);
   assign bank_write_data = word;
 
-  // Answers
-  assign answer = ((state == CAPTURE) & op_directory)
-                | ((state == MERGE) & (~op_merge | corrected_double))
-                | ((state == DRAIN) & drained);
-  assign answer_error = (state == MERGE) & corrected_double;
-  assign rdata_load = ((state == CAPTURE) & op_directory) | ((state == MERGE) & ~op_merge);
+  // Accesses made
+  assign read_made = ((state == CAPTURE) & op_directory) | ((state == MERGE) & ~op_merge);
+  assign refused = (state == MERGE) & op_merge & corrected_double;
+  assign finish = read_made | refused | write_issue;
   assign rdata_next = op_directory ? directory_read_data : {4'd0, corrected_double ? 28'd0 : entry_old};
-
-  atu_clock_gate u_rdata_gate (
-    .clk(clk),
-    .enable(rdata_load | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk) begin
-    if (!rst_n) begin
-      tbl_rdata <= '0;
-    end else begin
-      tbl_rdata <= rdata_next;
-    end
-  end
 
   // Sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
-      tbl_done <= 1'b0;
-      tbl_error <= 1'b0;
+      tbl_accept <= 1'b0;
       write_made <= 1'b0;
+      refused_made <= 1'b0;
+      tracker_start <= '0;
     end else begin
-      tbl_done <= answer;
-      tbl_error <= answer_error;
+      tbl_accept <= finish;
+      refused_made <= refused;
       // The cache is cleared in the cycle after the write. That still cancels
       // every fill that read the old word, and keeps the cache compare, which
       // decides the slot, off the path to the clear.
       write_made <= write_issue;
+      tracker_start[0] <= write_issue & ~tracker_select;
+      tracker_start[1] <= write_issue & tracker_select;
       case (state)
         IDLE: begin
           if (tbl_valid) begin
@@ -231,8 +234,9 @@ module atu_slice_table
         end
         ACCESS: begin
           if (granted) begin
-            state <= directory_write ? DRAIN : CAPTURE;
-          end else begin
+            state <= directory_write ? IDLE : CAPTURE;
+          end
+          if (requesting) begin
             wait_count <= wait_count + 1'b1;
           end
         end
@@ -252,14 +256,10 @@ module atu_slice_table
         end
         WRITE: begin
           if (granted) begin
-            state <= DRAIN;
-          end else begin
-            wait_count <= wait_count + 1'b1;
-          end
-        end
-        DRAIN: begin
-          if (drained) begin
             state <= IDLE;
+          end
+          if (requesting) begin
+            wait_count <= wait_count + 1'b1;
           end
         end
         default: begin
@@ -269,23 +269,57 @@ module atu_slice_table
     end
   end
 
-  // Commands translated before the write
-  atu_slice_drain #(
-    .COUNTERS(CHANNELS),
-    .WIDTH(COUNT_W),
-    .DEPTH(STAGES)
-  ) u_drain (
+  // Drain trackers, each for the commands translated before its own write.
+  // A start that is still in its register counts as busy.
+  assign tracker_busy = drain_active | tracker_start;
+  assign tracker_free = ~&tracker_busy;
+  assign tracker_select = tracker_busy[0];
+
+  for (genvar t = 0; t < 2; t++) begin : g_tracker
+    atu_slice_drain #(
+      .COUNTERS(CHANNELS),
+      .WIDTH(COUNT_W),
+      .DEPTH(STAGES)
+    ) u_drain (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .start(tracker_start[t]),
+      .stop(drain_release[t]),
+      .count_next(inflight_next),
+      .done(cmd_done),
+      .active(drain_active[t]),
+      .drained(drained[t])
+    );
+  end
+
+  // Responses in operation order. A read leaves its response as it captures
+  // the data. Writes and refused writes leave theirs a cycle later from
+  // registers, which keeps the slot grant and the decoder's double-error flag
+  // off the queue's clock gate enables.
+  assign response_push = read_made | refused_made | write_made;
+
+  atu_slice_response #(
+    .DEPTH(4)
+  ) u_response (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .start(write_made),
-    .stop(drained),
-    .count_next(inflight_next),
-    .done(cmd_done),
-    .active(drain_active),
-    .drained(drained)
+    .push(response_push),
+    .push_drain(write_made),
+    .push_tracker(tracker_start[1]),
+    .push_read(read_made),
+    .push_error(refused_made | ((state == MERGE) & corrected_double)),
+    .push_rdata(rdata_next),
+    .room(response_room),
+    .drained(drained),
+    .release_tracker(drain_release),
+    .tbl_done(tbl_done),
+    .tbl_error(tbl_error),
+    .tbl_rdata(tbl_rdata),
+    .busy(response_busy)
   );
 
-  assign busy = (state != IDLE) | tbl_done | drain_active;
+  assign busy = (state != IDLE) | tbl_accept | (|tracker_busy) | response_busy;
 
 endmodule

@@ -1,0 +1,1801 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of atu_top
+module atu_tb;
+
+  import atu_tb_pkg::*;
+  import atu_ref_model::*;
+
+  localparam logic [11:0] WINDOW_VALUE = 12'h5A3;
+  localparam int GEN_OFF = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_STREAM = 2;
+  localparam int GEN_MIGRATION = 3;
+  localparam int GEN_RANDOM = 4;
+  localparam int GEN_SIDE = 5;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic judge = 1'b0;
+  logic reset_previous = 1'b0;
+  logic reset_before = 1'b0;
+  bit reset_violation_shown = 1'b0;
+  real high_ns = 0.444;
+  real low_ns = 0.445;
+  longint watchdog_limit = 600000;
+
+  // Fabric ports
+  logic fab_req_valid [4];
+  logic fab_req_ready [4];
+  logic [103:0] fab_req_hdr [4];
+  logic fab_rsp_valid [4];
+  logic fab_rsp_ready [4];
+  logic [31:0] fab_rsp_data [4];
+
+  // Media ports
+  logic med_cmd_valid [4];
+  logic med_cmd_ready [4];
+  logic [95:0] med_cmd_data [4];
+  logic med_wr_valid [4];
+  logic med_wr_ready [4];
+  logic [511:0] med_wr_data [4];
+  logic med_rd_valid [4];
+  logic med_rd_ready [4];
+  logic [511:0] med_rd_data [4];
+
+  // AXI4-Lite
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [17:0] s_axil_awaddr;
+  logic [2:0] s_axil_awprot;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [17:0] s_axil_araddr;
+  logic [2:0] s_axil_arprot;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic [8:0] scan_out;
+
+  // Clock generation: axi_clk rises with every other clk edge
+  initial begin
+    real period;
+    period = 0.8889;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      period_ns = period;
+    end
+    period_ns = period;
+    high_ns = real'(longint'(period * 500.0 + 0.5)) / 1000.0;
+    low_ns = real'(longint'(period * 1000.0 + 0.5)) / 1000.0 - high_ns;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  atu_top dut (
+    .fab0_req_valid(fab_req_valid[0]), .fab0_req_ready(fab_req_ready[0]), .fab0_req_hdr(fab_req_hdr[0]),
+    .fab0_rsp_valid(fab_rsp_valid[0]), .fab0_rsp_ready(fab_rsp_ready[0]), .fab0_rsp_data(fab_rsp_data[0]),
+    .fab1_req_valid(fab_req_valid[1]), .fab1_req_ready(fab_req_ready[1]), .fab1_req_hdr(fab_req_hdr[1]),
+    .fab1_rsp_valid(fab_rsp_valid[1]), .fab1_rsp_ready(fab_rsp_ready[1]), .fab1_rsp_data(fab_rsp_data[1]),
+    .fab2_req_valid(fab_req_valid[2]), .fab2_req_ready(fab_req_ready[2]), .fab2_req_hdr(fab_req_hdr[2]),
+    .fab2_rsp_valid(fab_rsp_valid[2]), .fab2_rsp_ready(fab_rsp_ready[2]), .fab2_rsp_data(fab_rsp_data[2]),
+    .fab3_req_valid(fab_req_valid[3]), .fab3_req_ready(fab_req_ready[3]), .fab3_req_hdr(fab_req_hdr[3]),
+    .fab3_rsp_valid(fab_rsp_valid[3]), .fab3_rsp_ready(fab_rsp_ready[3]), .fab3_rsp_data(fab_rsp_data[3]),
+    .med0_cmd_valid(med_cmd_valid[0]), .med0_cmd_ready(med_cmd_ready[0]), .med0_cmd_data(med_cmd_data[0]),
+    .med0_wr_valid(med_wr_valid[0]), .med0_wr_ready(med_wr_ready[0]), .med0_wr_data(med_wr_data[0]),
+    .med0_rd_valid(med_rd_valid[0]), .med0_rd_ready(med_rd_ready[0]), .med0_rd_data(med_rd_data[0]),
+    .med1_cmd_valid(med_cmd_valid[1]), .med1_cmd_ready(med_cmd_ready[1]), .med1_cmd_data(med_cmd_data[1]),
+    .med1_wr_valid(med_wr_valid[1]), .med1_wr_ready(med_wr_ready[1]), .med1_wr_data(med_wr_data[1]),
+    .med1_rd_valid(med_rd_valid[1]), .med1_rd_ready(med_rd_ready[1]), .med1_rd_data(med_rd_data[1]),
+    .med2_cmd_valid(med_cmd_valid[2]), .med2_cmd_ready(med_cmd_ready[2]), .med2_cmd_data(med_cmd_data[2]),
+    .med2_wr_valid(med_wr_valid[2]), .med2_wr_ready(med_wr_ready[2]), .med2_wr_data(med_wr_data[2]),
+    .med2_rd_valid(med_rd_valid[2]), .med2_rd_ready(med_rd_ready[2]), .med2_rd_data(med_rd_data[2]),
+    .med3_cmd_valid(med_cmd_valid[3]), .med3_cmd_ready(med_cmd_ready[3]), .med3_cmd_data(med_cmd_data[3]),
+    .med3_wr_valid(med_wr_valid[3]), .med3_wr_ready(med_wr_ready[3]), .med3_wr_data(med_wr_data[3]),
+    .med3_rd_valid(med_rd_valid[3]), .med3_rd_ready(med_rd_ready[3]), .med3_rd_data(med_rd_data[3]),
+    .s_axil_awvalid(s_axil_awvalid), .s_axil_awready(s_axil_awready), .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awprot(s_axil_awprot), .s_axil_wvalid(s_axil_wvalid), .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata), .s_axil_wstrb(s_axil_wstrb), .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready), .s_axil_bresp(s_axil_bresp), .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready), .s_axil_araddr(s_axil_araddr), .s_axil_arprot(s_axil_arprot),
+    .s_axil_rvalid(s_axil_rvalid), .s_axil_rready(s_axil_rready), .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .clk(clk), .axi_clk(axi_clk), .rst_n(rst_n), .axi_rst_n(axi_rst_n),
+    .scan_en(1'b0), .scan_in(9'd0), .scan_out(scan_out)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_media
+    atu_tb_media #(.CHANNEL(c)) u_media (
+      .clk(clk), .rst_n(rst_n), .judge(judge),
+      .cmd_valid(med_cmd_valid[c]), .cmd_ready(med_cmd_ready[c]), .cmd_data(med_cmd_data[c]),
+      .wr_valid(med_wr_valid[c]), .wr_ready(med_wr_ready[c]), .wr_data(med_wr_data[c]),
+      .rd_valid(med_rd_valid[c]), .rd_ready(med_rd_ready[c]), .rd_data(med_rd_data[c])
+    );
+  end
+
+  atu_tb_axi u_axi (
+    .axi_clk(axi_clk), .axi_rst_n(axi_rst_n), .judge(judge),
+    .awvalid(s_axil_awvalid), .awready(s_axil_awready), .awaddr(s_axil_awaddr), .awprot(s_axil_awprot),
+    .wvalid(s_axil_wvalid), .wready(s_axil_wready), .wdata(s_axil_wdata), .wstrb(s_axil_wstrb),
+    .bvalid(s_axil_bvalid), .bready(s_axil_bready), .bresp(s_axil_bresp),
+    .arvalid(s_axil_arvalid), .arready(s_axil_arready), .araddr(s_axil_araddr), .arprot(s_axil_arprot),
+    .rvalid(s_axil_rvalid), .rready(s_axil_rready), .rdata(s_axil_rdata), .rresp(s_axil_rresp)
+  );
+
+  // Cycle count, reset tracking and the checks of the clk domain in reset
+  always @(posedge clk) begin
+    bit in_reset;
+    in_reset = reset_previous == 1'b0;
+    now_cycle <= now_cycle + 1;
+    if (judge) begin
+      if (in_reset && reset_before == 1'b1) begin
+        scoreboard.on_clk_reset(now_cycle);
+      end
+      if (!in_reset && reset_before == 1'b0) begin
+        scoreboard.on_clk_reset_end(now_cycle);
+      end
+      if (in_reset && reset_before == 1'b1) begin
+        reset_violation_shown = 1'b0;
+      end
+      if (in_reset && !reset_violation_shown) begin
+        for (int i = 0; i < 4; i++) begin
+          if (fab_req_ready[i] || fab_rsp_valid[i] || med_cmd_valid[i] || med_wr_valid[i] || med_rd_ready[i]) begin
+            if (!reset_violation_shown) begin
+              string what;
+              what = fab_req_ready[i] ? "request ready of fabric port" : fab_rsp_valid[i] ? "fault valid of fabric port" :
+                     med_cmd_valid[i] ? "command valid of media port" : med_wr_valid[i] ? "write data valid of media port" :
+                     "read data ready of media port";
+              error($sformatf("%s %0d is high at edge %0d of a reset of clk alone", what, i, now_cycle - clk_reset_since + 1));
+            end
+            reset_violation_shown = 1'b1;
+          end
+        end
+      end
+      if (now_cycle % 256 == 0) begin
+        scoreboard.housekeeping();
+      end
+      if (now_cycle > watchdog_limit) begin
+        error($sformatf("watchdog: the run passed %0d cycles", watchdog_limit));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    if (!rst_n && clk_reset_since < 0) begin
+      clk_reset_since = now_cycle;
+    end else if (rst_n) begin
+      clk_reset_since = -1;
+    end
+    reset_before = reset_previous;
+    reset_previous = rst_n;
+  end
+
+  // Traffic generation
+  int gen_mode = GEN_OFF;
+  int gen_rate = 100;
+  bit gen_enable [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int gen_phase = 0;
+  int gen_rotation [4][4];
+  int stream_blocks [4][$];
+  int stream_position [4] = '{0, 0, 0, 0};
+  int side_port = 0;
+  logic [103:0] port_queue [4][$];
+  int unsigned next_tag [4] = '{0, 0, 0, 0};
+  int accepted [4] = '{0, 0, 0, 0};
+  int ready_low_cycles [4] = '{0, 0, 0, 0};
+  bit count_ready = 1'b0;
+  bit report_first_accept = 1'b0;
+  prng port_random [4];
+  prng test_random;
+
+  // Migration traffic targets
+  int target_slice = 0;
+  int target_segment = 1;
+  int target_block = 0;
+  int neighbour_block = 0;
+
+  function automatic logic [11:0] source_of(int p);
+    return 12'h100 + 12'(p);
+  endfunction
+
+  function automatic logic [23:0] opcode(bit write, int p);
+    logic [15:0] attributes;
+    attributes = 16'(port_random[p].next());
+    return {attributes, 7'h08, write};
+  endfunction
+
+  function automatic logic [103:0] header(int p, bit write, int s, int segment, int block, int line);
+    logic [15:0] tag;
+    tag = 16'(next_tag[p]);
+    next_tag[p]++;
+    return make_header(opcode(write, p), tag, source_of(p),
+                       fabric_address(WINDOW_VALUE, segment, s, block, line, port_random[p].below(64)));
+  endfunction
+
+  function automatic logic [103:0] header_from(int p, bit write, logic [11:0] source, logic [51:0] address);
+    logic [15:0] tag;
+    tag = 16'(next_tag[p]);
+    next_tag[p]++;
+    return make_header(opcode(write, p), tag, source, address);
+  endfunction
+
+  function automatic bit line_busy(int s, int segment, int block, int line);
+    longint key;
+    key = scoreboard.line_key(s, segment, block, line);
+    return scoreboard.line_inflight.exists(key) && scoreboard.line_inflight[key] > 0;
+  endfunction
+
+  // A write to a followed line only when no other write to it is in flight
+  function automatic bit write_allowed(int s, int segment, int block, int line);
+    if (!scoreboard.block_origin.exists(scoreboard.block_key(s, segment, block))) begin
+      return 1'b1;
+    end
+    return !line_busy(s, segment, block, line);
+  endfunction
+
+  function automatic bit generate_request(int p, longint t, output logic [103:0] hdr);
+    int s;
+    int c;
+    int b;
+    int line;
+    int pick;
+    bit write;
+    hdr = '0;
+    case (gen_mode)
+      GEN_WORKLOAD: begin
+        s = int'((longint'(p) + t) % 4);
+        c = int'((longint'(s) + t) % 4);
+        if (gen_phase == 0) begin
+          b = c + 4 * (gen_rotation[s][c] % 3);
+        end else begin
+          b = c + 4 * (gen_rotation[s][c] % 16);
+        end
+        gen_rotation[s][c]++;
+        hdr = header(p, port_random[p].chance(25), s, 1, b, port_random[p].below(32768));
+        return 1'b1;
+      end
+      GEN_STREAM: begin
+        b = stream_blocks[p][stream_position[p]];
+        stream_position[p] = (stream_position[p] + 1) % stream_blocks[p].size();
+        hdr = header(p, 1'b0, p, b >> 9, b & 511, port_random[p].below(32768));
+        return 1'b1;
+      end
+      GEN_SIDE: begin
+        if (p != side_port) begin
+          return 1'b0;
+        end
+        s = (p + 1 + int'(t % 3)) % 4;
+        hdr = header(p, port_random[p].chance(25), s, 1, s + 4 * port_random[p].below(4), port_random[p].below(32768));
+        return 1'b1;
+      end
+      GEN_MIGRATION: begin
+        if (!port_random[p].chance(gen_rate)) begin
+          return 1'b0;
+        end
+        pick = port_random[p].below(100);
+        if (pick < 55) begin
+          // the migrating block, below, inside and above the copy window
+          int w;
+          int r;
+          w = scoreboard.w_bench;
+          r = scoreboard.read_line_max + 1;
+          if (r < w + 64) begin
+            r = w + 64;
+          end
+          pick = port_random[p].below(3);
+          if (pick == 0 && w > 0) begin
+            line = port_random[p].below(w);
+          end else if (pick == 1) begin
+            line = w + port_random[p].below(r - w);
+          end else begin
+            line = r + 64 + port_random[p].below(LINES - r);
+          end
+          if (line >= LINES) begin
+            line = LINES - 1 - port_random[p].below(64);
+          end
+          write = port_random[p].chance(50) && write_allowed(target_slice, target_segment, target_block, line);
+          hdr = header(p, write, target_slice, target_segment, target_block, line);
+        end else if (pick < 70) begin
+          hdr = header(p, port_random[p].chance(40), target_slice, target_segment, neighbour_block, port_random[p].below(LINES));
+        end else begin
+          s = port_random[p].below(4);
+          b = port_random[p].below(16);
+          if (s == target_slice && b == target_block) begin
+            b = (b + 1) % 16;
+          end
+          if (s == target_slice && b == neighbour_block) begin
+            b = (b + 2) % 16;
+          end
+          hdr = header(p, port_random[p].chance(40), s, 1, b, port_random[p].below(LINES));
+        end
+        return 1'b1;
+      end
+      GEN_RANDOM: begin
+        if (!port_random[p].chance(gen_rate)) begin
+          return 1'b0;
+        end
+        hdr = random_header(p);
+        return 1'b1;
+      end
+      default: begin
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  // Random request over the mapped, unmapped and refused parts of the tables
+  function automatic logic [103:0] random_header(int p);
+    int pick;
+    int s;
+    int b;
+    int line;
+    bit write;
+    logic [11:0] source;
+    pick = port_random[p].below(100);
+    s = port_random[p].below(4);
+    line = port_random[p].below(LINES);
+    write = port_random[p].chance(35);
+    source = source_of(p);
+    if (pick < 3) begin
+      return header_from(p, write, source, fabric_address(WINDOW_VALUE ^ 12'h001, 1, s, 0, line, 0));
+    end
+    if (pick < 6) begin
+      return header(p, write, s, 0, port_random[p].below(512), line);
+    end
+    if (pick < 8) begin
+      return header(p, write, s, 6, port_random[p].below(8), line);
+    end
+    if (pick < 14) begin
+      return header(p, write, s, 3, port_random[p].below(4), line);
+    end
+    if (pick < 17) begin
+      return header(p, write, s, 2, port_random[p].below(6), line);
+    end
+    if (pick < 19) begin
+      return header_from(p, write, 12'h123, fabric_address(WINDOW_VALUE, 3, s, 1, line, 0));
+    end
+    b = port_random[p].below(16);
+    if (gen_phase == 1 && s == target_slice && b == target_block) begin
+      write = write && write_allowed(s, 1, b, line);
+    end
+    return header(p, write, s, 1, b, line);
+  endfunction
+
+  // Fabric drivers and response monitors
+  always @(posedge clk) begin
+    logic [103:0] hdr;
+    bit present;
+    bit hold;
+    for (int p = 0; p < 4; p++) begin
+      if (judge) begin
+        if ($isunknown(fab_req_ready[p]) || $isunknown(fab_rsp_valid[p])) begin
+          error($sformatf("port %0d: a ready or valid is unknown", p));
+        end
+        if (fab_rsp_valid[p] && fab_rsp_ready[p]) begin
+          if ($isunknown(fab_rsp_data[p])) begin
+            error($sformatf("port %0d: fault %h has unknown bits", p, fab_rsp_data[p]));
+          end else begin
+            scoreboard.on_fault(p, fab_rsp_data[p], now_cycle);
+          end
+        end
+        if (count_ready && !fab_req_ready[p]) begin
+          ready_low_cycles[p]++;
+        end
+      end
+      hold = fab_req_valid[p] && !(judge && fab_req_ready[p]);
+      if (judge && fab_req_valid[p] && fab_req_ready[p]) begin
+        scoreboard.on_request(p, fab_req_hdr[p], now_cycle);
+        accepted[p]++;
+        if (report_first_accept && scoreboard.last_reset_end > scoreboard.last_reset_start) begin
+          $display("resets: port %0d accepted its first request %0d cycles after rst_n rose", p,
+                   now_cycle - scoreboard.last_reset_end + 1);
+          report_first_accept = 1'b0;
+        end
+      end
+      if (!hold) begin
+        present = 1'b0;
+        hdr = '0;
+        if (port_queue[p].size() > 0) begin
+          hdr = port_queue[p].pop_front();
+          present = 1'b1;
+        end else if (gen_enable[p] && gen_mode != GEN_OFF) begin
+          present = generate_request(p, now_cycle + 1, hdr);
+        end
+        fab_req_valid[p] <= present;
+        if (present) begin
+          fab_req_hdr[p] <= hdr;
+        end
+      end
+      fab_rsp_ready[p] <= rsp_ready_mode[p] == READY_ALWAYS ? 1'b1 :
+                          rsp_ready_mode[p] == READY_RANDOM ? port_random[p].chance(ready_percent) : 1'b0;
+    end
+  end
+
+  // Fault responses hold until their transfer
+  logic rsp_pending [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [31:0] rsp_last [4];
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (judge && rsp_pending[p] && reset_previous && (!fab_rsp_valid[p] || fab_rsp_data[p] != rsp_last[p])) begin
+        error($sformatf("port %0d: fault %h was withdrawn or changed before its transfer", p, rsp_last[p]));
+      end
+      rsp_pending[p] = fab_rsp_valid[p] && !fab_rsp_ready[p];
+      rsp_last[p] = fab_rsp_data[p];
+    end
+  end
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      fab_req_valid[p] = 1'b0;
+      fab_req_hdr[p] = '0;
+      fab_rsp_ready[p] = 1'b0;
+      rsp_last[p] = '0;
+      for (int c = 0; c < 4; c++) begin
+        gen_rotation[p][c] = 0;
+      end
+    end
+  end
+
+  // Waiting
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic bit ports_quiet();
+    for (int p = 0; p < 4; p++) begin
+      if (port_queue[p].size() > 0 || fab_req_valid[p]) begin
+        return 1'b0;
+      end
+    end
+    return scoreboard.pending_count() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (!ports_quiet() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!ports_quiet()) begin
+      error($sformatf("requests still in flight after %0d cycles", limit));
+      scoreboard.report_pending(8);
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b0;
+    end
+    gen_mode = GEN_OFF;
+  endtask
+
+  // AXI access
+  task automatic wait_axi(int id);
+    int waited;
+    waited = 0;
+    while (!axi_results[id].done && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!axi_results[id].done) begin
+      error($sformatf("AXI operation %0d never completed", id));
+    end
+  endtask
+
+  task automatic axi_write(logic [17:0] addr, logic [31:0] data, output logic [1:0] resp);
+    int id;
+    id = axi_post_write(addr, data, 1'b0);
+    wait_axi(id);
+    resp = axi_results[id].resp;
+  endtask
+
+  task automatic axi_write_expect(logic [17:0] addr, logic [31:0] data, logic [1:0] expected);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp !== expected) begin
+      error($sformatf("AXI write of %h to %0h answered %0d, expected %0d", data, addr, resp, expected));
+    end
+  endtask
+
+  task automatic axi_read(logic [17:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int id;
+    id = axi_post_read(addr);
+    wait_axi(id);
+    data = axi_results[id].rdata;
+    resp = axi_results[id].resp;
+  endtask
+
+  task automatic axi_read_expect(logic [17:0] addr, logic [31:0] expected, logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== expected_resp || data !== expected) begin
+      error($sformatf("AXI read of %0h returned %h with response %0d, expected %h with %0d", addr, data, resp, expected,
+                      expected_resp));
+    end
+  endtask
+
+  task automatic wait_axi_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!axi_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!axi_idle()) begin
+      error($sformatf("AXI operations still open after %0d cycles", limit));
+    end
+  endtask
+
+  // Whole-word write; the next WORD_EVEN waits for it, since the order in which the
+  // control block reads WORD_EVEN and WORD_ODD is not given
+  task automatic word_write(int s, int k, logic [27:0] even, logic [27:0] odd, logic [31:0] inject, logic [1:0] expected);
+    int id;
+    void'(axi_post_write(ADDR_WORD_EVEN, {4'd0, even}, 1'b1));
+    void'(axi_post_write(ADDR_WORD_ODD, {4'd0, odd}, 1'b0));
+    if (inject != 32'd0) begin
+      void'(axi_post_write(ADDR_ECC_INJECT, inject, 1'b0));
+    end
+    id = axi_post_write(ADDR_WORD_WRITE, 32'((s << 11) | k), 1'b0);
+    wait_axi(id);
+    if (axi_results[id].resp !== expected) begin
+      error($sformatf("WORD_WRITE of slice %0d word %0d answered %0d, expected %0d", s, k, axi_results[id].resp, expected));
+    end
+  endtask
+
+  task automatic entry_write(int s, int e, logic [27:0] value, logic [1:0] expected);
+    axi_write_expect(entry_address(s, e), {4'd0, value}, expected);
+  endtask
+
+  task automatic read_migration_status(output logic [31:0] status);
+    logic [1:0] resp;
+    axi_read(ADDR_MIG_STATUS, status, resp);
+    if (resp !== RESP_OKAY) begin
+      error($sformatf("MIG_STATUS read answered %0d", resp));
+    end
+  endtask
+
+  // Tables used by the tests
+  //   segment 1: blocks 0-63 at entries 96-159, writable, each on channel block % 4
+  //   segment 2: blocks 0-3 at entries 160-163 in a segment that is not writable
+  //   segment 3: blocks 0-7 at entries 168-175: invalid, foreign owner, not writable,
+  //              plain, then two words for ECC tests
+  //   segment 4: blocks 0-3 at entries 4094, 4095, 0 and 1 (the index wraps)
+  //   segments 5 and 8: 512 blocks each at entries 200-711 and 712-1223
+  //   segment 6: valid with no blocks; segment 7: two blocks, not writable
+  logic [31:0] dir_plan [4][256];
+  logic [27:0] entry_plan [4][4096];
+  int word_plan [$];
+
+  function automatic logic [13:0] media_of(int s, int b);
+    return {2'(b % 4), 2'(s), 10'(b)};
+  endfunction
+
+  function automatic logic [13:0] new_media(int c, int k);
+    return {2'(c), 2'd3, 10'(10'h300 + k)};
+  endfunction
+
+  function automatic void plan_standard();
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 256; i++) begin
+        dir_plan[s][i] = 32'd0;
+      end
+      for (int e = 0; e < 4096; e++) begin
+        entry_plan[s][e] = 28'd0;
+      end
+      dir_plan[s][1] = directory_word(1'b1, 1'b1, 96, 64);
+      dir_plan[s][2] = directory_word(1'b1, 1'b0, 160, 4);
+      dir_plan[s][3] = directory_word(1'b1, 1'b1, 168, 8);
+      dir_plan[s][4] = directory_word(1'b1, 1'b1, 4094, 4);
+      dir_plan[s][5] = directory_word(1'b1, 1'b1, 200, 512);
+      dir_plan[s][6] = directory_word(1'b1, 1'b1, 1300, 0);
+      dir_plan[s][7] = directory_word(1'b1, 1'b0, 1400, 2);
+      dir_plan[s][8] = directory_word(1'b1, 1'b1, 712, 512);
+      for (int b = 0; b < 64; b++) begin
+        entry_plan[s][96 + b] = table_entry(1'b1, 1'b1, 12'hFFF, media_of(s, b));
+      end
+      for (int b = 0; b < 4; b++) begin
+        entry_plan[s][160 + b] = table_entry(1'b1, 1'b1, 12'hFFF, {2'(b), 2'(s), 10'(10'h100 + b)});
+        entry_plan[s][(4094 + b) % 4096] = table_entry(1'b1, 1'b1, 12'hFFF, {2'(b), 2'(s), 10'(10'h180 + b)});
+      end
+      entry_plan[s][168] = table_entry(1'b0, 1'b1, 12'h123, {2'd0, 2'(s), 10'h140});
+      entry_plan[s][169] = table_entry(1'b1, 1'b1, 12'h123, {2'd1, 2'(s), 10'h141});
+      entry_plan[s][170] = table_entry(1'b1, 1'b0, 12'hFFF, {2'd2, 2'(s), 10'h142});
+      entry_plan[s][171] = table_entry(1'b1, 1'b1, 12'hFFF, {2'd3, 2'(s), 10'h143});
+      entry_plan[s][172] = table_entry(1'b0, 1'b1, 12'hFFF, {2'd0, 2'(s), 10'h144});
+      entry_plan[s][173] = table_entry(1'b1, 1'b1, 12'hFFF, {2'd1, 2'(s), 10'h145});
+      entry_plan[s][174] = table_entry(1'b1, 1'b1, 12'hFFF, {2'd2, 2'(s), 10'h146});
+      entry_plan[s][175] = table_entry(1'b1, 1'b1, 12'hFFF, {2'd3, 2'(s), 10'h147});
+      entry_plan[s][1400] = table_entry(1'b1, 1'b1, 12'hFFF, {2'd0, 2'(s), 10'h150});
+      entry_plan[s][1401] = table_entry(1'b1, 1'b1, 12'hFFF, {2'd1, 2'(s), 10'h151});
+      for (int e = 200; e < 1224; e++) begin
+        entry_plan[s][e] = table_entry(1'b1, 1'b1, 12'hFFF, {2'(s), 12'(e)});
+      end
+    end
+    word_plan.delete();
+  endfunction
+
+  // Words to initialise, as slice * 2048 + word
+  function automatic void plan_words(int s, int first_entry, int last_entry);
+    for (int k = first_entry >> 1; k <= last_entry >> 1; k++) begin
+      word_plan.push_back(s * 2048 + k);
+    end
+  endfunction
+
+  // Power-on initialisation: the window, every directory word of every slice, and the
+  // planned table words through WORD_WRITE
+  task automatic initialise();
+    int dir_index;
+    int word_index;
+    int last_word_write;
+    int s;
+    int k;
+    int waited;
+    logic [1:0] resp;
+    axi_write(ADDR_WINDOW, {20'd0, WINDOW_VALUE}, resp);
+    dir_index = 0;
+    word_index = 0;
+    last_word_write = 0;
+    waited = 0;
+    while ((dir_index < 1024 || word_index < word_plan.size()) && waited < 200000) begin
+      if (axi_write_queue.size() < 2) begin
+        if (word_index < word_plan.size() && (last_word_write == 0 || axi_results[last_word_write].done)) begin
+          s = word_plan[word_index] / 2048;
+          k = word_plan[word_index] % 2048;
+          void'(axi_post_write(ADDR_WORD_EVEN, {4'd0, entry_plan[s][2 * k]}, 1'b0));
+          void'(axi_post_write(ADDR_WORD_ODD, {4'd0, entry_plan[s][2 * k + 1]}, 1'b0));
+          last_word_write = axi_post_write(ADDR_WORD_WRITE, 32'((s << 11) | k), 1'b0);
+          word_index++;
+        end else if (dir_index < 1024) begin
+          s = dir_index % 4;
+          k = dir_index / 4;
+          void'(axi_post_write(directory_address(s, k), dir_plan[s][k], 1'b0));
+          dir_index++;
+        end
+      end
+      @(posedge clk);
+      waited++;
+    end
+    wait_axi_idle(20000);
+    $display("initialised: 1024 directory words and %0d table words by cycle %0d", word_plan.size(), now_cycle);
+  endtask
+
+  // Resets change at a falling edge of clk, half a cycle from any sampling edge.
+  // Outputs are judged from edge 16 of the power-on reset: the design registers its
+  // reset on the way in, and 16 cycles is the shortest reset it must honour
+  task automatic power_on();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    judge = 1'b1;
+    repeat (24) @(posedge clk);
+    while (axi_clk != 1'b0) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    @(posedge clk);
+  endtask
+
+  // Reset of clk alone, low at exactly the given number of clk edges
+  task automatic clk_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Reset of axi_clk alone, low at exactly the given number of axi_clk edges
+  task automatic axi_reset(int cycles);
+    @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    repeat (cycles) begin
+      @(posedge axi_clk);
+    end
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+  endtask
+
+  function automatic void set_media_ready(int mode);
+    for (int c = 0; c < 4; c++) begin
+      cmd_ready_mode[c] = mode;
+      wr_ready_mode[c] = mode;
+      rd_valid_mode[c] = mode;
+    end
+  endfunction
+
+  // Requests of a test
+  function automatic void send(int p, logic [103:0] hdr);
+    port_queue[p].push_back(hdr);
+  endfunction
+
+  function automatic void send_block(int p, bit write, int s, int segment, int block, int line);
+    port_queue[p].push_back(header(p, write, s, segment, block, line));
+  endfunction
+
+  // Migration start with the registers of the interface
+  task automatic start_migration(int s, int segment, int block, logic [13:0] old_block, logic [13:0] new_block, int entry,
+                                 logic [1:0] expected);
+    logic [1:0] resp;
+    axi_write(ADDR_MIG_BLOCK, 32'((s << 17) | (segment << 9) | block), resp);
+    axi_write(ADDR_MIG_OLD, {18'd0, old_block}, resp);
+    axi_write(ADDR_MIG_NEW, {18'd0, new_block}, resp);
+    axi_write(ADDR_MIG_ENTRY, 32'(entry), resp);
+    axi_read_expect(ADDR_MIG_BLOCK, 32'((s << 17) | (segment << 9) | block), RESP_OKAY);
+    axi_read_expect(ADDR_MIG_OLD, {18'd0, old_block}, RESP_OKAY);
+    axi_read_expect(ADDR_MIG_NEW, {18'd0, new_block}, RESP_OKAY);
+    axi_read_expect(ADDR_MIG_ENTRY, 32'(entry), RESP_OKAY);
+    axi_write_expect(ADDR_MIG_CONTROL, 32'd1, expected);
+    $display("migration of slice %0d segment %0d block %0d from %h to %h started at cycle %0d", s, segment, block, old_block,
+             new_block, now_cycle);
+  endtask
+
+  // Poll MIG_STATUS until a bit is set
+  task automatic wait_migration(int status_bit, int limit);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    status = 32'd0;
+    while (!status[status_bit] && waited < limit) begin
+      wait_cycles(500);
+      waited += 500;
+      read_migration_status(status);
+    end
+    if (!status[status_bit]) begin
+      error($sformatf("MIG_STATUS bit %0d not set after %0d cycles (status %h, %0d lines copied)", status_bit, limit, status,
+                      scoreboard.w_bench));
+    end
+  endtask
+
+  task automatic wait_watermark(int lines, int limit);
+    int waited;
+    waited = 0;
+    while (scoreboard.w_bench < lines && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (scoreboard.w_bench < lines) begin
+      error($sformatf("the copy reached only %0d lines, waiting for %0d", scoreboard.w_bench, lines));
+    end
+  endtask
+
+  // Read back every line of a block that the fabric wrote
+  task automatic read_written_lines(int s, int segment, int block);
+    int count;
+    int p;
+    longint base;
+    base = scoreboard.line_key(s, segment, block, 0);
+    count = 0;
+    p = 0;
+    foreach (scoreboard.line_value[key]) begin
+      if ((key >> 15) == (base >> 15)) begin
+        send_block(p, 1'b0, s, segment, block, int'(key & 32767));
+        p = (p + 1) % 4;
+        count++;
+        if (count % 64 == 0) begin
+          wait_quiet(4000);
+        end
+      end
+    end
+    wait_quiet(20000);
+    $display("read back %0d written lines of slice %0d segment %0d block %0d", count, s, segment, block);
+  endtask
+
+  function automatic real cycles_to_ns(longint cycles);
+    return real'(cycles) * period_ns;
+  endfunction
+
+  // Run: four translations per cycle on rotating permutations
+  task automatic run_workload();
+    longint start;
+    longint write_start;
+    longint finish;
+    int writes_posted;
+    int rate;
+    int entry;
+    int s;
+    int writes_done;
+    logic [27:0] value;
+    $display("workload: four ports send every cycle on rotating permutations of ports to slices and slices to channels,");
+    $display("workload: first to 12 cached blocks per slice, then to 64 blocks per slice with entry writes through AXI");
+    plan_standard();
+    for (s = 0; s < 4; s++) begin
+      plan_words(s, 96, 159);
+    end
+    initialise();
+    gen_mode = GEN_WORKLOAD;
+    gen_phase = 0;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_cycles(300);
+    start = now_cycle;
+    scoreboard.window_start = start;
+    count_ready = 1'b1;
+    $display("FIGURE workload_start_ns %0d", longint'(cycles_to_ns(start)));
+    wait_cycles(1024);
+    gen_phase = 1;
+    write_start = now_cycle;
+    writes_posted = 0;
+    while (now_cycle < write_start + 2048) begin
+      if (now_cycle % 4 == 0 && axi_write_queue.size() < 2) begin
+        s = writes_posted % 4;
+        entry = 96 + test_random.below(64);
+        value = entry_plan[s][entry];
+        value[9] = ~value[9];
+        entry_plan[s][entry] = value;
+        void'(axi_post_write(entry_address(s, entry), {4'd0, value}, 1'b0));
+        writes_posted++;
+      end
+      @(posedge clk);
+    end
+    finish = now_cycle;
+    scoreboard.window_end = finish;
+    count_ready = 1'b0;
+    $display("FIGURE workload_end_ns %0d", longint'(cycles_to_ns(finish)));
+    stop_traffic();
+    wait_quiet(4000);
+    wait_axi_idle(4000);
+    writes_done = scoreboard.table_writes_in_window;
+    rate = int'(longint'(scoreboard.translations_in_window) * 1000 / (finish - start));
+    $display("FIGURE translations_per_kcycle %0d", rate);
+    $display("FIGURE hit_latency_max %0d", scoreboard.hit_latency_max);
+    $display("FIGURE miss_latency_max %0d", scoreboard.miss_latency_max);
+    $display("FIGURE table_writes_per_kcycle %0d", int'(longint'(writes_done) * 1000 / (finish - write_start)));
+    $display("workload: %0d translations in %0d cycles; %0d requests known to hit, %0d known to miss, %0d unclassified",
+             scoreboard.translations_in_window, finish - start, scoreboard.sure_hits, scoreboard.sure_misses,
+             scoreboard.unclassified);
+    $display("workload: %0d entry writes in %0d cycles, %0d per slice per kcycle (one per 16 cycles is 62)", writes_done,
+             finish - write_start, int'(longint'(writes_done) * 250 / (finish - write_start)));
+    $display("workload: fabric ready was low in %0d, %0d, %0d and %0d cycles of the window", ready_low_cycles[0],
+             ready_low_cycles[1], ready_low_cycles[2], ready_low_cycles[3]);
+    if (rate < 4000) begin
+      error($sformatf("workload reached %0d translations per kcycle, the specification gives 4000", rate));
+    end
+    if (scoreboard.hit_latency_max > 12) begin
+      error($sformatf("hit latency reached %0d cycles, the bound is 12", scoreboard.hit_latency_max));
+    end
+    if (scoreboard.miss_latency_max > 16) begin
+      error($sformatf("miss latency reached %0d cycles, the bound is 16", scoreboard.miss_latency_max));
+    end
+    if (scoreboard.latency_max != 11) begin
+      error($sformatf("latency without contention reached %0d cycles, the interface gives 11", scoreboard.latency_max));
+    end
+    if (scoreboard.sure_hits == 0 || scoreboard.sure_misses == 0) begin
+      error("workload: the window holds no request known to hit or none known to miss");
+    end
+  endtask
+
+  // Run: ports idle and no migration
+  task automatic run_idle();
+    longint start;
+    int count_before;
+    $display("idle: after initialisation the ports stay idle and no migration runs, for idle power");
+    plan_standard();
+    initialise();
+    wait_cycles(200);
+    count_before = scoreboard.commands_total + scoreboard.faults_total;
+    start = now_cycle;
+    $display("FIGURE idle_start_ns %0d", longint'(cycles_to_ns(start)));
+    wait_cycles(2000);
+    $display("FIGURE idle_end_ns %0d", longint'(cycles_to_ns(now_cycle)));
+    if (scoreboard.commands_total + scoreboard.faults_total != count_before) begin
+      error("idle: outputs moved while the ports were idle");
+    end
+  endtask
+
+  // Run: migration under traffic
+  task automatic run_migration();
+    logic [13:0] old_block;
+    logic [13:0] new_block;
+    logic [27:0] value;
+    logic [31:0] status;
+    logic [1:0] resp;
+    int entry;
+    int neighbour;
+    $display("migration: a block of slice 2 is copied while all four ports read and write below, inside and above the window;");
+    $display("migration: back-to-back writes into the window, write data held back on the new channel, the neighbouring");
+    $display("migration: entry written during and just after the copy, and writes queued behind a stalled old channel at the start");
+    plan_standard();
+    for (int s = 0; s < 4; s++) begin
+      plan_words(s, 96, 111);
+    end
+    initialise();
+    target_slice = 2;
+    target_segment = 1;
+    target_block = 9;
+    neighbour_block = 8;
+    entry = 96 + target_block;
+    neighbour = 96 + neighbour_block;
+    old_block = media_of(target_slice, target_block);
+    new_block = new_media(3, 1);
+    scoreboard.track_block(target_slice, target_segment, target_block, old_block);
+
+    // Lines written before the copy
+    for (int i = 0; i < 48; i++) begin
+      send_block(i % 4, 1'b1, target_slice, target_segment, target_block, i * 97 % LINES);
+    end
+    wait_quiet(2000);
+
+    // Writes that pass the input before the start and wait behind a stalled old channel,
+    // queued behind writes of every slice to that channel, so that the first copy read
+    // has a chance to overtake them at the egress arbiter
+    cmd_ready_mode[old_block[13:12]] = READY_NEVER;
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (s != target_slice) begin
+          send_block(s, 1'b1, s, 1, 1 + 4 * (i % 2), 200 + i);
+        end
+      end
+    end
+    wait_cycles(20);
+    send_block(0, 1'b1, target_slice, 1, 1, 300);
+    send_block(1, 1'b1, target_slice, 1, 5, 300);
+    send_block(2, 1'b1, target_slice, 1, 13, 300);
+    send_block(3, 1'b1, target_slice, 1, 1, 301);
+    wait_cycles(8);
+    for (int i = 0; i < 4; i++) begin
+      send_block(i, 1'b1, target_slice, target_segment, target_block, i);
+    end
+    send_block(0, 1'b1, target_slice, target_segment, target_block, 100);
+    wait_cycles(40);
+    start_migration(target_slice, target_segment, target_block, old_block, new_block, entry, RESP_OKAY);
+    wait_cycles(300);
+    cmd_ready_mode[old_block[13:12]] = READY_ALWAYS;
+    wait_quiet(2000);
+
+    // Traffic during the copy
+    gen_mode = GEN_MIGRATION;
+    gen_rate = 20;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_watermark(2048, 200000);
+
+    // Refused accesses to the migrating entry and word
+    value = entry_plan[target_slice][entry];
+    entry_write(target_slice, entry, value, RESP_SLVERR);
+    word_write(target_slice, entry >> 1, entry_plan[target_slice][entry & ~1], entry_plan[target_slice][entry | 1], 32'd0,
+               RESP_SLVERR);
+    axi_write_expect(ADDR_MIG_CONTROL, 32'd1, RESP_SLVERR);
+    axi_write_expect(ADDR_MIG_CONTROL, 32'd2, RESP_SLVERR);
+
+    // Back-to-back writes into the window from all four ports
+    for (int round = 0; round < 3; round++) begin
+      int w;
+      wait_watermark(4096 + round * 4096, 200000);
+      w = scoreboard.w_bench;
+      for (int i = 0; i < 8; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (write_allowed(target_slice, target_segment, target_block, w + i * 4 + p)) begin
+            send_block(p, 1'b1, target_slice, target_segment, target_block, w + i * 4 + p);
+          end
+        end
+      end
+      wait_cycles(200);
+    end
+
+    // The neighbouring entry is written during the copy
+    value = entry_plan[target_slice][neighbour];
+    value[13:0] = media_of(target_slice, neighbour_block) ^ 14'h0200;
+    entry_plan[target_slice][neighbour] = value;
+    entry_write(target_slice, neighbour, value, RESP_OKAY);
+
+    // Write data held back on the new channel while its command ready stays high
+    wait_watermark(16384, 200000);
+    wr_ready_mode[new_block[13:12]] = READY_NEVER;
+    wait_cycles(600);
+    wr_ready_mode[new_block[13:12]] = READY_ALWAYS;
+
+    // The neighbour again as the copy ends, then the end of the migration
+    wait_watermark(LINES, 300000);
+    value[13:0] = value[13:0] ^ 14'h0100;
+    entry_plan[target_slice][neighbour] = value;
+    entry_write(target_slice, neighbour, value, RESP_OKAY);
+    wait_migration(3, 20000);
+    value[13:0] = value[13:0] ^ 14'h0080;
+    entry_plan[target_slice][neighbour] = value;
+    entry_write(target_slice, neighbour, value, RESP_OKAY);
+    stop_traffic();
+    wait_quiet(4000);
+
+    // Both entries after the rewrite
+    axi_read(entry_address(target_slice, entry), status, resp);
+    if (status[13:0] != new_block || resp != RESP_OKAY) begin
+      error($sformatf("migrated entry reads %h with response %0d, expected media block %h", status, resp, new_block));
+    end
+    axi_read_expect(entry_address(target_slice, neighbour), {4'd0, value}, RESP_OKAY);
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, 1'b0, target_slice, target_segment, neighbour_block, p);
+      send_block(p, 1'b1, target_slice, target_segment, target_block, 32000 + p);
+    end
+    wait_quiet(2000);
+    read_written_lines(target_slice, target_segment, target_block);
+    read_migration_status(status);
+    if (status[0] || !status[3] || status[2]) begin
+      error($sformatf("MIG_STATUS %h after the migration", status));
+    end
+  endtask
+
+  // Run: resets of each domain alone
+  task automatic run_resets();
+    logic [13:0] old_block;
+    logic [13:0] new_block;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int id;
+    int held_id;
+    int entry;
+    int copied_before;
+    longint start;
+    $display("resets: rst_n alone in mid-traffic with a table write outstanding and in mid-copy, copy writes cut between");
+    $display("resets: command and data, axi_rst_n alone during traffic and copying, minimum-length resets, and an access");
+    $display("resets: in the first cycle after each reset ends");
+    plan_standard();
+    for (int s = 0; s < 4; s++) begin
+      plan_words(s, 96, 111);
+      plan_words(s, 160, 163);
+      plan_words(s, 168, 171);
+    end
+    initialise();
+    target_slice = 1;
+    target_segment = 1;
+    target_block = 6;
+    neighbour_block = 7;
+    entry = 96 + target_block;
+    old_block = media_of(target_slice, target_block);
+    new_block = new_media(old_block[13:12], 2);
+    scoreboard.track_block(target_slice, target_segment, target_block, old_block);
+
+    // rst_n alone in mid-traffic, with a table write waiting for a stalled channel
+    gen_mode = GEN_RANDOM;
+    gen_rate = 60;
+    gen_phase = 0;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_cycles(600);
+    cmd_ready_mode[2] = READY_NEVER;
+    wait_cycles(20);
+    id = axi_post_write(entry_address(0, 96 + 2), {4'd0, entry_plan[0][96 + 2]}, 1'b0);
+    wait_cycles(60);
+    if (axi_results[id].issue_cycle < 0 || axi_results[id].done) begin
+      error("resets: the table write was not outstanding when the reset began");
+    end
+    $display("resets: rst_n low for 16 cycles at cycle %0d", now_cycle);
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b0;
+    end
+    clk_reset_with_access(16, held_id);
+    cmd_ready_mode[2] = READY_ALWAYS;
+    wait_axi(id);
+    if (axi_results[id].resp !== RESP_SLVERR) begin
+      error($sformatf("resets: the table write outstanding at the reset answered %0d, expected SLVERR", axi_results[id].resp));
+    end
+    wait_axi(held_id);
+    if (axi_results[held_id].resp !== RESP_OKAY) begin
+      error($sformatf("resets: the table write held over the reset answered %0d", axi_results[held_id].resp));
+    end
+    $display("resets: after rst_n the table write was accepted %0d cycles after the reset ended",
+             axi_results[held_id].issue_cycle - clk_reset_end_cycle());
+    wait_quiet(2000);
+    word_write(0, (96 + 2) >> 1, entry_plan[0][96 + 2], entry_plan[0][96 + 3], 32'd0, RESP_OKAY);
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_cycles(500);
+
+    // axi_rst_n alone during traffic
+    void'(axi_post_write(ADDR_WORD_EVEN, 32'h0123456, 1'b0));
+    void'(axi_post_read(ADDR_ID));
+    wait_cycles(1);
+    start = accepted[0] + accepted[1] + accepted[2] + accepted[3];
+    axi_reset_with_access(16);
+    if (accepted[0] + accepted[1] + accepted[2] + accepted[3] == start) begin
+      error("resets: translation stopped during the reset of axi_clk alone");
+    end
+    axi_read_expect(ADDR_WINDOW, 32'd0, RESP_OKAY);
+    axi_read_expect(ADDR_WORD_EVEN, 32'd0, RESP_OKAY);
+    wait_cycles(200);
+    stop_traffic();
+    wait_quiet(2000);
+    axi_write_expect(ADDR_WINDOW, {20'd0, WINDOW_VALUE}, RESP_OKAY);
+
+    // rst_n alone in mid-copy with writes below, inside and above the window
+    start_migration(target_slice, target_segment, target_block, old_block, new_block, entry, RESP_OKAY);
+    gen_mode = GEN_MIGRATION;
+    gen_rate = 25;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_watermark(3000, 200000);
+    $display("resets: rst_n low for 16 cycles in mid-copy at %0d lines", scoreboard.w_bench);
+    clk_reset(16);
+    wait_watermark(6000, 200000);
+
+    // axi_rst_n alone while copying
+    copied_before = scoreboard.w_bench;
+    axi_reset_with_access(16);
+    wait_cycles(400);
+    if (scoreboard.w_bench == copied_before) begin
+      error("resets: the copy stopped around the reset of axi_clk alone");
+    end
+    axi_write_expect(ADDR_WINDOW, {20'd0, WINDOW_VALUE}, RESP_OKAY);
+
+    // A copy write whose command is accepted and whose data is not
+    wait_watermark(9000, 200000);
+    wr_ready_mode[new_block[13:12]] = READY_NEVER;
+    wait_cycles(100);
+    $display("resets: rst_n low with copy write data held back, %0d beats unpaired", media_unpaired[new_block[13:12]]);
+    if (media_unpaired[new_block[13:12]] == 0) begin
+      error("resets: no copy write command was waiting for its data");
+    end
+    clk_reset(20);
+    wr_ready_mode[new_block[13:12]] = READY_ALWAYS;
+    wait_watermark(12000, 200000);
+
+    // The reverse: data accepted and its command not
+    cmd_ready_mode[new_block[13:12]] = READY_NEVER;
+    wait_cycles(100);
+    $display("resets: rst_n low with copy write commands held back, %0d beats unpaired", media_unpaired[new_block[13:12]]);
+    clk_reset(16);
+    cmd_ready_mode[new_block[13:12]] = READY_ALWAYS;
+
+    // Copy reads in flight at a reset
+    wait_watermark(15000, 200000);
+    rd_valid_mode[old_block[13:12]] = READY_NEVER;
+    wait_cycles(60);
+    $display("resets: rst_n low with %0d copy read beats owed", media_reads_owed[old_block[13:12]]);
+    clk_reset(16);
+    rd_valid_mode[old_block[13:12]] = READY_ALWAYS;
+
+    wait_watermark(LINES, 400000);
+    wait_migration(3, 20000);
+    stop_traffic();
+    wait_quiet(4000);
+    if (media_unpaired[new_block[13:12]] != 0 || media_reads_owed[old_block[13:12]] != 0) begin
+      error($sformatf("resets: after the migration the media ports hold %0d unpaired halves and %0d owed read beats",
+                      media_unpaired[new_block[13:12]], media_reads_owed[old_block[13:12]]));
+    end
+    read_written_lines(target_slice, target_segment, target_block);
+    axi_read(ADDR_STATUS, data, resp);
+    if (data[0] !== 1'b0) begin
+      error($sformatf("resets: STATUS reads %h after the resets", data));
+    end
+  endtask
+
+  // rst_n alone with requests and a table write offered for the first cycle after it
+  task automatic clk_reset_with_access(int cycles, output int id);
+    int read_id;
+    int count_before [4];
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    report_first_accept = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      count_before[p] = accepted[p];
+      send_block(p, p[0], (p + 1) % 4, 1, p + 4, 7);
+    end
+    id = axi_post_write(entry_address(3, 96 + 1), {4'd0, entry_plan[3][96 + 1]}, 1'b0);
+    read_id = axi_post_read(ADDR_STATUS);
+    repeat (cycles - 4) @(negedge clk);
+    rst_n = 1'b1;
+    if (!axi_results[read_id].done || axi_results[read_id].rdata[0] !== 1'b1) begin
+      error($sformatf("resets: STATUS read during the reset of clk gave %h (done %0d)", axi_results[read_id].rdata,
+                      axi_results[read_id].done));
+    end
+    if (axi_results[id].issue_cycle >= 0) begin
+      error("resets: a table write was accepted while clk was in reset");
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (accepted[p] != count_before[p]) begin
+        error($sformatf("resets: port %0d accepted a request during the reset", p));
+      end
+    end
+  endtask
+
+  function automatic longint clk_reset_end_cycle();
+    return scoreboard.last_reset_end;
+  endfunction
+
+  // axi_rst_n alone with a read offered for the first axi_clk cycle after it
+  task automatic axi_reset_with_access(int cycles);
+    int id;
+    longint released;
+    @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    repeat (cycles) begin
+      @(posedge axi_clk);
+    end
+    id = axi_post_read(ADDR_ID);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    released = now_cycle;
+    wait_axi(id);
+    if (axi_results[id].dropped || axi_results[id].rdata !== ID_VALUE) begin
+      error($sformatf("resets: the ID read just after the reset of axi_clk returned %h", axi_results[id].rdata));
+    end
+    $display("resets: after axi_rst_n the first read was accepted %0d cycles after the reset ended",
+             axi_results[id].issue_cycle - released);
+  endtask
+
+  // Run: fault codes, their order, ECC and media block reuse
+  task automatic run_faults();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [13:0] old_block;
+    logic [13:0] new_block;
+    logic [27:0] value;
+    int id;
+    int entry;
+    $display("faults: every fault code and their order, write permission on hits and misses, single and double errors by");
+    $display("faults: injection, a double error beside a migrating entry with repair and retry, and media block reuse");
+    plan_standard();
+    for (int s = 0; s < 4; s++) begin
+      plan_words(s, 96, 111);
+    end
+    plan_words(0, 160, 163);
+    plan_words(0, 168, 175);
+    plan_words(0, 4094, 4095);
+    plan_words(0, 0, 1);
+    plan_words(0, 1400, 1401);
+    initialise();
+
+    // Window, directory and count
+    send(0, header_from(0, 1'b0, source_of(0), fabric_address(WINDOW_VALUE ^ 12'h800, 1, 0, 1, 0, 0)));
+    send(1, header_from(1, 1'b1, source_of(1), fabric_address(12'h000, 0, 0, 0, 0, 0)));
+    send_block(2, 1'b0, 0, 0, 3, 0);
+    send_block(3, 1'b1, 0, 6, 0, 0);
+    send_block(0, 1'b0, 0, 1, 64, 0);
+    send_block(1, 1'b0, 0, 2, 4, 0);
+    send_block(2, 1'b0, 0, 4, 0, 0);
+    send_block(3, 1'b0, 0, 4, 2, 0);
+    send_block(0, 1'b0, 0, 4, 3, 0);
+    wait_quiet(1000);
+
+    // Entry valid, owner and write permission, on misses and then on hits
+    for (int round = 0; round < 2; round++) begin
+      send_block(0, 1'b0, 0, 3, 0, round);
+      send_block(1, 1'b0, 0, 3, 1, round);
+      send(2, header_from(2, 1'b0, 12'h123, fabric_address(WINDOW_VALUE, 3, 0, 1, round, 0)));
+      send_block(3, 1'b1, 0, 3, 2, round);
+      send_block(0, 1'b0, 0, 3, 2, round);
+      send_block(1, 1'b1, 0, 2, 1, round);
+      send_block(2, 1'b0, 0, 2, 1, round);
+      send_block(3, 1'b1, 0, 3, 3, round);
+      wait_quiet(1000);
+      send(0, header_from(0, 1'b1, 12'h123, fabric_address(WINDOW_VALUE, 3, 0, 1, round, 0)));
+      send(1, header_from(1, 1'b0, 12'h456, fabric_address(WINDOW_VALUE, 3, 0, 1, round, 0)));
+      send_block(2, 1'b1, 0, 2, 2, round);
+      send_block(3, 1'b1, 0, 3, 2, round);
+      wait_quiet(1000);
+    end
+
+    // Single error: the first lookup after the write is a miss and reports the correction.
+    // WORD_EVEN and WORD_ODD keep the last word written.
+    axi_read(ADDR_ECC_CORRECTED, count_before, resp);
+    word_write(0, 87, entry_plan[0][174], entry_plan[0][175], 32'h0000_0045, RESP_OKAY);
+    axi_read_expect(ADDR_ECC_INJECT, 32'd0, RESP_OKAY);
+    axi_read_expect(ADDR_WORD_EVEN, {4'd0, entry_plan[0][174]}, RESP_OKAY);
+    axi_read_expect(ADDR_WORD_ODD, {4'd0, entry_plan[0][175]}, RESP_OKAY);
+    id = scoreboard.corrected_seen;
+    send_block(0, 1'b0, 0, 3, 6, 0);
+    wait_quiet(1000);
+    if (scoreboard.corrected_seen != id + 1) begin
+      error("faults: the first lookup of a word with one flipped bit did not set the corrected flag");
+    end
+    axi_read(ADDR_ECC_CORRECTED, count_after, resp);
+    if (count_after != count_before + 1) begin
+      error($sformatf("faults: ECC_CORRECTED of slice 0 went from %0d to %0d after one corrected lookup", count_before, count_after));
+    end
+    axi_read_expect(entry_address(0, 174), {4'd0, entry_plan[0][174]}, RESP_OKAY);
+    axi_read_expect(entry_address(0, 175), {4'd0, entry_plan[0][175]}, RESP_OKAY);
+
+    // A flipped check bit, then an entry write that clears it and injects a data bit
+    word_write(0, 87, entry_plan[0][174], entry_plan[0][175], 32'h0000_007C, RESP_OKAY);
+    send_block(1, 1'b0, 0, 3, 7, 0);
+    wait_quiet(1000);
+    axi_write_expect(ADDR_ECC_INJECT, 32'h0000_0050, RESP_OKAY);
+    entry_write(0, 175, entry_plan[0][175], RESP_OKAY);
+    send_block(2, 1'b0, 0, 3, 7, 1);
+    send_block(3, 1'b0, 0, 3, 6, 1);
+    wait_quiet(1000);
+    word_write(0, 87, entry_plan[0][174], entry_plan[0][175], 32'd0, RESP_OKAY);
+
+    // Double error: every lookup faults and counts, reads and entry writes are refused
+    axi_read(ADDR_ECC_UNCORRECTABLE, count_before, resp);
+    word_write(0, 86, entry_plan[0][172], entry_plan[0][173], 32'h0000_4A43, RESP_OKAY);
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, 1'b0, 0, 3, 4 + (p % 2), p);
+    end
+    wait_quiet(1000);
+    axi_read(ADDR_ECC_UNCORRECTABLE, count_after, resp);
+    if (count_after != count_before + 4) begin
+      error($sformatf("faults: ECC_UNCORRECTABLE of slice 0 went from %0d to %0d after four uncorrectable lookups", count_before, count_after));
+    end
+    axi_read_expect(entry_address(0, 173), 32'd0, RESP_SLVERR);
+    axi_write_expect(ADDR_TABLE_ERROR, 32'hF, RESP_OKAY);
+    axi_read_expect(ADDR_TABLE_ERROR, 32'd0, RESP_OKAY);
+    entry_write(0, 173, entry_plan[0][173], RESP_SLVERR);
+    axi_read_expect(ADDR_TABLE_ERROR, 32'd1, RESP_OKAY);
+    axi_write_expect(ADDR_TABLE_ERROR, 32'd1, RESP_OKAY);
+    axi_read_expect(ADDR_TABLE_ERROR, 32'd0, RESP_OKAY);
+    word_write(0, 86, entry_plan[0][172], entry_plan[0][173], 32'd0, RESP_OKAY);
+    send_block(0, 1'b0, 0, 3, 4, 9);
+    send_block(1, 1'b0, 0, 3, 5, 9);
+    wait_quiet(1000);
+
+    // Order of faults: a write to a segment that is not writable, on a word with a double error
+    word_write(0, 700, entry_plan[0][1400], entry_plan[0][1401], 32'h0000_4241, RESP_OKAY);
+    send_block(2, 1'b1, 0, 7, 0, 0);
+    send_block(3, 1'b0, 0, 7, 1, 0);
+    wait_quiet(1000);
+    word_write(0, 700, entry_plan[0][1400], entry_plan[0][1401], 32'd0, RESP_OKAY);
+    send_block(2, 1'b1, 0, 7, 0, 1);
+    send_block(3, 1'b0, 0, 7, 1, 1);
+    wait_quiet(1000);
+
+    // Register map edges
+    axi_read_expect(ADDR_ID, ID_VALUE, RESP_OKAY);
+    axi_read_expect(18'h200F0, 32'd0, RESP_OKAY);
+    axi_read_expect(18'h11000, 32'd0, RESP_DECERR);
+    axi_read_expect(18'h30000, 32'd0, RESP_DECERR);
+    axi_write_expect(18'h20100, 32'd1, RESP_DECERR);
+    axi_write_expect(18'h200F0, 32'd1, RESP_OKAY);
+    axi_read_expect(ADDR_WINDOW, {20'd0, WINDOW_VALUE}, RESP_OKAY);
+
+    // Media block reuse: the response to a remapping write waits for the commands queued on the old block
+    cmd_ready_mode[0] = READY_NEVER;
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, p[0], 2, 1, 4, p);
+    end
+    wait_cycles(30);
+    value = entry_plan[2][96 + 4];
+    value[13:0] = media_of(2, 5);
+    entry_plan[2][96 + 4] = value;
+    id = axi_post_write(entry_address(2, 96 + 4), {4'd0, value}, 1'b0);
+    wait_cycles(300);
+    if (axi_results[id].done) begin
+      error("faults: a table write was answered while commands with the old translation were still queued");
+    end
+    cmd_ready_mode[0] = READY_ALWAYS;
+    wait_axi(id);
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, p[0], 2, 1, 4, p + 8);
+    end
+    wait_quiet(1000);
+
+    // A double error beside a migrating entry, repaired by WORD_WRITE, then retry
+    entry = 96 + 3;
+    old_block = media_of(1, 3);
+    new_block = new_media(2, 3);
+    scoreboard.track_block(1, 1, 3, old_block);
+    target_slice = 1;
+    target_segment = 1;
+    target_block = 3;
+    neighbour_block = 2;
+    start_migration(1, 1, 3, old_block, new_block, entry, RESP_OKAY);
+    gen_mode = GEN_MIGRATION;
+    gen_rate = 10;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_watermark(4096, 200000);
+    stop_traffic();
+    wait_quiet(2000);
+    axi_write_expect(ADDR_ECC_INJECT, 32'h0000_5C4A, RESP_OKAY);
+    entry_write(1, entry - 1, entry_plan[1][entry - 1], RESP_OKAY);
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, 1'b0, 1, 1, 3, p * 5000);
+      send_block(p, 1'b0, 1, 1, 2, p);
+    end
+    wait_quiet(1000);
+    wait_watermark(LINES, 300000);
+    wait_migration(2, 20000);
+    read_migration_status(data);
+    if (!data[0] || data[3]) begin
+      error($sformatf("faults: MIG_STATUS %h after the rewrite met an uncorrectable word", data));
+    end
+    axi_read(ADDR_TABLE_ERROR, data, resp);
+    $display("faults: TABLE_ERROR reads %h while the migration is stopped on the uncorrectable word", data);
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, 1'b0, 1, 1, 3, p * 8000 + 1);
+    end
+    wait_quiet(1000);
+    word_write(1, entry >> 1, entry_plan[1][entry - 1], entry_plan[1][entry], 32'd0, RESP_OKAY);
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, 1'b0, 1, 1, 3, p * 8000 + 2);
+      send_block(p, 1'b0, 1, 1, 2, p + 4);
+    end
+    wait_quiet(1000);
+    axi_write_expect(ADDR_MIG_CONTROL, 32'd2, RESP_OKAY);
+    wait_migration(3, 20000);
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, 1'b0, 1, 1, 3, p * 8000 + 3);
+      send_block(p, 1'b1, 1, 1, 3, p * 8000 + 4);
+    end
+    wait_quiet(1000);
+    read_written_lines(1, 1, 3);
+  endtask
+
+  // Run: random back-pressure, and one port sending to the three other slices
+  task automatic run_backpressure();
+    int count_before;
+    longint start;
+    int rate;
+    $display("backpressure: random ready on every media and fabric response port and random read data during a copy;");
+    $display("backpressure: then each port alone sends to the three other slices while its own slice is idle");
+    plan_standard();
+    for (int s = 0; s < 4; s++) begin
+      plan_words(s, 96, 111);
+      plan_words(s, 160, 163);
+      plan_words(s, 168, 171);
+    end
+    initialise();
+    target_slice = 3;
+    target_segment = 1;
+    target_block = 5;
+    scoreboard.track_block(3, 1, 5, media_of(3, 5));
+    start_migration(3, 1, 5, media_of(3, 5), new_media(0, 4), 96 + 5, RESP_OKAY);
+    set_media_ready(READY_RANDOM);
+    for (int p = 0; p < 4; p++) begin
+      rsp_ready_mode[p] = READY_RANDOM;
+    end
+    ready_percent = 50;
+    gen_mode = GEN_RANDOM;
+    gen_phase = 1;
+    gen_rate = 70;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_cycles(6000);
+    stop_traffic();
+    wait_quiet(6000);
+    set_media_ready(READY_ALWAYS);
+    for (int p = 0; p < 4; p++) begin
+      rsp_ready_mode[p] = READY_ALWAYS;
+    end
+    $display("backpressure: %0d commands and %0d faults, %0d lines copied", scoreboard.commands_total,
+             scoreboard.faults_total, scoreboard.w_bench);
+
+    // One port to the other three slices
+    gen_mode = GEN_SIDE;
+    for (int p = 0; p < 4; p++) begin
+      side_port = p;
+      gen_enable[p] = 1'b1;
+      wait_cycles(50);
+      count_before = accepted[p];
+      start = now_cycle;
+      wait_cycles(400);
+      rate = int'(longint'(accepted[p] - count_before) * 1000 / (now_cycle - start));
+      gen_enable[p] = 1'b0;
+      wait_quiet(1000);
+      $display("backpressure: port %0d alone reached %0d requests per kcycle to the other three slices", p, rate);
+      if (rate < 990) begin
+        error($sformatf("backpressure: port %0d sent only %0d requests per kcycle while its own slice was idle", p, rate));
+      end
+    end
+    stop_traffic();
+  endtask
+
+  // Runs: every lookup misses, with table writes that take lookup slots
+  task automatic run_stream(bit directory_writes);
+    longint start;
+    longint finish;
+    int writes_posted;
+    int rate;
+    int expected;
+    int writes;
+    int s;
+    int e;
+    int k;
+    string name;
+    name = directory_writes ? "dirwrite" : "onebank";
+    if (directory_writes) begin
+      $display("dirwrite: every lookup misses (72 blocks cycled per slice) while directory words are written");
+    end else begin
+      $display("onebank: every lookup misses on bank 0 (72 blocks cycled per slice) while entries of that bank are written");
+    end
+    plan_standard();
+    for (s = 0; s < 4; s++) begin
+      stream_blocks[s].delete();
+      for (int b = 0; b < 512 && stream_blocks[s].size() < 64; b++) begin
+        if (((200 + b) >> 1) % 8 == 0) begin
+          stream_blocks[s].push_back((5 << 9) | b);
+        end
+      end
+      for (int b = 0; b < 512 && stream_blocks[s].size() < 72; b++) begin
+        if (((712 + b) >> 1) % 8 == 0) begin
+          stream_blocks[s].push_back((8 << 9) | b);
+        end
+      end
+      for (int i = 0; i < stream_blocks[s].size(); i += 2) begin
+        e = ((stream_blocks[s][i] >> 9) == 5 ? 200 : 712) + (stream_blocks[s][i] & 511);
+        word_plan.push_back(s * 2048 + (e >> 1));
+      end
+      stream_position[s] = 0;
+    end
+    initialise();
+    gen_mode = GEN_STREAM;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_cycles(400);
+    start = now_cycle;
+    scoreboard.window_start = start;
+    writes_posted = 0;
+    while (now_cycle < start + 3000) begin
+      if (now_cycle % 4 == 0 && axi_write_queue.size() < 2) begin
+        s = writes_posted % 4;
+        if (directory_writes) begin
+          k = (writes_posted / 4) % 2 == 0 ? 5 : 8;
+          void'(axi_post_write(directory_address(s, k), dir_plan[s][k], 1'b0));
+        end else begin
+          int b;
+          b = stream_blocks[s][test_random.below(stream_blocks[s].size())];
+          e = ((b >> 9) == 5 ? 200 : 712) + (b & 511);
+          void'(axi_post_write(entry_address(s, e), {4'd0, entry_plan[s][e]}, 1'b0));
+        end
+        writes_posted++;
+      end
+      @(posedge clk);
+    end
+    finish = now_cycle;
+    scoreboard.window_end = finish;
+    stop_traffic();
+    wait_quiet(4000);
+    wait_axi_idle(4000);
+    writes = scoreboard.table_writes_in_window;
+    rate = int'(longint'(scoreboard.translations_in_window) * 1000 / (finish - start));
+    expected = 4000 - int'(longint'(writes) * (directory_writes ? 1 : 2) * 1000 / (finish - start));
+    if (directory_writes) begin
+      $display("FIGURE dirwrite_translations_per_kcycle %0d", rate);
+    end else begin
+      $display("FIGURE onebank_translations_per_kcycle %0d", rate);
+    end
+    $display("%s: %0d table writes in %0d cycles, %0d per slice per kcycle; at one write per 16 cycles the rate is %0d",
+             name, writes, finish - start, int'(longint'(writes) * 250 / (finish - start)), directory_writes ? 3750 : 3500);
+    $display("%s: the slots of the writes made leave %0d translations per kcycle", name, expected);
+    if (rate < expected - 20) begin
+      error($sformatf("%s reached %0d translations per kcycle, the writes made leave %0d", name, rate, expected));
+    end
+  endtask
+
+  // Run: table writes at the highest rate and with four outstanding
+  task automatic run_tablewrites();
+    int ids [$];
+    int e;
+    logic [27:0] value;
+    $display("tablewrites: back-to-back entry writes to one slice, the same word and entry twice, four writes outstanding");
+    $display("tablewrites: to four slices, directory remapping under traffic; every request after a response sees the write");
+    plan_standard();
+    for (int s = 0; s < 4; s++) begin
+      plan_words(s, 96, 127);
+      plan_words(s, 160, 163);
+      plan_words(s, 168, 171);
+    end
+    initialise();
+    gen_mode = GEN_RANDOM;
+    gen_phase = 0;
+    gen_rate = 80;
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    wait_cycles(200);
+
+    // Back-to-back writes to slice 1, with pairs in one word and one entry twice
+    for (int i = 0; i < 24; i++) begin
+      e = 96 + (i < 16 ? i : 2 * (i - 16));
+      value = entry_plan[1][e];
+      value[13:0] = {value[13:12], 2'd1, 10'(10'h200 + i)};
+      entry_plan[1][e] = value;
+      ids.push_back(axi_post_write(entry_address(1, e), {4'd0, value}, 1'b0));
+    end
+    foreach (ids[i]) begin
+      wait_axi(ids[i]);
+      if (axi_results[ids[i]].resp !== RESP_OKAY) begin
+        error($sformatf("tablewrites: back-to-back write %0d answered %0d", i, axi_results[ids[i]].resp));
+      end
+    end
+    $display("tablewrites: 24 back-to-back writes to slice 1 answered from cycle %0d to %0d",
+             axi_results[ids[0]].done_cycle, axi_results[ids[23]].done_cycle);
+    ids.delete();
+
+    // As many writes outstanding as the interface allows, to four slices, and one more held back
+    axi_outstanding_peak = 0;
+    axi_max_outstanding = 2 * WRITES_OUTSTANDING;
+    for (int i = 0; i < 3 * WRITES_OUTSTANDING; i++) begin
+      e = 100 + i;
+      value = entry_plan[i % 4][e];
+      value[13:0] = value[13:0] ^ 14'h0040;
+      entry_plan[i % 4][e] = value;
+      ids.push_back(axi_post_write(entry_address(i % 4, e), {4'd0, value}, 1'b0));
+    end
+    foreach (ids[i]) begin
+      wait_axi(ids[i]);
+    end
+    axi_max_outstanding = WRITES_OUTSTANDING;
+    $display("tablewrites: %0d writes were outstanding at most", axi_outstanding_peak);
+    if (axi_outstanding_peak < WRITES_OUTSTANDING) begin
+      error($sformatf("tablewrites: only %0d writes were ever outstanding, the interface allows %0d", axi_outstanding_peak,
+                      WRITES_OUTSTANDING));
+    end
+    if (axi_outstanding_peak > WRITES_OUTSTANDING) begin
+      error($sformatf("tablewrites: %0d writes were accepted outstanding, the interface allows %0d", axi_outstanding_peak,
+                      WRITES_OUTSTANDING));
+    end
+
+    // Directory remapping under traffic
+    for (int s = 0; s < 4; s++) begin
+      dir_plan[s][1] = directory_word(1'b1, 1'b1, 96, 32);
+      void'(axi_post_write(directory_address(s, 1), dir_plan[s][1], 1'b0));
+    end
+    wait_axi_idle(4000);
+    wait_cycles(400);
+    for (int s = 0; s < 4; s++) begin
+      dir_plan[s][1] = directory_word(1'b1, 1'b1, 96, 64);
+      void'(axi_post_write(directory_address(s, 1), dir_plan[s][1], 1'b0));
+    end
+    wait_axi_idle(4000);
+    wait_cycles(400);
+    stop_traffic();
+    wait_quiet(4000);
+
+    // Every write took effect
+    for (int s = 0; s < 4; s++) begin
+      for (e = 96; e < 128; e++) begin
+        axi_read_expect(entry_address(s, e), {4'd0, entry_plan[s][e]}, RESP_OKAY);
+      end
+      axi_read_expect(directory_address(s, 1), dir_plan[s][1], RESP_OKAY);
+    end
+  endtask
+
+  // Run: seeded random mix of traffic, table writes, back-pressure and a migration
+  task automatic run_random();
+    logic [27:0] value;
+    int s;
+    int e;
+    int pick;
+    int start_step;
+    $display("random: seeded mix of traffic over mapped and faulting blocks, entry and directory writes, injected");
+    $display("random: single errors, back-pressure phases, resets of clk alone and a migration (seed %0d)", run_seed);
+    plan_standard();
+    for (s = 0; s < 4; s++) begin
+      plan_words(s, 96, 111);
+      plan_words(s, 160, 163);
+      plan_words(s, 168, 171);
+    end
+    initialise();
+    target_slice = test_random.below(4);
+    target_segment = 1;
+    target_block = test_random.below(16);
+    scoreboard.track_block(target_slice, 1, target_block, media_of(target_slice, target_block));
+    gen_mode = GEN_RANDOM;
+    gen_phase = 1;
+    gen_rate = 30 + test_random.below(60);
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = 1'b1;
+    end
+    start_step = 2 + test_random.below(10);
+    for (int step = 0; step < 60; step++) begin
+      pick = test_random.below(100);
+      if (step == start_step) begin
+        start_migration(target_slice, 1, target_block, media_of(target_slice, target_block),
+                        new_media(test_random.below(4), 5), 96 + target_block, RESP_OKAY);
+      end else if (pick < 35) begin
+        s = test_random.below(4);
+        e = 96 + test_random.below(16);
+        if (!(s == target_slice && e == 96 + target_block)) begin
+          value = entry_plan[s][e];
+          value[9:0] = 10'(test_random.below(1024));
+          value[26] = test_random.chance(80);
+          value[25:14] = test_random.chance(80) ? 12'hFFF : source_of(test_random.below(4));
+          entry_plan[s][e] = value;
+          if (test_random.chance(15)) begin
+            void'(axi_post_write(ADDR_ECC_INJECT, 32'h40 | 32'(test_random.below(64)), 1'b0));
+          end
+          void'(axi_post_write(entry_address(s, e), {4'd0, value}, 1'b0));
+        end
+      end else if (pick < 45) begin
+        s = test_random.below(4);
+        dir_plan[s][2] = directory_word(test_random.chance(80), 1'b0, 160, 1 + test_random.below(4));
+        void'(axi_post_write(directory_address(s, 2), dir_plan[s][2], 1'b0));
+      end else if (pick < 60) begin
+        set_media_ready(test_random.chance(50) ? READY_RANDOM : READY_ALWAYS);
+        for (int p = 0; p < 4; p++) begin
+          rsp_ready_mode[p] = test_random.chance(50) ? READY_RANDOM : READY_ALWAYS;
+        end
+        ready_percent = 30 + test_random.below(70);
+      end else if (pick < 64) begin
+        wait_axi_idle(4000);
+        clk_reset(16 + test_random.below(8));
+        wait_cycles(20);
+      end else begin
+        gen_rate = 10 + test_random.below(90);
+      end
+      wait_cycles(100 + test_random.below(400));
+    end
+    stop_traffic();
+    set_media_ready(READY_ALWAYS);
+    for (int p = 0; p < 4; p++) begin
+      rsp_ready_mode[p] = READY_ALWAYS;
+    end
+    wait_quiet(8000);
+    wait_axi_idle(8000);
+    $display("random: %0d commands, %0d faults, %0d requests lost to resets, %0d lines copied", scoreboard.commands_total,
+             scoreboard.faults_total, scoreboard.dropped_total, scoreboard.w_bench);
+  endtask
+
+  // Test selection and the verdict
+  initial begin
+    string test;
+    longint unsigned seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      run_seed = seed;
+    end
+    scoreboard = new();
+    test_random = new(run_seed * 7919 + 17);
+    for (int p = 0; p < 4; p++) begin
+      port_random[p] = new(run_seed * 104729 + 64'(p) * 31 + 1);
+    end
+    case (test)
+      "migration", "resets", "faults": watchdog_limit = 1500000;
+      default: watchdog_limit = 200000;
+    endcase
+    power_on();
+    case (test)
+      "workload": run_workload();
+      "idle": run_idle();
+      "migration": run_migration();
+      "resets": run_resets();
+      "faults": run_faults();
+      "backpressure": run_backpressure();
+      "onebank": run_stream(1'b0);
+      "dirwrite": run_stream(1'b1);
+      "tablewrites": run_tablewrites();
+      "random": run_random();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+    stop_traffic();
+    wait_quiet(8000);
+    wait_axi_idle(8000);
+    if (scoreboard.unknown_skipped > 0) begin
+      error($sformatf("%0d requests used table words that the bench had not initialised", scoreboard.unknown_skipped));
+    end
+    $display("%s: %0d commands, %0d faults, %0d line data checks, %0d cycles, %0d errors", test, scoreboard.commands_total,
+             scoreboard.faults_total, scoreboard.data_checks, now_cycle, error_count);
+    $display("FIGURE cycles %0d", now_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule

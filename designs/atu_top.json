@@ -13,6 +13,7 @@
   "rtl/slice/atu_slice_cache.sv",
   "rtl/slice/atu_slice_drain.sv",
   "rtl/slice/atu_slice_queue.sv",
+  "rtl/slice/atu_slice_response.sv",
   "rtl/slice/atu_slice_steer.sv",
   "rtl/slice/atu_slice_table.sv",
   "rtl/top/atu_axil_slave.sv",
@@ -31,7 +32,8 @@
   "rtl/top/atu_top.sv",
   "rtl/top/atu_xbar_arbiter.sv",
   "rtl/top/atu_xbar_channel.sv",
-  "rtl/top/atu_xbar_merge.sv"
+  "rtl/top/atu_xbar_merge.sv",
+  "rtl/top/atu_xbar_queue.sv"
  ],
  "inc": [],
  "clocks": [
@@ -71,8 +73,19 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=idle",
+   "+test=migration",
+   "+test=resets",
+   "+test=faults",
+   "+test=backpressure",
+   "+test=onebank",
+   "+test=dirwrite",
+   "+test=tablewrites",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "tb/atu_ref_model.sv",

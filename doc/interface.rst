@@ -153,8 +153,9 @@ Bits      Field          Use
 
 Entries ``2k`` and ``2k+1`` share word ``k``, stored with 8 check bits of a (64,56) SEC-DED
 code. Word bits 27:0 hold the even entry, 55:28 the odd entry and 63:56 the check bits. A
-single-bit error is corrected on every read and counted. The stored word is not repaired by
-a lookup.
+single-bit error is corrected on every read. Errors found by lookups are counted
+(``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``), and those found by table reads and
+read-modify-writes are not. The stored word is not repaired by a lookup.
 
 Translation
 -----------
@@ -259,7 +260,7 @@ Register map
 
 The AXI4-Lite slave decodes 18 address bits. Reads and writes are 32 bits wide. Responses
 are ``OKAY`` (0), ``SLVERR`` (2) or ``DECERR`` (3) for an address outside the map. Up to
-four writes are outstanding. Responses come back in the order of the write addresses.
+eight writes are outstanding. Responses come back in the order of the write addresses.
 
 =================  ===========================  ======  =======================================
 Address            Name                         Access  Contents
@@ -318,15 +319,20 @@ at its media port. Writes to one slice are at least 16 ``clk`` cycles apart.
 Resets
 ------
 
-Each reset must be held for at least 16 cycles of its clock. The ports behind a domain in
-reset accept nothing: every ready of that domain is low and every valid is low.
+Each reset must be held for at least 16 cycles of its clock. Both resets are registered on
+their way in (``rst_n`` once at the top and once more in each slice), so a reset takes hold by
+the third rising edge of its clock at which it is low. A transfer at the first two such edges
+is made as in normal operation, and what it carried is then dropped by the reset. From the
+third edge until the reset ends, the ports behind the domain accept nothing: every ready of
+that domain is low and every valid is low. After the reset rises, a port may stay closed for
+up to three more edges of its clock before it opens.
 
 =========================  ========================================================================
 Reset                      Effect
 =========================  ========================================================================
 both together              Everything is cleared, the migration state included. SRAM contents are
                            undefined until software writes them.
-``rst_n`` alone            Pipelines, queues and caches are emptied. The SRAM contents and the
+``rst_n`` alone            Pipelines, queues, caches and the ECC counters are cleared. The SRAM contents and the
                            migration state (``active``, the block, both media blocks and ``W``)
                            are kept. A copy pauses, reads in flight are dropped, ``R`` returns to
                            ``W`` (or past the last line whose write command or data was

@@ -214,7 +214,7 @@ double-bit error. Software uses ``WORD_WRITE`` (``TBL_WR_WORD``) for both (SR-1)
 The control block sends an operation to a slice only after the slice has answered the
 previous one, and spaces the writes to one slice at least 16 cycles apart (SR-4). Operations
 to different slices may be outstanding together. The copy engine's rewrite goes ahead of
-software's operations. Up to four AXI writes are outstanding, and their responses return in
+software's operations. Up to eight AXI writes are outstanding, and their responses return in
 the order of the write addresses.
 
 Slots

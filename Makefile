@@ -26,9 +26,11 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.sdc
 endef
 
-.PHONY: synth-slice floorplan-slice place-slice early-slice equiv-slice image-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice
+.PHONY: views-slice handoff handoff-slice early-slice equiv-slice image-slice
+.PHONY: check-floorplan-slice check-floorplan-bad-slice floorplan-case
 
-.PHONY: ci-flow clean-slice clean-top FORCE
+.PHONY: ci ci-flow clean-slice clean-top FORCE
 
 # The list of sources is a prerequisite too, so a new file starts synthesis.
 %/sources.txt: FORCE
@@ -38,11 +40,24 @@ endef
 # Slice
 SLICE_BUILD := $(BUILD)/atu_slice
 SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/atu_slice/base
+SLICE_REPORTS := $(SLICE_BUILD)/orfs/reports/asap7/atu_slice/base
 SLICE_SDC := constraints/atu_slice_func.sdc
-SLICE_FLOORPLAN_SCRIPTS := flow/atu_slice/config.mk flow/atu_slice/outline.tcl \
+SLICE_CONFIG := flow/atu_slice/config.mk
+SLICE_FLOORPLAN_SCRIPTS := flow/atu_slice/floorplan.mk flow/atu_slice/outline.tcl \
   flow/atu_slice/scan_swap.tcl flow/atu_slice/macros.tcl flow/atu_slice/tapcell.tcl \
-  flow/atu_slice/pdn.tcl
-SLICE_PLACE_SCRIPTS := flow/atu_slice/scan_stitch.tcl flow/atu_slice/pins.tcl
+  flow/atu_slice/pdn.tcl flow/atu_slice/pdn_pins.tcl
+SLICE_PLACE_SCRIPTS := flow/atu_slice/place.mk flow/atu_slice/scan_stitch.tcl flow/atu_slice/pins.tcl
+SLICE_CTS_SCRIPTS := flow/atu_slice/cts.mk flow/atu_slice/cts_pre.tcl flow/atu_slice/cts_post.tcl
+SLICE_ROUTE_SCRIPTS := flow/atu_slice/route.mk flow/atu_slice/grt_pre.tcl
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_CORNERS := slow fast typical
+
+# Report of one stage of the slice: $(1) stage, $(2) database, $(3) constraints,
+# $(4) further settings
+define report_slice
+$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_$(1) \
+  REPORT_STAGE=$(1) REPORT_ODB=$(2) REPORT_SDC=$(3) REPORT_DIR=$(SLICE_BUILD)/reports $(4)
+endef
 
 synth-slice: $(SLICE_BUILD)/synth.v
 
@@ -58,23 +73,113 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC)
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	cp $(SLICE_BUILD)/synth.v $@
 
+# Each stage keeps its database and starts again only when its own scripts
+# or an earlier stage change.
 floorplan-slice: $(SLICE_BUILD)/floorplan.done
 
-$(SLICE_BUILD)/floorplan.done: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_SCRIPTS)
-	rm -f $(SLICE_RESULTS)/[2-6]_*
+$(SLICE_BUILD)/floorplan.done: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_CONFIG) $(SLICE_FLOORPLAN_SCRIPTS)
+	rm -f $(SLICE_RESULTS)/[2-6]_* $(SLICE_BUILD)/*.done
 	$(call flow_of,atu_slice) floorplan
 	touch $@
 
 place-slice: $(SLICE_BUILD)/place.done
 
-$(SLICE_BUILD)/place.done: $(SLICE_BUILD)/floorplan.done $(SLICE_PLACE_SCRIPTS) flow/report_place.tcl
+$(SLICE_BUILD)/place.done: $(SLICE_BUILD)/floorplan.done $(SLICE_PLACE_SCRIPTS) flow/report_stage.tcl
 	rm -f $(SLICE_RESULTS)/[3-6]_*
 	$(call flow_of,atu_slice) place
 	$(call flow_of,atu_slice) 3_place.odb.def
 	cp $(SLICE_RESULTS)/3_place.odb.def $(SLICE_BUILD)/placed.def
-	$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
-	  REPORT_ODB=$(SLICE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_BUILD)
+	$(call report_slice,place,3_place.odb,3_place.sdc)
 	touch $@
+
+cts-slice: $(SLICE_BUILD)/cts.done
+
+$(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/place.done $(SLICE_CTS_SCRIPTS)
+	rm -f $(SLICE_RESULTS)/[4-6]_*
+	$(call flow_of,atu_slice) cts
+	$(call report_slice,cts,4_cts.odb,4_cts.sdc)
+	touch $@
+
+grt-slice: $(SLICE_BUILD)/grt.done
+
+$(SLICE_BUILD)/grt.done: $(SLICE_BUILD)/cts.done $(SLICE_ROUTE_SCRIPTS)
+	rm -f $(SLICE_RESULTS)/[5-6]_* $(SLICE_REPORTS)/congestion*
+	$(call flow_of,atu_slice) grt
+	$(call report_slice,grt,5_1_grt.odb,5_1_grt.sdc)
+	touch $@
+
+route-slice: $(SLICE_BUILD)/route.done
+
+$(SLICE_BUILD)/route.done: $(SLICE_BUILD)/grt.done
+	rm -f $(SLICE_RESULTS)/5_2_* $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route* $(SLICE_RESULTS)/6_*
+	$(call flow_of,atu_slice) route
+	touch $@
+
+# Final database, extraction, DEF and GDS at the paths that sign-off reads
+final-slice: $(SLICE_BUILD)/final.done
+
+$(SLICE_BUILD)/final.done: $(SLICE_BUILD)/route.done
+	rm -f $(SLICE_RESULTS)/6_*
+	$(call flow_of,atu_slice) finish
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
+	$(call report_slice,final,6_final.odb,6_final.sdc,REPORT_SPEF=$(SLICE_RESULTS)/6_final.spef)
+	touch $@
+
+# Hand-off views
+# Each Liberty view is written in a session with its corner alone, from the
+# functional constraints without their input drivers. The kit has one set of
+# extraction rules, so every corner's SPEF is the one extraction.
+views-slice: $(SLICE_VIEWS)/views.done
+
+$(SLICE_VIEWS)/atu_slice_views.sdc: $(SLICE_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done $(SLICE_VIEWS)/atu_slice_views.sdc flow/write_views.tcl
+	$(foreach corner,$(SLICE_CORNERS),$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(SLICE_VIEWS)/atu_slice_views.sdc \
+	  VIEW_DIR=$(SLICE_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) &&) true
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/atu_slice.v
+	$(foreach corner,$(SLICE_CORNERS),cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/atu_slice_$(corner).spef &&) true
+	cp constraints/atu_slice_func.sdc constraints/atu_slice_scan.sdc $(SLICE_VIEWS)
+	touch $@
+
+# Views of a level in one folder: $(1) level, $(2) its GDS, $(3) its views
+define collect_handoff
+rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)
+cp $(2) $(BUILD)/handoff/$(1)/$(1).gds
+cp $(3)/$(1).lef $(3)/$(1)_*.lib $(3)/$(1).v $(3)/$(1)_*.spef $(3)/$(1)_func.sdc \
+  $(3)/$(1)_scan.sdc $(BUILD)/handoff/$(1)
+endef
+
+handoff: handoff-slice
+
+handoff-slice: $(SLICE_VIEWS)/views.done
+	$(call collect_handoff,atu_slice,$(SLICE_BUILD)/final.gds,$(SLICE_VIEWS))
+
+# Floorplan check
+# The placed slice and the flow's settings against the floorplan and scan
+# targets. The bad case, a slice with one bank turned, must fail it.
+FLOORPLAN_CASE := tests/cases/floorplan
+CHECK_FLOORPLAN = $(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
+
+check-floorplan-slice: $(SLICE_BUILD)/place.done
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DEF=$(SLICE_BUILD)/placed.def CHECK_NETLIST=$(SLICE_BUILD)/synth.v
+
+check-floorplan-bad-slice:
+	mkdir -p $(SLICE_BUILD)/checks
+	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_DEF=$(CURDIR)/$(FLOORPLAN_CASE)/rotated_bank.def \
+	  CHECK_NETLIST=$(CURDIR)/$(FLOORPLAN_CASE)/rotated_bank.v > $(SLICE_BUILD)/checks/floorplan_bad.txt
+	grep '^FAIL' $(SLICE_BUILD)/checks/floorplan_bad.txt
+	grep -q '^FAIL macro orientations' $(SLICE_BUILD)/checks/floorplan_bad.txt
+	@echo "The floorplan check fails on the turned bank, as it must."
+
+floorplan-case:
+	$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/$(FLOORPLAN_CASE)/rotated_bank.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_case CASE_DIR=$(CURDIR)/$(FLOORPLAN_CASE)
 
 image-slice: $(SLICE_BUILD)/place.done
 	mkdir -p doc/images
@@ -98,7 +203,13 @@ ci-flow: $(SLICE_BUILD)/place.done
 	$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl OR_ARGS="$(CHECK_TOOL_ARGS)" \
 	  CHECK_TOOL_TCL=$(CHECK_TOOL_TCL) CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/$(SLICE_SDC) \
 	  CHECK_REPORTS=$(SLICE_BUILD)/checks
+	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-bad-slice
 	$(MAKE) --no-print-directory equiv-slice
+
+# Continuous integration
+ci: ci-flow early-slice early-top
+	signoff run signoff/atu_slice.toml --only lock,design,bench
+	signoff run signoff/atu_top.toml --only lock,design,bench
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)

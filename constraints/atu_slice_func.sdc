@@ -68,7 +68,7 @@ set_output_delay {*}$outside -min 0 $pipe_outputs
 
 # Table port, broadcast and status
 set control_inputs [get_ports {tbl_valid tbl_op* tbl_index* tbl_data* tbl_inject* bc_data*}]
-set control_outputs [get_ports {tbl_done tbl_error tbl_rdata* mig_clear ecc_corrected ecc_double}]
+set control_outputs [get_ports {tbl_done tbl_error tbl_rdata* tbl_accept mig_clear ecc_corrected ecc_double}]
 set_input_delay {*}$outside -max 400 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 400 $control_outputs

@@ -51,7 +51,7 @@ set south_inputs [get_ports {
 set south_outputs [get_ports {
   ft_req_out_valid ft_req_out_hdr* ft_rsp_in_ready
   req_ready cmd_valid cmd_data* flt_valid flt_data*
-  tbl_done tbl_error tbl_rdata* mig_clear ecc_corrected ecc_double
+  tbl_done tbl_error tbl_rdata* tbl_accept mig_clear ecc_corrected ecc_double
 }]
 set_input_delay {*}$outside -max 400 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs

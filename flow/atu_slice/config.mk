@@ -12,34 +12,34 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/atu_slice_func.sdc
 # Libraries: slow corner, LVT first for the taps, ties and clock buffers
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
-# Floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export SLICE_UTILIZATION = 54
-export SLICE_ASPECT = 1.4
-export SLICE_MIN_CHANNEL = 20
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
-export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
-export TAP_DISTANCE = 25
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Corners: setup is repaired at the slow one and hold at both. The SRAM
+# views are typical only and stand in every corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# Repair margins
+# Hold inside the block reads up to 6 ps worse in flat timing at the top, so
+# hold is repaired to 15 ps here, which leaves about 10 ps after routing.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
 
 # Routing layers; the block's supply pins are its M6 straps
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS = 2
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-export PLACE_DENSITY = 0.60
+# The stage reports of flow/report_stage.tcl replace the stock metrics.
 export SKIP_REPORT_METRICS = 1
+
+# Stages
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

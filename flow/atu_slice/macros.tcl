@@ -29,7 +29,11 @@ set columns [list \
   [list [expr {$bank_width + $channel}] R0] \
   [list [expr {$width / 2.0}] MY] \
   [list [expr {$width - $bank_width}] R0]]
-set rows [list [expr {$height - 2 * $bank_height}] [expr {$height - $bank_height}]]
+# The south row stands 0.48 um (ten M4 tracks) below the north one. Abutted,
+# the wires to the lowest pins of a north bank break the M4 spacing to the
+# bank below.
+set row_gap 0.48
+set rows [list [expr {$height - 2 * $bank_height - $row_gap}] [expr {$height - $bank_height}]]
 
 set banks [instances_of $block fakeram_256x64]
 if {[llength $banks] > 8} {

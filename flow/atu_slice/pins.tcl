@@ -100,7 +100,7 @@ place_in_order [ports_matching $block {
 
 # Table port, west of the clock
 place_in_order [ports_matching $block {
-  tbl_valid tbl_op* tbl_index* tbl_data* tbl_inject* tbl_done tbl_error tbl_rdata*
+  tbl_valid tbl_op* tbl_index* tbl_data* tbl_inject* tbl_done tbl_error tbl_rdata* tbl_accept
 }] 0.345 0.495 0
 
 # Clock in the middle of the south edge

@@ -1,0 +1,24 @@
+# SRAM clocks off the tree
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the registers and costs hold buffers at every SRAM input. Their
+# clock pins leave the net here and join the register tree once it is built.
+set block [ord::get_db_block]
+set ::sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  lappend ::sram_clocks [list [$inst getName] [$net getName]]
+  $pin disconnect
+}
+puts "Clock tree: [llength $::sram_clocks] SRAM clock pins held back"
+
+# Clock wires
+# The tree runs on M4 to M6, mostly M5, where the platform's estimate takes
+# nearly three times the resistance.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,26 @@
+# Timing view of a routed level at one corner, and its abstract
+# The session loads one corner alone, since with several the fast view takes
+# the slow clock-to-output. The constraints have no input drivers, because
+# the model would add the clock driver's delay to every arc.
+set corner $::env(CORNERS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The wires come after the constraints, whose output loads would else be
+# timed without them.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# The top gives the clock port its own latency.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+if {$::env(VIEW_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -4,7 +4,8 @@ Manduria-ATU design review
 Each row is a fault shown by a concrete case, with its severity, the fix now in the
 specification and the run that covers it. DR rows come from the review of the plan, SR
 rows from the second review, and SP rows from faults found while the specification was
-written.
+written and by the protocol models. Bench runs are named as in the testbench, and model runs
+as in the models' Makefile.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ written.
      - serious
      - The steering state is cleared only by the joint reset. A ``clk`` reset pauses the
        copy, drops reads in flight and resumes from ``W`` (see SP-3 for ``R``).
-     - resets, model migration
+     - resets, model run migration
    * - DR-2
      - A clock gate whose enable is low during reset keeps its flops at their power-on
        values. A random cache valid bit gives a hit to a random media block, and a credit
@@ -35,7 +36,7 @@ written.
        still hands over the next request, which has nowhere to go.
      - serious
      - S0 and every other long hop is a two-entry station with a registered ready.
-     - migration, model pipeline
+     - migration, model runs pipeline and pipeline_long
    * - DR-4
      - Entry 300 has two flipped bits and shares word 150 with migrating entry 301. The
        rewrite recomputes the check bits over the corrupt data, and entry 300 then
@@ -49,8 +50,8 @@ written.
        64-bit words in two beats and a 16-bit address the port would need 150% of its write
        channel.
      - serious
-     - An 18-bit address maps every entry, one beat carries one entry, and up to four writes
-       are outstanding. See SP-2.
+     - An 18-bit address maps every entry, one beat carries one entry, and up to 16 writes
+       are outstanding (SP-2).
      - workload
    * - DR-6
      - Blocks X and Y share a word. The copy of X ends and rewrites the word, then software
@@ -105,9 +106,9 @@ written.
      - "After the pipeline has drained" never holds at full rate, so a write response could
        wait for ever.
      - minor
-     - The slice waits a fixed pipeline depth, then counts down snapshots of its commands
-       in flight.
-     - tablewrites
+     - At each write a drain tracker waits the pipeline depth, then counts down a snapshot
+       of the slice's commands in flight, and the answer waits for it.
+     - tablewrites, model run response
    * - DR-14
      - With the feedthrough stations on the slice's gated branch, port p's traffic to other
        slices stops while slice p is idle.
@@ -145,8 +146,8 @@ written.
    * - DR-20
      - At ten pins per micron the south edge has no room for the AXI, clock and scan pins.
      - minor
-     - Media pins at two tracks' spacing on M5 and M7 use about 55% of the slots, and the
-       shared pins sit at the centre.
+     - Media pins at two tracks' spacing on M5 and M7 use about 58% of the slots under the
+       measured slice, and the shared pins sit at the centre.
      - the floorplan check
    * - DR-21
      - The strip's cut left out the engine's command bus.
@@ -165,31 +166,33 @@ written.
        channel. The first batch's copy read of its line overtakes it, and the write is lost
        from the new block.
      - serious
-     - At each fence the slice snapshots every write in flight on the old channel and
-       reports clear only when they have been accepted.
-     - migration, model migration
+     - At each fence the owner slice snapshots every write to the old channel that left S0
+       before it saw the fence rise, writes from before the start included, and reports
+       clear only when they have been accepted.
+     - migration, model runs migration and fence
    * - SR-3
      - Software unmaps a media block and reuses it while commands with the old translation
        still wait in a queue, so they land in the reused block.
      - serious
      - A write's response, and the clearing of ``active``, wait until every command
        translated before them has been accepted at its media port.
-     - faults, model migration
+     - faults, model runs migration, retire, pipeline and response
    * - SR-4
      - A second table write arrives while the slice's one-entry write register still holds
        the first, which is overwritten.
      - serious
-     - The control block sends one operation per slice at a time, after the previous one's
-       done pulse.
-     - tablewrites, model pipeline
+     - The control block sends a slice its next operation only after the ``tbl_accept`` of
+       the previous one, which frees the register. Writes stay 16 cycles apart.
+     - tablewrites, model runs pipeline and spacing
    * - SR-5
      - A ``clk`` reset falls between a copy write's command and its data. The media
        controller pairs the next command with the old data beat, and the copy shifts by a
        line.
      - serious
-     - The engine keeps its command, data and read counts through the reset and first sends
-       the missing half and drops the owed read beats.
-     - resets, model migration
+     - The engine keeps its command, data and read counts through the reset. It first sends
+       the missing halves, then drops the owed read beats, and only then issues new copy
+       reads.
+     - resets, model runs migration and reset
    * - SR-6
      - The cache held only the entry's writable bit, so a hit let a write into a segment
        whose directory word is not writable.
@@ -210,14 +213,29 @@ written.
        for the slice's drain and crosses the clock boundary twice. The port then carries one
        write per 6 ``clk`` cycles, against the one per 4 that four slices at one per 16 need.
      - serious
-     - Open. Eight write entries would carry the rate. The workload run's table write rate
-       decides.
-     - workload
+     - The slice frees its write register with ``tbl_accept`` once the accesses are made,
+       and two drain trackers with a response queue of four hold the answers in order, so
+       the next operation need not wait for the drain. The AXI slave keeps 16 writes
+       outstanding. A write is held for about 45 cycles, so one write per 4 cycles needs
+       about 12.
+     - workload (``table_writes_per_kcycle`` at least 250), tablewrites
    * - SP-3
      - After a ``clk`` reset with ``R`` returned to ``W``, the engine finishes a copy write whose
-       command alone was accepted, and ``W`` passes the line. A fabric write to that line went
-       to the old block after the reset, and the new block keeps stale data.
+       command or data beat alone was accepted, and ``W`` passes the line. A fabric write to
+       that line went to the old block after the reset, and the new block keeps the data read
+       before it. The migration model found the case with the data beat first.
      - serious
-     - ``R`` returns to the end of the lines with a half accepted, where that lies beyond
-       ``W``, and writes to them stay held until the engine has finished them.
-     - resets, model migration
+     - ``R`` returns to the first line of which neither half was accepted, and writes to the
+       lines before it stay held until the engine has finished them.
+     - resets, model runs migration and reset_to_watermark
+   * - SP-4
+     - A read of the last line waits at S0 while the copy ends. The engine rewrites the entry
+       before the owner slice sees ``W`` at 32,768, so the read is steered to the old block
+       by the older ``W`` after the rewrite. The drain counts only commands translated before
+       the rewrite, ``done`` is set with the read still queued, and it reaches the old block
+       after software has reused it.
+     - serious
+     - The rewrite is made no earlier than the broadcast delay after ``W`` reaches 32,768.
+       The path to the SRAM write is six edges longer than the broadcast, so the engine needs
+       no wait of its own, and the specification records the margin.
+     - model runs migration and early_rewrite, not yet a bench run

@@ -10,24 +10,27 @@ what the neighbouring controllers must do, and the plan of the block's buses.
 Hand-off views
 --------------
 
-The hand-off targets of the Makefile build every view from a clean checkout under
-``build/``. Their exact names are filled in here when the flow has them.
+``make handoff`` builds the views of each level from a clean checkout and collects them in
+``build/handoff/<level>``. It covers ``atu_slice`` so far (``make handoff-slice``, after
+``make views-slice``), and the top's targets come with the top's flow.
 
-=================  ============================  ============================  =================
-View               Levels                        Corners or modes              Make target
-=================  ============================  ============================  =================
-GDS                ``atu_top`` (slices merged),  one                           (to be filled in)
+=================  ============================  ==================================
+View               Levels                        Corners or modes
+=================  ============================  ==================================
+GDS                ``atu_top`` (slices merged),  one
                    ``atu_slice``
-LEF abstract       ``atu_top``, ``atu_slice``    one                           (to be filled in)
-Liberty            ``atu_top``, ``atu_slice``    slow (SS, 0.63 V, 100 C) and  (to be filled in)
-                                                 fast (FF, 0.77 V, 25 C)
-netlist            ``atu_top``, ``atu_slice``    with scan stitched            (to be filled in)
-SPEF               ``atu_top``, ``atu_slice``    one per corner                (to be filled in)
-SDC                ``atu_top``, ``atu_slice``    ``func`` and ``scan``         (to be filled in)
-=================  ============================  ============================  =================
+LEF abstract       ``atu_top``, ``atu_slice``    one
+Liberty            ``atu_top``, ``atu_slice``    slow (SS, 0.63 V, 100 C), fast
+                                                 (FF, 0.77 V, 25 C) and typical (TT)
+netlist            ``atu_top``, ``atu_slice``    with scan stitched
+SPEF               ``atu_top``, ``atu_slice``    one extraction, given for each
+                                                 corner
+SDC                ``atu_top``, ``atu_slice``    ``func`` and ``scan``
+=================  ============================  ==================================
 
-Each Liberty view is written in a session with one corner loaded, from constraints without
-the driving cell on the clock port, so that the clock-to-output of each corner is its own.
+Each Liberty view is written in a session with one corner loaded, from the functional
+constraints without their input drivers, so that the clock-to-output of each corner is its
+own. The kit has one set of extraction rules, so every corner's SPEF is the same extraction.
 With the views come the slice's port budgets (below), the flat timing and idle power
 results, the scan chain lengths and inversions, and the bus plan at the end of this note.
 Power and IR-drop figures rest on abstract SRAM models and are estimates.
@@ -50,7 +53,9 @@ together is the power-on reset and clears the migration state. A chip that reset
 domains together in normal operation therefore loses a migration in progress, and must
 reset ``clk`` alone to keep it. A reset of ``clk`` alone loses every request and command in
 flight inside the block, so the fabric controllers must treat requests outstanding at that
-reset as lost. While a domain is in reset none of its ports accepts a transfer.
+reset as lost. Each reset is registered on its way in, so it takes hold by the third edge of
+its clock at which it is low, and a port may stay closed for up to three edges after it
+rises. The interface's section "Resets" gives the exact edges.
 
 Scan
 ----
@@ -67,17 +72,21 @@ Port budgets
 Budgets count from the mean clock arrival at the block's port registers, with 0 ps for hold
 on every port.
 
-==================  ==============  =========================================================
-Ports               Outside, max    Clock
-==================  ==============  =========================================================
-``fab<p>_*``        350 ps          ``clk``, adjacent fabric controller
-``med<c>_*``        440 ps          ``clk``, across the media channel logic
-``s_axil_*``        800 ps          ``axi_clk``
-==================  ==============  =========================================================
+=================================  ==============  ==========================================
+Ports                              Outside, max    Clock
+=================================  ==============  ==========================================
+``fab<p>_*``                       350 ps          ``clk``, adjacent fabric controller
+``med<c>_*``                       440 ps          ``clk``, across the media channel logic
+``s_axil_*``, ``axi_rst_n``        800 ps          ``axi_clk``
+``rst_n``, ``scan_in[7:0]``,       350 ps          ``clk``, reset controller beside the
+``scan_out[7:0]``                                  fabric ports
+``scan_in[8]``, ``scan_out[8]``    800 ps          ``axi_clk``
+=================================  ==============  ==========================================
 
-The top's constraints name the driving cell of the inputs and the load on the outputs.
+The top's constraints drive every input with a BUFx4 and load every output with 2 fF.
 Every port meets a register near its pin, so the chip's wire to the pin is the only other
-delay in each budget.
+delay in each budget. ``scan_en`` is static in the functional mode. In scan shift the ports
+keep these times, and ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 The slice is timed in isolation with one set of budgets that holds in all four placements.
 Its north ports (``ft_req_in_*``, ``ft_rsp_out_*``) carry the fabric's 350 ps and 30 ps for
@@ -216,13 +225,13 @@ ready comes from a queue at each destination. Cycles are per hop, register to re
    * - broadcast, engine to every slice
      - 94
      - M2, M4, M6, M5 at the slice
-     - one beside the engine, one below each slice
-     - 2
+     - one beside the engine, one below each slice, the slice's input register
+     - 3
      - south strip
    * - fence status, slices to engine
      - 1 per slice
      - M2, M4, M5 at the slice
-     - one below each slice, one beside the engine
+     - from the slice's output register, one below each slice, one beside the engine
      - 2
      - south strip
    * - table port, control block to the slices
@@ -232,7 +241,7 @@ ready comes from a queue at each destination. Cycles are per hop, register to re
      - 1
      - south strip
    * - table answers and error events, slices to control block
-     - 34 + 2 per slice
+     - 35 + 2 per slice
      - M2, M4, M6, M5 at the slice
      - slice output registers
      - 1

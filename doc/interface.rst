@@ -193,14 +193,14 @@ Requests of different ports                Order is free, including two requests
                                            block.
 Lookup against a table write               A request accepted before the write's AXI
                                            response may see the old or the new contents. Every
-                                           request accepted after the response sees the new
-                                           contents.
+                                           request accepted in the cycle of the response or
+                                           later sees the new contents.
 Cache fill against an invalidation         The invalidation wins. A miss in flight when a
                                            table write or a migration invalidates the cache
                                            does not fill it.
-Two writes to one entry or word            They take effect in AXI order. A write to a slice
-                                           is sent on only after the slice has finished the
-                                           previous one.
+Two writes to one entry or word            They take effect in AXI order. An operation is
+                                           sent on to a slice only after the slice has made
+                                           the memory accesses of the previous one.
 Write to the entry being migrated          Refused with ``SLVERR`` while the migration is
                                            active.
 Media block reuse                          A table write's response, and the end of a
@@ -236,9 +236,9 @@ write                       while a batch is being fenced  held until the fence 
 
 Faults are found as for any request. A held write holds the slice's input, so requests
 behind it wait too. Before each batch the engine fences writes to the block and waits until
-every write to the old channel that left the slice's input before the fence has been
-accepted at the media port. Copy reads of a batch therefore follow every earlier write to
-the old block.
+every write to the old channel that left the owner slice's input before the slice saw the
+fence has been accepted at the media port, including writes translated before the migration
+started. Copy reads of a batch therefore follow every earlier write to the old block.
 
 Copy commands go out on ``med<c>_cmd`` with the copy bit set. A copy read on channel c is
 answered by one beat on ``med<c>_rd``, in the order of the copy reads on that channel. A copy
@@ -248,10 +248,11 @@ that the engine gets one grant in four on a channel where it is waiting.
 
 When ``W`` reaches 32,768, the engine rewrites the entry through the slice's
 read-modify-write, invalidates all four caches and waits until every command translated
-before the rewrite has been accepted at its media port. It then clears ``active`` and sets
-``done``. If the word holding the entry has an uncorrectable error, the entry is not written,
-``active`` stays set, ``ecc_stop`` is set and steering goes on to the new block for every
-line. Software then repairs the word with a whole-word write (``WORD_WRITE``, allowed on
+before the rewrite has been accepted at its media port. The rewrite is made only once the
+owner slice steers by the final ``W``, so no request translated after it goes to the old
+block. The engine then clears ``active`` and sets ``done``. If the word holding the entry
+has an uncorrectable error, the entry is not written, ``active`` stays set, ``ecc_stop`` is
+set and steering goes on to the new block for every line. Software then repairs the word with a whole-word write (``WORD_WRITE``, allowed on
 the migrating word only in this state) and writes ``MIG_CONTROL.retry``, which repeats the
 rewrite.
 
@@ -260,7 +261,7 @@ Register map
 
 The AXI4-Lite slave decodes 18 address bits. Reads and writes are 32 bits wide. Responses
 are ``OKAY`` (0), ``SLVERR`` (2) or ``DECERR`` (3) for an address outside the map. Up to
-eight writes are outstanding. Responses come back in the order of the write addresses.
+16 writes are outstanding. Responses come back in the order of the write addresses.
 
 =================  ===========================  ======  =======================================
 Address            Name                         Access  Contents
@@ -277,8 +278,10 @@ Address            Name                         Access  Contents
 0x20018            ``WORD_WRITE``               WO      slice = bits 12:11, word = bits 10:0
 0x2001C            ``ECC_INJECT``               RW      bits 5:0 first bit, 6 its enable,
                                                         13:8 second bit, 14 its enable
-0x20020-0x2002C    ``ECC_CORRECTED[s]``         RO      corrected errors seen by slice s
-0x20030-0x2003C    ``ECC_UNCORRECTABLE[s]``     RO      uncorrectable errors seen by slice s
+0x20020-0x2002C    ``ECC_CORRECTED[s]``         RO      corrected errors found by lookups in
+                                                        slice s, saturating
+0x20030-0x2003C    ``ECC_UNCORRECTABLE[s]``     RO      uncorrectable errors found by lookups
+                                                        in slice s, saturating
 0x20040            ``TABLE_ERROR``              RW1C    bit s: a write to slice s was refused
                                                         for an uncorrectable word
 0x20050            ``MIG_BLOCK``                RW      bits 18:17 slice, 16:0 block
@@ -349,8 +352,10 @@ both together              Everything is cleared, the migration state included. 
 
 Media ports across a reset of ``rst_n`` alone: the engine keeps the counts of copy write
 commands and data beats accepted and of copy reads outstanding. After the reset it first
-sends the missing half of a write whose command or data was accepted alone, and drops exactly
-the read beats that are still owed, so a media controller that was not reset stays in step.
+sends the missing half of every write whose command or data was accepted alone, then takes
+and drops exactly the read beats that are still owed, and only then issues a new copy read,
+so a media controller that was not reset stays in step. Fabric writes to the lines with one
+half accepted are held until ``W`` has passed them.
 
 Scan
 ----

@@ -16,15 +16,15 @@ The design has two levels. ``atu_slice`` is a hardened partition placed four tim
 request, response and egress crossbars, the broadcast tree, the copy engine with its staging
 buffer, the control block and the reset logic. What is seen at the ports and registers is
 fixed in the Manduria-ATU interface, which this specification does not repeat. Rules marked
-with a finding, such as (DR-3) or (SR-2), have their failing case in the Manduria-ATU design
-review.
+with a finding, such as (DR-3), (SR-2) or (SP-4), have their failing case in the Manduria-ATU
+design review.
 
 Function
 --------
 
 Each slice owns a quarter of the segments and holds, for them:
 
-* a fully associative translation cache of ``CACHE_ENTRIES`` entries (32, legal 16 to 64),
+* a fully associative translation cache of ``CACHE_ENTRIES`` entries (64, legal 16 to 64),
 * a segment directory of 256 words in one 256x32 SRAM,
 * a block table of 4,096 entries of 28 bits, two entries to a 64-bit word under one SEC-DED
   code, in eight 256x64 SRAM banks,
@@ -82,7 +82,7 @@ syndrome is a clean word. A syndrome equal to a data column names the data bit t
 and one of weight 1 names a check bit. Both count as a corrected single-bit error. Every
 other syndrome is uncorrectable. A lookup never repairs the stored word. Corrected and
 uncorrectable errors seen by lookups are counted in ``ECC_CORRECTED`` and
-``ECC_UNCORRECTABLE``.
+``ECC_UNCORRECTABLE``. Those found by table reads and read-modify-writes are not counted.
 
 Translation pipeline
 --------------------
@@ -203,7 +203,7 @@ Operation          Work in the slice
 =================  ======================================================================
 
 A double-bit error found by ``TBL_WR_ENTRY`` or ``TBL_WR_MEDIA`` leaves the word unwritten
-and returns an error with the done pulse (DR-4). A read of an uncorrectable word returns 0
+and returns an error with its ``tbl_done`` (DR-4). A read of an uncorrectable word returns 0
 with the error. The injection mask of ``ECC_INJECT`` travels with an entry or whole-word
 write and inverts the named bits of the stored word after the check bits are computed.
 
@@ -211,11 +211,28 @@ Every entry write reads its word first. The block table could therefore be neith
 initialised after power-on, when the banks hold random words, nor repaired after a
 double-bit error. Software uses ``WORD_WRITE`` (``TBL_WR_WORD``) for both (SR-1).
 
-The control block sends an operation to a slice only after the slice has answered the
-previous one, and spaces the writes to one slice at least 16 cycles apart (SR-4). Operations
-to different slices may be outstanding together. The copy engine's rewrite goes ahead of
-software's operations. Up to eight AXI writes are outstanding, and their responses return in
-the order of the write addresses.
+As soon as the parked operation has made its memory accesses, the slice pulses
+``tbl_accept`` and the register is free again. The control block sends a slice its next
+operation only after the ``tbl_accept`` of the one before (SR-4), and a write only when at
+least 16 cycles have passed since it sent that slice's previous write. The slice answers with
+``tbl_done`` pulses in operation order, so the control block keeps for each slice a queue of
+the operations sent and not yet answered, and the head of that queue owns each ``tbl_done``.
+At most five are outstanding in one slice, four answers and the parked operation.
+Operations to different slices may be outstanding together, and the copy engine's rewrite
+goes ahead of software's operations.
+
+For example, take an entry write whose bank is free, and count cycles from the one in which
+``tbl_valid`` is high. The slice reads the word in cycle 1, captures, merges and encodes it
+in cycles 2 to 4, and writes it back in cycle 5. ``tbl_accept`` follows in cycle 6, so the
+register is free long before the 16-cycle spacing allows the next write. With the slice
+otherwise idle, ``tbl_done`` comes in cycle 12.
+
+The AXI slave keeps up to 16 writes outstanding, from address to response, and answers them
+in the order of the write addresses (SP-2). Under full traffic a table write holds its entry
+for about 45 ``clk`` cycles, because it crosses to ``clk`` and back, waits for its turn on
+the single operation channel, makes its accesses and then waits for the drain below. Four
+slices at one write per 16 cycles bring a write every 4 cycles, so about 12 writes are
+outstanding at a time, and 16 entries leave some room.
 
 Slots
 ~~~~~
@@ -238,20 +255,33 @@ full rate.
 Invalidation and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every write operation invalidates the whole cache of its slice in the cycle in which the
-SRAM is written, and cancels the fills of all misses then in flight. A request in flight at
-the write may see the old or the new contents. The slice answers a write only when the write
-has been made and every command that it translated before the write has been accepted at its
-media port (SR-3). It first waits the pipeline depth, so that every request that was in S1
-to S5 has reached S5. It then takes a snapshot of four per-channel counters of commands in
-flight (raised when S5 writes a command, lowered on ``cmd_done[c]``) and counts each snapshot
-down on ``cmd_done[c]``. Commands of one slice on one channel are accepted in order. When all
-four snapshots reach zero, the older commands have all been accepted. Reads are answered as
-soon as their data is ready.
+Every write operation invalidates the whole cache of its slice and cancels the fills of
+the misses in S1 to S5. Both are driven from a register in the cycle after the SRAM write,
+which keeps the cache compare (it also decides the slot) off the path to the clear. A miss
+that read the old word is then at S5 or earlier, so its fill is either cancelled or cleared
+with the rest of the cache. In this cycle the write counts as made. A request in S1 to S5
+may see the old or the new contents, and every request that S0 passes later sees the new
+ones.
 
-The AXI response follows the slice's answer. Every request accepted after the response
-therefore sees the new contents (DR-13), and software may reuse a media block as soon as the
-write that unmapped it has been answered.
+The slice answers a write only when the write has been made and every command that it
+translated before the write has been accepted at its media port (SR-3). In the cycle in
+which the write is made it starts one of two drain trackers. The tracker waits the pipeline
+depth, so that every request then in S1 to S5 has written the output queue. It then copies
+the four per-channel counters of commands in flight (raised when S5 writes a command,
+lowered on ``cmd_done[c]``) and counts each copy down on ``cmd_done[c]``. Commands of one
+slice on one channel are accepted in order, so when all four copies reach zero the older
+commands have all been accepted. The second tracker lets the next write start its own drain
+before the first one has finished.
+
+Each operation leaves its answer in a response queue of four entries once its accesses are
+made. The answers leave as ``tbl_done`` in operation order. A read's answer can leave at
+once, a write's waits until its tracker has drained, and the answers behind a write wait with
+it. An operation holds back its accesses, without counting toward the slot hold, while the
+response queue is full, and a write also while both trackers are busy.
+
+The AXI response follows the slice's answer. Every request accepted at a fabric port in the
+cycle of the response or later therefore sees the new contents (DR-13), and software may
+reuse a media block as soon as the write that unmapped it has been answered.
 
 Migration
 ---------
@@ -269,10 +299,12 @@ The engine broadcasts ``active``, ``fence``, ``invalidate``, the block's slice a
 both media blocks, ``W`` and ``R`` to every slice, and the control block adds the window
 base, 94 bits in all. The tree has exactly two register stations to each slice, one beside
 the engine and one below each slice, and each slice registers the broadcast once more on
-entry. Every slice thus sees a change after the same delay. The stations carry no reset.
-Each one loads whenever its input has changed, which gives the same values as a reload in
-every cycle, and it loads in every cycle of a reset. Every slice compares, but only the
-owner slice can match.
+entry. A change therefore reaches S0 of every slice through three register stages, at the
+same edge. The broadcast stations carry no reset. Each one loads whenever its input has
+changed, which gives the same values as a reload in every cycle, and it loads in every cycle
+of a reset. Every slice compares, but only the owner slice can match. The owner slice's
+``mig_clear`` comes back to the engine through three register stages as well, its own output
+register and two stations in the strip.
 
 At S0 the owner slice steers every request to the block by its line ``L`` (address bits
 20:6), as the interface's section "Migration" lists. A write with ``W`` <= ``L`` < ``R`` is
@@ -285,18 +317,20 @@ Batches
 ~~~~~~~
 
 The engine copies in batches of 64 lines. Before each batch it raises ``fence`` and waits a
-fixed 16 cycles, which cover the two broadcast stations, the slice's own register, its wait
-for the pipeline depth and its snapshot, and the two return stations. It then waits for the
-owner slice's ``mig_clear``.
+fixed 16 cycles. The loop that this wait must cover is 11 cycles: three stages to S0, the
+slice's wait for the pipeline depth and its snapshot (five), and the three stages of
+``mig_clear`` back to the engine. A stale ``mig_clear`` of the previous batch has long gone
+by then. The engine then waits for the owner slice's ``mig_clear``.
 
-When S0 first applies a new fence, the slice waits the pipeline depth and takes a snapshot
-of its counter of write commands in flight on the old channel (``MIG_OLD`` bits 13:12). The
-counter is raised when S5 writes a write command and lowered when the media port accepts one
-(``cmd_done`` with ``cmd_done_write``). ``mig_clear`` is high only while the fence is set, the
-snapshot has been taken and it has counted down to zero. The snapshot covers every write to
-the old channel that left S0 before the fence. That includes a write that passed S0 before
-the migration started and still waits behind a stalled channel, which the first batch must
-not overtake (SR-2). Writes to other blocks on that channel count as well, which costs a
+In the first cycle in which the owner slice sees a new fence, it starts a drain tracker of
+its own. The tracker waits the pipeline depth and takes a snapshot of the slice's counter of
+write commands in flight on the old channel (``MIG_OLD`` bits 13:12). The counter is raised
+when S5 writes a write command and lowered when the media port accepts one (``cmd_done`` with
+``cmd_done_write``). ``mig_clear`` is high only while the fence is set, the snapshot has been
+taken and it has counted down to zero. The snapshot covers every write to the old channel
+that left S0 before the owner slice saw the fence rise. That includes a write that passed S0
+before the migration started and still waits behind a stalled channel, which the first batch
+must not overtake (SR-2). Writes to other blocks on that channel count as well, which costs a
 little waiting and nothing else. The broadcast stations and the egress queues need no check
 of their own, because the counters come down only at the media port.
 
@@ -326,14 +360,23 @@ When ``W`` reaches 32,768, the engine asks the control block for ``TBL_WR_MEDIA`
 block's entry. This is the slice's read-modify-write, and the neighbouring entry in the word
 is never written from a stale copy (DR-6). The slice answers it like any write, after the
 drain, so every command translated before the rewrite has been accepted at its media port,
-reads steered to the old block included. The write must also come after the owner slice has
-seen ``W`` at 32,768, so that no request steered by an older watermark passes S0 after it.
-The rewrite's SRAM write comes some eight cycles after ``W`` reaches 32,768 at the engine,
-and the slice sees the new ``W`` after three. A change to the rewrite path must keep that
-margin. The engine then broadcasts ``invalidate`` for one
-cycle, which invalidates all four caches and cancels their fills in flight. It waits 16
-cycles for the broadcast and the pipeline, clears ``active`` and sets ``done``. Software may
-reuse the old media block from then on (SR-3).
+reads steered to the old block included.
+
+The rewrite must be made no earlier than the broadcast delay after ``W`` reaches 32,768, so
+that the owner slice steers every request that passes S0 after the write by the final ``W``
+(SP-4). Otherwise a read of the last lines, steered to the old block by an older ``W``, can
+pass S0 after the write, escape the drain and reach the old block after software has reused
+it. The engine needs no wait of its own for this, because the path is long enough. Count
+edges from the one at which ``W`` reaches 32,768 at the engine. The rewrite's request leaves
+the engine at edge 2 and reaches the slice's table port at edge 3, and the SRAM write is at
+edge 9 at the earliest. The owner slice steers by the final ``W`` every request that S0
+passes from edge 4 on. A change to the rewrite path or to the broadcast tree must keep this
+margin.
+
+The engine then broadcasts ``invalidate`` for one cycle, which invalidates all four caches
+and cancels their fills in flight. It waits 16 cycles for the broadcast and the pipeline,
+clears ``active`` and sets ``done``. Software may reuse the old media block from then on
+(SR-3).
 
 While ``active`` is set, software's entry write to the migrating entry and its whole-word
 write to the word that holds it are refused with ``SLVERR``.
@@ -355,16 +398,25 @@ and after the reset.
 
 The media controllers are not reset with ``clk``. The engine therefore keeps, in registers
 that only the joint reset clears, the counts of copy write commands accepted, of copy write
-data beats accepted, and of copy reads accepted less read beats received (SR-5). A write
-whose command or data alone was accepted before the reset is finished first, from the
-staging buffer, which keeps its contents. The engine then takes and drops exactly the read
-beats still owed, and fences the next batch.
+data beats accepted, and of copy reads accepted less read beats received (SR-5).
 
-``R`` returns to ``W``, or to the end of the lines whose command or data was already
-accepted where that lies further. Fabric writes to those lines are then held until the
-engine has finished them. With ``R`` at ``W``, such a write would go to the old block after
-the copy of its line had been read, and ``W`` would then pass the line with stale data in
-the new block (SP-3).
+In the reset ``R`` returns past every line whose copy write command or data beat was
+accepted, to the first line of which neither was. That is ``W`` unless a write was accepted
+in half, and fabric writes to the lines in between stay held until ``W`` passes them. With
+``R`` plainly at ``W``, such a write would go to the old block after its line had been read,
+and the copy would then finish the line with the data it read before the write (SP-3).
+When the reset ends the engine works in this order:
+
+1. It completes every line with one half accepted, sending the missing command or data beat
+   from the staging buffer, which keeps its contents, and ``W`` passes those lines as usual.
+2. It takes and drops exactly the read beats still owed.
+3. Only then does it fence the next batch and issue new copy reads, so at most one batch of
+   reads is ever owed and the owed count needs 7 bits.
+
+For example, say the command of line 3,000 was accepted without its data and ``W`` is 3,000
+at the reset. ``R`` returns to 3,001, so a fabric write to line 3,000 just after the reset is
+held. The engine sends the data beat of line 3,000, ``W`` reaches 3,001, and the held write
+goes to the new block behind the copy.
 
 Clocks
 ------
@@ -392,10 +444,15 @@ Each domain has its own synchronous, active-low reset (``rst_n`` for ``clk``, ``
 for ``axi_clk``), which must be held for at least 16 cycles of its clock (DR-16). The minimum
 also lets the reset-free broadcast stations fill with the engine's values before any slice
 leaves reset. Every clock gate is enabled while its domain is in reset, so every gated flop
-takes the reset (DR-2). While a domain is in reset, no port behind it accepts a transfer, and
-every ready and every valid of that domain is low. The readies rise a few cycles after the
-reset is released, since the reset is registered on its way, and a request offered at once
-waits for them.
+takes the reset (DR-2).
+
+Each reset is registered on its way in, ``rst_n`` once at the top and once more in each
+slice, and ``axi_rst_n`` once at its pin. A reset therefore takes hold by the third rising edge of its clock at which it is low,
+and a transfer made before that is dropped with the rest of the domain's state. From then
+until the reset ends no port behind the domain accepts a transfer, and every ready and every
+valid of that domain is low. When the reset rises, the same registers keep a port closed for
+up to three more edges, and a request offered at once waits for its ready. The interface's
+section "Resets" gives the exact edges that the testbench checks.
 
 ===================  ===================================================================
 Reset                Effect
@@ -407,11 +464,11 @@ both together        Everything is cleared, the migration state included. SRAM c
                      counters included, and requests and commands in flight are lost.
                      SRAM contents, the migration state, the engine's kept counts and
                      the ``clk`` copies of the window and the migration registers stay.
-                     A copy pauses and resumes as above. The AXI slave keeps its own registers accessible,
-                     accepts addresses into its four write entries but holds every access
-                     to the tables and to ``MIG_CONTROL`` until the reset ends, and
-                     answers ``SLVERR`` to a table access that the reset interrupted, a
-                     read with data 0 (DR-19). ``STATUS`` bit 0 reads 1.
+                     A copy pauses and resumes as above. The AXI slave keeps its own
+                     registers accessible, but holds its address ready low for every
+                     access to the tables, ``WORD_WRITE`` and ``MIG_CONTROL`` until the
+                     reset ends. It answers ``SLVERR`` to a table access that the reset
+                     interrupted, a read with data 0 (DR-19). ``STATUS`` bit 0 reads 1.
 ``axi_rst_n`` alone  AXI transactions in flight are dropped and the AXI registers return
                      to their reset values. The ``clk`` side finishes an operation that
                      it has started and discards its answer. Translation and copying go
@@ -446,15 +503,15 @@ engine, the staging buffer and the control block.
 Slice
 ~~~~~
 
-A slice is 1.4:1 tall at 54% starting utilization, about 112 x 157 um (derived below). Its
-eight banks sit in two rows across its north part, each row two back-to-back pairs. The west
-macro of a pair is mirrored (MY), and its pins face those of the east macro across a channel
-of (W - 66.88) / 2 um, where W is the slice width and 66.88 um the four macro widths in a
-row. The channel must be at least 20 um (DR-10) to hold the pin buffers and the bank address
-and data wiring. At W = 112 um it is 22.6 um, and at 16 cache entries (about 110.3 um)
-21.7 um. The backs of the pairs meet in the middle, and the outer macros sit flush with the
-slice edges. The two rows take 84 um. The logic fills the southern 70 um or so, with the
-directory macro there beside the compare logic.
+A slice is 1.4:1 tall and starts near 54% utilization. At 64 cache entries it is
+106.92 x 149.04 um (derived below). Its eight banks sit in two rows across its north part,
+each row two back-to-back pairs. The west macro of a pair is mirrored (MY), and its pins face
+those of the east macro across a channel of (W - 66.88) / 2 um, where W is the slice width
+and 66.88 um the four macro widths in a row. The channel must be at least 20 um (DR-10) to
+hold the pin buffers and the bank address and data wiring. At the measured size this minimum
+sets the width, and the channel is 20.02 um. The backs of the pairs meet in the middle, and
+the outer macros sit flush with the slice edges. The two rows take 84 um. The logic fills the
+southern 65 um, with the directory macro there beside the compare logic.
 
 The slice's fabric pins (``ft_req_in_*`` and ``ft_rsp_out_*``) are on its north edge, over
 the west third, and the feedthrough leaves on the south edge below them, so its wires run
@@ -473,8 +530,8 @@ line, so no bus passes over a macro (DR-8).
 Each fabric port's pins lie directly above its slice, in port order west to east. Media
 port c's pins lie below slice c on M5 and M7 at two tracks' spacing. A channel has 1,126
 pins (command 98, write data 514, read data 514). Two tracks' spacing on M5 (0.096 um) and
-M7 (0.128 um) gives about 2,040 slots under a 112 um slice, and the port uses about 55% of
-them. The AXI4-Lite, clock, reset and scan pins sit at the centre of the south edge (DR-20).
+M7 (0.128 um) gives about 1,950 slots under a 106.92 um slice, and the port uses about 58%
+of them. The AXI4-Lite, clock, reset and scan pins sit at the centre of the south edge (DR-20).
 
 The top routes to M7. Its power grid is M8 and M9 over the whole block, with M7 landing
 pads and a cut pitch on every via array, and it joins the slices' M6 supply pins from
@@ -494,16 +551,18 @@ write buses (1,024 wires), four request buses (424) and four fault buses (136), 
 buses (396), the engine's command bus (99) and the broadcast and table port (about 180),
 near 2,260 wires (DR-21). The strip routes east-west on M2, M4 and M6. With M4 (20.8 tracks
 per um) and M6 (15.6) at 60% and a third of M2 (27.8), that gives 31 tracks per um, and the
-strip needs about 73 um.
+strip needs about 73 um. The strip's cells do not limit it. At first synthesis the top's
+standard cells take about 5,900 um\ :sup:`2`, a fifth of what such a strip holds beside the
+two staging macros.
 
-The row is 4 x 112 um of slices plus three 4 um channels, 460 um, and with 2 um margins the
-die is about 464 um wide. The height is 157 um of slices and 73 um of strip, 234 um with the
-margins. The outline is thus about 464 x 234 um, 2.0:1. The requirements ask for about 2.5:1.
-At the row's width that leaves a strip of about 30 um, less than a staging macro and less
-than half of what the wiring needs, and widening the die to 2.5:1 would add about a quarter
-more area of empty silicon. No fix exists within the slice rules, and the outline stays an
-open item with this derivation (DR-9). The top's trial global route sets the lowest strip
-that routes.
+The row is 4 x 106.92 um of slices plus three 4 um channels, 439.7 um, and with 2 um margins
+the die is about 444 um wide. The height is 149.04 um of slices, 73 um of strip and a north
+margin of about 3 um for the rows of the fabric pins' buffers, 225 um in all. The outline is
+thus about 444 x 225 um, 2.0:1. The requirements ask for about 2.5:1. At the row's width
+that leaves a strip of about 25 um, less than a staging macro and about a third of what the
+wiring needs, and widening the die to 2.5:1 would add about a quarter more area of empty
+silicon. No fix exists within the slice rules, and the outline stays an open item with this
+derivation (DR-9). The top's trial global route sets the lowest strip that routes.
 
 Sizes and margins
 -----------------
@@ -511,24 +570,46 @@ Sizes and margins
 Cell counts
 ~~~~~~~~~~~
 
-The counts below are estimates. The first synthesis replaces them with measured figures.
+The estimates are the requirements'. The first synthesis measured the figures on the right
+at the slow corner, before placement, and the derivations in this specification use them.
 
-==================  ===============  ==================================================
-Level               Cells            Notes
-==================  ===============  ==================================================
-``atu_slice``       about 22,000     at 32 cache entries, the value that moves size most
-``atu_top`` logic   about 16,000     crossbars, engine, control block
-placed in all       about 104,000    four slices and the top
-SRAM macros         38               4 x (8 x 256x64 + 256x32) + 2 x 64x256
-==================  ===============  ==================================================
+===============================  ===============  ====================================
+Level                            Estimate         Measured at first synthesis
+===============================  ===============  ====================================
+``atu_slice``, 32 cache entries  about 22,000     about 10,200
+``atu_slice``, 64 cache entries                   about 13,700 (5,362 registers)
+``atu_top``, slices as boxes     about 16,000     about 35,000 (about 15,700 registers)
+whole design, flat               about 104,000    about 93,000
+SRAM macros                      38               38, 4 x (8 x 256x64 + 256x32) +
+                                                  2 x 64x256
+===============================  ===============  ====================================
+
+The cache is the part of the slice that the requirements let us size, and a slice at the
+planned 32 entries came out at less than half of its estimate. We therefore set
+``CACHE_ENTRIES`` to 64, the legal size nearest the planned slice. Throughput does not depend
+on it, and at 64 entries the first synthesis met the clock by its estimate of the layout,
+with 2 ps to spare.
+
+The top came out at more than twice its estimate, mostly in flops, which make up 15,700 of
+its 35,000 cells. Every hop across the strip ends at a two-entry queue, one for each pair of
+source and destination. These are 16 request queues of 106 bits, 16 fault queues of 34 bits
+and 20 egress queues of 96 bits, and with the four output stations at the media pins they
+hold about 8,600 flops. The copy data pin registers, one 512-bit read and one 512-bit write register at each
+of the four media ports, hold another 4,096. The rest of the copy engine, the broadcast
+stations and the control block hold about 2,900.
 
 Slice area
 ~~~~~~~~~~
 
-The slice's macros take 8 x 16.72 x 42.0 + 8.36 x 42.0 = 5,969 um\ :sup:`2`. At 0.16
-um\ :sup:`2` a cell, 22,000 cells take 3,520 um\ :sup:`2`. At 54% utilization the core is
-9,489 / 0.54 = 17,570 um\ :sup:`2`, and at 1.4:1 tall that is 112.0 x 156.8 um. The floorplan
-script recomputes this from the synthesized cell area.
+The slice's macros take 8 x 16.72 x 42.0 + 8.36 x 42.0 = 5,969 um\ :sup:`2`. At 64 cache
+entries the synthesized cells take about 2,510 um\ :sup:`2`, about 0.18 um\ :sup:`2` a cell.
+At 54% utilization the core would be 8,479 / 0.54 = 15,700 um\ :sup:`2`, 105.9 x 148.3 um at
+1.4:1 tall. That is narrower than the 66.88 + 2 x 20 = 106.88 um that four banks and two pair
+channels of 20 um need (DR-10). The floorplan script therefore widens the slice to that
+width and keeps the aspect ratio, and on the site and row grids the slice is
+106.92 x 149.04 um at 53.2% starting utilization. The floorplan check accepts this case,
+since the channels set the width. A smaller cache keeps the same outline at a lower
+utilization. The script recomputes the outline from the synthesized cell area at every run.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -540,28 +621,47 @@ and take a 10% derate.
 ============================================  ==================================================
 Path                                          Budget
 ============================================  ==================================================
-fabric input, 350 ps outside                  514 ps to the F station in the slice
-fabric output, 350 ps outside                 514 ps from the station register to the pin
 X, feedthrough output to request queue        up to 360 um of strip wire into a two-entry queue
 X to S0                                       4:1 round-robin arbiter and a short wire
-S1, cache compare and select                  17-bit compare, hit OR and 32:1 select, about
-                                              480 ps
+S1, cache compare and select                  17-bit compare, hit OR and 64:1 select of the
+                                              27 cached bits
 S2, directory to bank                         240 ps SRAM access with 10% derate, 12-bit add,
                                               bank decode, about 120 um
 Q to EQ                                       up to 360 um of strip wire into a two-entry queue
 EQ to E                                       5:1 arbiter next to the media pins
-media output, 440 ps outside                  424 ps from the E station to the pin
-media input, 440 ps outside                   424 ps from the pin to the pin register
 copy read data                                pin register to the port registers of the far
                                               staging macro, up to 450 um
 copy write data                               read station of the far staging macro to the
                                               write pin register, up to 450 um
-AXI4-Lite, 800 ps outside ``axi_clk``         953 ps of the 1,778 ps period
 ``axi_clk`` to ``clk`` and back               one 888.9 ps ``clk`` cycle, register to register
 ============================================  ==================================================
 
-The customer's port budgets are 350 ps outside for the fabric ports, 440 ps for the media
-ports and 800 ps for the AXI4-Lite port against ``axi_clk``, with 0 ps for hold.
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The top's ports take the customer's budgets outside the block, counted from the mean clock
+arrival at the port registers, with 0 ps for hold on every port. Each port meets a register
+near its pin. Inputs are driven by a BUFx4 and outputs see 2 fF, the pin of the neighbouring
+controller. ``rst_n`` comes from the device's reset controller beside the fabric ports, so it
+and the ``clk`` scan chains take the fabric's budget, and the ``axi_clk`` ones take the AXI
+port's.
+
+=================================  ===========  =======  ======  ============================
+Ports                              Clock        Outside  Inside  Register at the pin
+=================================  ===========  =======  ======  ============================
+``fab<p>_*``                       ``clk``      350 ps   514 ps  feedthrough station
+``med<c>_*``                       ``clk``      440 ps   424 ps  E station, copy data pin
+                                                                 registers
+``s_axil_*``, ``axi_rst_n``        ``axi_clk``  800 ps   953 ps  AXI slave, reset register
+``rst_n``, ``scan_in[7:0]``,       ``clk``      350 ps   514 ps  reset register, first and
+``scan_out[7:0]``                                                last flop of each chain
+``scan_in[8]``, ``scan_out[8]``    ``axi_clk``  800 ps   953 ps  first and last flop
+=================================  ===========  =======  ======  ============================
+
+The inside figure is the period less the outside delay and 25 ps of setup uncertainty,
+with the 1,777.8 ps period of ``axi_clk`` for its ports. ``scan_en`` is held at 0 in the
+functional mode and has no budget there. In the scan mode every port keeps these times, and
+``scan_in`` and ``scan_out`` get 3 ns of the 10 ns shift period outside.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -595,7 +695,7 @@ Ports                                                  Edge   Outside  Inside, a
 =====================================================  =====  =======  =========================
 
 Every minimum is 0 ps. Inputs are driven by a BUFx4, the strip's repeater, and outputs see
-4 fF. The slice's constraints hold these values, and flat timing with extracted parasitics
+4 fF, about 15 um of wire and the repeater's input. The slice's constraints hold these values, and flat timing with extracted parasitics
 across both levels checks that the top's paths fit them.
 
 Power and clock gating
@@ -660,7 +760,10 @@ Port                            Dir.   Width  Edge    Function
 ``tbl_index``                   in     12     south   entry, word or directory index
 ``tbl_data``                    in     56     south   write data
 ``tbl_inject``                  in     16     south   bit positions to invert in the stored word
-``tbl_done``                    out    1      south   operation finished, one cycle
+``tbl_accept``                  out    1      south   parked operation has made its accesses, the
+                                                      register is free, one cycle
+``tbl_done``                    out    1      south   answer of the oldest unanswered operation,
+                                                      one cycle
 ``tbl_error``                   out    1      south   uncorrectable word, with ``tbl_done``
 ``tbl_rdata``                   out    32     south   read data, with ``tbl_done``
 ``bc_data``                     in     94     south   migration broadcast and window base
@@ -684,44 +787,56 @@ since no result depends on a hit. It also rejects a table with overlapping direc
 
 The self-checking top-level testbench is written from this specification and the interface
 by an engineer other than the RTL's authors. It runs in the simulator in two states and in
-four, and its runs are:
+four, and each run prints ``BENCH PASS`` or ``BENCH FAIL``. Its runs, selected by ``+test``,
+are:
 
 ================  ===========================================================================
 Run               What it covers
 ================  ===========================================================================
-workload          four translations per cycle on rotating permutations, hits and misses,
-                  entry writes through AXI at one per 16 cycles per slice, the throughput and
-                  both latency figures, the table write rate reached, and the activity for
-                  power (DR-5, DR-18, SP-2)
-idle              ports idle and no migration, for idle power
-migration         reads and writes below, inside and above the window from all four ports,
-                  back-to-back writes into the window, the fence, the rewrite and invalidate,
-                  the neighbouring entry written during and after the copy, write data held
-                  while command ready stays high, a write that passed S0 before the start and
-                  waits behind a stalled channel, and every written line read back (DR-3,
-                  DR-6, DR-17, SR-2)
-resets            ``rst_n`` alone in mid-traffic and mid-copy, a copy write's command accepted
-                  without its data and the reverse, ``axi_rst_n`` alone, a table write
-                  outstanding at the reset, minimum-length resets, and an access in the first
-                  cycle after each reset ends (DR-1, DR-16, DR-19, SR-5, SP-3)
-faults            every fault code, write permission on a hit and on a miss, single and double
-                  errors by injection, a double error beside a migrating entry with repair and
-                  retry, and media block reuse after a write with a stalled queue (DR-4, SR-1,
-                  SR-3, SR-6)
-backpressure      random ready on every media and fabric response port, and slice p idle while
-                  port p sends to the other three (DR-12, DR-14)
-onebank           every lookup misses on one bank while entries are written (DR-7, SP-1)
+workload          four translations per cycle on rotating permutations of ports to slices
+                  and slices to channels, first on 12 cached blocks per slice and then on 64
+                  blocks per slice with entry writes through AXI at one per 16 cycles per
+                  slice, the throughput, both latency figures and the table write rate, and
+                  the activity window for power (DR-5, DR-18, SP-2)
+idle              ports idle and no migration after initialisation, the window for idle
+                  power
+migration         a block of slice 2 copied while all four ports read and write below,
+                  inside and above the window, writes queued behind a stalled old channel at
+                  the start, refused accesses to the migrating entry and word, back-to-back
+                  writes into the window, write data held back while command ready stays high,
+                  the neighbouring entry written during and just after the copy, and every
+                  written line read back (DR-3, DR-6, DR-17, SR-2)
+resets            ``rst_n`` alone in mid-traffic with a table write outstanding and in
+                  mid-copy, copy writes cut between command and data in both orders, copy read
+                  beats owed at a reset, ``axi_rst_n`` alone during traffic and during a copy,
+                  minimum-length resets, an access in the first cycle after each reset ends,
+                  and closed ports from the edge given in the interface (DR-1, DR-16, DR-19,
+                  SR-5, SP-3)
+faults            every fault code and their order, write permission on hits and misses,
+                  single and double errors by injection, a double error beside a migrating
+                  entry with repair and retry, media block reuse after a write with a stalled
+                  queue, and the register map's decode (DR-4, SR-1, SR-3, SR-6)
+backpressure      random ready on every media and fabric response port and random read data
+                  during a copy, then each port alone sending to the other three slices while
+                  its own slice is idle (DR-12, DR-14)
+onebank           every lookup misses on bank 0 while entries of that bank are written (DR-7,
+                  SP-1)
 dirwrite          every lookup misses while directory words are written (DR-7)
-tablewrites       back-to-back writes to one slice at the highest rate, four writes
-                  outstanding, and every request after a response sees the new entry (DR-13,
-                  SR-4)
-random            a seeded random mix of traffic, table writes and a migration
+tablewrites       24 back-to-back entry writes to one slice with pairs in one word and one
+                  entry twice, as many writes outstanding as the register map allows spread
+                  over four slices, directory remapping under traffic, and every write read
+                  back (DR-13, SR-4, SP-2)
+random            a seeded mix of traffic over mapped and faulting blocks, entry and directory
+                  writes, injected single errors, back-pressure phases, resets of ``clk`` alone
+                  and a migration, run with seeds 1 and 2
 ================  ===========================================================================
 
-The workload run prints ``FIGURE translations_per_kcycle``, ``FIGURE hit_latency_max`` and
-``FIGURE miss_latency_max``, measured in a steady window. The goals are 4,000 translations
-per thousand cycles and the bounds of 12 and 16 cycles. The onebank and dirwrite runs print
-their own throughput figures, against the rates given under `Slots`_.
+The workload run prints ``FIGURE translations_per_kcycle``, ``FIGURE hit_latency_max``,
+``FIGURE miss_latency_max`` and ``FIGURE table_writes_per_kcycle``, measured in a steady
+window. The goals are 4,000 translations per thousand cycles, the bounds of 12 and 16
+cycles, a latency of exactly 11 cycles without contention, and 250 table writes answered per
+thousand cycles, which is one per 16 cycles in each slice (SP-2). The onebank and dirwrite
+runs print their own throughput figures, against the rates given under `Slots`_.
 
 Two Murphi models check the protocols at the smallest size at which requests collide. The
 migration model covers the engine, the owner slice's input with its steering, holds and
@@ -729,13 +844,63 @@ fence snapshot, the egress queues, the old and new media channels, software's ta
 and a reset of ``clk`` alone at any point. The pipeline model steps S0 to S5 and the output
 queue cycle by cycle, with the cache and its fills, invalidation by table writes and by the
 broadcast, the parked table write with its slot hold, and the held writes behind the
-two-entry S0 station. They check ownership, data, order and deadlock, and every
-counterexample becomes a directed case of the testbench. ``make model`` runs them outside
-CI.
+two-entry S0 station. They check ownership, data, order and deadlock. ``make model`` runs
+them outside CI in about four minutes. Three runs must pass, and seven runs, each with one
+rule that we rejected, must fail with their own message:
 
-Beside sign-off's own checks, the project's scripts run a scan shift simulation through
-every chain, a short four-state simulation in which no control output is unknown after
-reset, flat timing with extracted parasitics across both levels, and the floorplan check
-that holds the placed design to utilization, keep-outs, pin sides, macro orientation,
-chains and routing layers. The top's trial global route and the clock tree report of both
-trees are recorded in the run records.
+======================  =========  ================================================================
+Run                     Model      Result that it must give
+======================  =========  ================================================================
+``migration``           migration  passes, with two resets of ``clk`` alone in a run
+``pipeline``            pipeline   passes, with two table writes in a run
+``pipeline_long``       pipeline   passes, with more requests than output queue credits
+``fence``               migration  fails with a fence that waits only for old-steered writes (SR-2)
+``retire``              migration  fails with an end of copy that waits only the pipeline depth
+                                   (SR-3)
+``reset``               migration  fails when a half-accepted copy write is resent whole (SR-5)
+``reset_to_watermark``  migration  fails when ``R`` returns plainly to ``W`` after a reset (SP-3)
+``early_rewrite``       migration  fails when the rewrite comes before the slice sees the final
+                                   ``W`` (SP-4)
+``response``            pipeline   fails with a write response a fixed delay after the write
+                                   (SR-3)
+``spacing``             pipeline   fails when writes to a slice are spaced but not held for the
+                                   previous one (SR-4)
+======================  =========  ================================================================
+
+Every counterexample is written up as a directed case of the testbench in ``tests/cases``.
+The protocol models' own notes give their sizes, what they leave out and what their writer
+had to decide. The pipeline model was written for a slice that takes its next table
+operation only after answering the previous one, so the two drain trackers and the response
+queue behind ``tbl_accept`` are checked by the testbench alone.
+
+Beside sign-off's own checks, the project's own scripts cover the targets that sign-off does
+not measure:
+
+====================================  =====================================================
+Script                                What it holds
+====================================  =====================================================
+``flow/check_floorplan.tcl``          the placed slice and the flow's settings against the
+                                      starting utilization, aspect ratio, keep-outs, pin
+                                      sides, macro orientations, pair channels, scan chains
+                                      and routing layers, in CI, and a slice with one bank
+                                      turned must fail it
+``scripts/scan_check.py``             a shift simulation of 256 bits through every chain of
+                                      the slice and the top, traced from the layout
+``scripts/xprop_check.py``            a short four-state simulation of the top, on the RTL
+                                      and on the netlists, in which no control output is
+                                      unknown after reset
+``scripts/timing_check.py``           flat setup and hold across the top and its slices with
+                                      each level's extracted parasitics, in every mode at the
+                                      slow, fast and typical corners, and the slice's port
+                                      budgets against every placement
+``scripts/census_check.py``           at least 90% of flops behind clock gates and at most
+                                      25% SLVT cells, in the slice, the top and the whole
+                                      design
+``scripts/power_check.py``            standard-cell power of the idle window at most 15% of
+                                      that of the workload window, on the routed netlists
+``scripts/ir_check.py``               the static IR drops of the slice and the top added, at
+                                      most 3%
+====================================  =====================================================
+
+The top's trial global route and the clock tree report of both trees go into the run
+records.

@@ -261,7 +261,9 @@ Register map
 
 The AXI4-Lite slave decodes 18 address bits. Reads and writes are 32 bits wide. Responses
 are ``OKAY`` (0), ``SLVERR`` (2) or ``DECERR`` (3) for an address outside the map. Up to
-16 writes are outstanding. Responses come back in the order of the write addresses.
+16 writes are outstanding, of which at most four wait to be sent on to their slices. While
+four wait, the slave takes no further write address. Responses come back in the order of
+the write addresses.
 
 =================  ===========================  ======  =======================================
 Address            Name                         Access  Contents

@@ -1,11 +1,15 @@
-// AXI4-Lite slave on axi_clk. Writes wait in four entries and are dispatched in
-// order, register writes at once and table accesses and MIG_CONTROL one at a
-// time over a toggle handshake to the clk side, which answers each entry on a
-// toggle of its own. B responses leave in the order of the write addresses, and
-// one read at a time shares the operation channel.
+// AXI4-Lite slave on axi_clk. Each write holds an entry from its address to
+// its response, and its address and data wait in one of four slots until they
+// are dispatched in order, register writes at once and table accesses and
+// MIG_CONTROL one at a time over a toggle handshake to the clk side, which
+// answers each entry on a toggle of its own. B responses leave in the order
+// of the write addresses, and one read at a time shares the operation channel.
 module atu_axil_slave
   import atu_pkg::*;
-(
+#(
+  parameter int ENTRIES = 16,
+  localparam int TAG_W = $clog2(ENTRIES)
+) (
   input  logic axi_clk,
   input  logic axi_rst_n,
   input  logic scan_en,
@@ -47,18 +51,22 @@ module atu_axil_slave
   output logic [1:0] op_slice,
   output logic [11:0] op_index,
   output logic [31:0] op_data,
-  output logic [1:0] op_tag,
+  output logic [TAG_W-1:0] op_tag,
   input  logic op_taken,
 
-  // Results from the clk side, bit 4 for the read
-  input  logic [4:0] result_toggle,
-  input  logic [4:0] result_error,
-  input  logic [3:0] result_table_error,
+  // Results from the clk side, the top bit for the read
+  input  logic [ENTRIES:0] result_toggle,
+  input  logic [ENTRIES:0] result_error,
+  input  logic [ENTRIES-1:0] result_table_error,
   input  logic [31:0] result_read_data
 );
 
-  localparam int ENTRIES = 4;
-  localparam int READ_RESULT = 4;
+  localparam int READ_RESULT = ENTRIES;
+
+  // Address and data slots, indexed by the low bits of the entry. ENTRIES is
+  // a power of two and a multiple of SLOTS.
+  localparam int SLOTS = 4;
+  localparam int SLOT_W = $clog2(SLOTS);
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -106,9 +114,9 @@ module atu_axil_slave
     return table_space | ((word_address[15:6] == 10'b1000000000) & control_register);
   endfunction
 
-  // Write entries
-  logic [ENTRIES-1:0][15:0] entry_address;
-  logic [ENTRIES-1:0][31:0] entry_data;
+  // Write entries and slots
+  logic [SLOTS-1:0][15:0] slot_address;
+  logic [SLOTS-1:0][31:0] slot_data;
   logic [ENTRIES-1:0][1:0] entry_slice;
   logic [ENTRIES-1:0][1:0] entry_response;
   logic [ENTRIES-1:0] entry_has_address;
@@ -116,10 +124,10 @@ module atu_axil_slave
   logic [ENTRIES-1:0] entry_dispatched;
   logic [ENTRIES-1:0] entry_in_flight;
   logic [ENTRIES-1:0] entry_done;
-  logic [1:0] aw_pointer;
-  logic [1:0] w_pointer;
-  logic [1:0] dispatch_pointer;
-  logic [1:0] b_pointer;
+  logic [TAG_W-1:0] aw_pointer;
+  logic [TAG_W-1:0] w_pointer;
+  logic [TAG_W-1:0] dispatch_pointer;
+  logic [TAG_W-1:0] b_pointer;
   logic awready;
   logic wready;
   logic bvalid;
@@ -137,7 +145,7 @@ module atu_axil_slave
   // Channel
   logic op_presented;
   logic op_presented_read;
-  logic [4:0] result_seen;
+  logic [ENTRIES:0] result_seen;
 
   // Next state
   logic [ENTRIES-1:0][1:0] entry_slice_next;
@@ -147,10 +155,12 @@ module atu_axil_slave
   logic [ENTRIES-1:0] entry_dispatched_next;
   logic [ENTRIES-1:0] entry_in_flight_next;
   logic [ENTRIES-1:0] entry_done_next;
-  logic [1:0] aw_pointer_next;
-  logic [1:0] w_pointer_next;
-  logic [1:0] dispatch_pointer_next;
-  logic [1:0] b_pointer_next;
+  logic [TAG_W-1:0] aw_pointer_next;
+  logic [TAG_W-1:0] w_pointer_next;
+  logic [TAG_W-1:0] dispatch_pointer_next;
+  logic [TAG_W-1:0] b_pointer_next;
+  logic [TAG_W-1:0] addresses_waiting;
+  logic [TAG_W-1:0] data_waiting;
   read_state_t read_state_next;
   logic read_in_flight_next;
   logic [31:0] rdata_next;
@@ -164,7 +174,7 @@ module atu_axil_slave
   logic [1:0] op_slice_next;
   logic [11:0] op_index_next;
   logic [31:0] op_data_next;
-  logic [1:0] op_tag_next;
+  logic [TAG_W-1:0] op_tag_next;
 
   // Events of this cycle
   logic aw_handshake;
@@ -174,9 +184,11 @@ module atu_axil_slave
   logic r_handshake;
   logic [ENTRIES-1:0] aw_load;
   logic [ENTRIES-1:0] w_load;
+  logic [SLOTS-1:0] address_slot_load;
+  logic [SLOTS-1:0] data_slot_load;
   logic op_take;
   logic channel_free;
-  logic [4:0] result_change;
+  logic [ENTRIES:0] result_change;
   logic [ENTRIES-1:0] entry_taking;
   logic [ENTRIES-1:0] entry_result;
   logic [ENTRIES-1:0] entry_lost;
@@ -199,11 +211,14 @@ module atu_axil_slave
   logic write_present;
   logic register_dispatch;
   logic decode_error_dispatch;
+  logic entry_event;
+  logic entry_clk;
+  logic result_clk;
   logic payload_clk;
   logic rdata_clk;
   logic read_address_clk;
-  logic [ENTRIES-1:0] address_clk;
-  logic [ENTRIES-1:0] data_clk;
+  logic [SLOTS-1:0] address_clk;
+  logic [SLOTS-1:0] data_clk;
 
   assign aw_handshake = s_axil_awvalid & awready;
   assign w_handshake = s_axil_wvalid & wready;
@@ -213,6 +228,8 @@ module atu_axil_slave
 
   assign aw_load = aw_handshake ? ENTRIES'(1) << aw_pointer : '0;
   assign w_load = w_handshake ? ENTRIES'(1) << w_pointer : '0;
+  assign address_slot_load = aw_handshake ? SLOTS'(1) << aw_pointer[SLOT_W-1:0] : '0;
+  assign data_slot_load = w_handshake ? SLOTS'(1) << w_pointer[SLOT_W-1:0] : '0;
 
   // Channel handshake. The clk side takes an operation by copying op_toggle
   // into op_taken, so the two agree again once it is taken.
@@ -221,8 +238,8 @@ module atu_axil_slave
   assign result_change = result_toggle ^ result_seen;
 
   // Head of the dispatch order
-  assign head_address = entry_address[dispatch_pointer];
-  assign head_data = entry_data[dispatch_pointer];
+  assign head_address = slot_address[dispatch_pointer[SLOT_W-1:0]];
+  assign head_data = slot_data[dispatch_pointer[SLOT_W-1:0]];
   assign head = decode_address(head_address);
   assign head_ready = entry_has_address[dispatch_pointer] & entry_has_data[dispatch_pointer] & ~entry_dispatched[dispatch_pointer];
   assign head_word_write = head.register_page & (head.offset == OFFSET_WORD_WRITE);
@@ -263,15 +280,15 @@ module atu_axil_slave
     entry_has_data_next = entry_has_data | w_load;
     entry_dispatched_next = entry_dispatched;
     entry_done_next = entry_done;
-    aw_pointer_next = aw_pointer + 2'(aw_handshake);
-    w_pointer_next = w_pointer + 2'(w_handshake);
+    aw_pointer_next = aw_pointer + TAG_W'(aw_handshake);
+    w_pointer_next = w_pointer + TAG_W'(w_handshake);
     dispatch_pointer_next = dispatch_pointer;
     b_pointer_next = b_pointer;
     table_error_set = '0;
 
     // Results and losses of the entries
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_taking[i] = op_take & ~op_presented_read & (op_tag == 2'(i));
+      entry_taking[i] = op_take & ~op_presented_read & (op_tag == TAG_W'(i));
       entry_result[i] = (entry_in_flight[i] | entry_taking[i]) & result_change[i];
       entry_lost[i] = (entry_in_flight[i] | entry_taking[i]) & ~result_change[i] & clk_in_reset;
       entry_in_flight_next[i] = (entry_in_flight[i] | entry_taking[i]) & ~entry_result[i] & ~entry_lost[i];
@@ -332,19 +349,19 @@ module atu_axil_slave
       end
       entry_slice_next[dispatch_pointer] = op_slice_next;
       entry_dispatched_next[dispatch_pointer] = 1'b1;
-      dispatch_pointer_next = dispatch_pointer + 2'd1;
+      dispatch_pointer_next = dispatch_pointer + 1'b1;
     end
     if (register_dispatch) begin
       entry_done_next[dispatch_pointer] = 1'b1;
       entry_response_next[dispatch_pointer] = RESP_OKAY;
       entry_dispatched_next[dispatch_pointer] = 1'b1;
-      dispatch_pointer_next = dispatch_pointer + 2'd1;
+      dispatch_pointer_next = dispatch_pointer + 1'b1;
     end
     if (decode_error_dispatch) begin
       entry_done_next[dispatch_pointer] = 1'b1;
       entry_response_next[dispatch_pointer] = RESP_DECERR;
       entry_dispatched_next[dispatch_pointer] = 1'b1;
-      dispatch_pointer_next = dispatch_pointer + 2'd1;
+      dispatch_pointer_next = dispatch_pointer + 1'b1;
     end
 
     // Response of the oldest entry frees it
@@ -353,7 +370,7 @@ module atu_axil_slave
       entry_has_data_next[b_pointer] = 1'b0;
       entry_dispatched_next[b_pointer] = 1'b0;
       entry_done_next[b_pointer] = 1'b0;
-      b_pointer_next = b_pointer + 2'd1;
+      b_pointer_next = b_pointer + 1'b1;
     end
   end
 
@@ -413,8 +430,30 @@ module atu_axil_slave
     endcase
   end
 
-  // Control state
-  always_ff @(posedge axi_clk) begin
+  // Addresses and data that hold a slot. Dispatch only moves the pointer on,
+  // so the count taken against the registered pointer never falls short.
+  assign addresses_waiting = aw_pointer_next - dispatch_pointer;
+  assign data_waiting = w_pointer_next - dispatch_pointer;
+
+  // Entry state and pointers, which change only on these events
+  assign entry_event = aw_handshake
+                     | w_handshake
+                     | b_handshake
+                     | op_take
+                     | (|result_change)
+                     | clk_in_reset
+                     | write_present
+                     | register_dispatch
+                     | decode_error_dispatch;
+
+  atu_clock_gate u_entry_gate (
+    .clk(axi_clk),
+    .enable(entry_event | ~axi_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (!axi_rst_n) begin
       entry_response <= '0;
       entry_has_address <= '0;
@@ -426,6 +465,23 @@ module atu_axil_slave
       w_pointer <= '0;
       dispatch_pointer <= '0;
       b_pointer <= '0;
+    end else begin
+      entry_response <= entry_response_next;
+      entry_has_address <= entry_has_address_next;
+      entry_has_data <= entry_has_data_next;
+      entry_dispatched <= entry_dispatched_next;
+      entry_in_flight <= entry_in_flight_next;
+      entry_done <= entry_done_next;
+      aw_pointer <= aw_pointer_next;
+      w_pointer <= w_pointer_next;
+      dispatch_pointer <= dispatch_pointer_next;
+      b_pointer <= b_pointer_next;
+    end
+  end
+
+  // Handshake state
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
       awready <= 1'b0;
       wready <= 1'b0;
       bvalid <= 1'b0;
@@ -439,18 +495,8 @@ module atu_axil_slave
       op_presented_read <= 1'b0;
       op_toggle <= 1'b0;
     end else begin
-      entry_response <= entry_response_next;
-      entry_has_address <= entry_has_address_next;
-      entry_has_data <= entry_has_data_next;
-      entry_dispatched <= entry_dispatched_next;
-      entry_in_flight <= entry_in_flight_next;
-      entry_done <= entry_done_next;
-      aw_pointer <= aw_pointer_next;
-      w_pointer <= w_pointer_next;
-      dispatch_pointer <= dispatch_pointer_next;
-      b_pointer <= b_pointer_next;
-      awready <= ~entry_has_address_next[aw_pointer_next] & (~clk_in_reset | aw_waiting_register);
-      wready <= ~entry_has_data_next[w_pointer_next];
+      awready <= ~entry_has_address_next[aw_pointer_next] & (addresses_waiting < TAG_W'(SLOTS)) & (~clk_in_reset | aw_waiting_register);
+      wready <= ~entry_has_data_next[w_pointer_next] & (data_waiting < TAG_W'(SLOTS));
       bvalid <= entry_done_next[b_pointer_next];
       bresp <= entry_response_next[b_pointer_next];
       read_state <= read_state_next;
@@ -464,18 +510,25 @@ module atu_axil_slave
     end
   end
 
-  // The results are copied every cycle, and a change counts only for an entry
-  // in flight. The clk side clears its toggles only while both domains are in
-  // reset, which then passes as no change.
-  always_ff @(posedge axi_clk) begin
+  // The results are copied on every change, and a change counts only for an
+  // entry in flight. The clk side clears its toggles only while both domains
+  // are in reset, which then passes as no change.
+  atu_clock_gate u_result_gate (
+    .clk(axi_clk),
+    .enable((|result_change) | ~axi_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_seen <= result_toggle;
   end
 
-  // Entry payload
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+  // Slot payload
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     atu_clock_gate u_address_gate (
       .clk(axi_clk),
-      .enable(aw_load[i] | ~axi_rst_n),
+      .enable(address_slot_load[i] | ~axi_rst_n),
       .test_enable(scan_en),
       .gated_clk(address_clk[i])
     );
@@ -487,11 +540,11 @@ module atu_axil_slave
       address <= s_axil_awaddr;
     end
 
-    assign entry_address[i] = address;
+    assign slot_address[i] = address;
 
     atu_clock_gate u_data_gate (
       .clk(axi_clk),
-      .enable(w_load[i] | ~axi_rst_n),
+      .enable(data_slot_load[i] | ~axi_rst_n),
       .test_enable(scan_en),
       .gated_clk(data_clk[i])
     );
@@ -500,7 +553,7 @@ module atu_axil_slave
       data <= s_axil_wdata;
     end
 
-    assign entry_data[i] = data;
+    assign slot_data[i] = data;
   end
 
   // Read address

@@ -39,6 +39,7 @@ module atu_ctrl
   input  logic [SLICES-1:0] tbl_done,
   input  logic [SLICES-1:0] tbl_error,
   input  logic [SLICES-1:0][31:0] tbl_rdata,
+  input  logic [SLICES-1:0] tbl_accept,
 
   // Error events of each slice
   input  logic [SLICES-1:0] ecc_corrected,
@@ -71,6 +72,12 @@ module atu_ctrl
   output logic rewrite_error
 );
 
+  // Outstanding AXI writes. An entry is held about nine clk cycles longer
+  // than its slice takes to answer, so at four table writes in 16 cycles the
+  // 16 entries keep the full rate for answers up to 55 cycles after tbl_valid.
+  localparam int WRITE_ENTRIES = 16;
+  localparam int TAG_W = $clog2(WRITE_ENTRIES);
+
   logic clk_in_reset;
   logic axi_in_reset;
   logic power_on;
@@ -87,11 +94,11 @@ module atu_ctrl
   logic [1:0] op_slice;
   logic [11:0] op_index;
   logic [31:0] op_data;
-  logic [1:0] op_tag;
+  logic [TAG_W-1:0] op_tag;
   logic op_taken;
-  logic [4:0] result_toggle;
-  logic [4:0] result_error;
-  logic [3:0] result_table_error;
+  logic [WRITE_ENTRIES:0] result_toggle;
+  logic [WRITE_ENTRIES:0] result_error;
+  logic [WRITE_ENTRIES-1:0] result_table_error;
   logic [31:0] result_read_data;
   logic [11:0] window;
   logic window_toggle;
@@ -126,7 +133,9 @@ module atu_ctrl
   assign unused_inputs = ^{s_axil_awprot, s_axil_arprot, s_axil_wstrb, s_axil_awaddr[1:0], s_axil_araddr[1:0]};
 
   // AXI side
-  atu_axil_slave u_axil_slave (
+  atu_axil_slave #(
+    .ENTRIES(WRITE_ENTRIES)
+  ) u_axil_slave (
     .axi_clk(axi_clk),
     .axi_rst_n(axi_rst_n),
     .scan_en(scan_en),
@@ -199,7 +208,9 @@ module atu_ctrl
   );
 
   // clk side
-  atu_table_port u_table_port (
+  atu_table_port #(
+    .ENTRIES(WRITE_ENTRIES)
+  ) u_table_port (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -231,6 +242,7 @@ module atu_ctrl
     .tbl_done(tbl_done),
     .tbl_error(tbl_error),
     .tbl_rdata(tbl_rdata),
+    .tbl_accept(tbl_accept),
     .cfg_start(cfg_start),
     .cfg_retry(cfg_retry),
     .cfg_slice(cfg_slice),

@@ -1,12 +1,16 @@
 // Table port and migration control on clk. An operation offered by the AXI
-// side is taken when its slice is free, or at once when it is refused or is a
-// MIG_CONTROL write, and the engine's entry rewrite goes ahead of it. Each
-// slice holds one operation until its tbl_done, and its writes are issued at
-// least 16 cycles apart. Results go back on a toggle for each write entry and
-// one for the read.
+// side is taken when its slice can park it, or at once when it is refused or
+// is a MIG_CONTROL write, and the engine's entry rewrite goes ahead of it. A
+// slice gets its next operation after tbl_accept of the one before, with its
+// writes at least 16 cycles apart, and answers in operation order, so a short
+// queue for each slice names the owner of every tbl_done. Results go back on a
+// toggle for each write entry and one for the read.
 module atu_table_port
   import atu_pkg::*;
-(
+#(
+  parameter int ENTRIES = 16,
+  localparam int TAG_W = $clog2(ENTRIES)
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -19,7 +23,7 @@ module atu_table_port
   input  logic [1:0] op_slice,
   input  logic [11:0] op_index,
   input  logic [31:0] op_data,
-  input  logic [1:0] op_tag,
+  input  logic [TAG_W-1:0] op_tag,
   output logic op_taken,
 
   // Register operands, axi_clk registers held while an operation waits
@@ -31,10 +35,10 @@ module atu_table_port
   input  logic [13:0] mig_new,
   input  logic [11:0] mig_entry,
 
-  // Results, bit 4 for the read
-  output logic [4:0] result_toggle,
-  output logic [4:0] result_error,
-  output logic [3:0] result_table_error,
+  // Results, the top bit for the read
+  output logic [ENTRIES:0] result_toggle,
+  output logic [ENTRIES:0] result_error,
+  output logic [ENTRIES-1:0] result_table_error,
   output logic [31:0] result_read_data,
 
   // Table port
@@ -46,6 +50,7 @@ module atu_table_port
   input  logic [SLICES-1:0] tbl_done,
   input  logic [SLICES-1:0] tbl_error,
   input  logic [SLICES-1:0][31:0] tbl_rdata,
+  input  logic [SLICES-1:0] tbl_accept,
 
   // Copy engine
   output logic cfg_start,
@@ -66,24 +71,37 @@ module atu_table_port
   output logic rewrite_error
 );
 
-  localparam int READ_RESULT = 4;
+  localparam int READ_RESULT = ENTRIES;
   localparam logic [3:0] WRITE_SPACING = 4'd15;
   localparam logic [1:0] CONTROL_WAIT = 2'd3;
 
+  // A slice holds four answers and its parked operation, so at most five of
+  // its operations lie between tbl_valid and tbl_done
+  localparam int PENDING = 5;
+
+  typedef struct packed {
+    logic [TAG_W-1:0] tag;
+    logic read;
+    logic rewrite;
+    logic discard;
+  } pending_t;
+
   logic power_on;
-  logic [SLICES-1:0] busy;
+  logic [SLICES-1:0] parked;
   logic [SLICES-1:0][3:0] spacing;
-  logic [SLICES-1:0][1:0] slot_tag;
-  logic [SLICES-1:0] slot_read;
-  logic [SLICES-1:0] slot_rewrite;
-  logic [SLICES-1:0] slot_discard;
+  logic [SLICES-1:0] spaced;
+  logic [SLICES-1:0] push;
+  logic [SLICES-1:0][2:0] pending_count;
+  pending_t [SLICES-1:0] head;
+  pending_t issue_entry;
+  logic [SLICES-1:0] rewrite_head;
   logic [SLICES-1:0] slice_free;
   logic [SLICES-1:0] slice_write_free;
   logic [SLICES-1:0] finish;
   logic [SLICES-1:0] report;
   logic [SLICES-1:0] tbl_valid_q;
   logic [1:0] control_wait;
-  logic [1:0] control_tag;
+  logic [TAG_W-1:0] control_tag;
   logic control_error;
   logic control_report;
   logic op_pending;
@@ -103,9 +121,9 @@ module atu_table_port
   logic issue_write;
   logic config_load;
   logic retry_accept;
-  logic [4:0] result_flip;
-  logic [4:0] result_error_next;
-  logic [3:0] result_table_error_next;
+  logic [ENTRIES:0] result_flip;
+  logic [ENTRIES:0] result_error_next;
+  logic [ENTRIES-1:0] result_table_error_next;
   logic read_load;
   logic issue_clk;
   logic result_clk;
@@ -129,10 +147,10 @@ module atu_table_port
 
   // Slice availability
   for (genvar s = 0; s < SLICES; s++) begin : g_free
-    assign slice_free[s] = ~busy[s];
-    assign slice_write_free[s] = ~busy[s] & (spacing[s] == 4'd0);
-    assign finish[s] = tbl_done[s] & busy[s];
-    assign report[s] = finish[s] & ~slot_rewrite[s] & ~slot_discard[s] & ~axi_in_reset;
+    assign slice_free[s] = ~parked[s];
+    assign slice_write_free[s] = ~parked[s] & spaced[s];
+    assign finish[s] = tbl_done[s] & (pending_count[s] != 3'd0);
+    assign report[s] = finish[s] & ~head[s].rewrite & ~head[s].discard & ~axi_in_reset;
   end
 
   // Issue, rewrite first
@@ -156,28 +174,28 @@ module atu_table_port
     result_error_next = result_error;
     result_table_error_next = result_table_error;
     read_load = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      if (op_go & op_refused & (op_tag == 2'(i))) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (op_go & op_refused & (op_tag == TAG_W'(i))) begin
         result_flip[i] = 1'b1;
         result_error_next[i] = 1'b1;
         result_table_error_next[i] = 1'b0;
       end
-      if (control_report & (control_tag == 2'(i))) begin
+      if (control_report & (control_tag == TAG_W'(i))) begin
         result_flip[i] = 1'b1;
         result_error_next[i] = control_error;
         result_table_error_next[i] = 1'b0;
       end
     end
     for (int s = 0; s < SLICES; s++) begin
-      if (report[s] & slot_read[s]) begin
+      if (report[s] & head[s].read) begin
         result_flip[READ_RESULT] = 1'b1;
         result_error_next[READ_RESULT] = tbl_error[s];
         read_load = 1'b1;
       end
-      if (report[s] & ~slot_read[s]) begin
-        result_flip[{1'b0, slot_tag[s]}] = 1'b1;
-        result_error_next[{1'b0, slot_tag[s]}] = tbl_error[s];
-        result_table_error_next[slot_tag[s]] = tbl_error[s];
+      if (report[s] & ~head[s].read) begin
+        result_flip[{1'b0, head[s].tag}] = 1'b1;
+        result_error_next[{1'b0, head[s].tag}] = tbl_error[s];
+        result_table_error_next[head[s].tag] = tbl_error[s];
       end
     end
   end
@@ -213,12 +231,12 @@ module atu_table_port
     end
   end
 
-  // Slots
+  // Parking and spacing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= '0;
+      parked <= '0;
       spacing <= '0;
-      slot_discard <= '0;
+      spaced <= '1;
       tbl_valid_q <= '0;
       control_wait <= '0;
       control_report <= 1'b0;
@@ -231,25 +249,26 @@ module atu_table_port
         if (spacing[s] != 4'd0) begin
           spacing[s] <= spacing[s] - 4'd1;
         end
-        if (finish[s]) begin
-          busy[s] <= 1'b0;
-        end
-        if (axi_in_reset) begin
-          slot_discard[s] <= 1'b1;
+        // Registered end of the spacing, which keeps the count compare
+        // off the issue path
+        spaced[s] <= (spacing[s] <= 4'd1);
+        if (tbl_accept[s]) begin
+          parked[s] <= 1'b0;
         end
       end
       if (issue) begin
-        busy[issue_slice] <= 1'b1;
-        slot_discard[issue_slice] <= 1'b0;
+        parked[issue_slice] <= 1'b1;
         if (issue_write) begin
           spacing[issue_slice] <= WRITE_SPACING;
+          spaced[issue_slice] <= 1'b0;
         end
       end
       tbl_valid_q <= issue ? SLICES'(1) << issue_slice : '0;
 
-      // MIG_CONTROL holds the channel for three cycles, which gives the
-      // engine two cycles after cfg_start or cfg_retry to update its status
-      // before the next operation is checked against it
+      // MIG_CONTROL holds the channel for three cycles, so that the next
+      // operation is checked against the status that the start or retry made.
+      // The engine changes status_active or status_ecc_stop one cycle after
+      // cfg_start or cfg_retry, which is within that.
       if (op_go & op_control) begin
         control_wait <= CONTROL_WAIT;
       end else if (control_wait != 2'd0) begin
@@ -259,8 +278,8 @@ module atu_table_port
       cfg_start <= config_load;
       cfg_retry <= retry_accept;
 
-      rewrite_done <= |(finish & slot_rewrite);
-      rewrite_error <= |(finish & slot_rewrite & tbl_error);
+      rewrite_done <= |(finish & rewrite_head);
+      rewrite_error <= |(finish & rewrite_head & tbl_error);
     end
   end
 
@@ -281,11 +300,7 @@ module atu_table_port
     .gated_clk(issue_clk)
   );
 
-  // The slot owner is read by the result logic only while the slot is busy
   always_ff @(posedge issue_clk) begin
-    slot_tag[issue_slice] <= op_tag;
-    slot_read[issue_slice] <= ~rewrite_go & op_read;
-    slot_rewrite[issue_slice] <= rewrite_go;
     if (rewrite_go) begin
       tbl_op <= TBL_WR_MEDIA;
       tbl_index <= rewrite_index;
@@ -297,6 +312,60 @@ module atu_table_port
       tbl_data <= (op_code == TBL_WR_WORD) ? {word_odd, word_even} : {24'd0, op_data};
       tbl_inject <= ((op_code == TBL_WR_ENTRY) | (op_code == TBL_WR_WORD)) ? ecc_inject : '0;
     end
+  end
+
+  // Outstanding operations of each slice, oldest at the head. Every entry
+  // is marked for discard while the AXI side is in reset, because its tag may
+  // be given to a new write once the reset ends.
+  assign issue_entry.tag = op_tag;
+  assign issue_entry.read = ~rewrite_go & op_read;
+  assign issue_entry.rewrite = rewrite_go;
+  assign issue_entry.discard = 1'b0;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_pending
+    pending_t [PENDING-1:0] queue;
+    pending_t [PENDING-1:0] shifted;
+    pending_t [PENDING-1:0] queue_next;
+    logic [2:0] count;
+    logic [2:0] push_position;
+    logic queue_clk;
+
+    assign push[s] = issue & (issue_slice == 2'(s));
+    assign shifted = {pending_t'(0), queue[PENDING-1:1]};
+    assign push_position = count - 3'(finish[s]);
+
+    always_comb begin
+      for (int i = 0; i < PENDING; i++) begin
+        queue_next[i] = finish[s] ? shifted[i] : queue[i];
+        if (push[s] & (push_position == 3'(i))) begin
+          queue_next[i] = issue_entry;
+        end
+        queue_next[i].discard = queue_next[i].discard | axi_in_reset;
+      end
+    end
+
+    atu_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(push[s] | finish[s] | axi_in_reset | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + 3'(push[s]) - 3'(finish[s]);
+      end
+    end
+
+    always_ff @(posedge queue_clk) begin
+      queue <= queue_next;
+    end
+
+    assign pending_count[s] = count;
+    assign head[s] = queue[0];
+    assign rewrite_head[s] = queue[0].rewrite;
   end
 
   // Read result, held through a clk reset alone like its toggle
@@ -313,7 +382,7 @@ module atu_table_port
     end else if (rst_n) begin
       result_read_data <= '0;
       for (int s = 0; s < SLICES; s++) begin
-        if (slot_read[s] & finish[s] & ~tbl_error[s]) begin
+        if (report[s] & head[s].read & ~tbl_error[s]) begin
           result_read_data <= tbl_rdata[s];
         end
       end

@@ -141,6 +141,7 @@ module atu_top
   logic [SLICES-1:0] tbl_done;
   logic [SLICES-1:0] tbl_error;
   logic [SLICES-1:0][31:0] tbl_rdata;
+  logic [SLICES-1:0] tbl_accept;
   logic [SLICES-1:0] ecc_corrected;
   logic [SLICES-1:0] ecc_double;
 
@@ -243,6 +244,7 @@ module atu_top
     .tbl_done(tbl_done[0]),
     .tbl_error(tbl_error[0]),
     .tbl_rdata(tbl_rdata[0]),
+    .tbl_accept(tbl_accept[0]),
     .bc_data(bc_data[0]),
     .mig_clear(mig_clear[0]),
     .ecc_corrected(ecc_corrected[0]),
@@ -286,6 +288,7 @@ module atu_top
     .tbl_done(tbl_done[1]),
     .tbl_error(tbl_error[1]),
     .tbl_rdata(tbl_rdata[1]),
+    .tbl_accept(tbl_accept[1]),
     .bc_data(bc_data[1]),
     .mig_clear(mig_clear[1]),
     .ecc_corrected(ecc_corrected[1]),
@@ -329,6 +332,7 @@ module atu_top
     .tbl_done(tbl_done[2]),
     .tbl_error(tbl_error[2]),
     .tbl_rdata(tbl_rdata[2]),
+    .tbl_accept(tbl_accept[2]),
     .bc_data(bc_data[2]),
     .mig_clear(mig_clear[2]),
     .ecc_corrected(ecc_corrected[2]),
@@ -372,6 +376,7 @@ module atu_top
     .tbl_done(tbl_done[3]),
     .tbl_error(tbl_error[3]),
     .tbl_rdata(tbl_rdata[3]),
+    .tbl_accept(tbl_accept[3]),
     .bc_data(bc_data[3]),
     .mig_clear(mig_clear[3]),
     .ecc_corrected(ecc_corrected[3]),
@@ -456,6 +461,7 @@ module atu_top
     .tbl_done(tbl_done),
     .tbl_error(tbl_error),
     .tbl_rdata(tbl_rdata),
+    .tbl_accept(tbl_accept),
     .ecc_corrected(ecc_corrected),
     .ecc_double(ecc_double),
     .window_base(window_base),

@@ -30,7 +30,7 @@ endef
 .PHONY: views-slice handoff handoff-slice early-slice equiv-slice image-slice
 .PHONY: check-floorplan-slice check-floorplan-bad-slice floorplan-case
 
-.PHONY: ci ci-flow clean-slice clean-top FORCE
+.PHONY: ci ci-flow model clean-slice clean-top FORCE
 
 # The list of sources is a prerequisite too, so a new file starts synthesis.
 %/sources.txt: FORCE
@@ -160,26 +160,30 @@ handoff-slice: $(SLICE_VIEWS)/views.done
 
 # Floorplan check
 # The placed slice and the flow's settings against the floorplan and scan
-# targets. The bad case, a slice with one bank turned, must fail it.
-FLOORPLAN_CASE := tests/cases/floorplan
+# targets. The bad case, a slice with one bank turned, must fail it. Its
+# layout is written at check time from its script in tests/cases.
+FLOORPLAN_CASE := $(BUILD)/cases/floorplan
 CHECK_FLOORPLAN = $(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
 
 check-floorplan-slice: $(SLICE_BUILD)/place.done
 	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DEF=$(SLICE_BUILD)/placed.def CHECK_NETLIST=$(SLICE_BUILD)/synth.v
 
-check-floorplan-bad-slice:
+check-floorplan-bad-slice: floorplan-case
 	mkdir -p $(SLICE_BUILD)/checks
 	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad \
-	  CHECK_DEF=$(CURDIR)/$(FLOORPLAN_CASE)/rotated_bank.def \
-	  CHECK_NETLIST=$(CURDIR)/$(FLOORPLAN_CASE)/rotated_bank.v > $(SLICE_BUILD)/checks/floorplan_bad.txt
+	  CHECK_DEF=$(FLOORPLAN_CASE)/rotated_bank.def \
+	  CHECK_NETLIST=$(FLOORPLAN_CASE)/rotated_bank.v > $(SLICE_BUILD)/checks/floorplan_bad.txt
 	grep '^FAIL' $(SLICE_BUILD)/checks/floorplan_bad.txt
 	grep -q '^FAIL macro orientations' $(SLICE_BUILD)/checks/floorplan_bad.txt
 	@echo "The floorplan check fails on the turned bank, as it must."
 
-floorplan-case:
-	$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/$(FLOORPLAN_CASE)/rotated_bank.tcl \
-	  RUN_LOG_NAME_STEM=floorplan_case CASE_DIR=$(CURDIR)/$(FLOORPLAN_CASE)
+floorplan-case: $(FLOORPLAN_CASE)/rotated_bank.def
+
+$(FLOORPLAN_CASE)/rotated_bank.def $(FLOORPLAN_CASE)/rotated_bank.v &: tests/cases/floorplan/rotated_bank.tcl
+	mkdir -p $(FLOORPLAN_CASE)
+	$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan/rotated_bank.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_case CASE_DIR=$(FLOORPLAN_CASE)
 
 image-slice: $(SLICE_BUILD)/place.done
 	mkdir -p doc/images
@@ -207,11 +211,16 @@ ci-flow: $(SLICE_BUILD)/place.done
 	$(MAKE) --no-print-directory equiv-slice
 
 # Continuous integration
-ci: ci-flow early-slice early-top
-	signoff run signoff/atu_slice.toml --only lock,design,bench
-	signoff run signoff/atu_top.toml --only lock,design,bench
+ci:
+	scripts/ci_steps.sh
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)
 
 include flow/atu_top/rules.mk
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+include scripts/checks.mk

@@ -95,7 +95,8 @@
  "model": "tb/atu_ref_model.sv",
  "macros": [
   "fakeram_256x64",
-  "fakeram7_256x32"
+  "fakeram7_256x32",
+  "fakeram7_64x256"
  ],
  "platform": "asap7",
  "flow": {

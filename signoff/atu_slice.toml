@@ -15,6 +15,31 @@ sdc = ["constraints/atu_slice_func.sdc"]
 name = "scan"
 sdc = ["constraints/atu_slice_scan.sdc"]
 
+[[timing.port]]
+name = "ft_req_in_*"
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ft_rsp_out_*"
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -22,6 +47,16 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[4]", "cmd_data[3]", "cmd_data[2]", "cmd_data[1]", "cmd_data[0]"]
+reason = "a slice never issues copy commands, and command bits 3:0 are reserved as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["tbl_inject[7]", "tbl_inject[15]"]
+reason = "the table port's inject field keeps bits 7 and 15 reserved; the enables are bits 6 and 14"
 
 [[inserted]]
 hold = { scan_en = 0 }

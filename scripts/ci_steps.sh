@@ -35,7 +35,7 @@ step flow-slice make --no-print-directory ci-flow THREADS="$threads"
 step early-slice signoff run signoff/atu_slice.toml --early build/atu_slice/placed.def -j "$threads" --out build/signoff-ci/atu_slice.early
 step synth-top make --no-print-directory synth-top THREADS="$threads"
 step early-top signoff run signoff/atu_top.toml --early build/atu_top/synth.v -j "$threads" --out build/signoff-ci/atu_top.early
-step own-checks make --no-print-directory check-xprop check-gating check-slvt
+step own-checks make --no-print-directory check-xprop check-gating check-slvt checks-bad
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,4 @@
+# Bad case: the top
+create_clock -name clk -period 888.9 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports d]
+set_output_delay 100 -clock clk [get_ports q]

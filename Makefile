@@ -185,9 +185,15 @@ $(FLOORPLAN_CASE)/rotated_bank.def $(FLOORPLAN_CASE)/rotated_bank.v &: tests/cas
 	$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan/rotated_bank.tcl \
 	  RUN_LOG_NAME_STEM=floorplan_case CASE_DIR=$(FLOORPLAN_CASE)
 
-image-slice: $(SLICE_BUILD)/place.done
+image-slice: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/final.done
 	mkdir -p doc/images
 	IMAGE_DEF=$(SLICE_BUILD)/placed.def IMAGE_FILE=$(CURDIR)/doc/images/atu_slice_place.png \
+	IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	IMAGE_DEF=$(SLICE_BUILD)/final.def IMAGE_FILE=$(CURDIR)/doc/images/atu_slice_route.png \
 	IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \

@@ -86,7 +86,8 @@
    "+test=dirwrite",
    "+test=tablewrites",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=scenarios"
   ],
   "instance": "dut.u_slice0",
   "timescale": "1ns/1ps"

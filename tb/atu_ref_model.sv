@@ -241,6 +241,16 @@ package atu_ref_model;
       return v;
     endfunction
 
+    // Operations answered at or before a cycle
+    function int answered_by(int s, longint cycle);
+      int v;
+      v = base_count[s];
+      while (v < issued(s) && ops[s][v - base_count[s]].b_cycle >= 0 && ops[s][v - base_count[s]].b_cycle <= cycle) begin
+        v++;
+      end
+      return v;
+    endfunction
+
     // Operations answered strictly before a cycle
     function int answered_before(int s, longint cycle);
       int v;
@@ -552,6 +562,13 @@ package atu_ref_model;
     longint last_reset_end;
     longint last_reset_start;
 
+    // Requests and copy commands that a directed test follows
+    longint watch_cycle [int];
+    int watch_channel [int];
+    bit watch_migrated [int];
+    longint first_copy_read_cycle;
+    bit copy_write_seen [LINES];
+
     // Media contents and the data that the fabric has written
     logic [511:0] media [int unsigned];
     logic [511:0] line_value [longint];
@@ -625,6 +642,7 @@ package atu_ref_model;
       end
       last_reset_end = 0;
       last_reset_start = -1000;
+      first_copy_read_cycle = -1;
       mig_valid = 1'b0;
       mig_running = 1'b0;
       mig_slice = 0;
@@ -903,11 +921,34 @@ package atu_ref_model;
       return 1'b0;
     endfunction
 
+    // Oldest table version a request may see: every operation answered in or before the
+    // cycle in which it was accepted. The responses of that cycle are all known by now.
+    function int seen_version(request_record r);
+      int v;
+      v = tables.answered_by(r.slice, r.accept_cycle);
+      return v > r.version_low ? v : r.version_low;
+    endfunction
+
+    function void watch(int port, int tag);
+      int key;
+      key = (port << 16) | tag;
+      watch_cycle[key] = -1;
+      watch_channel[key] = -1;
+      watch_migrated[key] = 1'b0;
+    endfunction
+
+    function longint watched_cycle(int port, int tag);
+      int key;
+      key = (port << 16) | tag;
+      return watch_cycle.exists(key) ? watch_cycle[key] : -1;
+    endfunction
+
     // Command of a fabric request at media port c
     function void on_command(int c, logic [95:0] command, longint cycle);
       request_record r;
       int key;
       int high;
+      int low;
       int matched;
       bit unknown;
       bit used_old;
@@ -926,6 +967,11 @@ package atu_ref_model;
       end
       r = pending[key];
       pending.delete(key);
+      if (watch_cycle.exists(key)) begin
+        watch_cycle[key] = cycle;
+        watch_channel[key] = c;
+        watch_migrated[key] = command[6];
+      end
       if (command[95:72] != r.header[103:80] || command[55:44] != r.header[63:52] || command[29:9] != r.header[20:0] ||
           command[3:0] != 4'd0 || command[4]) begin
         error($sformatf("channel %0d: command %h does not carry the fields of %s", c, command, describe(r)));
@@ -934,6 +980,7 @@ package atu_ref_model;
         error($sformatf("channel %0d: command for media block %h left on the wrong channel", c, media_block));
       end
       high = tables.issued_by(r.slice, cycle);
+      low = seen_version(r);
       matched = -1;
       unknown = 1'b0;
       used_old = 1'b0;
@@ -943,7 +990,7 @@ package atu_ref_model;
       if (r.window != r.header[51:40]) begin
         expected = " OUT_OF_WINDOW";
       end else begin
-        for (int v = r.version_low; v <= high; v++) begin
+        for (int v = low; v <= high; v++) begin
           result = tables.lookup(r.slice, r.segment, r.block, r.header[63:52], r.is_write, v);
           if (result.unknown) begin
             unknown = 1'b1;
@@ -1024,6 +1071,11 @@ package atu_ref_model;
       end
       r = pending[key];
       pending.delete(key);
+      if (watch_cycle.exists(key)) begin
+        watch_cycle[key] = cycle;
+        watch_channel[key] = -1;
+        watch_migrated[key] = 1'b0;
+      end
       if (fault[15:4] != r.header[63:52]) begin
         error($sformatf("port %0d: fault %h carries the wrong source for %s", p, fault, describe(r)));
       end
@@ -1035,7 +1087,7 @@ package atu_ref_model;
         expected = " OUT_OF_WINDOW";
       end else begin
         high = tables.issued_by(r.slice, cycle);
-        for (int v = r.version_low; v <= high; v++) begin
+        for (int v = seen_version(r); v <= high; v++) begin
           result = tables.lookup(r.slice, r.segment, r.block, r.header[63:52], r.is_write, v);
           if (result.unknown) begin
             unknown = 1'b1;
@@ -1057,7 +1109,7 @@ package atu_ref_model;
       finish(r, cycle, 1'b0, 1'b1);
     endfunction
 
-    // A reset of clk alone begins: table writes outstanding may be lost
+    // First edge of a reset of clk alone: table writes outstanding may be interrupted
     function void on_clk_reset(longint cycle);
       last_reset_start = cycle;
       foreach (writes[id]) begin
@@ -1065,8 +1117,9 @@ package atu_ref_model;
       end
     endfunction
 
-    // Every request still in flight when the reset ends is lost
-    function void on_clk_reset_end(longint cycle);
+    // Third edge: the reset has taken hold, and every request still in flight is lost,
+    // those accepted at the first two edges included
+    function void on_clk_reset_hold(longint cycle);
       foreach (pending[key]) begin
         request_record r;
         r = pending[key];
@@ -1076,6 +1129,10 @@ package atu_ref_model;
         dropped_total++;
       end
       pending.delete();
+    endfunction
+
+    // First edge after the reset
+    function void on_clk_reset_end(longint cycle);
       for (int s = 0; s < 4; s++) begin
         distinct[s].delete();
       end
@@ -1107,24 +1164,31 @@ package atu_ref_model;
         if (line > read_line_max) begin
           read_line_max = line;
         end
+        if (line < 64 && first_copy_read_cycle < 0) begin
+          first_copy_read_cycle = cycle;
+        end
         read_data = media_read({media_block, 15'(line)});
       end else if (command[95:72] == 24'h000001) begin
         if (media_block != mig_new) begin
           error($sformatf("channel %0d: copy write to media block %h, the new block is %h", c, media_block, mig_new));
         end
+        if (copy_write_seen[line]) begin
+          error($sformatf("channel %0d: a second copy write command for line %0d", c, line));
+        end
+        copy_write_seen[line] = 1'b1;
       end else begin
         error($sformatf("channel %0d: copy command %h has an unknown opcode", c, command));
       end
     endfunction
 
     // A copy write whose command and data have both been accepted
-    function void on_copy_write(int c, logic [95:0] command, logic [511:0] data, bit after_reset, longint cycle);
+    function void on_copy_write(int c, logic [95:0] command, logic [511:0] data, longint cycle);
       int line;
       logic [28:0] new_line;
       line = int'(command[29:15]);
       new_line = {command[43:30], 15'(line)};
       copy_writes++;
-      if (!after_reset && data != media_read({mig_old, 15'(line)})) begin
+      if (data != media_read({mig_old, 15'(line)})) begin
         int source;
         source = -1;
         for (int other = line - 256; other < line + 256; other++) begin
@@ -1146,7 +1210,7 @@ package atu_ref_model;
     endfunction
 
     // AXI writes
-    function logic [3:0] on_axi_aw(int id, logic [17:0] addr, logic [31:0] data, longint cycle);
+    function logic [3:0] on_axi_aw(int id, logic [17:0] addr, logic [31:0] data, longint cycle, bit during_clk_reset);
       axi_write_record w;
       table_op_t op;
       int s;
@@ -1160,7 +1224,7 @@ package atu_ref_model;
       w.table_op = 1'b0;
       w.migration_start = 1'b0;
       w.migration_retry = 1'b0;
-      w.at_reset = 1'b0;
+      w.at_reset = during_clk_reset;
       w.aw_cycle = cycle;
       w.slice = 0;
       w.seq = 0;
@@ -1285,8 +1349,10 @@ package atu_ref_model;
       status_w_last = 0;
       copy_reads = 0;
       copy_writes = 0;
+      first_copy_read_cycle = -1;
       for (int i = 0; i < LINES; i++) begin
         copied[i] = 1'b0;
+        copy_write_seen[i] = 1'b0;
       end
     endfunction
 

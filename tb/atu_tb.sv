@@ -6,7 +6,7 @@ module atu_tb;
   import atu_tb_pkg::*;
   import atu_ref_model::*;
 
-  localparam logic [11:0] WINDOW_VALUE = 12'h5A3;
+  localparam logic [11:0] WINDOW_STANDARD = 12'h5A3;
   localparam int GEN_OFF = 0;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_STREAM = 2;
@@ -20,8 +20,10 @@ module atu_tb;
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
   logic judge = 1'b0;
-  logic reset_previous = 1'b0;
-  logic reset_before = 1'b0;
+  logic [11:0] window_value = WINDOW_STANDARD;
+  int reset_edges_before = 0;
+  int open_edges_before = 0;
+  int reset_length = 0;
   bit reset_violation_shown = 1'b0;
   real high_ns = 0.444;
   real low_ns = 0.445;
@@ -129,7 +131,7 @@ module atu_tb;
   end
 
   atu_tb_axi u_axi (
-    .axi_clk(axi_clk), .axi_rst_n(axi_rst_n), .judge(judge),
+    .clk(clk), .rst_n(rst_n), .axi_clk(axi_clk), .axi_rst_n(axi_rst_n), .judge(judge),
     .awvalid(s_axil_awvalid), .awready(s_axil_awready), .awaddr(s_axil_awaddr), .awprot(s_axil_awprot),
     .wvalid(s_axil_wvalid), .wready(s_axil_wready), .wdata(s_axil_wdata), .wstrb(s_axil_wstrb),
     .bvalid(s_axil_bvalid), .bready(s_axil_bready), .bresp(s_axil_bresp),
@@ -137,22 +139,56 @@ module atu_tb;
     .rvalid(s_axil_rvalid), .rready(s_axil_rready), .rdata(s_axil_rdata), .rresp(s_axil_rresp)
   );
 
-  // Cycle count, reset tracking and the checks of the clk domain in reset
+  // Edges of rst_n. The counts are updated after the edge, so every process reads the
+  // same values at an edge.
   always @(posedge clk) begin
-    bit in_reset;
-    in_reset = reset_previous == 1'b0;
+    reset_edges_before <= rst_n ? 0 : reset_edges_before + 1;
+    open_edges_before <= !rst_n ? 0 : open_edges_before + 1;
+    if (!rst_n) begin
+      reset_length <= reset_edges_before + 1;
+    end
+  end
+
+  // Edge of the present reset, counted from 1, or 0 while rst_n is high
+  function automatic int reset_edge();
+    return rst_n ? 0 : reset_edges_before + 1;
+  endfunction
+
+  // Edge since rst_n rose, counted from 1
+  function automatic int open_edge();
+    return !rst_n ? 0 : open_edges_before + 1;
+  endfunction
+
+  function automatic bit clk_closed();
+    return reset_edge() >= RESET_CLOSED_EDGE;
+  endfunction
+
+  // The scoreboard's view of a reset changes half a cycle after the edge, when every
+  // transfer of that edge has been recorded, whichever order the processes ran in
+  always @(negedge clk) begin
+    if (judge) begin
+      if (reset_edges_before == 1) begin
+        scoreboard.on_clk_reset(now_cycle - 1);
+      end
+      if (reset_edges_before == RESET_CLOSED_EDGE) begin
+        scoreboard.on_clk_reset_hold(now_cycle - 1);
+      end
+      if (open_edges_before == 1) begin
+        scoreboard.on_clk_reset_end(now_cycle - 1);
+      end
+    end
+  end
+
+  // Cycle count and the checks of the clk domain around a reset
+  always @(posedge clk) begin
     now_cycle <= now_cycle + 1;
     if (judge) begin
-      if (in_reset && reset_before == 1'b1) begin
-        scoreboard.on_clk_reset(now_cycle);
-      end
-      if (!in_reset && reset_before == 1'b0) begin
-        scoreboard.on_clk_reset_end(now_cycle);
-      end
-      if (in_reset && reset_before == 1'b1) begin
+      if (reset_edge() == 1) begin
         reset_violation_shown = 1'b0;
       end
-      if (in_reset && !reset_violation_shown) begin
+
+      // Closed from the third edge of the reset
+      if (clk_closed() && !reset_violation_shown) begin
         for (int i = 0; i < 4; i++) begin
           if (fab_req_ready[i] || fab_rsp_valid[i] || med_cmd_valid[i] || med_wr_valid[i] || med_rd_ready[i]) begin
             if (!reset_violation_shown) begin
@@ -160,12 +196,22 @@ module atu_tb;
               what = fab_req_ready[i] ? "request ready of fabric port" : fab_rsp_valid[i] ? "fault valid of fabric port" :
                      med_cmd_valid[i] ? "command valid of media port" : med_wr_valid[i] ? "write data valid of media port" :
                      "read data ready of media port";
-              error($sformatf("%s %0d is high at edge %0d of a reset of clk alone", what, i, now_cycle - clk_reset_since + 1));
+              error($sformatf("%s %0d is high at edge %0d of a reset of clk", what, i, reset_edge()));
             end
             reset_violation_shown = 1'b1;
           end
         end
       end
+
+      // Open again by the fourth edge after the reset
+      if (open_edge() == RESET_OPEN_EDGE && reset_length >= 16) begin
+        for (int i = 0; i < 4; i++) begin
+          if (fab_req_ready[i] !== 1'b1) begin
+            error($sformatf("request ready of fabric port %0d is still low at edge %0d after rst_n rose", i, RESET_OPEN_EDGE));
+          end
+        end
+      end
+
       if (now_cycle % 256 == 0) begin
         scoreboard.housekeeping();
       end
@@ -175,13 +221,6 @@ module atu_tb;
         $finish;
       end
     end
-    if (!rst_n && clk_reset_since < 0) begin
-      clk_reset_since = now_cycle;
-    end else if (rst_n) begin
-      clk_reset_since = -1;
-    end
-    reset_before = reset_previous;
-    reset_previous = rst_n;
   end
 
   // Traffic generation
@@ -198,7 +237,7 @@ module atu_tb;
   int accepted [4] = '{0, 0, 0, 0};
   int ready_low_cycles [4] = '{0, 0, 0, 0};
   bit count_ready = 1'b0;
-  bit report_first_accept = 1'b0;
+  int first_accept_edge [4] = '{0, 0, 0, 0};
   prng port_random [4];
   prng test_random;
 
@@ -223,7 +262,7 @@ module atu_tb;
     tag = 16'(next_tag[p]);
     next_tag[p]++;
     return make_header(opcode(write, p), tag, source_of(p),
-                       fabric_address(WINDOW_VALUE, segment, s, block, line, port_random[p].below(64)));
+                       fabric_address(window_value, segment, s, block, line, port_random[p].below(64)));
   endfunction
 
   function automatic logic [103:0] header_from(int p, bit write, logic [11:0] source, logic [51:0] address);
@@ -351,7 +390,7 @@ module atu_tb;
     write = port_random[p].chance(35);
     source = source_of(p);
     if (pick < 3) begin
-      return header_from(p, write, source, fabric_address(WINDOW_VALUE ^ 12'h001, 1, s, 0, line, 0));
+      return header_from(p, write, source, fabric_address(window_value ^ 12'h001, 1, s, 0, line, 0));
     end
     if (pick < 6) begin
       return header(p, write, s, 0, port_random[p].below(512), line);
@@ -366,7 +405,7 @@ module atu_tb;
       return header(p, write, s, 2, port_random[p].below(6), line);
     end
     if (pick < 19) begin
-      return header_from(p, write, 12'h123, fabric_address(WINDOW_VALUE, 3, s, 1, line, 0));
+      return header_from(p, write, 12'h123, fabric_address(window_value, 3, s, 1, line, 0));
     end
     b = port_random[p].below(16);
     if (gen_phase == 1 && s == target_slice && b == target_block) begin
@@ -400,10 +439,8 @@ module atu_tb;
       if (judge && fab_req_valid[p] && fab_req_ready[p]) begin
         scoreboard.on_request(p, fab_req_hdr[p], now_cycle);
         accepted[p]++;
-        if (report_first_accept && scoreboard.last_reset_end > scoreboard.last_reset_start) begin
-          $display("resets: port %0d accepted its first request %0d cycles after rst_n rose", p,
-                   now_cycle - scoreboard.last_reset_end + 1);
-          report_first_accept = 1'b0;
+        if (first_accept_edge[p] < 0 && rst_n) begin
+          first_accept_edge[p] = open_edge();
         end
       end
       if (!hold) begin
@@ -425,12 +462,12 @@ module atu_tb;
     end
   end
 
-  // Fault responses hold until their transfer
+  // Fault responses hold until their transfer, or until the reset has taken hold
   logic rsp_pending [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic [31:0] rsp_last [4];
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (judge && rsp_pending[p] && reset_previous && (!fab_rsp_valid[p] || fab_rsp_data[p] != rsp_last[p])) begin
+      if (judge && rsp_pending[p] && !clk_closed() && (!fab_rsp_valid[p] || fab_rsp_data[p] != rsp_last[p])) begin
         error($sformatf("port %0d: fault %h was withdrawn or changed before its transfer", p, rsp_last[p]));
       end
       rsp_pending[p] = fab_rsp_valid[p] && !fab_rsp_ready[p];
@@ -639,6 +676,9 @@ module atu_tb;
 
   // Power-on initialisation: the window, every directory word of every slice, and the
   // planned table words through WORD_WRITE
+  int init_slices = 4;
+  int init_directory_words = 256;
+
   task automatic initialise();
     int dir_index;
     int word_index;
@@ -647,12 +687,12 @@ module atu_tb;
     int k;
     int waited;
     logic [1:0] resp;
-    axi_write(ADDR_WINDOW, {20'd0, WINDOW_VALUE}, resp);
+    axi_write(ADDR_WINDOW, {20'd0, window_value}, resp);
     dir_index = 0;
     word_index = 0;
     last_word_write = 0;
     waited = 0;
-    while ((dir_index < 1024 || word_index < word_plan.size()) && waited < 200000) begin
+    while ((dir_index < init_slices * init_directory_words || word_index < word_plan.size()) && waited < 200000) begin
       if (axi_write_queue.size() < 2) begin
         if (word_index < word_plan.size() && (last_word_write == 0 || axi_results[last_word_write].done)) begin
           s = word_plan[word_index] / 2048;
@@ -661,9 +701,9 @@ module atu_tb;
           void'(axi_post_write(ADDR_WORD_ODD, {4'd0, entry_plan[s][2 * k + 1]}, 1'b0));
           last_word_write = axi_post_write(ADDR_WORD_WRITE, 32'((s << 11) | k), 1'b0);
           word_index++;
-        end else if (dir_index < 1024) begin
-          s = dir_index % 4;
-          k = dir_index / 4;
+        end else if (dir_index < init_slices * init_directory_words) begin
+          s = dir_index % init_slices;
+          k = dir_index / init_slices;
           void'(axi_post_write(directory_address(s, k), dir_plan[s][k], 1'b0));
           dir_index++;
         end
@@ -672,7 +712,8 @@ module atu_tb;
       waited++;
     end
     wait_axi_idle(20000);
-    $display("initialised: 1024 directory words and %0d table words by cycle %0d", word_plan.size(), now_cycle);
+    $display("initialised: %0d directory words and %0d table words by cycle %0d", init_slices * init_directory_words,
+             word_plan.size(), now_cycle);
   endtask
 
   // Resets change at a falling edge of clk, half a cycle from any sampling edge.
@@ -812,6 +853,15 @@ module atu_tb;
     int entry;
     int s;
     int writes_done;
+    int writes_allowed;
+    int write_rate;
+    int backlog_max;
+    int write_ids [$];
+    longint post_cycles [$];
+    longint answer_start;
+    longint answer_end;
+    longint latency_low;
+    longint latency_high;
     logic [27:0] value;
     $display("workload: four ports send every cycle on rotating permutations of ports to slices and slices to channels,");
     $display("workload: first to 12 cached blocks per slice, then to 64 blocks per slice with entry writes through AXI");
@@ -832,17 +882,24 @@ module atu_tb;
     $display("FIGURE workload_start_ns %0d", longint'(cycles_to_ns(start)));
     wait_cycles(1024);
     gen_phase = 1;
+
+    // Entry writes at one per 16 cycles in each slice, posted whatever the slave does
     write_start = now_cycle;
     writes_posted = 0;
+    backlog_max = 0;
     while (now_cycle < write_start + 2048) begin
-      if (now_cycle % 4 == 0 && axi_write_queue.size() < 2) begin
+      if ((now_cycle - write_start) % 4 == 0) begin
         s = writes_posted % 4;
         entry = 96 + test_random.below(64);
         value = entry_plan[s][entry];
         value[9] = ~value[9];
         entry_plan[s][entry] = value;
-        void'(axi_post_write(entry_address(s, entry), {4'd0, value}, 1'b0));
+        write_ids.push_back(axi_post_write(entry_address(s, entry), {4'd0, value}, 1'b0));
+        post_cycles.push_back(now_cycle);
         writes_posted++;
+      end
+      if (axi_write_queue.size() > backlog_max) begin
+        backlog_max = axi_write_queue.size();
       end
       @(posedge clk);
     end
@@ -853,21 +910,54 @@ module atu_tb;
     stop_traffic();
     wait_quiet(4000);
     wait_axi_idle(4000);
-    writes_done = scoreboard.table_writes_in_window;
+
+    // Table writes answered in the steady part of the write phase. The window starts 256
+    // cycles into the phase and is shifted by the shortest time from post to response, so
+    // that a write answered with a steady delay falls inside it exactly when it was posted
+    // inside the same span.
+    latency_low = 1000000;
+    latency_high = 0;
+    foreach (write_ids[i]) begin
+      longint latency;
+      latency = axi_results[write_ids[i]].done_cycle - post_cycles[i];
+      latency_low = latency < latency_low ? latency : latency_low;
+      latency_high = latency > latency_high ? latency : latency_high;
+      if (axi_results[write_ids[i]].resp !== RESP_OKAY) begin
+        error($sformatf("workload: entry write %0d answered %0d", i, axi_results[write_ids[i]].resp));
+      end
+    end
+    answer_start = write_start + 256 + latency_low;
+    answer_end = write_start + 2048 + latency_low;
+    writes_done = 0;
+    foreach (write_ids[i]) begin
+      if (axi_results[write_ids[i]].done_cycle >= answer_start && axi_results[write_ids[i]].done_cycle < answer_end) begin
+        writes_done++;
+      end
+    end
+    writes_allowed = int'((answer_end - answer_start) / 4);
     rate = int'(longint'(scoreboard.translations_in_window) * 1000 / (finish - start));
+    write_rate = int'(longint'(writes_done) * 1000 / (answer_end - answer_start));
     $display("FIGURE translations_per_kcycle %0d", rate);
     $display("FIGURE hit_latency_max %0d", scoreboard.hit_latency_max);
     $display("FIGURE miss_latency_max %0d", scoreboard.miss_latency_max);
-    $display("FIGURE table_writes_per_kcycle %0d", int'(longint'(writes_done) * 1000 / (finish - write_start)));
+    $display("FIGURE table_writes_per_kcycle %0d", write_rate);
     $display("workload: %0d translations in %0d cycles; %0d requests known to hit, %0d known to miss, %0d unclassified",
              scoreboard.translations_in_window, finish - start, scoreboard.sure_hits, scoreboard.sure_misses,
              scoreboard.unclassified);
-    $display("workload: %0d entry writes in %0d cycles, %0d per slice per kcycle (one per 16 cycles is 62)", writes_done,
-             finish - write_start, int'(longint'(writes_done) * 250 / (finish - write_start)));
+    $display("workload: %0d entry writes answered in the %0d cycles from %0d, %0d posted at one per 16 cycles per slice",
+             writes_done, answer_end - answer_start, answer_start, writes_allowed);
+    $display("workload: entry writes took %0d to %0d cycles from post to response, %0d writes outstanding at most,",
+             latency_low, latency_high, axi_outstanding_peak);
+    $display("workload: at least %0d waiting to be sent on, %0d posted and not yet issued at most", axi_waiting_peak,
+             backlog_max);
     $display("workload: fabric ready was low in %0d, %0d, %0d and %0d cycles of the window", ready_low_cycles[0],
              ready_low_cycles[1], ready_low_cycles[2], ready_low_cycles[3]);
     if (rate < 4000) begin
       error($sformatf("workload reached %0d translations per kcycle, the specification gives 4000", rate));
+    end
+    if (writes_done < writes_allowed) begin
+      error($sformatf("workload: %0d table writes answered in the steady window, the posted rate allows %0d (%0d per kcycle, the specification gives 250)",
+                      writes_done, writes_allowed, write_rate));
     end
     if (scoreboard.hit_latency_max > 12) begin
       error($sformatf("hit latency reached %0d cycles, the bound is 12", scoreboard.hit_latency_max));
@@ -1000,8 +1090,16 @@ module atu_tb;
 
     // Write data held back on the new channel while its command ready stays high
     wait_watermark(16384, 200000);
+    // W must not pass a line whose data has not been accepted
     wr_ready_mode[new_block[13:12]] = READY_NEVER;
-    wait_cycles(600);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(100);
+      read_migration_status(status);
+    end
+    if (int'(status[31:16]) > scoreboard.w_bench) begin
+      error($sformatf("migration: W reads %0d with the write data of line %0d still held back", status[31:16],
+                      scoreboard.w_bench));
+    end
     wr_ready_mode[new_block[13:12]] = READY_ALWAYS;
 
     // The neighbour again as the copy ends, then the end of the migration
@@ -1044,6 +1142,7 @@ module atu_tb;
     int held_id;
     int entry;
     int copied_before;
+    logic [31:0] count_before;
     longint start;
     $display("resets: rst_n alone in mid-traffic with a table write outstanding and in mid-copy, copy writes cut between");
     $display("resets: command and data, axi_rst_n alone during traffic and copying, minimum-length resets, and an access");
@@ -1064,6 +1163,10 @@ module atu_tb;
     new_block = new_media(old_block[13:12], 2);
     scoreboard.track_block(target_slice, target_segment, target_block, old_block);
 
+    // A corrected and an uncorrectable word in slice 0, which the lookups count
+    word_write(0, 50, entry_plan[0][100], entry_plan[0][101], 32'h0000_0041, RESP_OKAY);
+    word_write(0, 52, entry_plan[0][104], entry_plan[0][105], 32'h0000_4B42, RESP_OKAY);
+
     // rst_n alone in mid-traffic, with a table write waiting for a stalled channel
     gen_mode = GEN_RANDOM;
     gen_rate = 60;
@@ -1072,6 +1175,13 @@ module atu_tb;
       gen_enable[p] = 1'b1;
     end
     wait_cycles(600);
+    axi_read(ADDR_ECC_CORRECTED, data, resp);
+    axi_read(ADDR_ECC_UNCORRECTABLE, count_before, resp);
+    $display("resets: before the reset of clk, slice 0 counted %0d corrected and %0d uncorrectable words", data,
+             count_before);
+    if (data == 32'd0 || count_before == 32'd0) begin
+      error("resets: the lookups of slice 0 counted no ECC errors before the reset");
+    end
     cmd_ready_mode[2] = READY_NEVER;
     wait_cycles(20);
     id = axi_post_write(entry_address(0, 96 + 2), {4'd0, entry_plan[0][96 + 2]}, 1'b0);
@@ -1095,7 +1205,12 @@ module atu_tb;
     end
     $display("resets: after rst_n the table write was accepted %0d cycles after the reset ended",
              axi_results[held_id].issue_cycle - clk_reset_end_cycle());
+    axi_read_expect(ADDR_ECC_CORRECTED, 32'd0, RESP_OKAY);
+    axi_read_expect(ADDR_ECC_UNCORRECTABLE, 32'd0, RESP_OKAY);
+    word_write(0, 50, entry_plan[0][100], entry_plan[0][101], 32'd0, RESP_OKAY);
+    word_write(0, 52, entry_plan[0][104], entry_plan[0][105], 32'd0, RESP_OKAY);
     wait_quiet(2000);
+    axi_read_expect(entry_address(3, 96 + 1), {4'd0, entry_plan[3][96 + 1]}, RESP_OKAY);
     word_write(0, (96 + 2) >> 1, entry_plan[0][96 + 2], entry_plan[0][96 + 3], 32'd0, RESP_OKAY);
     for (int p = 0; p < 4; p++) begin
       gen_enable[p] = 1'b1;
@@ -1116,7 +1231,7 @@ module atu_tb;
     wait_cycles(200);
     stop_traffic();
     wait_quiet(2000);
-    axi_write_expect(ADDR_WINDOW, {20'd0, WINDOW_VALUE}, RESP_OKAY);
+    axi_write_expect(ADDR_WINDOW, {20'd0, window_value}, RESP_OKAY);
 
     // rst_n alone in mid-copy with writes below, inside and above the window
     start_migration(target_slice, target_segment, target_block, old_block, new_block, entry, RESP_OKAY);
@@ -1137,7 +1252,7 @@ module atu_tb;
     if (scoreboard.w_bench == copied_before) begin
       error("resets: the copy stopped around the reset of axi_clk alone");
     end
-    axi_write_expect(ADDR_WINDOW, {20'd0, WINDOW_VALUE}, RESP_OKAY);
+    axi_write_expect(ADDR_WINDOW, {20'd0, window_value}, RESP_OKAY);
 
     // A copy write whose command is accepted and whose data is not
     wait_watermark(9000, 200000);
@@ -1185,15 +1300,19 @@ module atu_tb;
   task automatic clk_reset_with_access(int cycles, output int id);
     int read_id;
     int count_before [4];
+    logic [27:0] value;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
-    report_first_accept = 1'b1;
     for (int p = 0; p < 4; p++) begin
       count_before[p] = accepted[p];
+      first_accept_edge[p] = -1;
       send_block(p, p[0], (p + 1) % 4, 1, p + 4, 7);
     end
-    id = axi_post_write(entry_address(3, 96 + 1), {4'd0, entry_plan[3][96 + 1]}, 1'b0);
+    value = entry_plan[3][96 + 1];
+    value[13:0] = value[13:0] ^ 14'h0220;
+    entry_plan[3][96 + 1] = value;
+    id = axi_post_write(entry_address(3, 96 + 1), {4'd0, value}, 1'b0);
     read_id = axi_post_read(ADDR_STATUS);
     repeat (cycles - 4) @(negedge clk);
     rst_n = 1'b1;
@@ -1209,6 +1328,17 @@ module atu_tb;
         error($sformatf("resets: port %0d accepted a request during the reset", p));
       end
     end
+
+    // The requests offered in the first cycle after the reset are taken by its fourth edge
+    wait_cycles(8);
+    for (int p = 0; p < 4; p++) begin
+      $display("resets: port %0d accepted its first request at edge %0d after rst_n rose", p, first_accept_edge[p]);
+      if (first_accept_edge[p] < 1 || first_accept_edge[p] > RESET_OPEN_EDGE) begin
+        error($sformatf("resets: port %0d took its first request after the reset at edge %0d, the interface allows %0d",
+                        p, first_accept_edge[p], RESET_OPEN_EDGE));
+      end
+      first_accept_edge[p] = 0;
+    end
   endtask
 
   function automatic longint clk_reset_end_cycle();
@@ -1218,6 +1348,7 @@ module atu_tb;
   // axi_rst_n alone with a read offered for the first axi_clk cycle after it
   task automatic axi_reset_with_access(int cycles);
     int id;
+    int edge_taken;
     longint released;
     @(posedge axi_clk);
     @(negedge clk);
@@ -1233,8 +1364,15 @@ module atu_tb;
     if (axi_results[id].dropped || axi_results[id].rdata !== ID_VALUE) begin
       error($sformatf("resets: the ID read just after the reset of axi_clk returned %h", axi_results[id].rdata));
     end
-    $display("resets: after axi_rst_n the first read was accepted %0d cycles after the reset ended",
-             axi_results[id].issue_cycle - released);
+
+    // released is the clk edge after the last low axi_clk edge, so axi_clk edge j after
+    // the reset is clk edge released - 1 + 2j
+    edge_taken = int'((axi_results[id].issue_cycle - released + 1) / 2);
+    $display("resets: after axi_rst_n the first read was accepted at axi_clk edge %0d", edge_taken);
+    if (edge_taken > RESET_OPEN_EDGE) begin
+      error($sformatf("resets: the read offered in the first cycle after axi_rst_n rose was taken at axi_clk edge %0d, the interface allows %0d",
+                      edge_taken, RESET_OPEN_EDGE));
+    end
   endtask
 
   // Run: fault codes, their order, ECC and media block reuse
@@ -1262,7 +1400,7 @@ module atu_tb;
     initialise();
 
     // Window, directory and count
-    send(0, header_from(0, 1'b0, source_of(0), fabric_address(WINDOW_VALUE ^ 12'h800, 1, 0, 1, 0, 0)));
+    send(0, header_from(0, 1'b0, source_of(0), fabric_address(window_value ^ 12'h800, 1, 0, 1, 0, 0)));
     send(1, header_from(1, 1'b1, source_of(1), fabric_address(12'h000, 0, 0, 0, 0, 0)));
     send_block(2, 1'b0, 0, 0, 3, 0);
     send_block(3, 1'b1, 0, 6, 0, 0);
@@ -1277,15 +1415,15 @@ module atu_tb;
     for (int round = 0; round < 2; round++) begin
       send_block(0, 1'b0, 0, 3, 0, round);
       send_block(1, 1'b0, 0, 3, 1, round);
-      send(2, header_from(2, 1'b0, 12'h123, fabric_address(WINDOW_VALUE, 3, 0, 1, round, 0)));
+      send(2, header_from(2, 1'b0, 12'h123, fabric_address(window_value, 3, 0, 1, round, 0)));
       send_block(3, 1'b1, 0, 3, 2, round);
       send_block(0, 1'b0, 0, 3, 2, round);
       send_block(1, 1'b1, 0, 2, 1, round);
       send_block(2, 1'b0, 0, 2, 1, round);
       send_block(3, 1'b1, 0, 3, 3, round);
       wait_quiet(1000);
-      send(0, header_from(0, 1'b1, 12'h123, fabric_address(WINDOW_VALUE, 3, 0, 1, round, 0)));
-      send(1, header_from(1, 1'b0, 12'h456, fabric_address(WINDOW_VALUE, 3, 0, 1, round, 0)));
+      send(0, header_from(0, 1'b1, 12'h123, fabric_address(window_value, 3, 0, 1, round, 0)));
+      send(1, header_from(1, 1'b0, 12'h456, fabric_address(window_value, 3, 0, 1, round, 0)));
       send_block(2, 1'b1, 0, 2, 2, round);
       send_block(3, 1'b1, 0, 3, 2, round);
       wait_quiet(1000);
@@ -1310,6 +1448,9 @@ module atu_tb;
     end
     axi_read_expect(entry_address(0, 174), {4'd0, entry_plan[0][174]}, RESP_OKAY);
     axi_read_expect(entry_address(0, 175), {4'd0, entry_plan[0][175]}, RESP_OKAY);
+
+    // Table reads of the corrected word are not counted
+    axi_read_expect(ADDR_ECC_CORRECTED, count_after, RESP_OKAY);
 
     // A flipped check bit, then an entry write that clears it and injects a data bit
     word_write(0, 87, entry_plan[0][174], entry_plan[0][175], 32'h0000_007C, RESP_OKAY);
@@ -1338,6 +1479,9 @@ module atu_tb;
     axi_read_expect(ADDR_TABLE_ERROR, 32'd0, RESP_OKAY);
     entry_write(0, 173, entry_plan[0][173], RESP_SLVERR);
     axi_read_expect(ADDR_TABLE_ERROR, 32'd1, RESP_OKAY);
+
+    // Neither the table read nor the refused read-modify-write is counted
+    axi_read_expect(ADDR_ECC_UNCORRECTABLE, count_after, RESP_OKAY);
     axi_write_expect(ADDR_TABLE_ERROR, 32'd1, RESP_OKAY);
     axi_read_expect(ADDR_TABLE_ERROR, 32'd0, RESP_OKAY);
     word_write(0, 86, entry_plan[0][172], entry_plan[0][173], 32'd0, RESP_OKAY);
@@ -1362,7 +1506,7 @@ module atu_tb;
     axi_read_expect(18'h30000, 32'd0, RESP_DECERR);
     axi_write_expect(18'h20100, 32'd1, RESP_DECERR);
     axi_write_expect(18'h200F0, 32'd1, RESP_OKAY);
-    axi_read_expect(ADDR_WINDOW, {20'd0, WINDOW_VALUE}, RESP_OKAY);
+    axi_read_expect(ADDR_WINDOW, {20'd0, window_value}, RESP_OKAY);
 
     // Media block reuse: the response to a remapping write waits for the commands queued on the old block
     cmd_ready_mode[0] = READY_NEVER;
@@ -1418,8 +1562,11 @@ module atu_tb;
     end
     axi_read(ADDR_TABLE_ERROR, data, resp);
     $display("faults: TABLE_ERROR reads %h while the migration is stopped on the uncorrectable word", data);
+
+    // The neighbour still faults after the refused rewrite, and the block goes to the new media
     for (int p = 0; p < 4; p++) begin
       send_block(p, 1'b0, 1, 1, 3, p * 8000 + 1);
+      send_block(p, 1'b0, 1, 1, 2, p + 100);
     end
     wait_quiet(1000);
     word_write(1, entry >> 1, entry_plan[1][entry - 1], entry_plan[1][entry], 32'd0, RESP_OKAY);
@@ -1581,13 +1728,14 @@ module atu_tb;
     end
   endtask
 
-  // Run: table writes at the highest rate and with four outstanding
+  // Run: table writes at the highest rate and with as many outstanding as the slave takes
   task automatic run_tablewrites();
     int ids [$];
     int e;
     logic [27:0] value;
-    $display("tablewrites: back-to-back entry writes to one slice, the same word and entry twice, four writes outstanding");
-    $display("tablewrites: to four slices, directory remapping under traffic; every request after a response sees the write");
+    $display("tablewrites: back-to-back entry writes to one slice, the same word and entry twice, as many writes");
+    $display("tablewrites: outstanding as the slave takes over four slices, directory remapping under traffic; every");
+    $display("tablewrites: request accepted in the cycle of a response or later sees the write");
     plan_standard();
     for (int s = 0; s < 4; s++) begin
       plan_words(s, 96, 127);
@@ -1603,7 +1751,9 @@ module atu_tb;
     end
     wait_cycles(200);
 
-    // Back-to-back writes to slice 1, with pairs in one word and one entry twice
+    // Back-to-back writes to slice 1, with pairs in one word and one entry twice. The
+    // slave may take only four more addresses than the slice's 16-cycle spacing lets out.
+    axi_waiting_peak = 0;
     for (int i = 0; i < 24; i++) begin
       e = 96 + (i < 16 ? i : 2 * (i - 16));
       value = entry_plan[1][e];
@@ -1617,15 +1767,19 @@ module atu_tb;
         error($sformatf("tablewrites: back-to-back write %0d answered %0d", i, axi_results[ids[i]].resp));
       end
     end
-    $display("tablewrites: 24 back-to-back writes to slice 1 answered from cycle %0d to %0d",
-             axi_results[ids[0]].done_cycle, axi_results[ids[23]].done_cycle);
+    $display("tablewrites: 24 back-to-back writes to slice 1 answered from cycle %0d to %0d, at least %0d waited at once",
+             axi_results[ids[0]].done_cycle, axi_results[ids[23]].done_cycle, axi_waiting_peak);
+    if (axi_results[ids[23]].done_cycle - axi_results[ids[0]].done_cycle < 23 * TABLE_WRITE_SPACING) begin
+      error("tablewrites: writes to one slice were answered closer than 16 cycles apart on average");
+    end
     ids.delete();
 
-    // As many writes outstanding as the interface allows, to four slices, and one more held back
+    // More writes to four slices than the slave may hold, offered all at once
     axi_outstanding_peak = 0;
+    axi_waiting_peak = 0;
     axi_max_outstanding = 2 * WRITES_OUTSTANDING;
     for (int i = 0; i < 3 * WRITES_OUTSTANDING; i++) begin
-      e = 100 + i;
+      e = 100 + i % 24;
       value = entry_plan[i % 4][e];
       value[13:0] = value[13:0] ^ 14'h0040;
       entry_plan[i % 4][e] = value;
@@ -1633,21 +1787,20 @@ module atu_tb;
     end
     foreach (ids[i]) begin
       wait_axi(ids[i]);
+      if (axi_results[ids[i]].resp !== RESP_OKAY) begin
+        error($sformatf("tablewrites: write %0d to four slices answered %0d", i, axi_results[ids[i]].resp));
+      end
     end
     axi_max_outstanding = WRITES_OUTSTANDING;
-    $display("tablewrites: %0d writes were outstanding at most", axi_outstanding_peak);
-    if (axi_outstanding_peak < WRITES_OUTSTANDING) begin
-      error($sformatf("tablewrites: only %0d writes were ever outstanding, the interface allows %0d", axi_outstanding_peak,
-                      WRITES_OUTSTANDING));
-    end
-    if (axi_outstanding_peak > WRITES_OUTSTANDING) begin
-      error($sformatf("tablewrites: %0d writes were accepted outstanding, the interface allows %0d", axi_outstanding_peak,
-                      WRITES_OUTSTANDING));
-    end
+    $display("tablewrites: %0d writes to four slices answered in %0d cycles, %0d outstanding at most, at least %0d waiting",
+             ids.size(), axi_results[ids[ids.size() - 1]].done_cycle - axi_results[ids[0]].issue_cycle,
+             axi_outstanding_peak, axi_waiting_peak);
+    ids.delete();
 
-    // Directory remapping under traffic
+    // Directory remapping under traffic: blocks 8 to 15 of segment 1 fault while the
+    // count is 8, and translate again once it is back at 64
     for (int s = 0; s < 4; s++) begin
-      dir_plan[s][1] = directory_word(1'b1, 1'b1, 96, 32);
+      dir_plan[s][1] = directory_word(1'b1, 1'b1, 96, 8);
       void'(axi_post_write(directory_address(s, 1), dir_plan[s][1], 1'b0));
     end
     wait_axi_idle(4000);
@@ -1746,6 +1899,391 @@ module atu_tb;
              scoreboard.faults_total, scoreboard.dropped_total, scoreboard.w_bench);
   endtask
 
+  // Directed tests of the protocol models' counterexamples, on slice 0 with WINDOW 0x001.
+  // The block of the migration cases is block 0 of segment 0 (entry 0, media block
+  // 0x0010 on channel 0), copied to 0x1010 on channel 1. Block 1 (entry 1, 0x2020 on
+  // channel 2) fills the path to channel 2, so that slice 0's output queue waits on it.
+  localparam logic [13:0] SCENARIO_OLD = 14'h0010;
+  localparam logic [13:0] SCENARIO_NEW = 14'h1010;
+  localparam logic [13:0] SCENARIO_FILL = 14'h2020;
+
+  function automatic void send_tagged(int p, bit write, int tag, int segment, int block, int line);
+    port_queue[p].push_back(make_header(opcode(write, p), 16'(tag), source_of(p),
+                                        fabric_address(window_value, segment, 0, block, line, 0)));
+    scoreboard.watch(p, tag);
+  endfunction
+
+  // Write one entry of slice 0 and keep the plan
+  task automatic scenario_entry(int e, logic [13:0] media);
+    entry_plan[0][e] = table_entry(1'b1, 1'b1, 12'hFFF, media);
+    entry_write(0, e, entry_plan[0][e], RESP_OKAY);
+  endtask
+
+  task automatic scenario_directory(int index, logic [31:0] value);
+    dir_plan[0][index] = value;
+    axi_write_expect(directory_address(0, index), value, RESP_OKAY);
+  endtask
+
+  // Reads of block 1 from port 0 that wait for channel 2
+  task automatic fill_channel_two(int count);
+    cmd_ready_mode[SCENARIO_FILL[13:12]] = READY_NEVER;
+    wait_cycles(4);
+    for (int i = 0; i < count; i++) begin
+      send_block(0, 1'b0, 0, 0, 1, 1000 + i);
+    end
+    wait_cycles(40);
+  endtask
+
+  // MIG_STATUS until a bit is set, polled every given number of cycles
+  task automatic poll_migration(int status_bit, int every, int limit, output logic [31:0] status);
+    int waited;
+    waited = 0;
+    status = 32'd0;
+    while (!status[status_bit] && waited < limit) begin
+      wait_cycles(every);
+      waited += every;
+      read_migration_status(status);
+    end
+    if (!status[status_bit]) begin
+      error($sformatf("scenarios: MIG_STATUS bit %0d not set after %0d cycles (status %h)", status_bit, limit, status));
+    end
+  endtask
+
+  // Second table write to a slice while its write register is busy: an all-miss stream
+  // on bank 0 of slice 0, an entry write and a directory write back to back
+  task automatic scenario_busy_register();
+    longint start;
+    int taken;
+    int lost_before;
+    int lost;
+    int entry_id;
+    int directory_id;
+    $display("scenarios: table_write_busy_register");
+    stream_blocks[0].delete();
+    for (int segment = 0; segment < 72; segment++) begin
+      stream_blocks[0].push_back(segment << 9);
+    end
+    stream_position[0] = 0;
+    gen_mode = GEN_STREAM;
+    gen_enable[0] = 1'b1;
+    wait_cycles(300);
+    start = now_cycle;
+    taken = accepted[0];
+    wait_cycles(200);
+    lost_before = int'(now_cycle - start) - (accepted[0] - taken);
+
+    // The two writes, then 200 cycles of the stream
+    start = now_cycle;
+    taken = accepted[0];
+    entry_plan[0][1] = table_entry(1'b1, 1'b1, 12'hFFF, 14'h0200);
+    dir_plan[0][100] = directory_word(1'b1, 1'b1, 1600, 1);
+    entry_id = axi_post_write(entry_address(0, 1), {4'd0, entry_plan[0][1]}, 1'b0);
+    directory_id = axi_post_write(directory_address(0, 100), dir_plan[0][100], 1'b0);
+    wait_cycles(200);
+    lost = int'(now_cycle - start) - (accepted[0] - taken);
+    stop_traffic();
+    wait_quiet(2000);
+    wait_axi(directory_id);
+    $display("scenarios: the stream lost %0d slots in 200 cycles without writes and %0d with an entry and a directory write",
+             lost_before, lost);
+    if (axi_results[entry_id].resp !== RESP_OKAY || axi_results[directory_id].resp !== RESP_OKAY) begin
+      error($sformatf("scenarios: the entry and directory writes answered %0d and %0d", axi_results[entry_id].resp,
+                      axi_results[directory_id].resp));
+    end
+    if (lost > lost_before + 3) begin
+      error($sformatf("scenarios: an entry write and a directory write took %0d lookup slots of an all-miss stream, at most 3",
+                      lost - lost_before));
+    end
+    axi_read_expect(entry_address(0, 1), {4'd0, entry_plan[0][1]}, RESP_OKAY);
+    axi_read_expect(entry_address(0, 0), {4'd0, entry_plan[0][0]}, RESP_OKAY);
+    axi_read_expect(directory_address(0, 100), dir_plan[0][100], RESP_OKAY);
+  endtask
+
+  // Table write answered while a command with the old translation is queued, once for an
+  // entry write and once for a directory write that moves the block to entry 1
+  task automatic scenario_queued_command();
+    int id;
+    longint queued;
+    $display("scenarios: table_write_queued_command");
+    scenario_directory(0, directory_word(1'b1, 1'b1, 0, 2));
+    scenario_entry(0, SCENARIO_OLD);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        scenario_entry(0, SCENARIO_OLD);
+        scenario_entry(1, 14'h0020);
+      end
+      cmd_ready_mode[0] = READY_NEVER;
+      wait_cycles(4);
+      send_tagged(0, 1'b0, 1, 0, 0, 0);
+      wait_cycles(30);
+      if (round == 0) begin
+        entry_plan[0][0] = table_entry(1'b1, 1'b1, 12'hFFF, 14'h0020);
+        id = axi_post_write(entry_address(0, 0), {4'd0, entry_plan[0][0]}, 1'b0);
+      end else begin
+        dir_plan[0][0] = directory_word(1'b1, 1'b1, 1, 1);
+        id = axi_post_write(directory_address(0, 0), dir_plan[0][0], 1'b0);
+      end
+      wait_cycles(100);
+      if (axi_results[id].done) begin
+        error($sformatf("scenarios: a %s write was answered while the command with the old translation waited",
+                        round == 0 ? "entry" : "directory"));
+      end
+      cmd_ready_mode[0] = READY_ALWAYS;
+      wait_axi(id);
+      queued = scoreboard.watched_cycle(0, 1);
+      if (axi_results[id].resp !== RESP_OKAY || queued < 0 || axi_results[id].done_cycle <= queued) begin
+        error($sformatf("scenarios: the %s write answered %0d at cycle %0d, the queued command was accepted at cycle %0d",
+                        round == 0 ? "entry" : "directory", axi_results[id].resp, axi_results[id].done_cycle, queued));
+      end
+      send_tagged(0, 1'b0, 2, 0, 0, 0);
+      wait_quiet(1000);
+      if (scoreboard.watch_channel[2] != 0) begin
+        error("scenarios: the read after the response did not leave on channel 0");
+      end
+    end
+    scenario_directory(0, directory_word(1'b1, 1'b1, 0, 2));
+  endtask
+
+  // Read of the old block queued while a whole migration runs
+  task automatic scenario_end_queued_read();
+    logic [31:0] status;
+    int waited;
+    $display("scenarios: migration_end_queued_read");
+    scenario_entry(0, SCENARIO_OLD);
+    scenario_entry(1, SCENARIO_FILL);
+    fill_channel_two(8);
+    send_tagged(0, 1'b0, 16'h0100, 0, 0, 100);
+    wait_cycles(40);
+    start_migration(0, 0, 0, SCENARIO_OLD, SCENARIO_NEW, 0, RESP_OKAY);
+
+    // The whole copy, then 1,000 cycles more with the read still held
+    status = 32'd0;
+    waited = 0;
+    while (int'(status[31:16]) < LINES && waited < 200000) begin
+      wait_cycles(250);
+      waited += 250;
+      read_migration_status(status);
+      if (status[3] || !status[0]) begin
+        error($sformatf("scenarios: MIG_STATUS %h with the read of the old block still queued", status));
+      end
+    end
+    for (int i = 0; i < 20; i++) begin
+      wait_cycles(50);
+      read_migration_status(status);
+      if (status[3] || !status[0]) begin
+        error($sformatf("scenarios: MIG_STATUS %h with the read of the old block still queued, %0d cycles after W reached 32768",
+                        status, 50 * (i + 1)));
+      end
+    end
+    cmd_ready_mode[SCENARIO_FILL[13:12]] = READY_ALWAYS;
+
+    // done only once the read has been accepted at the old channel
+    waited = 0;
+    while (!status[3] && waited < 4000) begin
+      read_migration_status(status);
+      waited++;
+      if (status[3] && scoreboard.watched_cycle(0, 16'h0100) < 0) begin
+        error("scenarios: MIG_STATUS done with the read of the old block still queued");
+      end
+    end
+    $display("scenarios: the queued read was accepted at cycle %0d, done was read at cycle %0d",
+             scoreboard.watched_cycle(0, 16'h0100), now_cycle);
+    if (!status[3]) begin
+      error($sformatf("scenarios: the migration did not end (MIG_STATUS %h)", status));
+    end
+
+    // The old media block is reused at once
+    entry_plan[0][0] = table_entry(1'b1, 1'b1, 12'hFFF, SCENARIO_NEW);
+    scenario_entry(1, SCENARIO_OLD);
+    send_block(0, 1'b1, 0, 0, 1, 100);
+    wait_quiet(2000);
+    if (scoreboard.watch_channel[16'h0100] != 0) begin
+      error("scenarios: the read queued before the migration did not leave on the old channel");
+    end
+  endtask
+
+  // rst_n low for 16 cycles, with a request offered for the first cycle after it
+  task automatic scenario_reset(logic [103:0] request, output int alone);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    alone = media_unpaired[SCENARIO_NEW[13:12]];
+    port_queue[0].push_back(request);
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // One migration with the fence, reset and rewrite cases
+  task automatic scenario_migration_cases();
+    logic [31:0] status;
+    int channel;
+    int line;
+    int alone;
+    int waited;
+    int old_reads;
+    int new_reads;
+    longint copy_read;
+    longint queued;
+    longint done_seen;
+    int last_old;
+    int first_new;
+    $display("scenarios: migration_fence_queued_write");
+    scenario_entry(0, SCENARIO_OLD);
+    scenario_entry(1, SCENARIO_FILL);
+    channel = SCENARIO_NEW[13:12];
+
+    // A write translated before the start, queued behind a command for channel 2
+    fill_channel_two(8);
+    send_tagged(0, 1'b1, 16'h0105, 0, 0, 5);
+    wait_cycles(40);
+    start_migration(0, 0, 0, SCENARIO_OLD, SCENARIO_NEW, 0, RESP_OKAY);
+    wait_cycles(500);
+    cmd_ready_mode[SCENARIO_FILL[13:12]] = READY_ALWAYS;
+    wait_watermark(128, 20000);
+    queued = scoreboard.watched_cycle(0, 16'h0105);
+    copy_read = scoreboard.first_copy_read_cycle;
+    $display("scenarios: the queued write was accepted at cycle %0d, the first copy read of the batch at cycle %0d", queued,
+             copy_read);
+    if (queued < 0 || copy_read < 0 || copy_read < queued) begin
+      error("scenarios: a copy read of lines 0 to 63 was accepted before the write queued ahead of the migration");
+    end
+
+    // clk reset with one and then three copy write commands accepted without their data
+    for (int round = 0; round < 2; round++) begin
+      $display("scenarios: migration_reset_split_command, %0d command%s alone", round == 0 ? 1 : 3, round == 0 ? "" : "s");
+      wait_watermark(round == 0 ? 200 : 2000, 100000);
+      wr_ready_mode[channel] = READY_NEVER;
+      waited = 0;
+      while (media_unpaired_commands[channel] < (round == 0 ? 1 : 3) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      line = scoreboard.w_bench;
+      scenario_reset(make_header(opcode(1'b0, 0), 16'(next_tag[0]), source_of(0),
+                                 fabric_address(window_value, 0, 0, 0, line + 1, 0)), alone);
+      next_tag[0]++;
+      wr_ready_mode[channel] = READY_ALWAYS;
+      $display("scenarios: rst_n fell with the command of line %0d waiting for its data, %0d commands alone at the third edge",
+               line, alone);
+      if (alone < 1) begin
+        error("scenarios: no copy write command was waiting for its data at the reset");
+      end
+    end
+
+    // clk reset with a data beat accepted without its command, and a write to its line
+    $display("scenarios: migration_reset_split_data");
+    wait_watermark(6000, 100000);
+    cmd_ready_mode[channel] = READY_NEVER;
+    waited = 0;
+    while (media_unpaired_beats[channel] < 1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    line = scoreboard.w_bench;
+    scoreboard.watch(0, 16'h0200);
+    scenario_reset(make_header(opcode(1'b1, 0), 16'h0200, source_of(0), fabric_address(window_value, 0, 0, 0, line, 0)),
+                   alone);
+
+    // The missing command is held back a while, so that the write reaches the slice's
+    // input before W can pass its line
+    wait_cycles(40);
+    cmd_ready_mode[channel] = READY_ALWAYS;
+    $display("scenarios: rst_n fell with the data of line %0d waiting for its command, %0d beats alone at the third edge",
+             line, alone);
+    wait_watermark(line + 64, 20000);
+    wait_quiet(2000);
+    if (scoreboard.watch_channel[16'h0200] != channel || !scoreboard.watch_migrated[16'h0200]) begin
+      error($sformatf("scenarios: the write to line %0d after the reset left on channel %0d with migrated %0d, expected the new block",
+                      line, scoreboard.watch_channel[16'h0200], scoreboard.watch_migrated[16'h0200]));
+    end
+
+    // Reads of the last line that pass the input over the cycles around the rewrite. The
+    // channel is released eight lines before the last copy write, so the train of 24
+    // reads passes the input from before the final W arrives until well after it.
+    $display("scenarios: migration_rewrite_stale_watermark");
+    wait_watermark(32700, 200000);
+    fill_channel_two(16);
+    for (int k = 0; k < 24; k++) begin
+      send_tagged(0, 1'b0, 16'h7FE8 + k, 0, 0, LINES - 1);
+    end
+    waited = 0;
+    while (scoreboard.w_bench < LINES - 8 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    cmd_ready_mode[SCENARIO_FILL[13:12]] = READY_ALWAYS;
+    status = 32'd0;
+    waited = 0;
+    while (!status[3] && waited < 4000) begin
+      read_migration_status(status);
+      waited++;
+    end
+    done_seen = now_cycle;
+    entry_plan[0][0] = table_entry(1'b1, 1'b1, 12'hFFF, SCENARIO_NEW);
+    scenario_entry(1, SCENARIO_OLD);
+    wait_quiet(2000);
+    old_reads = 0;
+    new_reads = 0;
+    last_old = -1000;
+    first_new = 1000;
+    for (int k = 0; k < 24; k++) begin
+      int key;
+      int offset;
+      key = 16'h7FE8 + k;
+      offset = int'(scoreboard.watch_cycle[key] - scoreboard.mig_full_cycle);
+      if (scoreboard.watch_channel[key] == SCENARIO_OLD[13:12] && !scoreboard.watch_migrated[key] &&
+          scoreboard.watch_cycle[key] < done_seen) begin
+        old_reads++;
+        last_old = offset > last_old ? offset : last_old;
+      end else if (scoreboard.watch_channel[key] == channel && scoreboard.watch_migrated[key]) begin
+        new_reads++;
+        first_new = offset < first_new ? offset : first_new;
+      end else begin
+        error($sformatf("scenarios: the read with tag %h of the last line left on channel %0d with migrated %0d at cycle %0d, done at cycle %0d",
+                        key, scoreboard.watch_channel[key], scoreboard.watch_migrated[key], scoreboard.watch_cycle[key],
+                        done_seen));
+      end
+    end
+    $display("scenarios: of 24 reads of the last line, %0d went to the old block before done (the last %0d cycles after the last copy write)",
+             old_reads, last_old);
+    $display("scenarios: and %0d to the new block (the first %0d cycles after it); done was read %0d cycles after it",
+             new_reads, first_new, done_seen - scoreboard.mig_full_cycle);
+    if (old_reads == 0 || new_reads == 0) begin
+      error("scenarios: the reads of the last line did not straddle the final watermark");
+    end
+    read_written_lines(0, 0, 0);
+  endtask
+
+  // Run: the protocol models' counterexamples
+  task automatic run_scenarios();
+    $display("scenarios: the protocol models' counterexamples as directed tests on slice 0");
+    window_value = 12'h001;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 256; i++) begin
+        dir_plan[s][i] = 32'd0;
+      end
+      for (int e = 0; e < 4096; e++) begin
+        entry_plan[s][e] = 28'd0;
+      end
+    end
+    word_plan.delete();
+    for (int segment = 0; segment < 72; segment++) begin
+      dir_plan[0][segment] = directory_word(1'b1, 1'b1, 16 * segment, 1);
+      entry_plan[0][16 * segment] = table_entry(1'b1, 1'b1, 12'hFFF, 14'(segment));
+      word_plan.push_back(8 * segment);
+    end
+    entry_plan[0][1] = table_entry(1'b1, 1'b1, 12'hFFF, 14'h0100);
+    init_slices = 1;
+    init_directory_words = 72;
+    initialise();
+    scenario_busy_register();
+    scenario_queued_command();
+    next_tag[0] = 32'h8000;
+    scoreboard.track_block(0, 0, 0, SCENARIO_OLD);
+    scenario_end_queued_read();
+    scenario_migration_cases();
+  endtask
+
   // Test selection and the verdict
   initial begin
     string test;
@@ -1763,7 +2301,7 @@ module atu_tb;
       port_random[p] = new(run_seed * 104729 + 64'(p) * 31 + 1);
     end
     case (test)
-      "migration", "resets", "faults": watchdog_limit = 1500000;
+      "migration", "resets", "faults", "scenarios": watchdog_limit = 1500000;
       default: watchdog_limit = 200000;
     endcase
     power_on();
@@ -1778,6 +2316,7 @@ module atu_tb;
       "dirwrite": run_stream(1'b1);
       "tablewrites": run_tablewrites();
       "random": run_random();
+      "scenarios": run_scenarios();
       default: error($sformatf("unknown test %s", test));
     endcase
     stop_traffic();
@@ -1788,6 +2327,7 @@ module atu_tb;
     end
     $display("%s: %0d commands, %0d faults, %0d line data checks, %0d cycles, %0d errors", test, scoreboard.commands_total,
              scoreboard.faults_total, scoreboard.data_checks, now_cycle, error_count);
+    report_repeats();
     $display("FIGURE cycles %0d", now_cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");

@@ -5,6 +5,8 @@ module atu_tb_axi
   import atu_tb_pkg::*;
   import atu_ref_model::*;
 (
+  input  logic clk,
+  input  logic rst_n,
   input  logic axi_clk,
   input  logic axi_rst_n,
   input  logic judge,
@@ -32,13 +34,18 @@ module atu_tb_axi
   int write_ids [$];
   int read_ids [$];
   logic [17:0] read_addrs [$];
+  bit read_interrupted [$];
   bit write_busy = 1'b0;
   bit aw_done = 1'b0;
   bit w_done = 1'b0;
   axi_op_t current_write;
   axi_op_t current_read;
   bit read_busy = 1'b0;
-  logic reset_previous = 1'b1;
+  int reset_edges = 0;
+  bit reset_violation_shown = 1'b0;
+  int core_reset_before = 0;
+  longint send_earliest [int];
+  longint slice_send_last [4] = '{-1000, -1000, -1000, -1000};
   prng random;
 
   initial begin
@@ -58,9 +65,42 @@ module atu_tb_axi
     random = new(run_seed * 977 + 3);
   end
 
+  // Edges of the present rst_n reset, as of the previous clk edge
+  always @(posedge clk) begin
+    core_reset_before <= rst_n ? 0 : core_reset_before + 1;
+  end
+
   // Accesses that need the clk domain
   function automatic bit needs_core(logic [17:0] addr);
     return addr < 18'h11000 || addr == ADDR_WORD_WRITE || addr == ADDR_MIG_CONTROL;
+  endfunction
+
+  // Slice of a table write, or -1
+  function automatic int table_write_slice(logic [17:0] addr, logic [31:0] data);
+    if (addr < 18'h10000) begin
+      return int'(addr[15:14]);
+    end
+    if (addr < 18'h11000) begin
+      return int'(addr[11:10]);
+    end
+    if (addr == ADDR_WORD_WRITE) begin
+      return int'(data[12:11]);
+    end
+    return -1;
+  endfunction
+
+  // Table writes that cannot yet have been sent on to their slices. Writes to one slice
+  // leave at least 16 cycles apart and none before its address is taken, so this is a
+  // lower bound of the writes waiting in the slave.
+  function automatic int writes_waiting_at_least();
+    int count;
+    count = 0;
+    foreach (send_earliest[id]) begin
+      if (send_earliest[id] > now_cycle) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic void drop_all();
@@ -87,6 +127,11 @@ module atu_tb_axi
     write_ids.delete();
     read_ids.delete();
     read_addrs.delete();
+    read_interrupted.delete();
+    send_earliest.delete();
+    for (int s = 0; s < 4; s++) begin
+      slice_send_last[s] = -1000;
+    end
     write_busy = 1'b0;
     read_busy = 1'b0;
     aw_done = 1'b0;
@@ -97,29 +142,42 @@ module atu_tb_axi
   endfunction
 
   always @(posedge axi_clk) begin
-    bit in_reset;
     logic [3:0] allowed;
     logic [31:0] expected;
     int id;
-    in_reset = reset_previous == 1'b0;
-    reset_previous = axi_rst_n;
+    int core_reset;
+    int s;
+    int waiting;
+    core_reset = rst_n ? 0 : core_reset_before + 1;
+    if (!axi_rst_n) begin
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+      reset_violation_shown = 1'b0;
+    end
 
-    if (judge && in_reset) begin
+    if (judge && reset_edges >= RESET_CLOSED_EDGE && !reset_violation_shown) begin
       if (awready || wready || arready || bvalid || rvalid) begin
-        error("AXI: a ready or valid is high while axi_clk is in reset");
+        error($sformatf("AXI: a ready or valid is high at edge %0d of a reset of axi_clk", reset_edges));
+        reset_violation_shown = 1'b1;
       end
     end
 
-    if (!axi_rst_n) begin
-      if (write_busy || read_busy || write_ids.size() > 0 || read_ids.size() > 0) begin
-        drop_all();
+    // A reset of clk interrupts the table writes and reads in flight
+    if (core_reset == 1) begin
+      foreach (read_interrupted[i]) begin
+        read_interrupted[i] = 1'b1;
       end
-      awvalid <= 1'b0;
-      wvalid <= 1'b0;
-      arvalid <= 1'b0;
-      bready <= 1'b0;
-      rready <= 1'b0;
-    end else if (judge) begin
+      foreach (send_earliest[key]) begin
+        send_earliest[key] = now_cycle;
+      end
+      for (int i = 0; i < 4; i++) begin
+        slice_send_last[i] = -1000;
+      end
+    end
+
+    // Transfers at the first two edges of a reset are made as usual
+    if (judge && reset_edges < RESET_CLOSED_EDGE) begin
       if ($isunknown(awready) || $isunknown(wready) || $isunknown(bvalid) || $isunknown(arready) || $isunknown(rvalid)) begin
         error("AXI: a ready or valid is unknown");
       end
@@ -133,6 +191,7 @@ module atu_tb_axi
           axi_results[id].done = 1'b1;
           axi_results[id].resp = bresp;
           axi_results[id].done_cycle = now_cycle;
+          send_earliest.delete(id);
           void'(scoreboard.on_axi_b(id, bresp, now_cycle));
         end
       end
@@ -143,13 +202,17 @@ module atu_tb_axi
           error("AXI: read data with no read outstanding");
         end else begin
           logic [17:0] addr;
+          bit interrupted;
           id = read_ids.pop_front();
           addr = read_addrs.pop_front();
+          interrupted = read_interrupted.pop_front();
           axi_results[id].done = 1'b1;
           axi_results[id].resp = rresp;
           axi_results[id].rdata = rdata;
           axi_results[id].done_cycle = now_cycle;
-          if (scoreboard.expected_read(addr, expected, allowed)) begin
+          if (interrupted && rresp == RESP_SLVERR && rdata == 32'd0) begin
+            // a table read lost to the reset of clk
+          end else if (scoreboard.expected_read(addr, expected, allowed)) begin
             if (!allowed[rresp] || (rresp == RESP_OKAY && rdata != expected)) begin
               error($sformatf("AXI: read of %0h returned %h with response %0d, expected %h (response mask %b)", addr, rdata,
                               rresp, expected, allowed));
@@ -165,12 +228,27 @@ module atu_tb_axi
       if (write_busy) begin
         if (awvalid && awready) begin
           aw_done = 1'b1;
-          if (clk_reset_since >= 0 && now_cycle - clk_reset_since >= 4 && needs_core(current_write.addr)) begin
-            error($sformatf("AXI: write to %0h accepted while clk is in reset", current_write.addr));
+          if (core_reset > 4 && needs_core(current_write.addr)) begin
+            error($sformatf("AXI: write to %0h accepted at edge %0d of a reset of clk", current_write.addr, core_reset));
           end
           write_ids.push_back(current_write.id);
           axi_results[current_write.id].issue_cycle = now_cycle;
-          void'(scoreboard.on_axi_aw(current_write.id, current_write.addr, current_write.data, now_cycle));
+          void'(scoreboard.on_axi_aw(current_write.id, current_write.addr, current_write.data, now_cycle, core_reset > 0));
+          s = table_write_slice(current_write.addr, current_write.data);
+          if (s >= 0) begin
+            slice_send_last[s] = now_cycle > slice_send_last[s] + TABLE_WRITE_SPACING ? now_cycle :
+                                 slice_send_last[s] + TABLE_WRITE_SPACING;
+            send_earliest[current_write.id] = slice_send_last[s];
+            waiting = writes_waiting_at_least();
+            if (waiting > axi_waiting_peak) begin
+              axi_waiting_peak = waiting;
+            end
+            if (waiting > WRITES_WAITING) begin
+              repeated_error("AXI: write address taken while four table writes waited",
+                             $sformatf("AXI: write address %0h taken while at least %0d table writes wait to be sent on, the interface allows %0d",
+                                       current_write.addr, waiting, WRITES_WAITING));
+            end
+          end
         end
         if (wvalid && wready) begin
           w_done = 1'b1;
@@ -179,10 +257,38 @@ module atu_tb_axi
           write_busy = 1'b0;
         end
       end
-      axi_writes_outstanding = write_ids.size() + (write_busy ? 1 : 0);
       if (write_ids.size() > axi_outstanding_peak) begin
         axi_outstanding_peak = write_ids.size();
       end
+      if (write_ids.size() > WRITES_OUTSTANDING) begin
+        error($sformatf("AXI: %0d writes outstanding, the interface allows %0d", write_ids.size(), WRITES_OUTSTANDING));
+      end
+
+      // Read address
+      if (read_busy && arvalid && arready) begin
+        if (core_reset > 4 && needs_core(current_read.addr)) begin
+          error($sformatf("AXI: read of %0h accepted at edge %0d of a reset of clk", current_read.addr, core_reset));
+        end
+        read_ids.push_back(current_read.id);
+        read_addrs.push_back(current_read.addr);
+        read_interrupted.push_back(core_reset > 0 && needs_core(current_read.addr));
+        axi_results[current_read.id].issue_cycle = now_cycle;
+        read_busy = 1'b0;
+      end
+    end
+
+    if (!axi_rst_n) begin
+      if (write_busy || read_busy || write_ids.size() > 0 || read_ids.size() > 0) begin
+        drop_all();
+      end
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+      arvalid <= 1'b0;
+      bready <= 1'b0;
+      rready <= 1'b0;
+    end else if (judge) begin
+      // Next write
+      axi_writes_outstanding = write_ids.size() + (write_busy ? 1 : 0);
       if (!write_busy && axi_write_queue.size() > 0 && write_ids.size() < axi_max_outstanding &&
           !(axi_write_queue[0].barrier && write_ids.size() > 0)) begin
         current_write = axi_write_queue.pop_front();
@@ -198,16 +304,7 @@ module atu_tb_axi
       wdata <= current_write.data;
       wstrb <= 4'hF;
 
-      // Read address
-      if (read_busy && arvalid && arready) begin
-        if (clk_reset_since >= 0 && now_cycle - clk_reset_since >= 4 && needs_core(current_read.addr)) begin
-          error($sformatf("AXI: read of %0h accepted while clk is in reset", current_read.addr));
-        end
-        read_ids.push_back(current_read.id);
-        read_addrs.push_back(current_read.addr);
-        axi_results[current_read.id].issue_cycle = now_cycle;
-        read_busy = 1'b0;
-      end
+      // Next read
       if (!read_busy && read_ids.size() == 0 && axi_read_queue.size() > 0) begin
         current_read = axi_read_queue.pop_front();
         read_busy = 1'b1;

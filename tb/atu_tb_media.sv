@@ -29,9 +29,7 @@ module atu_tb_media
   logic [95:0] write_commands [$];
   logic [511:0] write_beats [$];
   beat_t read_beats [$];
-  int exempt_pairs = 0;
-  logic reset_previous = 1'b1;
-  logic reset_before = 1'b1;
+  int reset_edges_before = 0;
   logic cmd_pending = 1'b0;
   logic [95:0] cmd_last = '0;
   logic wr_pending = 1'b0;
@@ -59,18 +57,16 @@ module atu_tb_media
   endfunction
 
   always @(posedge clk) begin
+    reset_edges_before <= rst_n ? 0 : reset_edges_before + 1;
+  end
+
+  always @(posedge clk) begin
     logic [511:0] read_data;
     logic [95:0] command;
     bit in_reset;
 
-    // Reset of clk alone: the halves of copy writes accepted alone are completed after it,
-    // and their data may be older than a fabric write made since
-    in_reset = reset_previous == 1'b0;
-    if (!in_reset && reset_before == 1'b0 && judge) begin
-      exempt_pairs = write_commands.size() + write_beats.size();
-    end
-    reset_before = reset_previous;
-    reset_previous = rst_n;
+    // Valids may drop once the reset has taken hold
+    in_reset = !rst_n && reset_edges_before + 1 >= RESET_CLOSED_EDGE;
 
     if (judge) begin
       if ($isunknown(cmd_valid) || $isunknown(wr_valid) || $isunknown(rd_ready)) begin
@@ -113,10 +109,7 @@ module atu_tb_media
       wr_last = wr_data;
       while (write_commands.size() > 0 && write_beats.size() > 0) begin
         command = write_commands.pop_front();
-        scoreboard.on_copy_write(CHANNEL, command, write_beats.pop_front(), exempt_pairs > 0, now_cycle);
-        if (exempt_pairs > 0) begin
-          exempt_pairs--;
-        end
+        scoreboard.on_copy_write(CHANNEL, command, write_beats.pop_front(), now_cycle);
       end
 
       // Copy read data
@@ -136,6 +129,8 @@ module atu_tb_media
       rd_valid <= 1'b0;
     end
     media_unpaired[CHANNEL] = write_commands.size() + write_beats.size();
+    media_unpaired_commands[CHANNEL] = write_commands.size();
+    media_unpaired_beats[CHANNEL] = write_beats.size();
     media_reads_owed[CHANNEL] = read_beats.size();
   end
 

@@ -10,6 +10,7 @@ package atu_tb_pkg;
   // Error reporting
   int error_count = 0;
   int errors_shown = 0;
+  int repeats [string];
 
   function automatic void error(string text);
     error_count++;
@@ -19,6 +20,27 @@ package atu_tb_pkg;
     end else if (errors_shown == 60) begin
       errors_shown++;
       $display("ERROR cycle %0d: further errors are counted but not shown", now_cycle);
+    end
+  endfunction
+
+  // An error that may recur in every cycle of a run: shown three times, then only counted
+  function automatic void repeated_error(string kind, string text);
+    if (!repeats.exists(kind)) begin
+      repeats[kind] = 0;
+    end
+    repeats[kind]++;
+    if (repeats[kind] <= 3) begin
+      error(text);
+    end else begin
+      error_count++;
+    end
+  endfunction
+
+  function automatic void report_repeats();
+    foreach (repeats[kind]) begin
+      if (repeats[kind] > 3) begin
+        $display("ERROR %s: %0d times in all", kind, repeats[kind]);
+      end
     end
   endfunction
 
@@ -73,10 +95,14 @@ package atu_tb_pkg;
   int ready_percent = 60;
   int read_latency = 3;
   int media_unpaired [4] = '{0, 0, 0, 0};
+  int media_unpaired_commands [4] = '{0, 0, 0, 0};
+  int media_unpaired_beats [4] = '{0, 0, 0, 0};
   int media_reads_owed [4] = '{0, 0, 0, 0};
 
-  // Cycle at which the running reset of clk alone was first seen, or -1
-  longint clk_reset_since = -1;
+  // Reset edges. A reset takes hold by the third rising edge at which it is low, and a
+  // port may stay closed for three more edges after it rises.
+  localparam int RESET_CLOSED_EDGE = 3;
+  localparam int RESET_OPEN_EDGE = 4;
 
   // AXI4-Lite operations
   typedef struct {
@@ -100,11 +126,14 @@ package atu_tb_pkg;
   axi_op_t axi_read_queue [$];
   axi_result_t axi_results [int];
   int axi_next_id = 1;
-  localparam int WRITES_OUTSTANDING = 4;
+  localparam int WRITES_OUTSTANDING = 16;
+  localparam int WRITES_WAITING = 4;
+  localparam int TABLE_WRITE_SPACING = 16;
   int axi_max_outstanding = WRITES_OUTSTANDING;
   int axi_writes_outstanding = 0;
   int axi_reads_outstanding = 0;
   int axi_outstanding_peak = 0;
+  int axi_waiting_peak = 0;
   int bready_mode = READY_ALWAYS;
 
   function automatic int axi_post_write(logic [17:0] addr, logic [31:0] data, bit barrier);

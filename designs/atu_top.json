@@ -83,7 +83,8 @@
    "+test=dirwrite",
    "+test=tablewrites",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=scenarios"
   ],
   "timescale": "1ns/1ps"
  },
@@ -92,7 +93,8 @@
  "macros": [
   "fakeram_256x64",
   "fakeram7_256x32",
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "atu_slice"
  ],
  "platform": "asap7",
  "flow": {

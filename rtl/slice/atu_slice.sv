@@ -266,14 +266,16 @@ module atu_slice
 
   assign bc = bc_q;
 
-  // Feedthrough stations, outside the branch gate
+  // Feedthrough stations, outside the branch gate. They take the slice's
+  // reset input unregistered, so the fabric ports close at the third edge of
+  // a reset as the top's other ports do.
   assign ft_req_out_take = ft_req_out_ready[ft_req_out_hdr[FA_SLICE_LSB +: 2]];
 
   atu_skid #(
     .WIDTH(HDR_W)
   ) u_ft_req (
     .clk(clk),
-    .rst_n(rst_q),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(ft_req_in_valid),
     .in_ready(ft_req_in_ready),
@@ -287,7 +289,7 @@ module atu_slice
     .WIDTH(FAULT_W)
   ) u_ft_rsp (
     .clk(clk),
-    .rst_n(rst_q),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(ft_rsp_in_valid),
     .in_ready(ft_rsp_in_ready),

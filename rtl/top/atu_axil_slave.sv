@@ -495,7 +495,7 @@ module atu_axil_slave
       op_presented_read <= 1'b0;
       op_toggle <= 1'b0;
     end else begin
-      awready <= ~entry_has_address_next[aw_pointer_next] & (addresses_waiting < TAG_W'(SLOTS)) & (~clk_in_reset | aw_waiting_register);
+      awready <= ~entry_has_address_next[aw_pointer_next] & ((addresses_waiting + TAG_W'(op_presented_next & ~op_presented_read_next)) < TAG_W'(SLOTS)) & (~clk_in_reset | aw_waiting_register);
       wready <= ~entry_has_data_next[w_pointer_next] & (data_waiting < TAG_W'(SLOTS));
       bvalid <= entry_done_next[b_pointer_next];
       bresp <= entry_response_next[b_pointer_next];

@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Slack and hold are the worst at the slow and
+fast corners; overflow is global routing's; DRC counts the router's and the sign-off deck's
+markers that stock blocks do not also have. Each record below the table gives the paths or
+report lines, the diagnosis and the fix.
+
+==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
+Run                         Level       Stage reached    WNS (ps)    TNS (ps)   Hold (ps)    Overflow    DRC                      Area (um2, cells + macros)
+==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
+slice-2026-12-22-place      atu_slice   placement        0           0          not timed    not run     not run                  1,784 + 5,969 (LEF area)
+slice-2026-12-22-gds        atu_slice   GDS, views       +37.6       0          +11.6        0           0                        3,597 + 5,969
+slice-2026-12-22-signoff    atu_slice   sign-off         +37.6       0          +11.6        0           0                        3,597 + 5,969
+top-2026-12-22-trial        atu_top     global route     below       below      not timed    below       not run                  below
+==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
+
+Records
+-------
+
+* `slice-2026-12-22-place <slice-2026-12-22-place.rst>`_
+* `slice-2026-12-22-gds <slice-2026-12-22-gds.rst>`_
+* `slice-2026-12-22-signoff <slice-2026-12-22-signoff.rst>`_
+* `top-2026-12-22-trial <top-2026-12-22-trial.rst>`_

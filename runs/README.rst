@@ -12,6 +12,7 @@ Run                         Level       Stage reached    WNS (ps)    TNS (ps)   
 slice-2026-12-22-place      atu_slice   placement        0           0          not timed    not run     not run                  1,784 + 5,969 (LEF area)
 slice-2026-12-22-gds        atu_slice   GDS, views       +37.6       0          +11.6        0           0                        3,597 + 5,969
 slice-2026-12-22-signoff    atu_slice   sign-off         +37.6       0          +11.6        0           0                        3,597 + 5,969
+slice-2026-12-22-signoff2   atu_slice   sign-off         +22.6       0          +5.1         0           0                        3,597 + 5,969
 top-2026-12-22-trial        atu_top     global route     below       below      not timed    below       not run                  below
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
@@ -21,4 +22,5 @@ Records
 * `slice-2026-12-22-place <slice-2026-12-22-place.rst>`_
 * `slice-2026-12-22-gds <slice-2026-12-22-gds.rst>`_
 * `slice-2026-12-22-signoff <slice-2026-12-22-signoff.rst>`_
+* `slice-2026-12-22-signoff2 <slice-2026-12-22-signoff2.rst>`_
 * `top-2026-12-22-trial <top-2026-12-22-trial.rst>`_

@@ -15,9 +15,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-**The design is not signed off.** The slice has passed timing, layout, DRC, LVS,
-equivalence, power and IR drop in a whole sign-off run; the top level has been placed and
-globally routed in trials but has not reached GDS. Open items are in `signoff/pending`.
+**The design is not signed off.** The slice's whole sign-off run passed every check but
+mutants (19 of 30 caught against 26); the top level has been placed in trials, but no trial
+routed globally without overflow, so it has not reached GDS. Open items are in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -25,7 +26,7 @@ Figures name the run that made them; all runs are at commit 782788f's RTL unless
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +37.6 ps, hold +11.6 ps (FF) | slice sign-off, 96c9829 RTL | slice met; top not routed |
+| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +22.6 ps, hold +5.1 ps (FF) | `runs/slice-2026-12-22-signoff2.rst` | slice met; top not routed |
 | Translations per kcycle | 4000 | 4000 | bench `workload` | met (RTL) |
 | Hit latency | at most 12 cycles | 11 | bench `workload` | met (RTL) |
 | Miss latency | at most 16 cycles | 11 | bench `workload` | met (RTL) |
@@ -35,12 +36,12 @@ Figures name the run that made them; all runs are at commit 782788f's RTL unless
 | SLVT share | at most 25% | slice 3.8%, top 6.1% (placed) | `make check-slvt` | met at slice, top placed only |
 | Flops behind clock gates | at least 90% | slice 99.8%, top 98.7% | `make check-gating` | met |
 | Idle power against full load | at most 15% | 6.8% (synthesized netlists, no tree) | `make check-idle-power` trial | estimate only |
-| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.45% | slice sign-off | top open |
+| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.76% | `runs/slice-2026-12-22-signoff2.rst` | top open |
 | Slice outline | 1.4:1 tall, 54% start | 106.92 x 149.04 um, 1.394:1, 53.2% | slice flow | width set by the 20 um pair channel |
 | Channels between slices | at most 12 um | 4 um | top trial floorplan | planned |
 | Outline | about 2.5:1 | about 2.0:1 | plan derivation, DR-9 | open: not reachable with these slices |
 | Flat timing across both levels | met | not run | `make check-flat-timing` | open |
-| Sign-off at slice and top | SIGNOFF PASS | slice: see `runs/`; top: not run | `signoff run` | open |
+| Sign-off at slice and top | SIGNOFF PASS | slice FAIL on mutants only; top not run | `signoff run` | open |
 
 Cell counts at first synthesis: slice 13,726 at 64 cache entries, top 38,557 with the slices
 as black boxes. The top is more than twice the requirements' estimate, mostly in the

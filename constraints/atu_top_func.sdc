@@ -10,6 +10,10 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The functional mode holds scan_en low, so the scan enables of the flops and
+# clock gates are static here. The chains are timed in the scan mode.
+set_case_analysis 0 [get_ports scan_en]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -62,7 +66,7 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # The device's reset controller sits beside the fabric ports and takes their
 # budget. Chains 0 to 7 hold clk flops and chain 8 the axi_clk flops.
 set core_test_inputs [get_ports {
-  rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
   scan_in[4] scan_in[5] scan_in[6] scan_in[7]
 }]
 set core_test_outputs [get_ports {

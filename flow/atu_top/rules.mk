@@ -1,5 +1,6 @@
 .PHONY: synth-top early-top equiv-top
-# Top, with the slices as black boxes; its layout waits for the slice's views
+.PHONY: slice-views-top floorplan-top place-top route-top image-top
+# Top, with the slices as black boxes
 TOP_BUILD := $(BUILD)/atu_top
 TOP_SDC := constraints/atu_top_func.sdc
 
@@ -15,6 +16,96 @@ early-top: synth-top
 
 equiv-top: synth-top
 	$(call equivalence,atu_top,$(TOP_BUILD)/equiv,$(TOP_RTL),$(TOP_BUILD)/synth.v,atu_slice,,clk axi_clk)
+
+# Slice views
+# The top is laid out on the slice's abstract and timing views. It takes the
+# slice's own views once they are written, and until then views of its own
+# from the slice's latest placed or routed database.
+SLICE_OWN_VIEWS := $(BUILD)/atu_slice/views
+INTERIM_VIEWS := $(TOP_BUILD)/slice_views
+TOP_SLICE_VIEWS := $(if $(wildcard $(SLICE_OWN_VIEWS)/atu_slice.lef),$(SLICE_OWN_VIEWS),$(INTERIM_VIEWS))
+SLICE_VIEW_ODB = $(lastword $(wildcard $(addprefix $(SLICE_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+VIEW_MACRO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_256x32.lib)
+
+# Layout of the top: one run a strip height, each in a flow variant of its own
+STRIP_HEIGHT ?= 73
+TOP_VARIANT ?= base
+TOP_RUN = $(TOP_BUILD)/$(TOP_VARIANT)
+TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/atu_top/$(TOP_VARIANT)
+TOP_FLOORPLAN_SCRIPTS := flow/atu_top/config.mk flow/atu_top/sizes.tcl flow/atu_top/outline.tcl \
+  flow/atu_slice/scan_swap.tcl flow/atu_top/macros.tcl flow/atu_top/regions.tcl flow/atu_top/tapcell.tcl \
+  flow/atu_top/pdn.tcl
+TOP_PLACE_SCRIPTS := flow/atu_top/pins.tcl flow/atu_top/pin_registers.tcl flow/atu_top/global_place_post.tcl \
+  flow/atu_top/scan_stitch.tcl flow/atu_top/place_repair.tcl
+
+define top_flow
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/atu_top/config.mk PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)" SLICE_VIEWS=$(TOP_SLICE_VIEWS) STRIP_HEIGHT=$(STRIP_HEIGHT) \
+  $(FLOW_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+endef
+
+slice-views-top: $(INTERIM_VIEWS)/atu_slice.lef
+
+# One session a corner, from constraints without the driving cells
+$(INTERIM_VIEWS)/atu_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_SDC) flow/atu_top/slice_views.tcl
+	@test -n "$(SLICE_VIEW_ODB)" || (echo "the slice has no placed database yet"; exit 1)
+	mkdir -p $(INTERIM_VIEWS)
+	grep -v set_driving_cell $(SLICE_SDC) > $(INTERIM_VIEWS)/atu_slice_views.sdc
+	for corner in fast:BC typical:TC slow:WC; do \
+	  $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/slice_views.tcl \
+	    RUN_LOG_NAME_STEM=slice_views_$${corner%%:*} VIEW_ODB=$(SLICE_VIEW_ODB) \
+	    VIEW_SDC=$(INTERIM_VIEWS)/atu_slice_views.sdc VIEW_DIR=$(INTERIM_VIEWS) \
+	    VIEW_CORNER=$${corner%%:*} VIEW_LIB_CORNER=$${corner##*:} VIEW_MACRO_LIBS="$(VIEW_MACRO_LIBS)" \
+	    > /dev/null || exit 1; \
+	done
+
+# A new netlist, new constraints or new slice views restart the layout.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SLICE_VIEWS)/atu_slice.lef
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_BUILD)/synth.v $@
+
+floorplan-top: $(TOP_RUN)/floorplan.done
+
+$(TOP_RUN)/floorplan.done: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_SCRIPTS)
+	mkdir -p $(TOP_RUN)
+	rm -f $(TOP_RESULTS)/[2-6]_*
+	$(top_flow) floorplan
+	touch $@
+
+place-top: $(TOP_RUN)/place.done
+
+$(TOP_RUN)/place.done: $(TOP_RUN)/floorplan.done $(TOP_PLACE_SCRIPTS) flow/report_stage.tcl
+	rm -f $(TOP_RESULTS)/[3-6]_*
+	$(top_flow) place
+	$(top_flow) 3_place.odb.def
+	cp $(TOP_RESULTS)/3_place.odb.def $(TOP_RUN)/placed.def
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_STAGE=place REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_DIR=$(TOP_RUN)
+	touch $@
+
+# Trial global route of the placed top, for the congestion of the strip
+route-top: $(TOP_RUN)/route.done
+
+$(TOP_RUN)/route.done: $(TOP_RUN)/place.done flow/atu_top/trial_route.tcl
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/trial_route.tcl \
+	  RUN_LOG_NAME_STEM=trial_route ROUTE_DIR=$(TOP_RUN)
+	touch $@
+
+TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_SLICE_VIEWS)/atu_slice.lef
+
+image-top: $(TOP_RUN)/route.done
+	mkdir -p doc/images
+	IMAGE_DEF=$(TOP_RUN)/placed.def IMAGE_FILE=$(CURDIR)/doc/images/atu_top_place.png \
+	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	IMAGE_DEF=$(TOP_RUN)/placed.def IMAGE_FILE=$(CURDIR)/doc/images/atu_top_congestion.png \
+	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_GUIDES=$(TOP_RUN)/route.guide \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/atu_top/congestion_image.tcl
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -1,0 +1,61 @@
+# Translator top, with the four slices as hardened blocks
+export DESIGN_NAME = atu_top
+export DESIGN_NICKNAME = atu_top
+export PLATFORM = asap7
+
+FLOW_DIR = $(PROJECT_DIR)/flow/atu_top
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/atu_top/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/atu_top_func.sdc
+
+# Libraries: slow corner, LVT first for the taps, ties and clock buffers.
+# The slices come as their abstract and a timing view for each corner.
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/atu_top/slice_views
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+STAGING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(SLICE_VIEWS)/atu_slice.lef
+export ADDITIONAL_LIBS = $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_slow.lib
+
+# Corners: setup is repaired at the slow one and hold at both. The staging
+# macro's view is typical only and stands in every corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_typical.lib
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/atu_slice/scan_swap.tcl
+export SLICE_CHANNEL = 4
+export SIDE_MARGIN = 2
+export STRIP_HEIGHT ?= 73
+export NORTH_ROWS = 8
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export REGION_KINDS ?= staging media slice
+export REGION_DENSITY ?= 0.5
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers; M8 and M9 carry the supply grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pin_registers.tcl
+export PIN_BUFFER_ROWS = 5
+export PIN_REGISTER_ROWS = 60
+export PIN_REGISTER_SPREAD = 2
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1

@@ -29,8 +29,8 @@ step() {
 
 # A sign-off run passes here on SIGNOFF PASS, OPEN or PARTIAL, which exit 0.
 step lock signoff lock
-step function-slice signoff run signoff/atu_slice.toml --only lock,design,bench -j "$threads" --out build/signoff-ci/atu_slice
-step function-top signoff run signoff/atu_top.toml --only lock,design,bench -j "$threads" --out build/signoff-ci/atu_top
+step function-slice signoff run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-ci/atu_slice
+step function-top signoff run signoff/atu_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-ci/atu_top
 step flow-slice make --no-print-directory ci-flow THREADS="$threads"
 step early-slice signoff run signoff/atu_slice.toml --early build/atu_slice/placed.def -j "$threads" --out build/signoff-ci/atu_slice.early
 step synth-top make --no-print-directory synth-top THREADS="$threads"

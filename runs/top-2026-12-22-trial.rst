@@ -39,3 +39,34 @@ same height. A strip of 145 um was worse than 130; that run was not diagnosed. T
 buses alone take about 1,024 tracks at the centre cut, so we expect the remaining fix to
 lie in their layers and in where the engine's stations sit rather than in more height. The top has not gone on to the clock tree and detailed routing, and the strip's
 height and the outline stay open.
+
+Second round: regions
+---------------------
+
+The top was placed again on the routed slice's own views, with a strip of 135 um,
+and the congestion reports of the global route were binned in 20 x 10 um cells.
+They sat in two bands: the lowest 40 um of the strip and the 25 um just below the
+slices, with the middle of the strip almost free. The placed cells showed why. The
+regions of the first round packed the media stations into bands 9 to 14 um tall
+along the south edge and the slice stations into bands 9 um tall under the slices,
+so every bus into those stations turned sideways inside a thin, dense band. The
+egress queues, which no region held, had gathered at the centre.
+
+=================  ====================================  ===========  ===============
+Run                Regions                               Setup (ps)   Congestion
+=================  ====================================  ===========  ===============
+s135               staging, media, slice at 50%          not read     2,913
+d25                staging, media, slice at 25%          not read     2,397
+noreg              staging only                          not read     1,375
+nomed              staging, slice at 25%                 -4.0         800
+sl15               slice at 15%                          +54.6        837
+sliceonly          slice at 25%                          +61.4        307
+sl25h115           slice at 25%, strip 115 um            +3.7         1,591
+none               none                                  +84.3        287
+=================  ====================================  ===========  ===============
+
+The placer does better without any region, so the flow now sets none. The 287
+reports that remain lie over the centre of the strip, where the egress queues and
+the control block meet the slice buses, and along the media pin rows. Each is one or
+two tracks over a gcell edge. A strip of 115 um gave five times as many, so the strip
+stays at 135 um and the outline is 443.8 x 287.3 um (1.54:1).

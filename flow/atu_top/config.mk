@@ -31,11 +31,11 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/atu_slice/scan_swap.tcl
 export SLICE_CHANNEL = 4
 export SIDE_MARGIN = 2
-export STRIP_HEIGHT ?= 73
+export STRIP_HEIGHT ?= 135
 export NORTH_ROWS = 8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
-export REGION_KINDS ?= staging media slice
+export REGION_KINDS ?= none
 export REGION_DENSITY ?= 0.5
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -59,3 +59,24 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# As in the slice: BUFx12f on M5 and a skew bound, with the constraints read
+# again on the built tree. The staging macros join the register tree 40 ps
+# ahead of their registers, and the axi_clk tree is delayed at its root to
+# the clk arrival at the control bridge.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(SDC_FILE)
+export TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(TREE_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L \
+  -tree_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_slew 50 \
+  -sink_clustering_enable -repair_clock_nets
+export SRAM_CLOCK_ADVANCE = 40
+export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export AXI_BALANCE_STEP = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export TOP_LAYER_ADJUSTMENT ?= 0.25

@@ -28,7 +28,7 @@ SLICE_VIEW_ODB = $(lastword $(wildcard $(addprefix $(SLICE_RESULTS)/,3_place.odb
 VIEW_MACRO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_256x32.lib)
 
 # Layout of the top: one run a strip height, each in a flow variant of its own
-STRIP_HEIGHT ?= 73
+STRIP_HEIGHT ?= 135
 TOP_VARIANT ?= base
 TOP_RUN = $(TOP_BUILD)/$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/atu_top/$(TOP_VARIANT)
@@ -109,3 +109,23 @@ image-top: $(TOP_RUN)/route.done
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# Clock tree and global routing of the top
+.PHONY: cts-top grt-top
+cts-top: $(TOP_RUN)/cts.done
+
+$(TOP_RUN)/cts.done: $(TOP_RUN)/place.done flow/atu_top/cts_pre.tcl flow/atu_top/cts_post.tcl flow/atu_slice/cts_post.tcl
+	rm -f $(TOP_RESULTS)/[4-6]_*
+	$(top_flow) cts
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_cts \
+	  REPORT_STAGE=cts REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_DIR=$(TOP_RUN)
+	touch $@
+
+grt-top: $(TOP_RUN)/grt.done
+
+$(TOP_RUN)/grt.done: $(TOP_RUN)/cts.done flow/atu_top/grt_pre.tcl
+	rm -f $(TOP_RESULTS)/[5-6]_*
+	$(top_flow) grt
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_grt \
+	  REPORT_STAGE=grt REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_DIR=$(TOP_RUN)
+	touch $@

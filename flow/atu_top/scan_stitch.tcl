@@ -153,6 +153,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set sink [output_sink [$block findBTerm [format {scan_out[%d]} $chain]]]
   set slice_net [$sink getNet]
   $sink disconnect
+
+  # A netlist ties a net to the port of the same name, so the slice's old
+  # output net must not keep the port's name once the port has left it.
+  if {[$slice_net getName] eq [format {scan_out[%d]} $chain]} {
+    $slice_net rename [format {slice_scan_out_%d} $chain]
+  }
   set tail [string_flops $block $slice_net [lrange $ordered $middle end]]
   $sink connect $tail
   puts $report "chain $chain top_flops [llength $ordered] ahead $middle slice [[$slice_input getInst] getName]"

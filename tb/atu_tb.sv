@@ -389,14 +389,16 @@ module atu_tb;
     line = port_random[p].below(LINES);
     write = port_random[p].chance(35);
     source = source_of(p);
+    // Faults before the owner check carry any source, so that every source bit reaches the fault ports
     if (pick < 3) begin
-      return header_from(p, write, source, fabric_address(window_value ^ 12'h001, 1, s, 0, line, 0));
+      return header_from(p, write, 12'(port_random[p].next()), fabric_address(window_value ^ 12'h001, 1, s, 0, line, 0));
     end
     if (pick < 6) begin
-      return header(p, write, s, 0, port_random[p].below(512), line);
+      return header_from(p, write, 12'(port_random[p].next()),
+                         fabric_address(window_value, 0, s, port_random[p].below(512), line, 0));
     end
     if (pick < 8) begin
-      return header(p, write, s, 6, port_random[p].below(8), line);
+      return header_from(p, write, 12'(port_random[p].next()), fabric_address(window_value, 6, s, port_random[p].below(8), line, 0));
     end
     if (pick < 14) begin
       return header(p, write, s, 3, port_random[p].below(4), line);
@@ -1163,9 +1165,14 @@ module atu_tb;
     new_block = new_media(old_block[13:12], 2);
     scoreboard.track_block(target_slice, target_segment, target_block, old_block);
 
-    // A corrected and an uncorrectable word in slice 0, which the lookups count
+    // A corrected and an uncorrectable word in every slice, which the lookups count. In
+    // slices 1 to 3 they lie clear of the blocks that are sent just after the reset.
     word_write(0, 50, entry_plan[0][100], entry_plan[0][101], 32'h0000_0041, RESP_OKAY);
     word_write(0, 52, entry_plan[0][104], entry_plan[0][105], 32'h0000_4B42, RESP_OKAY);
+    for (int s = 1; s < 4; s++) begin
+      word_write(s, 53, entry_plan[s][106], entry_plan[s][107], 32'h0000_0041, RESP_OKAY);
+      word_write(s, 54, entry_plan[s][108], entry_plan[s][109], 32'h0000_4B42, RESP_OKAY);
+    end
 
     // rst_n alone in mid-traffic, with a table write waiting for a stalled channel
     gen_mode = GEN_RANDOM;
@@ -1181,6 +1188,13 @@ module atu_tb;
              count_before);
     if (data == 32'd0 || count_before == 32'd0) begin
       error("resets: the lookups of slice 0 counted no ECC errors before the reset");
+    end
+    for (int s = 1; s < 4; s++) begin
+      axi_read(ADDR_ECC_CORRECTED + 18'(4 * s), data, resp);
+      axi_read(ADDR_ECC_UNCORRECTABLE + 18'(4 * s), count_before, resp);
+      if (data == 32'd0 || count_before == 32'd0) begin
+        error($sformatf("resets: the lookups of slice %0d counted no ECC errors before the reset", s));
+      end
     end
     cmd_ready_mode[2] = READY_NEVER;
     wait_cycles(20);
@@ -1209,6 +1223,10 @@ module atu_tb;
     axi_read_expect(ADDR_ECC_UNCORRECTABLE, 32'd0, RESP_OKAY);
     word_write(0, 50, entry_plan[0][100], entry_plan[0][101], 32'd0, RESP_OKAY);
     word_write(0, 52, entry_plan[0][104], entry_plan[0][105], 32'd0, RESP_OKAY);
+    for (int s = 1; s < 4; s++) begin
+      word_write(s, 53, entry_plan[s][106], entry_plan[s][107], 32'd0, RESP_OKAY);
+      word_write(s, 54, entry_plan[s][108], entry_plan[s][109], 32'd0, RESP_OKAY);
+    end
     wait_quiet(2000);
     axi_read_expect(entry_address(3, 96 + 1), {4'd0, entry_plan[3][96 + 1]}, RESP_OKAY);
     word_write(0, (96 + 2) >> 1, entry_plan[0][96 + 2], entry_plan[0][96 + 3], 32'd0, RESP_OKAY);
@@ -1508,6 +1526,28 @@ module atu_tb;
     axi_write_expect(18'h200F0, 32'd1, RESP_OKAY);
     axi_read_expect(ADDR_WINDOW, {20'd0, window_value}, RESP_OKAY);
 
+    // Every window bit at its other value, in every slice
+    begin
+      logic [11:0] old_window;
+      old_window = window_value;
+      window_value = old_window ^ 12'hFFF;
+      axi_write_expect(ADDR_WINDOW, {20'd0, window_value}, RESP_OKAY);
+      wait_cycles(50);
+      for (int p = 0; p < 4; p++) begin
+        send_block(p, 1'b0, p, 1, p, 5);
+        send_block(p, 1'b0, (p + 1) % 4, 1, 4 + p, 5);
+        send(p, header_from(p, 1'b0, source_of(p), fabric_address(old_window, 1, p, p, 6, 0)));
+      end
+      wait_quiet(1000);
+      window_value = old_window;
+      axi_write_expect(ADDR_WINDOW, {20'd0, window_value}, RESP_OKAY);
+      wait_cycles(50);
+      for (int p = 0; p < 4; p++) begin
+        send_block(p, 1'b0, p, 1, p, 7);
+      end
+      wait_quiet(1000);
+    end
+
     // Media block reuse: the response to a remapping write waits for the commands queued on the old block
     cmd_ready_mode[0] = READY_NEVER;
     for (int p = 0; p < 4; p++) begin
@@ -1725,6 +1765,11 @@ module atu_tb;
     $display("%s: the slots of the writes made leave %0d translations per kcycle", name, expected);
     if (rate < expected - 20) begin
       error($sformatf("%s reached %0d translations per kcycle, the writes made leave %0d", name, rate, expected));
+    end
+    // Directory writes take one slot each, so every slice keeps up with one write per 16 cycles
+    if (directory_writes && writes * 16 < int'(finish - start) * 4 * 97 / 100) begin
+      error($sformatf("dirwrite: %0d directory writes taken in %0d cycles, below one per 16 cycles in each slice", writes,
+                      finish - start));
     end
   endtask
 

@@ -16,13 +16,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst).
 
 **The design is not signed off.** The slice's whole sign-off run passed every check but
-mutants (19 of 30 caught against 26); the top level has been placed in trials, but no trial
-routed globally without overflow, so it has not reached GDS. Open items are in
-`signoff/pending`.
+mutants (19 of 30 caught against 26). The top is placed at a 135 um strip without overflow
+at placement and with +84 ps of placed setup, but its global route still reports 287
+congested gcell edges (`runs/top-2026-12-22-trial.rst`), and its clock tree and later
+stages have not completed a run, so the top has not reached GDS or a sign-off run. Open
+items are in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that made them; all runs are at commit 782788f's RTL unless stated.
+Figures name the run that made them; all runs are at commit 782788f's RTL unless stated. The top's placement figures come from the flow of commit 7faf156.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -39,6 +41,7 @@ Figures name the run that made them; all runs are at commit 782788f's RTL unless
 | Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.76% | `runs/slice-2026-12-22-signoff2.rst` | top open |
 | Slice outline | 1.4:1 tall, 54% start | 106.92 x 149.04 um, 1.394:1, 53.2% | slice flow | width set by the 20 um pair channel |
 | Channels between slices | at most 12 um | 4 um | top trial floorplan | planned |
+| Top outline | strip set by its congestion | 443.8 x 287.3 um, 1.54:1, 135 um strip | `runs/top-2026-12-22-trial.rst`, run `none` | open: 287 congestion reports |
 | Outline | about 2.5:1 | about 2.0:1 | plan derivation, DR-9 | open: not reachable with these slices |
 | Flat timing across both levels | met | not run | `make check-flat-timing` | open |
 | Sign-off at slice and top | SIGNOFF PASS | slice FAIL on mutants only; top not run | `signoff run` | open |

@@ -32,15 +32,22 @@ foreach pin [all_registers -clock clk -clock_pins] {
 set axi [all_registers -clock axi_clk -clock_pins]
 set target [mean_arrival clk $bridge]
 set arrival [mean_arrival axi_clk $axi]
-set root [get_nets -of_objects [get_ports axi_clk]]
+set root [[$block findBTerm axi_clk] getNet]
 set master [[ord::get_db] findMaster $::env(AXI_DELAY_BUFFER)]
 set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
 set added 0
 while {$target - $arrival > $::env(AXI_BALANCE_STEP)} {
+  # A buffer between the port and every load of its net
   set name axi_clk_delay_$added
-  insert_buffer -net [get_full_name $root] -buffer_cell $::env(AXI_DELAY_BUFFER) \
-    -buffer_name $name -net_name ${name}_net
-  set inst [$block findInst $name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $root
+  [$inst findITerm Y] connect $net
   $inst setLocation [$port_box xMin] [expr {[$port_box yMax] + 2 * [$master getHeight]}]
   $inst setPlacementStatus PLACED
   incr added

@@ -22,5 +22,7 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 if {$::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  # Each shape stays as it is: with its layers bloated whole, the top's
+  # router found no access point on any pin of the slice (DRT-0073).
+  write_abstract_lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }

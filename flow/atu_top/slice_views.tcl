@@ -22,5 +22,7 @@ if {[regexp {^[4-6]_} [file tail $::env(VIEW_ODB)]]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name atu_slice_$::env(VIEW_CORNER) $::env(VIEW_DIR)/atu_slice_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/atu_slice.lef
+  # Each shape stays as it is: with its layers bloated whole, the top's
+  # router found no access point on any pin of the slice (DRT-0073).
+  write_abstract_lef $::env(VIEW_DIR)/atu_slice.lef
 }

@@ -70,3 +70,25 @@ reports that remain lie over the centre of the strip, where the egress queues an
 the control block meet the slice buses, and along the media pin rows. Each is one or
 two tracks over a gcell edge. A strip of 115 um gave five times as many, so the strip
 stays at 135 um and the outline is 443.8 x 287.3 um (1.54:1).
+
+First clock tree and global route
+---------------------------------
+
+The ``none`` placement went on through the new clock tree stage and the flow's own
+global route. The tree reached the control bridge's clk registers at 488.5 ps (slow
+corner, placement parasitics), and ten buffers at the axi_clk port brought that tree
+to 491.5 ps. After the tree, setup met (0.0 ps worst) but hold was -50.4 ps worst and
+-9,019 ps in total, and hold repair stopped at its buffer limit (RSZ-0508).
+
+The first global route stopped on pin access (DRT-0073): the slice's abstract was
+written with its layers bloated whole, which shut in every slice pin. With the shapes
+as they are, pin access passes, but the route now overflows badly (GRT-0232, 118,865
+gcell edges over on M2 to M7) because of the hold buffers.
+
+We read the cause as the slices' clock pins. The tree treats them as ordinary sinks
+and clocks them with the strip's registers, while each slice adds 131 to 271 ps
+(slow corner) of its own tree behind the pin. Every path from a strip register into a
+slice then needs that much hold delay. The next run takes the slice clock pins off the
+tree, as it does the staging macros, and feeds each from the depth that leads the
+strip's registers by the slice's mean insertion delay. Detailed routing waits for a
+global route without overflow.

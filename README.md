@@ -18,8 +18,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 **The design is not signed off.** The slice's whole sign-off run passed every check but
 mutants (19 of 30 caught against 26). The top is placed at a 135 um strip without overflow
 at placement and with +84 ps of placed setup, but its global route still reports 287
-congested gcell edges (`runs/top-2026-12-22-trial.rst`), and its clock tree and later
-stages have not completed a run, so the top has not reached GDS or a sign-off run. Open
+congested gcell edges (`runs/top-2026-12-22-trial.rst`), and after its first clock tree
+the hold buffers at the slices' inputs overflow the global route, so the top has not
+reached GDS or a sign-off run. The cause and the next step are in the same record. Open
 items are in `signoff/pending`.
 
 ## Targets and results

@@ -15,6 +15,52 @@ sdc = ["constraints/atu_top_func.sdc"]
 name = "scan"
 sdc = ["constraints/atu_top_scan.sdc"]
 
+# Port budgets from the mean clock arrival, in both modes: fabric ports,
+# reset and the clk chains 0.35 ns, media ports 0.44 ns, the AXI4-Lite port
+# and the axi_clk chain 0.80 ns against axi_clk, and every chain 3.0 ns in
+# the scan mode's shift
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "med*"
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "s_axil_*"
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "axi_rst_n"
+input_ns = [0.0, 0.80]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*[8]"
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+modes = ["scan"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]

@@ -150,7 +150,7 @@ define collect_handoff
 rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)
 cp $(2) $(BUILD)/handoff/$(1)/$(1).gds
 cp $(3)/$(1).lef $(3)/$(1)_*.lib $(3)/$(1).v $(3)/$(1)_*.spef $(3)/$(1)_func.sdc \
-  $(3)/$(1)_scan.sdc $(BUILD)/handoff/$(1)
+  $(3)/$(1)_scan.sdc $(3)/$(1)_*.latency $(BUILD)/handoff/$(1)
 endef
 
 handoff: handoff-slice

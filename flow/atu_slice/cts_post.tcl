@@ -4,12 +4,18 @@
 # fed from the branch above that leaf at the depth that brings its clock
 # closest to the registers of the leaf, less SRAM_CLOCK_ADVANCE. The buffer stands
 # beside its feed, so the long wire to the pin loads no branch of the tree.
+# A depth is judged at each corner in SRAM_CLOCK_SCENES, since a long wire
+# from a high branch is as slow at the fast corner as at the slow one.
 set block [ord::get_db_block]
 set advance $::env(SRAM_CLOCK_ADVANCE)
 set master [[ord::get_db] findMaster [lindex $::env(TREE_BUFFERS) 0]]
+set scenes slow
+if {[info exists ::env(SRAM_CLOCK_SCENES)]} {
+  set scenes $::env(SRAM_CLOCK_SCENES)
+}
 
-proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+proc clock_arrival {pin {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no clock arrival at $pin"
   }
@@ -85,13 +91,16 @@ foreach entry $::sram_clocks {
       set best $distance
     }
   }
-  set arrivals {}
-  foreach iterm [$leaf getITerms] {
-    if {[is_register_clock $iterm]} {
-      lappend arrivals [clock_arrival "[[$iterm getInst] getName]/CLK"]
+  set targets {}
+  foreach scene $scenes {
+    set arrivals {}
+    foreach iterm [$leaf getITerms] {
+      if {[is_register_clock $iterm]} {
+        lappend arrivals [clock_arrival "[[$iterm getInst] getName]/CLK" $scene]
+      }
     }
+    lappend targets [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $advance}]
   }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $advance}]
 
   # Try each depth from the leaf's feed up to the root
   set buffer_name "[string map {\\ {} [ _ ] _ . _} $name]_clkbuf"
@@ -115,7 +124,10 @@ foreach entry $::sram_clocks {
     $buffer setLocation $x [expr {$y + [$master getHeight]}]
     [$buffer findITerm A] connect $feed
     estimate_parasitics -placement
-    set gap [expr {abs([clock_arrival "[$sram getName]/clk"] - $target)}]
+    set gap 0.0
+    foreach scene $scenes target $targets {
+      set gap [expr {max($gap, abs([clock_arrival "[$sram getName]/clk" $scene] - $target))}]
+    }
     if {$choice eq "" || $gap < [lindex $choice 1]} {
       set choice [list $feed $gap $x $y]
     }

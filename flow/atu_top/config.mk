@@ -11,13 +11,15 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/atu_top_func.sdc
 
 # Libraries: slow corner, LVT first for the taps, ties and clock buffers.
 # The slices come as their abstract and a timing view for each corner.
-SLICE_VIEWS ?= $(PROJECT_DIR)/build/atu_top/slice_views
+export SLICE_VIEWS ?= $(PROJECT_DIR)/build/atu_top/slice_views
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 STAGING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(SLICE_VIEWS)/atu_slice.lef
 export ADDITIONAL_LIBS = $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_slow.lib
+SLICE_GDS ?= $(PROJECT_DIR)/build/atu_slice/final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # Corners: setup is repaired at the slow one and hold at both. The staging
 # macro's view is typical only and stands in every corner.
@@ -62,7 +64,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # As in the slice: BUFx12f on M5 and a skew bound, with the constraints read
-# again on the built tree. The staging macros join the register tree 40 ps
+# again on the built tree. The slices get buffer chains of their own from the
+# port, and the register tree is delayed at its root until it trails them by
+# the slices' insertion delay. The staging macros join the register tree 40 ps
 # ahead of their registers, and the axi_clk tree is delayed at its root to
 # the clk arrival at the control bridge.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -74,6 +78,9 @@ export CTS_ARGS = -buf_list {$(TREE_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L \
   -tree_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_slew 50 \
   -sink_clustering_enable -repair_clock_nets
 export SRAM_CLOCK_ADVANCE = 40
+export SLICE_CLOCK_SPAN = 80
+export SRAM_CLOCK_SCENES = slow fast
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10
 

@@ -1,3 +1,8 @@
+# Settings of the place and route tool, if the make include gives any
+if {[info exists ::env(TOOL_SETTINGS_TCL)]} {
+  source $::env(TOOL_SETTINGS_TCL)
+}
+
 # Slices in a row along the north edge, staging macros at the ends of the strip
 source [file join [file dirname [info script]] sizes.tcl]
 set db [ord::get_db]

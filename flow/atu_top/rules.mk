@@ -1,5 +1,5 @@
 .PHONY: synth-top early-top equiv-top
-.PHONY: slice-views-top floorplan-top place-top route-top image-top
+.PHONY: slice-views-top floorplan-top place-top trial-route-top image-top
 # Top, with the slices as black boxes
 TOP_BUILD := $(BUILD)/atu_top
 TOP_SDC := constraints/atu_top_func.sdc
@@ -43,7 +43,7 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/atu_top/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" SLICE_VIEWS=$(TOP_SLICE_VIEWS) STRIP_HEIGHT=$(STRIP_HEIGHT) \
-  $(FLOW_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+  $(TOP_FLOW_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 endef
 
 slice-views-top: $(INTERIM_VIEWS)/atu_slice.lef
@@ -88,9 +88,9 @@ $(TOP_RUN)/place.done: $(TOP_RUN)/floorplan.done $(TOP_PLACE_SCRIPTS) flow/repor
 	touch $@
 
 # Trial global route of the placed top, for the congestion of the strip
-route-top: $(TOP_RUN)/route.done
+trial-route-top: $(TOP_RUN)/trial_route.done
 
-$(TOP_RUN)/route.done: $(TOP_RUN)/place.done flow/atu_top/trial_route.tcl
+$(TOP_RUN)/trial_route.done: $(TOP_RUN)/place.done flow/atu_top/trial_route.tcl
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/trial_route.tcl \
 	  RUN_LOG_NAME_STEM=trial_route ROUTE_DIR=$(TOP_RUN)
 	touch $@
@@ -99,19 +99,18 @@ TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_SLICE_VIEWS)/atu_slice.lef
 
-image-top: $(TOP_RUN)/route.done
+image-top: $(TOP_RUN)/place.done $(TOP_RUN)/final.done
 	mkdir -p doc/images
 	IMAGE_DEF=$(TOP_RUN)/placed.def IMAGE_FILE=$(CURDIR)/doc/images/atu_top_place.png \
 	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
-	IMAGE_DEF=$(TOP_RUN)/placed.def IMAGE_FILE=$(CURDIR)/doc/images/atu_top_congestion.png \
-	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_GUIDES=$(TOP_RUN)/route.guide \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/atu_top/congestion_image.tcl
+	IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$(CURDIR)/doc/images/atu_top_route.png \
+	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
 clean-top:
 	rm -rf $(TOP_BUILD)
 
 # Clock tree and global routing of the top
-.PHONY: cts-top grt-top
+.PHONY: cts-top grt-top route-top final-top views-top handoff-top
 cts-top: $(TOP_RUN)/cts.done
 
 $(TOP_RUN)/cts.done: $(TOP_RUN)/place.done flow/atu_top/cts_pre.tcl flow/atu_top/cts_post.tcl flow/atu_slice/cts_post.tcl
@@ -129,3 +128,46 @@ $(TOP_RUN)/grt.done: $(TOP_RUN)/cts.done flow/atu_top/grt_pre.tcl
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_grt \
 	  REPORT_STAGE=grt REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_DIR=$(TOP_RUN)
 	touch $@
+
+route-top: $(TOP_RUN)/route.done
+
+$(TOP_RUN)/route.done: $(TOP_RUN)/grt.done
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	$(top_flow) route
+	touch $@
+
+# Final database, extraction, DEF and GDS at the paths that sign-off reads.
+# The GDS takes in the slice's own.
+final-top: $(TOP_BUILD)/final.done
+
+$(TOP_BUILD)/final.done: $(TOP_RUN)/route.done
+	rm -f $(TOP_RESULTS)/6_*
+	$(top_flow) finish SLICE_GDS=$(SLICE_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_final \
+	  REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_DIR=$(TOP_RUN) \
+	  REPORT_SPEF=$(TOP_RESULTS)/6_final.spef
+	touch $@
+
+# Hand-off views of the top, as for the slice
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_CORNERS := slow fast typical
+
+views-top: $(TOP_VIEWS)/views.done
+
+$(TOP_VIEWS)/views.done: $(TOP_BUILD)/final.done $(TOP_SDC) flow/write_views.tcl
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/atu_top_views.sdc
+	$(foreach corner,$(TOP_CORNERS),$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(TOP_VIEWS)/atu_top_views.sdc \
+	  VIEW_DIR=$(TOP_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) &&) true
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/atu_top.v
+	$(foreach corner,$(TOP_CORNERS),cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/atu_top_$(corner).spef &&) true
+	cp constraints/atu_top_func.sdc constraints/atu_top_scan.sdc $(TOP_VIEWS)
+	touch $@
+
+handoff: handoff-top
+
+handoff-top: $(TOP_VIEWS)/views.done
+	$(call collect_handoff,atu_top,$(TOP_BUILD)/final.gds,$(TOP_VIEWS))

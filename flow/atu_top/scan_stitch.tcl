@@ -73,15 +73,17 @@ proc slice_pin {net} {
       return $iterm
     }
   }
-  error "net [$net getName] meets no slice scan pin"
+  set loads [lmap iterm [$net getITerms] {format %s/%s:%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]}]
+  error "net [$net getName] meets no slice scan pin: $loads"
 }
 
 # Port buffers and repeaters stand between the scan ports and the slices:
 # the net that reaches the slice's scan input from an input port, and the
-# pin fed by the slice's scan output on its way to an output port
+# pin fed by the slice's scan output on its way to an output port. Timing
+# repair also rebuffers with pairs of inverters, which keep the polarity.
 proc buffer_of {iterm} {
   set inst [$iterm getInst]
-  if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+  if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
     return $inst
   }
   return ""

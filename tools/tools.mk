@@ -17,6 +17,9 @@ endef
 # The stock flow runs on the router in place of openroad
 FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR)
 
+# The top's own settings of the router, which its macro placement hook reads
+TOP_FLOW_TOOLS = $(FLOW_TOOLS) TOOL_SETTINGS_TCL=$(CURDIR)/tools/top_settings.tcl
+
 # The CI checks stop at any warning of the constraints, such as a name that
 # matches nothing (STA-0366) or an exception left empty (STA-0471). The run's
 # own closing checks are held to placement and grid, as the clocks have no

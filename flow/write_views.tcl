@@ -49,5 +49,97 @@ close $file
 if {$::env(VIEW_LEF)} {
   # Each shape stays as it is: with its layers bloated whole, the top's
   # router found no access point on any pin of the slice (DRT-0073).
-  write_abstract_lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  set lef_file $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef $lef_file
+
+  # Keep-out bands along the pin edges
+  # The block's own wires come within 0.05 um of its south and north edges,
+  # where its pins stand on M5, and the abstract's M5 obstructions cover
+  # every pin there. The top's router then reached the pins by vias from M6
+  # and left 185 to 400 shorts and spacing faults at the edges. Within
+  # VIEW_EDGE_BAND of these edges every other routing layer is now blocked
+  # whole, and M5 everywhere but a window on each pin's track, so that the
+  # pins are reached on M5 alone.
+  set band $::env(VIEW_EDGE_BAND)
+  set clearance 0.024
+  set file [open $lef_file]
+  set text [read $file]
+  close $file
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "no SIZE in $lef_file"
+  }
+  set obs_at [string first "\n  OBS\n" $text]
+  set obs_end [string first "\n  END\n" $text $obs_at]
+  if {$obs_at < 0 || $obs_end < 0} {
+    error "no OBS section in $lef_file"
+  }
+
+  # Windows on the M5 pins at the two edges, as {x1 x2 y1 y2}
+  set windows {}
+  set layer ""
+  foreach line [split [string range $text 0 $obs_at] \n] {
+    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      continue
+    }
+    if {$layer eq "M5" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+      if {$y1 <= 0.001} {
+        lappend windows [list [expr {$x1 - $clearance}] [expr {$x2 + $clearance}] 0 $band]
+      } elseif {$y2 >= $height - 0.001} {
+        lappend windows [list [expr {$x1 - $clearance}] [expr {$x2 + $clearance}] [expr {$height - $band}] $height]
+      }
+    }
+  }
+
+  # Obstructions outside the bands as they were, the bands written anew
+  set kept {}
+  set layer ""
+  foreach line [split [string range $text [expr {$obs_at + 7}] $obs_end] \n] {
+    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      continue
+    }
+    if {![regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+      continue
+    }
+    if {$layer in {M2 M3 M4 M5 M6}} {
+      set y1 [expr {max($y1, $band)}]
+      set y2 [expr {min($y2, $height - $band)}]
+      if {$y1 >= $y2} {
+        continue
+      }
+    }
+    lappend kept [list $layer $x1 $y1 $x2 $y2]
+  }
+  foreach {low high} [list 0 $band [expr {$height - $band}] $height] {
+    foreach layer {M2 M3 M4 M6} {
+      lappend kept [list $layer 0 $low $width $high]
+    }
+    set edges [lsort -real -index 0 [lmap window $windows {
+      if {[lindex $window 2] != $low} continue
+      set window
+    }]]
+    set x 0
+    foreach window $edges {
+      lassign $window x1 x2
+      if {$x1 > $x} {
+        lappend kept [list M5 $x $low $x1 $high]
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < $width} {
+      lappend kept [list M5 $x $low $width $high]
+    }
+  }
+  set shapes ""
+  set layer ""
+  foreach shape [lsort -index 0 $kept] {
+    lassign $shape name x1 y1 x2 y2
+    if {$name ne $layer} {
+      append shapes "    LAYER $name ;\n"
+      set layer $name
+    }
+    append shapes [format "      RECT %.3f %.3f %.3f %.3f ;\n" $x1 $y1 $x2 $y2]
+  }
+  set file [open $lef_file w]
+  puts -nonewline $file "[string range $text 0 [expr {$obs_at + 6}]]$shapes[string range $text [expr {$obs_end + 1}] end]"
+  close $file
 }

@@ -54,6 +54,7 @@ SLICE_CORNERS := slow fast typical
 
 # Depth of the routing keep-out that an abstract gets along its pin edges, um
 VIEW_EDGE_BAND := 0.3
+VIEW_M5_PITCH := 0.048
 
 # Report of one stage of the slice: $(1) stage, $(2) database, $(3) constraints,
 # $(4) further settings
@@ -142,7 +143,7 @@ $(SLICE_VIEWS)/atu_slice_views.sdc: $(SLICE_SDC)
 $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done $(SLICE_VIEWS)/atu_slice_views.sdc flow/write_views.tcl
 	$(foreach corner,$(SLICE_CORNERS),$(call flow_of,atu_slice) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(SLICE_VIEWS)/atu_slice_views.sdc \
-	  VIEW_DIR=$(SLICE_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_EDGE_BAND=$(VIEW_EDGE_BAND) &&) true
+	  VIEW_DIR=$(SLICE_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_EDGE_BAND=$(VIEW_EDGE_BAND) VIEW_M5_PITCH=$(VIEW_M5_PITCH) &&) true
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/atu_slice.v
 	$(foreach corner,$(SLICE_CORNERS),cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/atu_slice_$(corner).spef &&) true
 	cp constraints/atu_slice_func.sdc constraints/atu_slice_scan.sdc $(SLICE_VIEWS)

@@ -113,20 +113,33 @@ if {$::env(VIEW_LEF)} {
     foreach layer {M2 M3 M4 M6} {
       lappend kept [list $layer 0 $low $width $high]
     }
-    set edges [lsort -real -index 0 [lmap window $windows {
+    # M5 as a wire of least width on each track but the pins' own, since a
+    # wide obstruction next to a pin asks for more than the least spacing
+    # and left 43 pins without any way in
+    set edges [lmap window $windows {
       if {[lindex $window 2] != $low} continue
       set window
-    }]]
-    set x 0
-    foreach window $edges {
-      lassign $window x1 x2
-      if {$x1 > $x} {
-        lappend kept [list M5 $x $low $x1 $high]
+    }]
+    set pitch $::env(VIEW_M5_PITCH)
+    set half [expr {$clearance / 2.0}]
+    set first [lindex $windows 0]
+    set offset [expr {fmod(([lindex $first 0] + [lindex $first 1]) / 2.0, $pitch)}]
+    for {set center $offset} {$center + $half <= $width} {set center [expr {$center + $pitch}]} {
+      set x1 [expr {$center - $half}]
+      set x2 [expr {$center + $half}]
+      if {$x1 < 0} {
+        continue
       }
-      set x [expr {max($x, $x2)}]
-    }
-    if {$x < $width} {
-      lappend kept [list M5 $x $low $width $high]
+      set free 1
+      foreach window $edges {
+        if {$x1 < [lindex $window 1] - 0.0005 && $x2 > [lindex $window 0] + 0.0005} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend kept [list M5 $x1 $low $x2 $high]
+      }
     }
   }
   set shapes ""

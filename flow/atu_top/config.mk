@@ -58,7 +58,9 @@ export PIN_REGISTER_SPREAD = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.60
+# The top's cells fill about a quarter of the core. At a density of 0.60 the
+# placer packed them around the south pins, where detailed routing failed.
+export PLACE_DENSITY = 0.45
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -87,3 +89,6 @@ export AXI_BALANCE_STEP = 10
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export TOP_LAYER_ADJUSTMENT ?= 0.25
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -34,18 +34,26 @@ foreach name [instances_of $block atu_slice] {
 # Staging macros
 # Each holds one half of every line. Their pins face inward, the west one
 # mirrored, so the copy buses end at the macros and never pass over one.
-# Both sit in the south corners, with their pins on the M4 tracks.
+# Both sit at the ends of the strip, halfway up, so that the copy buses run
+# through the middle of the strip and leave its south edge to the media pin
+# registers. In the south corners the buses and their repeaters crowded the
+# pin registers, and the centre of the south edge failed detailed routing.
+# The height is a multiple of 4.32 um, which keeps the pins on the M4 tracks
+# and the macro on the row grid.
 set staging [instances_of $block fakeram7_64x256]
 if {[llength $staging] != 2} {
   error "[llength $staging] staging macros found, the strip has places for 2"
 }
 set master [$db findMaster fakeram7_64x256]
 set east_x [expr {double([dict get $sizes die_width] - [$master getWidth]) / $dbu}]
+set step [expr {round(4.32 * $dbu)}]
+set lift [expr {(([dict get $sizes strip] - [$master getHeight]) / 2 / $step) * $step}]
+set lift [expr {double($lift) / $dbu}]
 foreach name $staging {
   if {[string match *west* $name]} {
-    place_macro -macro_name $name -location {0 0} -orientation MY -exact
+    place_macro -macro_name $name -location [list 0 $lift] -orientation MY -exact
   } else {
-    place_macro -macro_name $name -location [list $east_x 0] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $east_x $lift] -orientation R0 -exact
   }
 }
 
@@ -61,3 +69,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $report
+

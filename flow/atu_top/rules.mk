@@ -161,7 +161,7 @@ $(TOP_VIEWS)/views.done: $(TOP_BUILD)/final.done $(TOP_SDC) flow/write_views.tcl
 	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/atu_top_views.sdc
 	$(foreach corner,$(TOP_CORNERS),$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(TOP_VIEWS)/atu_top_views.sdc \
-	  VIEW_DIR=$(TOP_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_EDGE_BAND=$(VIEW_EDGE_BAND) &&) true
+	  VIEW_DIR=$(TOP_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_EDGE_BAND=$(VIEW_EDGE_BAND) VIEW_M5_PITCH=$(VIEW_M5_PITCH) &&) true
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/atu_top.v
 	$(foreach corner,$(TOP_CORNERS),cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/atu_top_$(corner).spef &&) true
 	cp constraints/atu_top_func.sdc constraints/atu_top_scan.sdc $(TOP_VIEWS)

@@ -806,29 +806,40 @@ migration         a block of slice 2 copied while all four ports read and write 
                   writes into the window, write data held back while command ready stays high,
                   the neighbouring entry written during and just after the copy, and every
                   written line read back (DR-3, DR-6, DR-17, SR-2)
-resets            ``rst_n`` alone in mid-traffic with a table write outstanding and in
-                  mid-copy, copy writes cut between command and data in both orders, copy read
-                  beats owed at a reset, ``axi_rst_n`` alone during traffic and during a copy,
-                  minimum-length resets, an access in the first cycle after each reset ends,
-                  and closed ports from the edge given in the interface (DR-1, DR-16, DR-19,
-                  SR-5, SP-3)
+resets            ``rst_n`` alone in mid-traffic with a table write outstanding in every
+                  slice and in mid-copy, table reads of every slice and its ECC counters
+                  against the lookups seen after the reset, copy writes cut between command
+                  and data in both orders, copy read beats owed at a reset, one grant in four
+                  for the engine on its channel while all four slices saturate it,
+                  ``axi_rst_n`` alone during traffic and during a copy, minimum-length
+                  resets, an access in the first cycle after each reset ends, and closed
+                  ports from the edge given in the interface (DR-1, DR-16, DR-19, SR-5, SP-3)
 faults            every fault code and their order, write permission on hits and misses,
-                  single and double errors by injection, a double error beside a migrating
-                  entry with repair and retry, media block reuse after a write with a stalled
-                  queue, and the register map's decode (DR-4, SR-1, SR-3, SR-6)
+                  single and double errors by injection, table reads that correct a flipped
+                  bit at each of the 64 word positions, the cache's fill, hits and
+                  round-robin replacement in every slice seen through the corrected flag and
+                  ``ECC_CORRECTED``, a double error beside a migrating entry with repair and
+                  retry, media block reuse after a write with a stalled queue, the register
+                  map's decode, and every bit of ``WINDOW`` inverted in every slice (DR-4,
+                  SR-1, SR-3, SR-6)
 backpressure      random ready on every media and fabric response port and random read data
                   during a copy, then each port alone sending to the other three slices while
                   its own slice is idle (DR-12, DR-14)
-onebank           every lookup misses on bank 0 while entries of that bank are written (DR-7,
-                  SP-1)
-dirwrite          every lookup misses while directory words are written (DR-7)
+onebank           every lookup misses on one bank (banks 0, 5, 2 and 7 in slices 0 to 3)
+                  while entries of that bank are written (DR-7, SP-1)
+dirwrite          every lookup misses while directory words are written, and every slice
+                  takes one directory write per 16 cycles (DR-7)
 tablewrites       24 back-to-back entry writes to one slice with pairs in one word and one
                   entry twice, as many writes outstanding as the register map allows spread
-                  over four slices, directory remapping under traffic, and every write read
-                  back (DR-13, SR-4, SP-2)
+                  over four slices, directory remapping under traffic, eight entry writes to
+                  one slice behind a stalled channel, of which the slave takes seven (two
+                  made on the two drain trackers, one in the slice, four waiting) and answers
+                  none until the channel moves, every write read back, and words at row 0
+                  and at every one-hot row of every bank read back (DR-13, SR-4, SP-2)
 random            a seeded mix of traffic over mapped and faulting blocks, entry and directory
                   writes, injected single errors, back-pressure phases, resets of ``clk`` alone
                   and a migration, run with seeds 1 and 2
+scenarios         the protocol models' counterexamples below as directed cases on slice 0
 ================  ===========================================================================
 
 The workload run prints ``FIGURE translations_per_kcycle``, ``FIGURE hit_latency_max``,
@@ -837,6 +848,14 @@ window. The goals are 4,000 translations per thousand cycles, the bounds of 12 a
 cycles, a latency of exactly 11 cycles without contention, and 250 table writes answered per
 thousand cycles, which is one per 16 cycles in each slice (SP-2). The onebank and dirwrite
 runs print their own throughput figures, against the rates given under `Slots`_.
+
+Sign-off takes at most twelve runs, and all of them together must finish in 40 seconds,
+so a directed check joins the run whose set-up it shares rather than adding a run. The
+cache check of the faults run, for example, writes 64 words into each slice with one
+flipped bit each, at every bit position in turn. A lookup that misses then reads a
+corrected word and sets the command's corrected flag, while a hit reads no SRAM and leaves
+it clear, so every request shows whether it hit. Refused reads never fill the cache, and
+``ECC_CORRECTED`` counts the misses among them.
 
 Two Murphi models check the protocols at the smallest size at which requests collide. The
 migration model covers the engine, the owner slice's input with its steering, holds and

@@ -566,6 +566,7 @@ package atu_ref_model;
     longint watch_cycle [int];
     int watch_channel [int];
     bit watch_migrated [int];
+    bit watch_corrected [int];
     longint first_copy_read_cycle;
     bit copy_write_seen [LINES];
 
@@ -611,6 +612,11 @@ package atu_ref_model;
     int faults_total;
     int dropped_total;
     int corrected_seen;
+
+    // Lookup errors of each slice since its counters were last cleared: corrected words
+    // seen by commands, and uncorrectable words seen by faults
+    int corrected_by_slice [4];
+    int uncorrectable_by_slice [4];
     int table_writes_in_window;
     int data_checks;
     bit allow_unknown_skip;
@@ -677,6 +683,10 @@ package atu_ref_model;
       faults_total = 0;
       dropped_total = 0;
       corrected_seen = 0;
+      for (int s = 0; s < 4; s++) begin
+        corrected_by_slice[s] = 0;
+        uncorrectable_by_slice[s] = 0;
+      end
       table_writes_in_window = 0;
       data_checks = 0;
       allow_unknown_skip = 1'b1;
@@ -935,6 +945,7 @@ package atu_ref_model;
       watch_cycle[key] = -1;
       watch_channel[key] = -1;
       watch_migrated[key] = 1'b0;
+      watch_corrected[key] = 1'b0;
     endfunction
 
     function longint watched_cycle(int port, int tag);
@@ -971,6 +982,7 @@ package atu_ref_model;
         watch_cycle[key] = cycle;
         watch_channel[key] = c;
         watch_migrated[key] = command[6];
+        watch_corrected[key] = command[5];
       end
       if (command[95:72] != r.header[103:80] || command[55:44] != r.header[63:52] || command[29:9] != r.header[20:0] ||
           command[3:0] != 4'd0 || command[4]) begin
@@ -1029,6 +1041,7 @@ package atu_ref_model;
       end
       if (command[5]) begin
         corrected_seen++;
+        corrected_by_slice[r.slice]++;
       end
 
       // Order of one port's requests to one slice on one channel
@@ -1075,6 +1088,10 @@ package atu_ref_model;
         watch_cycle[key] = cycle;
         watch_channel[key] = -1;
         watch_migrated[key] = 1'b0;
+        watch_corrected[key] = 1'b0;
+      end
+      if (fault[3:0] == 4'(CODE_ECC)) begin
+        uncorrectable_by_slice[r.slice]++;
       end
       if (fault[15:4] != r.header[63:52]) begin
         error($sformatf("port %0d: fault %h carries the wrong source for %s", p, fault, describe(r)));
@@ -1117,8 +1134,8 @@ package atu_ref_model;
       end
     endfunction
 
-    // Third edge: the reset has taken hold, and every request still in flight is lost,
-    // those accepted at the first two edges included
+    // Third edge: the reset has taken hold, every request still in flight is lost, those
+    // accepted at the first two edges included, and the ECC counters are cleared
     function void on_clk_reset_hold(longint cycle);
       foreach (pending[key]) begin
         request_record r;
@@ -1129,6 +1146,10 @@ package atu_ref_model;
         dropped_total++;
       end
       pending.delete();
+      for (int s = 0; s < 4; s++) begin
+        corrected_by_slice[s] = 0;
+        uncorrectable_by_slice[s] = 0;
+      end
     endfunction
 
     // First edge after the reset

@@ -1142,6 +1142,7 @@ module atu_tb;
     logic [1:0] resp;
     int id;
     int held_id;
+    int queued_ids [4];
     int entry;
     int copied_before;
     logic [31:0] count_before;
@@ -1196,12 +1197,21 @@ module atu_tb;
         error($sformatf("resets: the lookups of slice %0d counted no ECC errors before the reset", s));
       end
     end
+
+    // Every slice has commands stuck on channel 2 and a write waiting for them, so that
+    // each response queue holds an entry at the reset
     cmd_ready_mode[2] = READY_NEVER;
     wait_cycles(20);
     id = axi_post_write(entry_address(0, 96 + 2), {4'd0, entry_plan[0][96 + 2]}, 1'b0);
+    for (int s = 1; s < 4; s++) begin
+      queued_ids[s] = axi_post_write(entry_address(s, 96 + 2), {4'd0, entry_plan[s][96 + 2]}, 1'b0);
+    end
+    queued_ids[0] = id;
     wait_cycles(60);
-    if (axi_results[id].issue_cycle < 0 || axi_results[id].done) begin
-      error("resets: the table write was not outstanding when the reset began");
+    for (int s = 0; s < 4; s++) begin
+      if (axi_results[queued_ids[s]].issue_cycle < 0 || axi_results[queued_ids[s]].done) begin
+        error($sformatf("resets: the table write to slice %0d was not outstanding when the reset began", s));
+      end
     end
     $display("resets: rst_n low for 16 cycles at cycle %0d", now_cycle);
     for (int p = 0; p < 4; p++) begin
@@ -1219,8 +1229,12 @@ module atu_tb;
     end
     $display("resets: after rst_n the table write was accepted %0d cycles after the reset ended",
              axi_results[held_id].issue_cycle - clk_reset_end_cycle());
-    axi_read_expect(ADDR_ECC_CORRECTED, 32'd0, RESP_OKAY);
-    axi_read_expect(ADDR_ECC_UNCORRECTABLE, 32'd0, RESP_OKAY);
+
+    // The counters restart at the reset. A request that waited at its port over the reset
+    // may still meet one of the flipped words, and every such lookup ends in a command or
+    // an ECC fault, so the scoreboard knows the counts.
+    wait_quiet(2000);
+    check_ecc_counters("resets: after the reset of clk");
     word_write(0, 50, entry_plan[0][100], entry_plan[0][101], 32'd0, RESP_OKAY);
     word_write(0, 52, entry_plan[0][104], entry_plan[0][105], 32'd0, RESP_OKAY);
     for (int s = 1; s < 4; s++) begin
@@ -1229,7 +1243,17 @@ module atu_tb;
     end
     wait_quiet(2000);
     axi_read_expect(entry_address(3, 96 + 1), {4'd0, entry_plan[3][96 + 1]}, RESP_OKAY);
-    word_write(0, (96 + 2) >> 1, entry_plan[0][96 + 2], entry_plan[0][96 + 3], 32'd0, RESP_OKAY);
+    for (int s = 0; s < 4; s++) begin
+      wait_axi(queued_ids[s]);
+      word_write(s, (96 + 2) >> 1, entry_plan[s][96 + 2], entry_plan[s][96 + 3], 32'd0, RESP_OKAY);
+    end
+
+    // Table reads in every slice after the reset, two entries each so that a stale answer
+    // from before the reset shows
+    for (int s = 0; s < 4; s++) begin
+      axi_read_expect(entry_address(s, 96 + 6), {4'd0, entry_plan[s][96 + 6]}, RESP_OKAY);
+      axi_read_expect(entry_address(s, 96 + 7), {4'd0, entry_plan[s][96 + 7]}, RESP_OKAY);
+    end
     for (int p = 0; p < 4; p++) begin
       gen_enable[p] = 1'b1;
     end
@@ -1262,6 +1286,7 @@ module atu_tb;
     $display("resets: rst_n low for 16 cycles in mid-copy at %0d lines", scoreboard.w_bench);
     clk_reset(16);
     wait_watermark(6000, 200000);
+    copy_share_check(old_block[13:12]);
 
     // axi_rst_n alone while copying
     copied_before = scoreboard.w_bench;
@@ -1312,6 +1337,53 @@ module atu_tb;
     if (data[0] !== 1'b0) begin
       error($sformatf("resets: STATUS reads %h after the resets", data));
     end
+  endtask
+
+  // Channel c, which the copy uses, saturated by reads from all four slices. The slices
+  // have priority there, and the engine gets one grant in four while it waits.
+  task automatic copy_share_check(int c);
+    bit enabled [4];
+    int b;
+    for (int p = 0; p < 4; p++) begin
+      enabled[p] = gen_enable[p];
+      gen_enable[p] = 1'b0;
+    end
+    for (int i = 0; i < 160; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        b = c + 4 * (i % 4);
+        if (p == target_slice && b == target_block) begin
+          b = (b + 8) % 16;
+        end
+        send_block(p, 1'b0, p, 1, b, i);
+      end
+    end
+    wait_cycles(100);
+    share_total[c] = 0;
+    share_copy[c] = 0;
+    share_counting[c] = 1'b1;
+    wait_cycles(400);
+    share_counting[c] = 1'b0;
+    $display("resets: channel %0d saturated by the slices took %0d commands in 400 cycles, %0d of them copy commands", c,
+             share_total[c], share_copy[c]);
+    if (share_copy[c] == 0 || share_copy[c] * 4 > share_total[c] + 4) begin
+      error($sformatf("resets: the copy engine took %0d of %0d grants on channel %0d while the slices waited, expected one in four",
+                      share_copy[c], share_total[c], c));
+    end
+    wait_quiet(4000);
+    for (int p = 0; p < 4; p++) begin
+      gen_enable[p] = enabled[p];
+    end
+  endtask
+
+  // ECC counters of every slice against the lookups that the scoreboard has seen
+  task automatic check_ecc_counters(string when);
+    for (int s = 0; s < 4; s++) begin
+      axi_read_expect(ADDR_ECC_CORRECTED + 18'(4 * s), 32'(scoreboard.corrected_by_slice[s]), RESP_OKAY);
+      axi_read_expect(ADDR_ECC_UNCORRECTABLE + 18'(4 * s), 32'(scoreboard.uncorrectable_by_slice[s]), RESP_OKAY);
+    end
+    $display("%s, the lookups of slices 0 to 3 counted %0d, %0d, %0d and %0d corrected words", when,
+             scoreboard.corrected_by_slice[0], scoreboard.corrected_by_slice[1], scoreboard.corrected_by_slice[2],
+             scoreboard.corrected_by_slice[3]);
   endtask
 
   // rst_n alone with requests and a table write offered for the first cycle after it
@@ -1393,6 +1465,118 @@ module atu_tb;
     end
   endtask
 
+  // Segment 200 of every slice maps 128 blocks at entries 1536 to 1663, owned by the
+  // source of the port above the slice. Its segment bit 7 is set, so the top tag bit is
+  // used. Word 768 + k carries one flipped bit at position k, so every lookup of the
+  // segment that reads its bank reports a corrected word, and a hit reports none.
+  localparam int FLIPPED_SEGMENT = 200;
+  localparam int FLIPPED_BASE = 1536;
+  localparam int FLIPPED_BLOCKS = 128;
+
+  function automatic void plan_flipped_segment();
+    for (int s = 0; s < 4; s++) begin
+      dir_plan[s][FLIPPED_SEGMENT] = directory_word(1'b1, 1'b1, FLIPPED_BASE, FLIPPED_BLOCKS);
+      for (int b = 0; b < FLIPPED_BLOCKS; b++) begin
+        entry_plan[s][FLIPPED_BASE + b] = table_entry(1'b1, 1'b1, source_of(s), {2'((b + s) % 4), 2'(s), 10'(10'h200 + b)});
+      end
+    end
+  endfunction
+
+  task automatic write_flipped_words();
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < FLIPPED_BLOCKS / 2; k++) begin
+        word_write(s, FLIPPED_BASE / 2 + k, entry_plan[s][FLIPPED_BASE + 2 * k], entry_plan[s][FLIPPED_BASE + 2 * k + 1],
+                   32'h40 | 32'(k), RESP_OKAY);
+      end
+    end
+  endtask
+
+  // Table reads correct a flipped bit at every position of the word: data bits 27:0 in
+  // the even entry, 55:28 in the odd one, and the check bits
+  task automatic table_decoder_sweep();
+    int e;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < FLIPPED_BLOCKS / 2; k++) begin
+        e = FLIPPED_BASE + 2 * k + ((k >= 28 && k < 56) || k[0] ? 1 : 0);
+        axi_read_expect(entry_address(s, e), {4'd0, entry_plan[s][e]}, RESP_OKAY);
+      end
+    end
+    $display("faults: table reads corrected a flipped bit at each of the 64 word positions in every slice");
+  endtask
+
+  // Read of the flipped segment from port p to slice p, with its tag kept for the
+  // corrected flag of its command
+  function automatic void send_flipped(int p, int block, logic [11:0] source, ref int tags [4][$]);
+    logic [103:0] hdr;
+    hdr = header_from(p, 1'b0, source, fabric_address(window_value, FLIPPED_SEGMENT, p, block, block, 0));
+    scoreboard.watch(p, int'(hdr[79:64]));
+    tags[p].push_back(int'(hdr[79:64]));
+    send(p, hdr);
+  endfunction
+
+  // Misses that the corrected flag shows among the watched commands of each slice
+  function automatic int misses_seen(int p, ref int tags [4][$]);
+    int count;
+    count = 0;
+    foreach (tags[p][i]) begin
+      if (scoreboard.watch_corrected[(p << 16) | tags[p][i]]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Cache behaviour through the corrected flag and the ECC counters, in every slice at
+  // once. 64 distinct misses fill every entry, and then all of them hit. 64 more blocks
+  // then replace one entry each, so that the round-robin victim passes every entry once,
+  // and all of them hit in turn. Refused reads, which never fill, find the first 64 gone.
+  task automatic cache_check();
+    int tags [4][$];
+    logic [31:0] count_before [4];
+    logic [31:0] count;
+    logic [1:0] resp;
+    int misses;
+    $display("faults: cache fill, hits and replacement in every slice, seen through the corrected flag and ECC_CORRECTED");
+    for (int s = 0; s < 4; s++) begin
+      axi_write_expect(directory_address(s, FLIPPED_SEGMENT), dir_plan[s][FLIPPED_SEGMENT], RESP_OKAY);
+      axi_read(ADDR_ECC_CORRECTED + 18'(4 * s), count_before[s], resp);
+    end
+
+    // Each set of 64 blocks misses and then hits
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        tags[p].delete();
+        for (int b = 0; b < 64; b++) begin
+          send_flipped(p, (round / 2) * 64 + b, source_of(p), tags);
+        end
+      end
+      wait_quiet(2000);
+      for (int p = 0; p < 4; p++) begin
+        misses = misses_seen(p, tags);
+        if (misses != (round % 2 == 0 ? 64 : 0)) begin
+          error($sformatf("faults: slice %0d missed %0d of blocks %0d to %0d on their %s read", p, misses, (round / 2) * 64,
+                          (round / 2) * 64 + 63, round % 2 == 0 ? "first" : "second"));
+        end
+      end
+    end
+
+    // Refused reads of the replaced blocks
+    for (int p = 0; p < 4; p++) begin
+      tags[p].delete();
+      for (int b = 0; b < 64; b++) begin
+        send_flipped(p, b, 12'h123, tags);
+      end
+    end
+    wait_quiet(2000);
+    for (int s = 0; s < 4; s++) begin
+      axi_read(ADDR_ECC_CORRECTED + 18'(4 * s), count, resp);
+      if (count - count_before[s] != 32'd192) begin
+        error($sformatf("faults: ECC_CORRECTED of slice %0d rose by %0d, expected 128 fills and 64 refused misses", s,
+                        count - count_before[s]));
+      end
+    end
+  endtask
+
   // Run: fault codes, their order, ECC and media block reuse
   task automatic run_faults();
     logic [31:0] count_before;
@@ -1415,7 +1599,11 @@ module atu_tb;
     plan_words(0, 4094, 4095);
     plan_words(0, 0, 1);
     plan_words(0, 1400, 1401);
+    plan_flipped_segment();
     initialise();
+    write_flipped_words();
+    table_decoder_sweep();
+    cache_check();
 
     // Window, directory and count
     send(0, header_from(0, 1'b0, source_of(0), fabric_address(window_value ^ 12'h800, 1, 0, 1, 0, 0)));
@@ -1701,18 +1889,19 @@ module atu_tb;
     if (directory_writes) begin
       $display("dirwrite: every lookup misses (72 blocks cycled per slice) while directory words are written");
     end else begin
-      $display("onebank: every lookup misses on bank 0 (72 blocks cycled per slice) while entries of that bank are written");
+      $display("onebank: every lookup misses on one bank, bank 0, 5, 2 and 7 in slices 0 to 3 (72 blocks cycled per slice),");
+      $display("onebank: while entries of that bank are written");
     end
     plan_standard();
     for (s = 0; s < 4; s++) begin
       stream_blocks[s].delete();
       for (int b = 0; b < 512 && stream_blocks[s].size() < 64; b++) begin
-        if (((200 + b) >> 1) % 8 == 0) begin
+        if (((200 + b) >> 1) % 8 == (5 * s) % 8) begin
           stream_blocks[s].push_back((5 << 9) | b);
         end
       end
       for (int b = 0; b < 512 && stream_blocks[s].size() < 72; b++) begin
-        if (((712 + b) >> 1) % 8 == 0) begin
+        if (((712 + b) >> 1) % 8 == (5 * s) % 8) begin
           stream_blocks[s].push_back((8 << 9) | b);
         end
       end
@@ -1773,8 +1962,83 @@ module atu_tb;
     end
   endtask
 
+  // Words at row 0 and at every one-hot row of every bank, in every slice, as slice * 2048
+  // + word. Entries that the standard plan leaves at 0 get their own index, so that no two
+  // of these words are equal.
+  function automatic void plan_bank_rows(ref int words [$]);
+    int k;
+    for (int s = 0; s < 4; s++) begin
+      for (int row = 0; row < 256; row = (row == 0) ? 1 : 2 * row) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          k = 8 * row + bank;
+          for (int e = 2 * k; e <= 2 * k + 1; e++) begin
+            if (entry_plan[s][e] == 28'd0) begin
+              entry_plan[s][e] = table_entry(1'b0, 1'b0, 12'(e), {2'(s), 12'(e)});
+            end
+          end
+          word_plan.push_back(s * 2048 + k);
+          words.push_back(s * 2048 + k);
+        end
+      end
+    end
+  endfunction
+
+  // Eight entry writes to slice 1 while its commands wait on a stalled channel. The first
+  // two are made and take the two drain trackers, the third waits in the slice for a
+  // tracker, the next four wait in the slave, and the slave takes no eighth address. None
+  // may be answered before the channel moves.
+  task automatic writes_behind_stalled_channel();
+    int ids [$];
+    int e;
+    int taken;
+    logic [27:0] value;
+
+    // Twice, so that the second round finds both trackers released once
+    for (int round = 0; round < 2; round++) begin
+      cmd_ready_mode[3] = READY_NEVER;
+      wait_cycles(4);
+      for (int p = 0; p < 4; p++) begin
+        send_block(p, 1'b0, 1, 1, 3 + 4 * p, 40 + p);
+        send_block(p, 1'b0, 1, 1, 3 + 4 * p, 50 + p);
+      end
+      wait_cycles(40);
+      ids.delete();
+      for (int i = 0; i < 8; i++) begin
+        e = 120 + i;
+        value = entry_plan[1][e];
+        value[9:0] = 10'(10'h300 + 8 * round + i);
+        entry_plan[1][e] = value;
+        ids.push_back(axi_post_write(entry_address(1, e), {4'd0, value}, 1'b0));
+      end
+      wait_cycles(300);
+      taken = 0;
+      foreach (ids[i]) begin
+        if (axi_results[ids[i]].done) begin
+          error($sformatf("tablewrites: write %0d to slice 1 was answered while its older commands waited on a stalled channel", i));
+        end
+        if (axi_results[ids[i]].issue_cycle >= 0) begin
+          taken++;
+        end
+      end
+      $display("tablewrites: the slave took %0d of 8 writes to slice 1 behind a stalled channel", taken);
+      if (taken != 7) begin
+        error($sformatf("tablewrites: the slave took %0d of 8 writes to slice 1 behind a stalled channel, expected two made, one in the slice and four waiting",
+                        taken));
+      end
+      cmd_ready_mode[3] = READY_ALWAYS;
+      foreach (ids[i]) begin
+        wait_axi(ids[i]);
+        if (axi_results[ids[i]].resp !== RESP_OKAY) begin
+          error($sformatf("tablewrites: write %0d behind the stalled channel answered %0d", i, axi_results[ids[i]].resp));
+        end
+      end
+      wait_quiet(1000);
+    end
+  endtask
+
   // Run: table writes at the highest rate and with as many outstanding as the slave takes
   task automatic run_tablewrites();
+    int row_words [$];
     int ids [$];
     int e;
     logic [27:0] value;
@@ -1787,6 +2051,7 @@ module atu_tb;
       plan_words(s, 160, 163);
       plan_words(s, 168, 171);
     end
+    plan_bank_rows(row_words);
     initialise();
     gen_mode = GEN_RANDOM;
     gen_phase = 0;
@@ -1858,8 +2123,16 @@ module atu_tb;
     wait_cycles(400);
     stop_traffic();
     wait_quiet(4000);
+    writes_behind_stalled_channel();
 
-    // Every write took effect
+    // Every write took effect, and no two bank rows alias
+    foreach (row_words[i]) begin
+      int s;
+      int e;
+      s = row_words[i] / 2048;
+      e = 2 * (row_words[i] % 2048);
+      axi_read_expect(entry_address(s, e), {4'd0, entry_plan[s][e]}, RESP_OKAY);
+    end
     for (int s = 0; s < 4; s++) begin
       for (e = 96; e < 128; e++) begin
         axi_read_expect(entry_address(s, e), {4'd0, entry_plan[s][e]}, RESP_OKAY);

@@ -84,6 +84,10 @@ module atu_tb_media
       // Command
       if (cmd_valid && cmd_ready) begin
         commands++;
+        if (share_counting[CHANNEL]) begin
+          share_total[CHANNEL]++;
+          share_copy[CHANNEL] += int'(cmd_data[4]);
+        end
         if ($isunknown(cmd_data)) begin
           error($sformatf("channel %0d: command %h has unknown bits", CHANNEL, cmd_data));
         end else if (cmd_data[4]) begin

@@ -99,6 +99,11 @@ package atu_tb_pkg;
   int media_unpaired_beats [4] = '{0, 0, 0, 0};
   int media_reads_owed [4] = '{0, 0, 0, 0};
 
+  // Commands accepted on each channel while a test counts them, and the copy commands among them
+  bit share_counting [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int share_total [4] = '{0, 0, 0, 0};
+  int share_copy [4] = '{0, 0, 0, 0};
+
   // Reset edges. A reset takes hold by the third rising edge at which it is low, and a
   // port may stay closed for three more edges after it rises.
   localparam int RESET_CLOSED_EDGE = 3;

@@ -21,29 +21,37 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
-# Clock insertion delay at this corner, from the clock port to the register
-# clock pins: the top feeds the slice's clock pin that much ahead of its own
-# registers.
-set arrivals {}
-foreach pin [get_pins */CLK] {
-  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  with_output_to_variable text {report_arrival $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  lappend arrivals $late
-}
-if {![llength $arrivals]} {
-  error "no register clock pins"
-}
-set arrivals [lsort -real $arrivals]
+# Clock insertion delay at this corner, from each clock port to the register
+# clock pins: the top feeds a slice's clock pin that much ahead of its own
+# registers. The first lines give clk, the others each further clock.
 set file [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.latency w]
-puts $file "# Clock insertion delay (ps) from the clk port to [llength $arrivals] register clock pins, $corner corner"
-puts $file [format "mean %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-puts $file [format "min %.1f" [lindex $arrivals 0]]
-puts $file [format "max %.1f" [lindex $arrivals end]]
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no $clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $late
+  }
+  if {![llength $arrivals]} {
+    error "no register clock pins on $clock"
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$clock eq "clk"} {
+    puts $file "# Clock insertion delay (ps) from the clk port to [llength $arrivals] register clock pins, $corner corner"
+    puts $file [format "mean %.1f" $mean]
+    puts $file [format "min %.1f" [lindex $arrivals 0]]
+    puts $file [format "max %.1f" [lindex $arrivals end]]
+  } else {
+    puts $file [format "%s mean %.1f min %.1f max %.1f registers %d" $clock $mean \
+      [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+  }
+}
 close $file
 
 if {$::env(VIEW_LEF)} {

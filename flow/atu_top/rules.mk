@@ -99,7 +99,7 @@ TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_SLICE_VIEWS)/atu_slice.lef
 
-image-top: $(TOP_RUN)/place.done $(TOP_RUN)/final.done
+image-top: $(TOP_RUN)/place.done $(TOP_BUILD)/final.done
 	mkdir -p doc/images
 	IMAGE_DEF=$(TOP_RUN)/placed.def IMAGE_FILE=$(CURDIR)/doc/images/atu_top_place.png \
 	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
@@ -171,3 +171,9 @@ handoff: handoff-top
 
 handoff-top: $(TOP_VIEWS)/views.done
 	$(call collect_handoff,atu_top,$(TOP_BUILD)/final.gds,$(TOP_VIEWS))
+
+# Insertion delay and skew of the top's trees, each corner alone
+.PHONY: tree-report-top
+tree-report-top: $(TOP_BUILD)/final.done flow/tree_report.tcl
+	$(foreach corner,slow fast,$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/tree_report.tcl \
+	  RUN_LOG_NAME_STEM=tree_$(corner) CORNERS=$(corner) TREE_REPORT=$(TOP_RUN)/final/tree_$(corner).txt TREE_SDC=$(CURDIR)/$(TOP_SDC) &&) true

@@ -525,7 +525,11 @@ Row, strip and pins
 
 One 64x256 staging macro (33.25 x 46.8 um) sits at each end of the strip with its pins
 facing inward, the west one MY and the east one R0. Each holds one 256-bit half of every
-line, so no bus passes over a macro (DR-8).
+line, so no bus passes over a macro (DR-8). The macros sit halfway up the strip (43.2 um
+from the south edge), so that the copy buses run through the middle of the strip and leave
+the south edge to the media pin registers. In the south corners the buses and their
+repeaters crowded those registers, and the first detailed route failed at the centre of the
+south edge.
 
 Each fabric port's pins lie directly above its slice, in port order west to east. Media
 port c's pins lie below slice c on M5 and M7 at two tracks' spacing. A channel has 1,126

@@ -2,6 +2,10 @@
 include = "signoff/atu_top.limits.toml"
 design = "designs/atu_top.json"
 
+# The port audit of the timing checks traces some 2,300 ports twice and took
+# over an hour at the default.
+patience = 6
+
 [files]
 synth = "build/atu_top/synth.v"
 def = "build/atu_top/final.def"
@@ -90,3 +94,14 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
+reason = "registers are 32-bit words, so address bits 1:0 are not decoded; protection and strobes are accepted and ignored, and every write takes all 32 bits"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.cmd_data"]
+to = ["u_egress_xbar.g_channel[*].u_channel.g_queue[*].u_queue.u_station.out_data", "u_egress_xbar.g_channel[*].u_channel.g_queue[*].u_queue.u_station.spare_data"]
+reason = "cmd_data[4:0] of a slice are tied low inside it, since a slice never issues copy commands, so the slice's timing view has no arc for them"

@@ -28,6 +28,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_s
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_typical.lib
 
+# Repair margins
+# The first routed top missed setup by 10.6 ps on three port paths and the
+# slew limit by up to 40 ps on 31 pins after extraction, so repairs keep that
+# much in hand.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/atu_slice/scan_swap.tcl

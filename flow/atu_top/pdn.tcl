@@ -10,12 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # land on M6 and M7 pads under the M8 straps. The M5 straps are half as
 # dense as the slice's, since M4 under them carries the strip's buses.
 # Every via array above M5 gets a cut pitch, as the generated arrays break
-# the cut spacing of V6 and V8.
+# the cut spacing of V6 and V8. The M8 straps are 0.544 um wide, because a
+# stack's M6 pad takes the width of the strap above it and M6 may be at most
+# 0.64 um wide (M6.W.2): with 1.6 um straps the first routed top had 409
+# such markers in the deck's sample.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 0.544 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

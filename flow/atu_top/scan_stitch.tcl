@@ -177,6 +177,12 @@ set sink [output_sink [$block findBTerm {scan_out[8]}]]
 set old [$sink getNet]
 $sink disconnect
 $sink connect [string_flops $block $head [snake $axi_flops $stripe]]
+
+# The tie may also serve other loads, and its net must then give up the
+# port's name, as for the other chains.
+if {$old ne "NULL" && [$old getName] eq {scan_out[8]}} {
+  $old rename scan_out_8_tie
+}
 if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
   set driver [[lindex [$old getITerms] 0] getInst]
   if {[string match TIE* [[$driver getMaster] getName]]} {

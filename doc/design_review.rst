@@ -74,8 +74,9 @@ as in the models' Makefile.
        72 um strip against about 2,160 wires.
      - serious
      - One staging macro at each end of the strip, pins facing inward, each holding half of
-       every line.
-     - the top's trial global route
+       every line, halfway up the strip.
+     - the top's trial global route; the routed top (runs/top-2026-12-22-route.rst), no
+       detailed-route violation
    * - DR-9
      - A 464 to 488 um row at 2.5:1 leaves a strip of 27 to 36 um under 157 um slices, less
        than a staging macro and half of what the wiring needs.
@@ -95,7 +96,8 @@ as in the models' Makefile.
      - minor
      - The ``axi_clk`` tree is built to the ``clk`` insertion delay at the crossing
        registers.
-     - the clock tree report
+     - ``make tree-report-top``: axi_clk registers 447 ps mean at SS against clk 439 ps
+       (runs/top-2026-12-22-route.rst)
    * - DR-12
      - Without a station at the media port, media ready (440 ps into the cycle) would have
        to reach the slice's queue 360 um away in the same cycle.

@@ -15,7 +15,7 @@ slice-2026-12-22-signoff    atu_slice   sign-off         +37.6       0          
 slice-2026-12-22-signoff2   atu_slice   sign-off         +22.6       0          +5.1         0           0                        3,597 + 5,969
 top-2026-12-22-trial        atu_top     global route     below       below      not timed    below       not run                  below
 top-2026-12-22-route        atu_top     GDS              -13.3       -26.1      +4.6         0 (drt)     0 (router)               below
-top-2026-12-22-signoff      atu_top     sign-off         -10.6       -24.9      met          0 (drt)     M6.W.2 409, V7.M7.EN.1 48  below
+top-2026-12-22-signoff      atu_top     sign-off         -10.6       -24.9      met          0 (drt)     2 rules, 457 markers     below
 slice-2026-12-22-signoff3   atu_slice   sign-off, PASS   +24.0       0          +6.3         0           0                        3,559 + 5,969
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 

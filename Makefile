@@ -234,3 +234,20 @@ model:
 	$(MAKE) -C model model
 
 include scripts/checks.mk
+
+# Whole sign-off
+# Both levels to GDS and views, the sign-off command on each, one at a time,
+# and the project's own checks, which read what sign-off extracted. The slice
+# is signed off first, since the top's power, drop and level checks read its
+# report.
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) views-slice handoff-slice
+	signoff run signoff/atu_slice.toml -j $(THREADS)
+	$(MAKE) final-top views-top tree-report-top handoff-top
+	signoff run signoff/atu_top.toml -j $(THREADS)
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) -k check-scan check-xprop check-gating check-slvt check-flat-timing check-budgets \
+	  check-idle-power check-ir-sum

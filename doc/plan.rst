@@ -927,3 +927,12 @@ Script                                What it holds
 
 The top's trial global route and the clock tree report of both trees go into the run
 records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 782788f, the last commit that changed ``rtl/``. Both levels
+have reached GDS and a whole sign-off run in both modes from it, the testbench reaches
+99.4% of lines and 97.7% of branches at the slice and 98.7% and 97.5% at the top, and it
+catches 28 of 30 mutants at each level. From here on an RTL change needs a reason from a
+report, a review or a failing test, and its commit message names it.

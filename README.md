@@ -15,42 +15,50 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-**The design is not signed off.** The slice's whole sign-off run passed every check but
-mutants (19 of 30 caught against 26). The top is placed at a 135 um strip without overflow
-at placement and with +84 ps of placed setup, but its global route still reports 287
-congested gcell edges (`runs/top-2026-12-22-trial.rst`), and after its first clock tree
-the hold buffers at the slices' inputs overflow the global route, so the top has not
-reached GDS or a sign-off run. The cause and the next step are in the same record. Open
-items are in `signoff/pending`.
+**The slice is signed off; the top is not.** The slice's whole sign-off run gives SIGNOFF
+PASS (`runs/slice-2026-12-22-signoff3.rst`). The top is routed with no router violation and
+reaches GDS and its hand-off views (`runs/top-2026-12-22-route.rst`). Its first whole
+sign-off run failed on items that the flow of commit 8a53c86 fixes (`runs/top-2026-12-22-signoff.rst`),
+and the items still open are in `signoff/pending`. The RTL is frozen at commit 782788f
+(see the specification's section on the freeze).
+
+![Routed top](doc/images/atu_top_route.png)
 
 ## Targets and results
 
-Figures name the run that made them; all runs are at commit 782788f's RTL unless stated. The top's placement figures come from the flow of commit 7faf156.
+Figures name the run that made them. All runs are at commit 782788f's RTL. The slice's
+figures come from its sign-off run on commit 8a53c86, the top's layout figures from the
+flow of commit 8a53c86 (stage reports in `build/atu_top/base/final`), and its sign-off
+figures from the first run on commit 4ee4214.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +22.6 ps, hold +5.1 ps (FF) | `runs/slice-2026-12-22-signoff2.rst` | slice met; top not routed |
+| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +24.0 ps, hold +6.3 ps (FF); top flow setup +3.6 ps, hold +8.8 ps | `runs/slice-2026-12-22-signoff3.rst`, top final stage report | slice met; top sign-off open |
 | Translations per kcycle | 4000 | 4000 | bench `workload` | met (RTL) |
 | Hit latency | at most 12 cycles | 11 | bench `workload` | met (RTL) |
 | Miss latency | at most 16 cycles | 11 | bench `workload` | met (RTL) |
 | Table writes with full throughput | one per 16 cycles per slice (250 per kcycle) | 250 | bench `workload` | met (RTL) |
 | All-miss stream on one bank | 14/16 at the highest write rate | 3716 per kcycle | bench `onebank` | listed, writes arrive slower |
 | All-miss stream with directory writes | 15/16 | 3752 per kcycle | bench `dirwrite` | met (RTL) |
-| SLVT share | at most 25% | slice 3.8%, top 6.1% (placed) | `make check-slvt` | met at slice, top placed only |
-| Flops behind clock gates | at least 90% | slice 99.8%, top 98.7% | `make check-gating` | met |
+| SLVT share | at most 25% | slice 0.7%, top 5.6%, design 3.2% (routed) | `make check-slvt` | met |
+| Flops behind clock gates | at least 90% | slice 99.8%, top 99.0%, design 99.5% | `make check-gating` | met |
+| Scan shift through every chain | every bit | slice 2 chains, top 9 chains, 13 of 13 | `make check-scan` on the routed levels | met |
 | Idle power against full load | at most 15% | 6.8% (synthesized netlists, no tree) | `make check-idle-power` trial | estimate only |
-| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.76% | `runs/slice-2026-12-22-signoff2.rst` | top open |
+| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.77% | `runs/slice-2026-12-22-signoff3.rst` | top open |
 | Slice outline | 1.4:1 tall, 54% start | 106.92 x 149.04 um, 1.394:1, 53.2% | slice flow | width set by the 20 um pair channel |
-| Channels between slices | at most 12 um | 4 um | top trial floorplan | planned |
-| Top outline | strip set by its congestion | 443.8 x 287.3 um, 1.54:1, 135 um strip | `runs/top-2026-12-22-trial.rst`, run `none` | open: 287 congestion reports |
-| Outline | about 2.5:1 | about 2.0:1 | plan derivation, DR-9 | open: not reachable with these slices |
+| Channels between slices | at most 12 um | 4 um | top floorplan | met |
+| Top outline | strip set by its congestion | 443.8 x 287.3 um, 1.54:1, 135 um strip | `runs/top-2026-12-22-route.rst` | routed, 0 router violations |
+| Outline | about 2.5:1 | 1.54:1 | plan derivation, DR-9 | open: not reachable with these slices |
+| Clock trees | insertion and skew recorded | clk registers 439 ps mean, 45 ps skew (SS); axi_clk 447 ps, 12 ps | `make tree-report-top` | recorded |
 | Flat timing across both levels | met | not run | `make check-flat-timing` | open |
-| Sign-off at slice and top | SIGNOFF PASS | slice FAIL on mutants only; top not run | `signoff run` | open |
+| Sign-off at slice and top | SIGNOFF PASS | slice PASS; top FAIL at its first run | `signoff run` | top open |
 
-Cell counts at first synthesis: slice 13,726 at 64 cache entries, top 38,557 with the slices
-as black boxes. The top is more than twice the requirements' estimate, mostly in the
-crossbars' two-entry queues and the 512-bit copy data registers; the specification explains
-it.
+Cell counts: at first synthesis the slice has 13,760 cells and the top 40,561 with the
+slices as black boxes; routed, the slice has 20,833 and the top 82,452, or 165,784 in the
+whole design, against the requirements' estimate of about 104,000. The top's hold repair
+alone added about 14,000 cells, mostly at the media read data inputs. The top is more than
+twice the requirements' estimate, mostly in the crossbars' two-entry queues and the 512-bit
+copy data registers; the specification explains it.
 
 ## Building and testing
 
@@ -62,10 +70,11 @@ how each step uses them are described in [tools/README.rst](tools/README.rst).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks of both levels, the slice flow through placement with its checks and equivalence, early sign-off of both levels and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, and the project's own checks |
 | `make final-slice views-slice handoff-slice` | the slice to GDS and its hand-off views |
-| `make synth-top` and the top's targets in `flow/atu_top/rules.mk` | the top |
+| `make final-top views-top handoff-top tree-report-top` | the top to GDS, its hand-off views and its clock tree report |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`), outside CI |
-| `signoff run signoff/atu_slice.toml` | the slice's whole sign-off |
+| `signoff run signoff/atu_slice.toml` | the slice's whole sign-off (the top's after it) |
 
 `build/` is made by the flow; it is not part of the repository.
 

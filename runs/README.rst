@@ -16,6 +16,7 @@ slice-2026-12-22-signoff2   atu_slice   sign-off         +22.6       0          
 top-2026-12-22-trial        atu_top     global route     below       below      not timed    below       not run                  below
 top-2026-12-22-route        atu_top     GDS              -13.3       -26.1      +4.6         0 (drt)     0 (router)               below
 top-2026-12-22-signoff      atu_top     sign-off         -10.6       -24.9      met          0 (drt)     2 rules, 457 markers     below
+top-2026-12-22-signoff2     atu_top     sign-off, part   +3.9        0          +8.7         0 (drt)     not ended                below
 slice-2026-12-22-signoff3   atu_slice   sign-off, PASS   +24.0       0          +6.3         0           0                        3,559 + 5,969
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
@@ -29,4 +30,5 @@ Records
 * `top-2026-12-22-trial <top-2026-12-22-trial.rst>`_
 * `top-2026-12-22-route <top-2026-12-22-route.rst>`_
 * `top-2026-12-22-signoff <top-2026-12-22-signoff.rst>`_
+* `top-2026-12-22-signoff2 <top-2026-12-22-signoff2.rst>`_
 * `slice-2026-12-22-signoff3 <slice-2026-12-22-signoff3.rst>`_

@@ -29,11 +29,11 @@ and the items still open are in `signoff/pending`. The RTL is frozen at commit 7
 Figures name the run that made them. All runs are at commit 782788f's RTL. The slice's
 figures come from its sign-off run on commit 8a53c86, the top's layout figures from the
 flow of commit 8a53c86 (stage reports in `build/atu_top/base/final`), and its sign-off
-figures from the first run on commit 4ee4214.
+figures from the second run, on that layout and commit d9ff06a's pending list.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +24.0 ps, hold +6.3 ps (FF); top flow setup +3.6 ps, hold +8.8 ps | `runs/slice-2026-12-22-signoff3.rst`, top final stage report | slice met; top sign-off open |
+| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +24.0 ps, hold +6.3 ps (FF); top setup +3.9 ps, hold +8.7 ps (FF) | `runs/slice-2026-12-22-signoff3.rst`, `runs/top-2026-12-22-signoff2.rst` | met at both levels |
 | Translations per kcycle | 4000 | 4000 | bench `workload` | met (RTL) |
 | Hit latency | at most 12 cycles | 11 | bench `workload` | met (RTL) |
 | Miss latency | at most 16 cycles | 11 | bench `workload` | met (RTL) |
@@ -43,15 +43,16 @@ figures from the first run on commit 4ee4214.
 | SLVT share | at most 25% | slice 0.7%, top 5.6%, design 3.2% (routed) | `make check-slvt` | met |
 | Flops behind clock gates | at least 90% | slice 99.8%, top 99.0%, design 99.5% | `make check-gating` | met |
 | Scan shift through every chain | every bit | slice 2 chains, top 9 chains, 13 of 13 | `make check-scan` on the routed levels | met |
-| Idle power against full load | at most 15% | 6.8% (synthesized netlists, no tree) | `make check-idle-power` trial | estimate only |
-| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.77% | `runs/slice-2026-12-22-signoff3.rst` | top open |
+| Idle power against full load | at most 15% | 10.6% (4.04 of 38.19 mW, routed, extracted) | `make check-idle-power` on the second top run | met |
+| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.77%, top 1.18% (VDD) | `runs/slice-2026-12-22-signoff3.rst`, `runs/top-2026-12-22-signoff2.rst` | met at each level; `check-ir-sum` not run on the top |
 | Slice outline | 1.4:1 tall, 54% start | 106.92 x 149.04 um, 1.394:1, 53.2% | slice flow | width set by the 20 um pair channel |
 | Channels between slices | at most 12 um | 4 um | top floorplan | met |
 | Top outline | strip set by its congestion | 443.8 x 287.3 um, 1.54:1, 135 um strip | `runs/top-2026-12-22-route.rst` | routed, 0 router violations |
 | Outline | about 2.5:1 | 1.54:1 | plan derivation, DR-9 | open: not reachable with these slices |
 | Clock trees | insertion and skew recorded | clk registers 439 ps mean, 45 ps skew (SS); axi_clk 447 ps, 12 ps | `make tree-report-top` | recorded |
-| Flat timing across both levels | met | not run | `make check-flat-timing` | open |
-| Sign-off at slice and top | SIGNOFF PASS | slice PASS; top FAIL at its first run | `signoff run` | top open |
+| Flat timing across both levels | met | func SS setup +4.4 ps, FF hold +8.7 ps, both modes, SS FF TT | `make check-flat-timing` on the second top run | met |
+| One set of slice budgets in all four placements | met | misses by up to 147.5 ps (setup) and 67.8 ps (hold) | `make check-budgets` | open |
+| Sign-off at slice and top | SIGNOFF PASS | slice PASS; top FAIL at its first run, second run not ended (electrical fails) | `signoff run` | top open |
 
 Cell counts: at first synthesis the slice has 13,760 cells and the top 40,561 with the
 slices as black boxes; routed, the slice has 20,833 and the top 82,452, or 165,784 in the

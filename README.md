@@ -77,6 +77,7 @@ how each step uses them are described in [tools/README.rst](tools/README.rst).
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `signoff run signoff/atu_slice.toml` | the slice's whole sign-off (the top's after it) |
 
-`build/` is made by the flow; it is not part of the repository.
+`build/` is made by the flow; it is not part of the repository. The last run of `.ci/run`
+in a fresh clone, with an empty HOME, passed all eight steps on commit 330736d.
 
 Run records are in [runs/](runs/README.rst).

@@ -6,7 +6,7 @@ The second whole sign-off run of the top (``signoff run signoff/atu_top.toml -j 
 d9ff06a. The layout is the first one routed on the slice views with their pin windows and
 on the slice with a tie for each constant output. The run was started beside the slice's
 own sign-off and the CI run, so its deck and port audit ran slowly; it had not ended when
-this record was written, and the checks below are those it had judged by then.
+it was stopped at the landing, and the checks below are those it had judged by then.
 
 =============  ==========  =========================================================
 Check          Verdict     Figure or finding
@@ -23,7 +23,7 @@ electrical     FAIL        76 pins over the 320 ps slew limit at SS, worst 342.5
                            med0_rd_valid and med0_wr_ready meet logic unbuffered
 equiv, rtl     OPEN        the slices' rewired scan_in pins (8 macro inputs); rtl also
                            left 3 registers of the control block undecided
-drc, sdc,      not ended   the deck had checked 25 of its 261 windows
+drc, sdc,      not ended   the deck had checked 124 of its 261 windows, none with M6.W.2 or V7.M7.EN.1
 clocks,
 constrained,
 exceptions,

@@ -18,16 +18,16 @@ structure      PASS        unread AXI4-Lite bits listed; scan_out[8] has one dri
 crossings      PASS        the slices' constant outputs as a static crossing
 gatesim,       PASS
 bench,
-coverage
+coverage,
+routing
 electrical     FAIL        76 pins over the 320 ps slew limit at SS, worst 342.5 ps;
                            med0_rd_valid and med0_wr_ready meet logic unbuffered
 equiv, rtl     OPEN        the slices' rewired scan_in pins (8 macro inputs); rtl also
                            left 3 registers of the control block undecided
-drc, sdc,      not ended   the deck had checked 124 of its 261 windows, none with M6.W.2 or V7.M7.EN.1
-clocks,
+drc, sdc,      not ended   the deck had checked 124 of its 261 windows, none with
+clocks,                    M6.W.2 or V7.M7.EN.1
 constrained,
 exceptions,
-routing,
 mutants
 =============  ==========  =========================================================
 

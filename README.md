@@ -18,8 +18,12 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 **The slice is signed off; the top is not.** The slice's whole sign-off run gives SIGNOFF
 PASS (`runs/slice-2026-12-22-signoff3.rst`). The top is routed with no router violation and
 reaches GDS and its hand-off views (`runs/top-2026-12-22-route.rst`). Its first whole
-sign-off run failed on items that the flow of commit 8a53c86 fixes (`runs/top-2026-12-22-signoff.rst`),
-and the items still open are in `signoff/pending`. The RTL is frozen at commit 782788f
+sign-off run failed on items that the flow of commit 8a53c86 fixes (`runs/top-2026-12-22-signoff.rst`).
+The second whole run (`runs/top-2026-12-22-signoff2.rst`) was stopped unfinished at this
+landing: slack, power, IR, LVS, structure, crossings and routing pass there, 76 pins over
+the slew limit fail, and the deck, the port audit and mutants had not ended. Flat timing
+across both levels meets. The items still open are in `signoff/pending`; the next step is a
+scripted ECO stage on the routed top for the slew misses. The RTL is frozen at commit 782788f
 (see the specification's section on the freeze).
 
 ![Routed top](doc/images/atu_top_route.png)

@@ -25,3 +25,8 @@ name = "*"
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at 54% starting utilization, 1.4:1 tall
+[[goal]]
+figure = "die_area_um2"
+max = 16000

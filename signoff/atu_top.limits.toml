@@ -60,3 +60,8 @@ max = 12
 [[goal]]
 figure = "bench_miss_latency_max"
 max = 16
+
+# Outline from the slice row at 54% and the strip that its wiring needs
+[[goal]]
+figure = "die_area_um2"
+max = 100000

@@ -17,8 +17,10 @@ endef
 # The stock flow runs on the router in place of openroad
 FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR)
 
-# The top's own settings of the router, which its macro placement hook reads
-TOP_FLOW_TOOLS = $(FLOW_TOOLS) TOOL_SETTINGS_TCL=$(CURDIR)/tools/top_settings.tcl
+# The top's own settings of the router, which its macro placement hook reads,
+# and the repair step of its ECO stage
+TOP_FLOW_TOOLS = $(FLOW_TOOLS) TOOL_SETTINGS_TCL=$(CURDIR)/tools/top_settings.tcl \
+  ECO_REPAIR_TCL=$(CURDIR)/tools/top_eco.tcl
 
 # The CI checks stop at any warning of the constraints, such as a name that
 # matches nothing (STA-0366) or an exception left empty (STA-0471). The run's

@@ -90,13 +90,24 @@ export CTS_ARGS = -buf_list {$(TREE_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L \
 export SRAM_CLOCK_ADVANCE = 40
 export SLICE_CLOCK_SPAN = 80
 export SRAM_CLOCK_SCENES = slow fast
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+export EARLY_CLOCK_GATES ?=
+export EARLY_CLOCK_ADVANCE ?= 25
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export TOP_LAYER_ADJUSTMENT ?= 0.25
+
+# ECO stage
+# The second top run missed the 320 ps slew limit by up to 22.5 ps at 76 pins
+# of sign-off's extraction, with 15% kept in hand at global route. The ECO
+# session extracts with the vias' resistance as sign-off does, and holds pins
+# to 304 ps (5% in hand).
+export ECO_SLEW_LIMIT = 304
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -35,13 +35,16 @@ proc slice_arrival {} {
   expr {$total / [llength $::slice_clocks]}
 }
 
-# Slice clock branch
+# Slice clock tree
 # Each slice adds its own tree behind its clock pin (its mean insertion delay
 # at the slow corner stands in its views), so the pin must be clocked that far
-# ahead of the strip's registers. The tree cannot reach a slice that early,
-# so each slice gets a chain of buffers straight from the port, at most
-# SLICE_CLOCK_SPAN apart along the route to its pin. The register tree is then
-# delayed at its root until it trails the slices by their insertion delay.
+# ahead of the strip's registers. The register tree cannot reach a slice that
+# early, so the slices get a small H-tree of their own from the port: a trunk
+# up the middle of the strip, a branch to the middle of each pair of slices
+# and a leaf to each pin, with a buffer at most SLICE_CLOCK_SPAN apart. All
+# four pins then see the same wire and the same buffers, and one set of slice
+# budgets holds in every placement. The register tree is then delayed at its
+# root until it trails the slices by their insertion delay.
 set latency_file $::env(SLICE_VIEWS)/atu_slice_slow.latency
 set file [open $latency_file]
 set text [read $file]
@@ -57,34 +60,53 @@ set tree_loads [$clk_root getITerms]
 set chain_master [[ord::get_db] findMaster [lindex $::env(TREE_BUFFERS) 0]]
 set row [$chain_master getHeight]
 set span [ord::microns_to_dbu $::env(SLICE_CLOCK_SPAN)]
-foreach name $::slice_clocks {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set end_y [expr {$pin_y - 2 * $row}]
-  set length [expr {abs($pin_x - $port_x) + $end_y - $port_y}]
+
+# Buffers from one point up, then across to another; returns the last net
+proc clock_chain {feed x1 y1 x2 y2 name} {
+  upvar block block chain_master master span span
+  set rise [expr {abs($y2 - $y1)}]
+  set length [expr {$rise + abs($x2 - $x1)}]
   set stages [expr {max(1, int(ceil(double($length) / $span)))}]
-  set feed $clk_root
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    # Up from the port, then across to the pin
     set along [expr {$length * $stage / $stages}]
-    if {$along <= $end_y - $port_y} {
-      set x $port_x
-      set y [expr {$port_y + $along}]
+    if {$along <= $rise} {
+      set x $x1
+      set y [expr {$y1 + ($y2 > $y1 ? 1 : -1) * $along}]
     } else {
-      set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($along - ($end_y - $port_y))}]
-      set y $end_y
+      set x [expr {$x1 + ($x2 > $x1 ? 1 : -1) * ($along - $rise)}]
+      set y $y2
     }
-    set buffer_name "${name}_clkbuf_$stage"
-    set buffer [odb::dbInst_create $block $chain_master $buffer_name]
-    set net [odb::dbNet_create $block "${buffer_name}_net"]
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    set net [odb::dbNet_create $block ${name}_${stage}_net]
     $net setSigType CLOCK
-    $buffer setLocation [expr {$x - [$chain_master getWidth] / 2}] $y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     set feed $net
   }
-  $pin connect $feed
+  return $feed
+}
+
+set pins {}
+foreach name $::slice_clocks {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  lappend pins [list $name $x $y]
+}
+set pins [lsort -integer -index 1 $pins]
+if {[llength $pins] != 4} {
+  error "the slice clock tree has places for four slices, not [llength $pins]"
+}
+set branch_y [expr {min([lindex $pins 0 2], [lindex $pins 3 2]) - 2 * $row}]
+set trunk [clock_chain $clk_root $port_x $port_y $port_x $branch_y slice_clk_trunk]
+foreach {first second} $pins side {west east} {
+  set middle [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+  set branch [clock_chain $trunk $port_x $branch_y $middle $branch_y slice_clk_$side]
+  foreach entry [list $first $second] {
+    lassign $entry name pin_x
+    set leaf [clock_chain $branch $middle $branch_y $pin_x $branch_y ${name}_clkbuf]
+    [[$block findInst $name] findITerm clk] connect $leaf
+  }
 }
 global_connect
 estimate_parasitics -placement
@@ -162,11 +184,90 @@ while {$target - $arrival > $::env(AXI_BALANCE_STEP)} {
 puts [format "Clock tree: axi_clk %.1f ps, clk at the bridge %.1f ps, %d delay buffers" \
   $arrival $target $added]
 
+# Media read registers ahead of the tree
+# An input budget counts from the early arrival of the reference register
+# and its hold from a capturing register's late one, so each media read bit
+# needed about 45 ps of delay cells. The read gates of the copy channels are
+# hung higher up the tree, one branch at a time, until their registers lead
+# the mean by about EARLY_CLOCK_ADVANCE, inside the window that sign-off allows
+# for registers on port paths.
+proc gated_registers {gate} {
+  set pins {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $pins]} {
+    error "[$gate getName] clocks no register"
+  }
+  return $pins
+}
+
+set early_gates {}
+foreach pattern $::env(EARLY_CLOCK_GATES) {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend early_gates $inst
+    }
+  }
+}
+set mean [mean_arrival clk $registers]
+set target [expr {$mean - $::env(EARLY_CLOCK_ADVANCE)}]
+foreach gate $early_gates {
+  set clock_pin [$gate findITerm CLK]
+  set gated [gated_registers $gate]
+  set arrival [mean_arrival clk $gated]
+  set lifts 0
+  while {$arrival > $target} {
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    estimate_parasitics -placement
+    set lifted [mean_arrival clk $gated]
+    if {$target - $lifted > $arrival - $target} {
+      # One branch too far: the earlier place misses the target by more
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $lifted
+    incr lifts
+  }
+  puts [format "Clock tree: %s %d branches up, registers %.1f ps against a mean of %.1f ps" \
+    [$gate getName] $lifts [mean_arrival clk $gated] $mean]
+}
+
 # Hold repair
-# Every input port needs about 45 ps of hold delay at the fast corner, since
-# the budgets count from one register's early arrival and a capturing
-# register's late arrival lies 10% of the tree further on. The kit's delay
-# cells give that in one or two cells where buffers take four.
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+# The kit's delay cells give a hold delay in one or two cells where buffers
+# take four. They are freed only where HOLD_DELAY_CELLS names them.
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 
 source $::env(PROJECT_DIR)/flow/atu_slice/cts_post.tcl

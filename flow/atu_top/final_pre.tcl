@@ -3,3 +3,4 @@
 # drop analysis (PSM-0021). These are the kit's extraction values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+source $::env(PROJECT_DIR)/flow/via_resistance.tcl

@@ -136,13 +136,23 @@ $(TOP_RUN)/route.done: $(TOP_RUN)/grt.done
 	$(top_flow) route
 	touch $@
 
+# ECO stage on the routed database, for the limits that extraction shows
+.PHONY: eco-top
+eco-top: $(TOP_RUN)/eco.done
+
+$(TOP_RUN)/eco.done: $(TOP_RUN)/route.done flow/atu_top/eco.tcl tools/top_eco.tcl
+	rm -f $(TOP_RESULTS)/6_*
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_RUN)/eco
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	touch $@
+
 # Final database, extraction, DEF and GDS at the paths that sign-off reads.
 # The GDS takes in the slice's own.
 final-top: $(TOP_BUILD)/final.done
 
-$(TOP_BUILD)/final.done: $(TOP_RUN)/route.done
-	rm -f $(TOP_RESULTS)/6_*
-	$(top_flow) finish SLICE_GDS=$(SLICE_BUILD)/final.gds
+$(TOP_BUILD)/final.done: $(TOP_RUN)/eco.done
+	rm -f $(TOP_RESULTS)/6_final* $(TOP_RESULTS)/6_report* $(TOP_RESULTS)/6_1_merged*
+	$(top_flow) do-6_final.sdc do-6_report do-gds SLICE_GDS=$(SLICE_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_final \

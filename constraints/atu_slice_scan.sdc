@@ -32,28 +32,40 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -30 [get_ports scan_out*]
 
 # Feedthrough, north edge
 set north_inputs [get_ports {ft_req_in_valid ft_req_in_hdr* ft_rsp_out_ready}]
 set north_outputs [get_ports {ft_req_in_ready ft_rsp_out_valid ft_rsp_out_data*}]
-set_input_delay {*}$outside -max 380 $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max 380 $north_outputs
+set_input_delay {*}$outside -max 520 $north_inputs
+set_input_delay {*}$outside -min -30 $north_inputs
+set_output_delay {*}$outside -max 490 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
-# South edge
-set south_inputs [get_ports {
-  ft_req_out_ready* ft_rsp_in_valid ft_rsp_in_data*
-  req_valid req_data* cmd_ready* cmd_done* flt_ready*
-  tbl_valid tbl_op* tbl_index* tbl_data* tbl_inject* bc_data* rst_n
-}]
-set south_outputs [get_ports {
-  ft_req_out_valid ft_req_out_hdr* ft_rsp_in_ready
-  req_ready cmd_valid cmd_data* flt_valid flt_data*
-  tbl_done tbl_error tbl_rdata* tbl_accept mig_clear ecc_corrected ecc_double
-}]
-set_input_delay {*}$outside -max 400 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 400 $south_outputs
-set_output_delay {*}$outside -min 0 $south_outputs
+# Feedthrough, south edge
+set ft_inputs [get_ports {ft_req_out_ready* ft_rsp_in_valid ft_rsp_in_data*}]
+set ft_outputs [get_ports {ft_req_out_valid ft_req_out_hdr* ft_rsp_in_ready}]
+set_input_delay {*}$outside -max 500 $ft_inputs
+set_input_delay {*}$outside -min 0 $ft_inputs
+set_output_delay {*}$outside -max 540 $ft_outputs
+set_output_delay {*}$outside -min -30 $ft_outputs
+
+# Requests, commands and faults
+set pipe_inputs [get_ports {req_valid req_data* cmd_ready* cmd_done* flt_ready*}]
+set pipe_outputs [get_ports {req_ready cmd_valid cmd_data* flt_valid flt_data*}]
+set_input_delay {*}$outside -max 480 $pipe_inputs
+set_input_delay {*}$outside -min 0 $pipe_inputs
+set_output_delay {*}$outside -max 520 $pipe_outputs
+set_output_delay {*}$outside -min -30 $pipe_outputs
+
+# Table port, broadcast and status
+set control_inputs [get_ports {tbl_valid tbl_op* tbl_index* tbl_data* tbl_inject* bc_data*}]
+set control_outputs [get_ports {tbl_done tbl_error tbl_rdata* tbl_accept mig_clear ecc_corrected ecc_double}]
+set_input_delay {*}$outside -max 480 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 610 $control_outputs
+set_output_delay {*}$outside -min -30 $control_outputs
+
+# Reset
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -85,7 +85,7 @@ lib = { slow = "build/atu_slice/views/atu_slice_slow.lib", fast = "build/atu_sli
 report = "build/signoff/atu_slice/report.json"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"

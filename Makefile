@@ -149,19 +149,6 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done $(SLICE_VIEWS)/atu_slice_vi
 	cp constraints/atu_slice_func.sdc constraints/atu_slice_scan.sdc $(SLICE_VIEWS)
 	touch $@
 
-# Views of a level in one folder: $(1) level, $(2) its GDS, $(3) its views
-define collect_handoff
-rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)
-cp $(2) $(BUILD)/handoff/$(1)/$(1).gds
-cp $(3)/$(1).lef $(3)/$(1)_*.lib $(3)/$(1).v $(3)/$(1)_*.spef $(3)/$(1)_func.sdc \
-  $(3)/$(1)_scan.sdc $(3)/$(1)_*.latency $(BUILD)/handoff/$(1)
-endef
-
-handoff: handoff-slice
-
-handoff-slice: $(SLICE_VIEWS)/views.done
-	$(call collect_handoff,atu_slice,$(SLICE_BUILD)/final.gds,$(SLICE_VIEWS))
-
 # Floorplan check
 # The placed slice and the flow's settings against the floorplan and scan
 # targets. The bad case, a slice with one bank turned, must fail it. Its
@@ -234,6 +221,8 @@ model:
 	$(MAKE) -C model model
 
 include scripts/checks.mk
+
+include flow/handoff.mk
 
 # Whole sign-off
 # Both levels to GDS and views, the sign-off command on each, one at a time,

@@ -2,38 +2,105 @@ Manduria-ATU integration notes
 ==============================
 
 Manduria-ATU is delivered as one hard block, ``atu_top``, which contains four copies of the
-hardened slice ``atu_slice``. The chip sees only the top's ports, listed in the interface's
-section "Ports of ``atu_top``". This note gives what the chip needs around the block: the
-views, the clocks, resets and scan at the boundary, the port budgets, the pins and supplies,
-what the neighbouring controllers must do, and the plan of the block's buses.
+hardened slice ``atu_slice`` in a row along its north edge and a strip of shared logic
+along its south edge. The chip sees only the top's ports, listed in the interface's section
+"Ports of ``atu_top``". This note gives what the chip needs around the block.
+
+Figures here name the layout they come from. Unless a figure says otherwise, that is the
+layout of the flow of commit 8a53c86 (slice database of 2026-12-22 22:03 UTC, top of
+22:14 UTC), with the extraction, flat timing, idle power and scan traces made from it after
+the top's second sign-off run. The top's outline is about to change, because the strip
+height is being lowered, so every figure that depends on the outline (size, pin positions,
+insertion delays, bus lengths) is written again by ``make handoff`` for the layout at hand.
+The copies in ``build/handoff`` are the ones to use, and the tables below belong to the
+layout named above.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each level from a clean checkout and collects them in
-``build/handoff/<level>``. It covers ``atu_slice`` so far (``make handoff-slice``, after
-``make views-slice``), and the top's targets come with the top's flow.
+``make handoff`` builds both levels from a clean checkout and collects what integration
+receives in ``build/handoff/atu_top`` and ``build/handoff/atu_slice``. The timing, power and
+scan results read what sign-off extracted and traced, so ``make signoff`` runs first. The
+results are the project's own checks' figures, rerun only when the sign-off extraction is
+newer than them.
 
-=================  ============================  ==================================
-View               Levels                        Corners or modes
-=================  ============================  ==================================
-GDS                ``atu_top`` (slices merged),  one
-                   ``atu_slice``
-LEF abstract       ``atu_top``, ``atu_slice``    one
-Liberty            ``atu_top``, ``atu_slice``    slow (SS, 0.63 V, 100 C), fast
-                                                 (FF, 0.77 V, 25 C) and typical (TT)
-netlist            ``atu_top``, ``atu_slice``    with scan stitched
-SPEF               ``atu_top``, ``atu_slice``    one extraction, given for each
-                                                 corner
-SDC                ``atu_top``, ``atu_slice``    ``func`` and ``scan``
-=================  ============================  ==================================
+===============================  ==============  ======================================================
+File                             Level           Contents
+===============================  ==============  ======================================================
+``<level>.gds``                  both            layout, the top with the slices merged
+``<level>.lef``                  both            abstract
+``<level>_<corner>.lib``         both            timing view, slow (SS, 0.63 V, 100 C), fast (FF,
+                                                 0.77 V, 25 C) and typical (TT), each written in a
+                                                 session with its corner alone
+``<level>.v``                    both            netlist with scan stitched
+``<level>_<corner>.spef``        both            one extraction, given for each corner
+``<level>_func.sdc``,            both            constraints of the two modes
+``<level>_scan.sdc``
+``<level>_<corner>.latency``     both            clock insertion delay from each clock pin
+``pins.csv``, ``.rst``           both            pins by bus, with edge, layers and position
+``budgets.csv``, ``.rst``        ``atu_slice``   every slice port with its budget and its slack in
+                                                 each placement
+``flat_timing.csv``, ``.rst``    ``atu_top``     flat setup and hold in both modes at SS, FF and TT,
+and ``flat_timing/``                             with the timer's path reports
+``idle_power.csv``, ``.rst``     ``atu_top``     standard-cell power of the idle and full-load windows
+``scan_chains.csv``, ``.rst``    ``atu_top``     chain lengths and inversions of both levels
+``bus_plan.csv``, ``.rst``       ``atu_top``     the bus plan at the end of this note, measured
+===============================  ==============  ======================================================
 
-Each Liberty view is written in a session with one corner loaded, from the functional
-constraints without their input drivers, so that the clock-to-output of each corner is its
-own. The kit has one set of extraction rules, so every corner's SPEF is the same extraction.
-With the views come the slice's port budgets (below), the flat timing and idle power
-results, the scan chain lengths and inversions, and the bus plan at the end of this note.
-Power and IR-drop figures rest on abstract SRAM models and are estimates.
+Every Liberty view comes from the functional constraints without their input drivers, so
+that each corner's clock-to-output is its own. The kit has one set of extraction rules, so
+the three SPEF files are the same extraction.
+
+Outline and layers
+------------------
+
+The top is 443.772 x 287.28 um and each slice 106.92 x 149.04 um. The slices sit along
+the north edge with their lower edges 135 um above the block's, 4 um apart. The block routes
+its signals on M1 to M7 and carries its power grid on M8 and M9 over the whole outline. The
+abstract gives the block's own wires as obstructions instead of covering the outline, so a
+chip router could find gaps over the block. No chip wire over the block has been analysed,
+so chip signals should route around it.
+
+Pins
+----
+
+All signal pins are on the north and south edges. ``pins.rst`` lists every bus with its
+layer and position. In the layout named above they lie as follows, with positions in um
+from the block's west edge:
+
+========================================  =====  =========  ==============================
+Pins                                      Edge   Layers     Position
+========================================  =====  =========  ==============================
+``fab0_*``, ``fab1_*``, ``fab2_*``,       north  M5         5.2 to 19.8, 116.2 to 130.9,
+``fab3_*``                                                  227.1 to 241.6, 338.0 to 352.6
+``med0_*``                                south  M5, M7     34.3 to 108.8
+``med1_*``                                south  M5, M7     113.0 to 203.5
+``s_axil_*``, ``clk``, ``axi_clk``,       south  M5, M7     203.5 to 240.0
+``rst_n``, ``axi_rst_n``, ``scan_*``
+``med2_*``                                south  M5, M7     240.0 to 330.8
+``med3_*``                                south  M5, M7     334.8 to 409.4
+========================================  =====  =========  ==============================
+
+Each fabric port's pins lie directly above its slice, ports 0 to 3 west to east, at the
+M5 pitch of 0.096 um. Each media port's pins lie below its slice on M5 and M7 at two tracks'
+spacing. The fabric controllers should sit north of the block in port order and the media
+channel controllers south of it in channel order, so that the chip's wires to the pins stay
+short.
+
+Power
+-----
+
+The block's supply pins are ``VDD`` and ``VSS``. Their M9 straps are 1.6 um wide and run
+the full height of the block, 41 of each, every 10.8 um, with ``VSS`` from x = 2.2 um and
+``VDD`` from x = 7.6 um. The M8 straps end at the west and east edges, where they are pins
+as well. The slices' supply pins are on M6 and are joined from above inside the block,
+so the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid
+above must meet every M9 strap. Static IR drop is at most 3% per rail inside the block,
+1.0% in a slice and 2.0% at the top, counted from the block's own M9 straps, and measured
+0.77% in the slice and 1.18% at the top (VDD) in their sign-off runs. The chip's own drop
+to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64 (32
+macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
+estimates, since the SRAM views are abstract, and so are both drops.
 
 Clocks and resets
 -----------------
@@ -41,36 +108,49 @@ Clocks and resets
 ``clk`` runs at 1.125 GHz (0.8889 ns). ``axi_clk`` must be ``clk`` divided by two outside
 the block, with its rising edges aligned to those of ``clk`` at the pins. The block's
 constraints declare ``axi_clk`` as a clock generated from ``clk`` on its own port, and the
-AXI4-Lite port is timed against ``axi_clk`` at the boundary. There are no asynchronous clocks,
-and the block has no synchronizers, because every crossing between the two clocks is timed.
-The chip must therefore keep the two clock pins related and skew-balanced, as any
-synchronous pair.
+AXI4-Lite port is timed against ``axi_clk`` at the boundary. There are no asynchronous
+clocks, and the block has no synchronizers, because every crossing between the two clocks is
+timed. The chip must therefore keep the two clock pins related and skew-balanced, as any
+synchronous pair. Both enter at the centre of the south edge on M7.
+
+The chip's clock tree must balance its other sinks against the block's insertion delay,
+from the pin to the top's own registers, which the ``.latency`` views give for each
+corner. In the layout named above it is:
+
+===========  ============  ========  ======  ======  =========
+Clock        Corner        Mean, ps  Min     Max     Registers
+===========  ============  ========  ======  ======  =========
+``clk``      slow (SS)     389.6     361.1   406.1   15,867
+``clk``      fast (FF)     223.4     213.8   243.1   15,867
+``clk``      typical (TT)  282.2     267.3   301.1   15,867
+``axi_clk``  slow (SS)     437.9     426.8   440.8   635
+``axi_clk``  fast (FF)     254.0     249.8   258.8   635
+``axi_clk``  typical (TT)  320.9     315.7   324.0   635
+===========  ============  ========  ======  ======  =========
+
+The slices' flops see ``clk`` at 380.5 to 432.6 ps at SS in the flat run, close to the top's
+own registers. ``axi_clk`` is built to the ``clk`` arrival at the crossing registers, not to
+the ``clk`` mean, so its mean is later. The chip drives both pins with aligned edges and
+leaves this offset to the block.
 
 Both resets are synchronous and active low. ``rst_n`` must be synchronous to ``clk`` and
 ``axi_rst_n`` to ``axi_clk`` at the pins, so the chip's reset controller drives each one
-from a register on its own clock. Each must be held for at least 16 cycles of its clock. Asserting both
-together is the power-on reset and clears the migration state. A chip that resets the two
-domains together in normal operation therefore loses a migration in progress, and must
-reset ``clk`` alone to keep it. A reset of ``clk`` alone loses every request and command in
-flight inside the block, so the fabric controllers must treat requests outstanding at that
-reset as lost. Each reset is registered on its way in, so it takes hold by the third edge of
-its clock at which it is low, and a port may stay closed for up to three edges after it
-rises. The interface's section "Resets" gives the exact edges.
-
-Scan
-----
-
-Scan uses ``scan_en`` and nine chains, ``scan_in[8:0]`` to ``scan_out[8:0]``. Shift runs at
-100 MHz with both clock pins driven in phase. Chains 0 to 7 hold ``clk`` flops, two through
-each slice, and chain 8 holds the ``axi_clk`` flops. No chain mixes clock domains. The scan
-flops invert, and the chain lengths and inversions come with the netlist. The clock
-gates pass the clock while ``scan_en`` is 1.
+from a register on its own clock. Each must be held for at least 16 cycles of its clock,
+with the clocks running. Asserting both together is the power-on reset and clears the
+migration state. A chip that resets the two domains together in normal operation therefore
+loses a migration in progress, and must reset ``clk`` alone to keep it. A reset of ``clk``
+alone loses every request and command in flight inside the block, so the fabric controllers
+must treat requests outstanding at that reset as lost. Each reset is registered on its way
+in, so it takes hold by the third edge of its clock at which it is low, and a port may stay
+closed for up to three edges after it rises. The interface's section "Resets" gives the
+exact edges.
 
 Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's port registers, with 0 ps for hold
-on every port.
+on every port. Every port meets a register near its pin, so the chip's wire to the pin is
+the only other delay in each budget.
 
 =================================  ==============  ==========================================
 Ports                              Outside, max    Clock
@@ -84,44 +164,72 @@ Ports                              Outside, max    Clock
 =================================  ==============  ==========================================
 
 The top's constraints drive every input with a BUFx4 and load every output with 2 fF.
-Every port meets a register near its pin, so the chip's wire to the pin is the only other
-delay in each budget. ``scan_en`` is static in the functional mode. In scan shift the ports
-keep these times, and ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
+``scan_en`` is static in the functional mode. In scan shift the ports keep these times, and
+``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
-The slice is timed in isolation with one set of budgets that holds in all four placements.
-Its north ports (``ft_req_in_*``, ``ft_rsp_out_*``) carry the fabric's 350 ps and 30 ps for
-the top's pin buffer, 380 ps in all. Its south ports allow 400 ps outside, 45% of the period,
-for the strip register up to 360 um away and the buffered wire to it. The derivation is in
-the specification's section "Sizes and margins". Flat timing with extracted parasitics
-across both levels confirms the budgets.
+Flat timing of the top and its four slices, each level with its own extracted parasitics,
+meets in both modes at SS, FF and TT. The worst setup slack is +4.4 ps (func, SS, at
+``med3_rd_data[383]``) and the worst hold slack +8.7 ps (FF), with 293 of 170,178 drivers
+without parasitics (constants and unloaded nets).
 
-Pins
+The slice is timed alone with one set of port budgets for all four placements, one outside
+delay for each group of its ports, counted like the top's from the mean clock arrival at the
+slice's own flops. ``budgets.rst`` lists every slice port with the budgets of the slice
+constraints that came with its views, the mean clock arrival that they count from (267.0 ps
+at SS alone, 380.5 to 432.6 ps in the four placements) and the port's worst slack in each
+placement. In the layout named above the constraints gave 380 ps outside to the north ports
+and 400 ps to the south ports, and those budgets do not hold. The budget check finds the
+placements outside them by up to 147.5 ps for setup (``tbl_done`` in ``u_slice3``, SS) and
+67.8 ps for hold (``flt_data`` in ``u_slice2``, SS). Each slice is clocked 71 to 166 ps
+later than its budgets assume, because the top feeds the slice's clock pin ahead by the
+slice's mean insertion delay rather than by its budgets' reference. Flat timing across both
+levels meets all the same, and the miss stays on the sign-off pending list.
+
+Scan
 ----
 
-=======================================  ===========  ================================================
-Pins                                     Edge         Placement
-=======================================  ===========  ================================================
-``fab<p>_req_*``, ``fab<p>_rsp_*``       north        directly above slice p, ports 0 to 3 west to east
-``med<c>_cmd_*``, ``_wr_*``, ``_rd_*``   south        below slice c on M5 and M7, two tracks' spacing
-``s_axil_*``                             south        centre
-``clk``, ``axi_clk``, ``rst_n``,         south        centre
-``axi_rst_n``
-``scan_en``, ``scan_in``, ``scan_out``   south        centre
-=======================================  ===========  ================================================
+Scan uses ``scan_en`` and nine chains, ``scan_in[8:0]`` to ``scan_out[8:0]``. Shift runs at
+100 MHz with both clock pins driven in phase, and the clock gates pass the clock while
+``scan_en`` is 1. Chains 0 to 7 hold ``clk`` flops, two through each slice, and chain 8 holds
+the ``axi_clk`` flops, so no chain mixes clock domains. The scan flops invert. Traced from
+the routed layouts named above:
 
-The fabric controllers should sit north of the block in port order, and the media channel
-controllers south of it in channel order, so that the chip's wires to the pins stay short.
+=======  ======  ==========  ==============================
+Chain    Flops   Inversions  Through
+=======  ======  ==========  ==============================
+0        4,664   4,838       ``u_slice0`` chain 0
+1        4,664   4,702       ``u_slice0`` chain 1
+2        4,665   4,817       ``u_slice1`` chain 0
+3        4,664   4,726       ``u_slice1`` chain 1
+4        4,664   4,820       ``u_slice2`` chain 0
+5        4,665   4,701       ``u_slice2`` chain 1
+6        4,664   4,822       ``u_slice3`` chain 0
+7        4,665   4,749       ``u_slice3`` chain 1
+8        635     637         top only
+=======  ======  ==========  ==============================
 
-Power
------
+Each slice chain holds 2,681 flops. A chain with an odd number of inversions (chains 2, 5, 7 and
+8 here) shifts out the complement of what was shifted in.
 
-The block routes signals up to M7. Its power grid is M8 and M9 over the whole block, with M7
-landing pads. The slices' supply pins are on M6 and are joined from above inside the block,
-so the chip connects only to the top's M8 and M9 straps. Static IR drop is at most 3% per
-rail inside the block, 1.0% in a slice and 2.0% at the top, counted from the block's own
-M9 straps. The chip's own drop to those straps comes on top. SRAM power at full rate is
-2.0 mW per 256x64 (32 macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in
-all, as estimates.
+Software power-on sequence
+--------------------------
+
+The SRAMs hold random words after power-on, and every block table entry write reads its
+word first, so software must initialise the tables before traffic:
+
+1. Assert ``rst_n`` and ``axi_rst_n`` together for at least 16 cycles of each clock, with
+   both clocks running, and release them.
+2. Read ``ID`` (0x41545501) and wait until ``STATUS`` bit 0 reads 0.
+3. Write ``WINDOW`` with address bits 51:40 of the mapped window.
+4. Write every directory word of every slice (0x10000 to 0x10FFC), with 0 for the unused
+   ones. The directory ranges of one slice must not overlap.
+5. Write every block table word that a directory range reaches, two entries at a time:
+   ``WORD_EVEN``, ``WORD_ODD`` and then ``WORD_WRITE`` with the slice and word.
+6. Start traffic at the fabric ports.
+
+The control block spaces the writes to one slice by at least 16 ``clk`` cycles itself, and
+the AXI slave answers each write only when it has been made, so software needs no delays of
+its own. For a migration, ``MIG_ENTRY`` must be the migrating block's own entry.
 
 Neighbouring controllers
 ------------------------
@@ -138,111 +246,218 @@ the media side. A media channel controller must:
 * keep its state through a reset of ``clk`` alone, since the block resumes a copy without
   resending what the controller already accepted.
 
-After power-on, software must write every directory word of every slice and every block
-table word it uses with ``WORD_WRITE`` before it sends traffic, because the SRAMs hold
-random words. Directory ranges of one slice must not overlap, and ``MIG_ENTRY`` must be the
-migrating block's own entry.
-
 Bus plan
 --------
 
 The request and response buses of the fabric ports cross the slice row as feedthroughs over
-the slices, on M5 above the banks. Every other bus runs east-west in the south strip on M2,
-M4 and M6 and climbs to its slice's south edge. The 4 um channels between slices carry no
-signals. Widths count data, valid and ready wires, with one ready per destination where the
-ready comes from a queue at each destination. Cycles are per hop, register to register.
+the slices, on M5 above the banks. Every other bus runs east-west in the south strip and
+climbs to its slice's south edge. Each row below is one hop, from a register or a pin to
+the next, and every hop takes one cycle. The fabric buses are split at the slice's north and
+south edges, and the slice's rows hold its own part of the hop into its station and of the
+hop out of it. Width counts the pins that a hop is traced from, with one ready per
+destination where the ready comes from a queue at each destination. Layers and lengths are measured on the routed databases by ``make handoff``
+(``scripts/bus_plan.tcl`` in the router's session), from the register or pin at one end of
+each bit through its repeaters to the next register, logic or pin, and the slice's rows on
+the slice's own database. Layers carrying at least 5% of a hop's wire are named. Stations
+and cycles are the specification's.
+
+The specification keeps the 4 um channels between the slices free of signals. Some strip
+wire still turns up into them, mostly in their lowest 15 um, and the route column gives its
+length in parentheses. Figures are from the layout named
+at the top of this note.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 10 26 8 18
+   :widths: 26 12 22 9 9 18 8 16
 
    * - Bus
      - Width
      - Layers
+     - Mean bit, um
+     - Longest bit, um
      - Stations
      - Cycles
      - Route
    * - fabric request, pins to slice p
-     - 104 + 2, four of them
-     - M5
+     - 106, 4 of them
+     - M3 45%, M5 28%, M2 16%, M4 11%
+     - 5
+     - 14
+     - F in slice p
+     - 1
+     - north edge, pins above slice p
+   * - fabric request through slice p
+     - 106 in + 109 out
+     - M5 81%, M3 16%
+     - 76
+     - 155
      - F in slice p
      - 1
      - feedthrough over slice p
-   * - fabric response, slice p to pins
-     - 32 + 2, four of them
-     - M5
-     - response station in slice p
-     - 1
-     - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
-     - 104 + 1 + 4, four of them
-     - M2, M4, M6, M5 at the slice
+     - 109, 4 of them
+     - M4 44%, M2 23%, M6 13%, M5 10%, M3 8%
+     - 176
+     - 303
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
-     - 106 + 2, four of them
-     - M4, M5
+     - 108, 4 of them
+     - M6 59%, M4 19%, M7 9%, M5 8%
+     - 96
+     - 252
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
-     - 34 + 1 + 4, four of them
-     - M2, M4, M6, M5 at the slice
+     - 39, 4 of them
+     - M4 42%, M2 23%, M5 11%, M6 10%, M3 10%
+     - 156
+     - 308
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
-     - 32 + 2, four of them
-     - M4, M5
+     - 34, 4 of them
+     - M6 69%, M4 15%, M7 8%
+     - 131
+     - 309
      - response station in slice p
      - 1
      - south strip, below slice p
+   * - fabric response through slice p
+     - 34 in + 34 out
+     - M5 70%, M3 24%
+     - 78
+     - 179
+     - response station in slice p
+     - 1
+     - feedthrough over slice p
+   * - fabric response, slice p to pins
+     - 34, 4 of them
+     - M5 77%, M3 16%
+     - 3
+     - 6
+     - response station in slice p
+     - 1
+     - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
-     - 96 + 1 + 4, and 8 acceptance pulses back, four of them
-     - M2, M4, M6, M5 at the slice
-     - EQ queues, then E at the pins
-     - 1 + 1
+     - 109, 4 of them
+     - M4 29%, M5 23%, M6 20%, M7 10%, M3 9%, M2 9%
+     - 225
+     - 394
+     - EQ queues at media port c
+     - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
-     - 96 + 1 + 4, and 8 back
-     - M2, M4, M6
-     - EQ queues, then E at the pins
-     - 1 + 1
+     - 35
+     - M4 36%, M6 21%, M3 16%, M5 16%, M2 9%
+     - 73
+     - 175
+     - EQ queues at media port c
+     - 1
      - south strip
-   * - copy read data, media port c to the staging buffer
-     - 512 + 2 per channel
-     - M5, M7 pins, M4, M6
-     - pin register, one station, staging macros
-     - 1 + 1
+   * - media commands, E to the pins of port c
+     - 98, 4 of them
+     - M3 36%, M4 19%, M2 17%, M5 17%, M7 8%
+     - 17
+     - 265
+     - E at the pins
+     - 1
+     - south edge, below slice c
+   * - copy read data, pins of port c to its pin register
+     - 514, 4 of them
+     - M3 34%, M5 24%, M2 20%, M7 13%, M4 7%
+     - 12
+     - 167
+     - pin register
+     - 1
+     - south edge, below slice c
+   * - copy read data, pin register to the staging station
+     - 512, 4 of them
+     - M4 28%, M6 21%, M2 17%, M3 14%, M5 14%, M7 7%
+     - 105
+     - 364
+     - one station, then the staging macros
+     - 1
      - south strip, to both ends
-   * - copy write data, staging buffer to media port c
-     - 512 + 2 per channel
-     - M4, M6, M5, M7 pins
-     - one station, pin register
-     - 1 + 1
+   * - copy write data, staging read station to the pin registers
+     - 512
+     - M6 30%, M4 28%, M2 14%, M5 12%, M7 9%, M3 9%
+     - 398
+     - 589
+     - pin register of every port
+     - 1
      - south strip, from both ends
-   * - broadcast, engine to every slice
+   * - copy write data, pin register to the pins of port c
+     - 514, 4 of them
+     - M3 38%, M4 20%, M5 19%, M2 14%, M7 5%
+     - 13
+     - 250
+     - pin register at the pins
+     - 1
+     - south edge, below slice c
+   * - broadcast, engine station to the stations below every slice
      - 94
-     - M2, M4, M6, M5 at the slice
-     - one beside the engine, one below each slice, the slice's input register
-     - 3
+     - M4 34%, M2 29%, M6 13%, M5 11%, M3 11%
+     - 364
+     - 450
+     - one beside the engine, one below each slice
+     - 1 (3 to S0 of every slice)
      - south strip
-   * - fence status, slices to engine
-     - 1 per slice
-     - M2, M4, M5 at the slice
-     - from the slice's output register, one below each slice, one beside the engine
-     - 2
+   * - broadcast, station to slice s
+     - 94, 4 of them
+     - M4 37%, M2 27%, M3 20%, M5 9%, M6 6%
+     - 24
+     - 208
+     - input register of slice s
+     - 1 (3 to S0 of every slice)
+     - south strip, below slice s
+   * - fence status, slice s to the engine
+     - 1, 4 of them
+     - M4 59%, M5 33%
+     - 60
+     - 167
+     - one below slice s, one beside the engine
+     - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
-     - 4 valids + 87 shared
-     - M2, M4, M6, M5 at the slice
-     - control block output register
+     - 88, 4 of them (97 wires)
+     - M4 32%, M2 25%, M6 22%, M5 9%, M3 7%
+     - 383
+     - 482
+     - output register of the control block
      - 1
      - south strip
-   * - table answers and error events, slices to control block
-     - 35 + 2 per slice
-     - M2, M4, M6, M5 at the slice
-     - slice output registers
+   * - table answers and error events, slices to the control block
+     - 37, 4 of them
+     - M4 38%, M6 22%, M2 20%, M5 7%, M3 6%, M7 5%
+     - 133
+     - 310
+     - output registers of each slice
      - 1
      - south strip
+   * - AXI4-Lite, pins to the slave
+     - 124
+     - M5 43%, M7 35%, M3 15%
+     - 72
+     - 168
+     - AXI slave registers
+     - 1 of axi_clk
+     - south edge, centre
+
+What was not run, and estimates
+-------------------------------
+
+* The top is not signed off. Its second sign-off run was stopped before the deck, the port
+  audit and mutants had ended, and it failed 76 pins over the slew limit. Every figure of the
+  top here comes from that layout, before any ECO.
+* The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
+  view with a 10% derate, and every power and IR-drop figure that includes them is an
+  estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
+  drops. The standard-cell share of idle power (10.6%, 4.038 of 38.185 mW at TT) does not
+  include them.
+* The kit has one set of extraction rules, so the SPEF is the same at every corner.
+* The chip's own supply drop to the block's M9 straps, chip wires over the block and the
+  chip-level clock tree have not been analysed.

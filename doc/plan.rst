@@ -543,9 +543,20 @@ above. Static IR drop is at most 3% per rail, split into 1.0% inside a slice and
 top, since the drops of the two levels add. At the slow corner's 0.63 V these are 6.3 mV and
 12.6 mV.
 
-The clock enters at the south centre. The top's clock tree balances the strip's flops
-against the clock latency of the slices' timing views, and the ``axi_clk`` tree is built to
-the ``clk`` insertion delay at the crossing registers (DR-11).
+The clock enters at the south centre. Each slice adds its own tree behind its clock pin, so
+the pins are clocked that much ahead of the strip's registers. They get an H-tree of their
+own from the port: a trunk up the middle of the strip, a branch to the middle of each pair
+of slices and a leaf to each pin, with a buffer at most 80 um apart, so that all four pins see
+the same wire and buffers. The register tree is then delayed at its root until it trails the
+slices by their mean insertion delay, and the ``axi_clk`` tree is built to the ``clk``
+insertion delay at the crossing registers (DR-11).
+
+Each media read data bit is captured at its pin from a budget that counts from the early
+arrival of the reference register, while its hold counts from the capturing register's late
+arrival. With 5% derates on a tree of about 440 ps that asks for some 45 ps of delay on
+every one of the 2,048 bits. The copy channels' read gates therefore hang one branch higher
+up the tree, so that their registers lead the mean by up to 35 ps, inside the 44 ps that
+sign-off allows for registers on port paths.
 
 Outline
 ~~~~~~~
@@ -670,37 +681,46 @@ functional mode and has no budget there. In the scan mode every port keeps these
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-The slice has one set of port budgets for all four placements, derived from the top's worst
-path to each port. Every south-edge port meets a register in the strip, a two-entry queue or
-a station, and in the worst placement that register sits below the far end of the row, up to
-360 um away (slice 0 to the queues below slice 3, for example). We give such a path 45% of
-the period outside the slice, 400 ps:
+The slice has one set of port budgets for all four placements. The top clocks the four slice
+pins through one H-tree, so each slice's registers sit at the same offset from the strip's,
+and a port's budget only has to cover the top's worst path to that port. We first gave every
+south port 45% of the period outside the slice, 400 ps, for 360 um of M4 and M5 with six
+BUFx4 repeaters (210 ps), a four- or five-way arbiter before the strip register (120 ps), the
+strip register's setup or clock-to-output (40 ps) and 30 ps of skew between the two trees.
+The north ports got the fabric's 350 ps and 30 ps for the top's pin buffer.
 
-=====================================================  ======
-Outside the slice, south ports                         Budget
-=====================================================  ======
-360 um of M4 and M5 with six BUFx4 repeaters           210 ps
-four- or five-way arbiter before the strip register    120 ps
-setup or clock-to-output of the strip register         40 ps
-skew between the strip's tree and the slice's          30 ps
-=====================================================  ======
-
-The north ports meet the top's pins directly above them. They carry the fabric's 350 ps and
-30 ps for the top's pin buffer and the few microns to the slice edge.
+The routed top took more than that on most groups. The table port's outputs run to the
+control block at the strip's centre, up to 330 um with the table port's own logic, and the
+north inputs carry the top's hold delay for the slice's own hold time on top of the fabric's
+budget. The budgets below are what the routed top measured outside the slice on each group
+at the slow corner, as if every slice sat at the outer slices' clock arrival, with 20 to
+30 ps in hand (the budget run of 2026-12-23 in runs/):
 
 =====================================================  =====  =======  =========================
 Ports                                                  Edge   Outside  Inside, after uncertainty
 =====================================================  =====  =======  =========================
-``ft_req_in_*``, ``ft_rsp_out_*``                      north  380 ps   484 ps
-``ft_req_out_*``, ``ft_rsp_in_*``, ``req_*``           south  400 ps   464 ps
-``cmd_*``, ``flt_*``, ``cmd_done*``                    south  400 ps   464 ps
-``tbl_*``, ``bc_data``, ``mig_clear``, ``ecc_*``       south  400 ps   464 ps
+``ft_req_in_valid``, ``ft_req_in_hdr``,                north  520 ps   344 ps
+``ft_rsp_out_ready``
+``ft_req_in_ready``, ``ft_rsp_out_valid``,             north  490 ps   374 ps
+``ft_rsp_out_data``
+``ft_req_out_ready``, ``ft_rsp_in_*``                  south  500 ps   364 ps
+``ft_req_out_valid``, ``ft_req_out_hdr``,              south  540 ps   324 ps
+``ft_rsp_in_ready``
+``req_*``, ``cmd_ready``, ``cmd_done*``, ``flt_ready``  south  480 ps   384 ps
+inputs
+``req_ready``, ``cmd_valid``, ``cmd_data``,            south  520 ps   344 ps
+``flt_valid``, ``flt_data``
+``tbl_*`` and ``bc_data`` inputs                       south  480 ps   384 ps
+``tbl_*``, ``mig_clear``, ``ecc_*`` outputs            south  610 ps   254 ps
 ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      south  400 ps   464 ps
 =====================================================  =====  =======  =========================
 
-Every minimum is 0 ps. Inputs are driven by a BUFx4, the strip's repeater, and outputs see
-4 fF, about 15 um of wire and the repeater's input. The slice's constraints hold these values, and flat timing with extracted parasitics
-across both levels checks that the top's paths fit them.
+The minimum is 0 ps, except where the top's early paths arrive before the slice's registers
+are clocked: the north inputs may change up to 30 ps before the clock, and the south outputs
+must hold for 30 ps after it. Inputs are driven by a BUFx4, the strip's repeater, and outputs
+see 4 fF, about 15 um of wire and the repeater's input. The slice's constraints hold these
+values. The budget check times the slice alone and in each placement of the flat top, and
+flat timing across both levels checks that the top's paths fit them.
 
 Power and clock gating
 ----------------------

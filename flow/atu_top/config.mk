@@ -74,11 +74,17 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # As in the slice: BUFx12f on M5 and a skew bound, with the constraints read
-# again on the built tree. The slices get buffer chains of their own from the
+# again on the built tree. The slices get an H-tree of their own from the
 # port, and the register tree is delayed at its root until it trails them by
 # the slices' insertion delay. The staging macros join the register tree 40 ps
 # ahead of their registers, and the axi_clk tree is delayed at its root to
-# the clk arrival at the control bridge.
+# the clk arrival at the control bridge. Gates named in EARLY_CLOCK_GATES
+# hang higher up the tree, so that their registers lead the mean by up to
+# EARLY_CLOCK_ADVANCE. The copy channels' read gates were tried there and are
+# not: the routed top then took as many hold cells, and the gates' enables
+# from med*_rd_valid missed setup by 20.6 ps (runs/top-2026-12-23-outline.rst).
+# Hold repair may use the kit's delay cells, which take a third of the cells
+# that buffers do for the same delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -92,13 +98,13 @@ export SLICE_CLOCK_SPAN = 80
 export SRAM_CLOCK_SCENES = slow fast
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export EARLY_CLOCK_GATES ?=
-export EARLY_CLOCK_ADVANCE ?= 25
+export EARLY_CLOCK_ADVANCE ?= 35
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
-export TOP_LAYER_ADJUSTMENT ?= 0.25
+export TOP_LAYER_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
 # ECO stage
 # The second top run missed the 320 ps slew limit by up to 22.5 ps at 76 pins

@@ -1,2 +1,6 @@
 # Routing capacity
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(TOP_LAYER_ADJUSTMENT)
+# Each layer's share kept back from the global router, as layer and value
+# pairs.
+foreach {layer value} $::env(TOP_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $value
+}

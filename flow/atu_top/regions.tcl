@@ -93,8 +93,13 @@ foreach slice [expr {"media" in $kinds ? $slices : {}}] {
   set box [$slice getBBox]
   set x1 [expr {max([$box xMin], [lindex [dict get $columns west] 1])}]
   set x2 [expr {min([$box xMax], [lindex [dict get $columns east] 0])}]
-  set insts [members $block [list "^u_copy_engine\\.g_channel\\\[$index\\\]\\." \
-    "^u_egress_xbar\\.g_channel\\\[$index\\\]\\.u_channel\\.u_station\\."]]
+  set patterns [list "^u_copy_engine\\.g_channel\\\[$index\\\]\\." \
+    "^u_egress_xbar\\.g_channel\\\[$index\\\]\\.u_channel\\.u_station\\."]
+  if {"egress" in $kinds} {
+    # The egress queues of the channel too, under their media pins
+    lappend patterns "^u_egress_xbar\\.g_channel\\\[$index\\\]\\.u_channel\\.g_queue"
+  }
+  set insts [members $block $patterns]
   set height [rows_for $insts [expr {$x2 - $x1}] $row $density]
   region $block media_$index [list $x1 0 $x2 $height] $insts
   incr index

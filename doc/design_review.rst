@@ -3,8 +3,10 @@ Manduria-ATU design review
 
 Each row is a fault shown by a concrete case, with its severity, the fix now in the
 specification and the run that covers it. DR rows come from the review of the plan, SR
-rows from the second review, and SP rows from faults found while the specification was
-written and by the protocol models. Bench runs are named as in the testbench, and model runs
+rows from the second review, SP rows from faults found while the specification was
+written and by the protocol models, and CR rows from the review of the changes after the
+RTL freeze (the slices' H-tree, the slice budgets, media read hold and the shared copy read
+bus tried on the branch ``copybus``). Bench runs are named as in the testbench, and model runs
 as in the models' Makefile.
 
 .. list-table::
@@ -241,3 +243,56 @@ as in the models' Makefile.
        The path to the SRAM write is six edges longer than the broadcast, so the engine needs
        no wait of its own, and the specification records the margin.
      - model runs migration and early_rewrite, not yet a bench run
+   * - CR-1
+     - The plan hung the copy channels' read gates higher up the tree to take the media read
+       hold, but those 2,048 registers are 40% of the port registers and move the mean with
+       them, so they lead it by about 21 ps and still need 10 to 24 ps of delay each.
+     - moderate
+     - The early gates are not adopted: on the routed top they saved no hold cells and the
+       gates' enables from ``med<c>_rd_valid`` missed setup by 20.6 ps. Hold repair gives the
+       delay with the kit's delay cells, and the specification states the cost.
+     - top-2026-12-23-outline (attempt 2), top sign-off slack
+   * - CR-2
+     - The slice budgets were measured on a top whose slice pins were clocked 141 to 192 ps
+       apart and recomputed as if all sat at the outer slices' arrival, which bounds only one
+       direction if the H-tree's arrival differs.
+     - moderate
+     - The budget check is run again on the routed H-tree top, each slice at its own arrival
+       (four pins within 1 ps of each other at the slow corner on the trial tree).
+     - check-budgets on the routed top
+   * - CR-3
+     - The new budgets leave 254 to 384 ps inside the slice and every input and output pair
+       sums to more than the period, so any combinational path from a slice input to an
+       output would fail, and ``ecc_*`` or ``tbl_done`` driven from logic would not fit.
+     - moderate
+     - Every slice output comes from a register and no input reaches an output without one;
+       the slice's own timing on the new constraints shows it.
+     - slice sign-off slack (second run of 2026-12-23)
+   * - CR-4
+     - On the read bus the READ exit waits 3 or 4 cycles a batch for the bus to empty, up to
+       2,048 cycles a block, not 2 or 3, and the block time rests on an unstated media read
+       latency.
+     - minor
+     - For the branch: correct the figures and wait only on short batches. The migration runs
+       took 85,307 to 90,759 cycles for a block, under the 150,000 bound.
+     - migration, scenarios and faults on the branch
+   * - CR-5
+     - If a read bus station's valid bit sat behind its data gate, a half would stay valid and
+       be written into slot after slot, and READ would never end.
+     - minor
+     - On the branch the valid bits are ungated registers beside the gated data; the bench
+       checks every line's data after each copy.
+     - migration runs on the branch
+   * - CR-6
+     - The joint reset clears the owed read count while a media controller still owes beats,
+       which the next copy from that channel takes as its first lines.
+     - minor
+     - The specification requires the media controllers to be reset with the joint reset.
+     - none: the bench's media model is reset with the design
+   * - CR-7
+     - The staging macros' height above the south edge was given as 43.2 um for any strip,
+       which at 73 um would put the macro 17 um into the slice row.
+     - minor
+     - The specification gives the rule (nearest multiple of 4.32 um to half the strip less
+       half the macro), which the macro placement script applies.
+     - floorplan check of the top, macros in sign-off

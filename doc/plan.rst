@@ -398,7 +398,10 @@ and after the reset.
 
 The media controllers are not reset with ``clk``. The engine therefore keeps, in registers
 that only the joint reset clears, the counts of copy write commands accepted, of copy write
-data beats accepted, and of copy reads accepted less read beats received (SR-5).
+data beats accepted, and of copy reads accepted less read beats received (SR-5). The joint
+reset clears these counts too, so the media controllers must be reset with it: read beats
+still owed by a controller across a joint reset would be taken as the first lines of the next
+copy from that channel (CR-6).
 
 In the reset ``R`` returns past every line whose copy write command or data beat was
 accepted, to the first line of which neither was. That is ``W`` unless a write was accepted
@@ -525,8 +528,9 @@ Row, strip and pins
 
 One 64x256 staging macro (33.25 x 46.8 um) sits at each end of the strip with its pins
 facing inward, the west one MY and the east one R0. Each holds one 256-bit half of every
-line, so no bus passes over a macro (DR-8). The macros sit halfway up the strip (43.2 um
-from the south edge), so that the copy buses run through the middle of the strip and leave
+line, so no bus passes over a macro (DR-8). The macros sit about halfway up the strip, their
+lower edge at the multiple of 4.32 um nearest to half the strip less half the macro (43.2 um
+in the 135 um strip), so that the copy buses run through the middle of the strip and leave
 the south edge to the media pin registers. In the south corners the buses and their
 repeaters crowded those registers, and the first detailed route failed at the centre of the
 south edge.
@@ -553,10 +557,12 @@ insertion delay at the crossing registers (DR-11).
 
 Each media read data bit is captured at its pin from a budget that counts from the early
 arrival of the reference register, while its hold counts from the capturing register's late
-arrival. With 5% derates on a tree of about 440 ps that asks for some 45 ps of delay on
-every one of the 2,048 bits. The copy channels' read gates therefore hang one branch higher
-up the tree, so that their registers lead the mean by up to 35 ps, inside the 44 ps that
-sign-off allows for registers on port paths.
+arrival. With 5% derates on a tree of about 440 ps that asks for some 45 to 57 ps of delay on
+every one of the 2,048 bits, which hold repair gives with the kit's delay cells, about 6,400
+cells in all. Hanging the copy channels' read gates higher up the tree, so that their
+registers lead the mean, was tried and not adopted: it saved no hold cells on the routed top,
+and the gates' enables, which come from ``med<c>_rd_valid``, then missed setup (CR-1, and the
+outline record of 2026-12-23 in runs/).
 
 Outline
 ~~~~~~~

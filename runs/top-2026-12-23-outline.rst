@@ -82,14 +82,40 @@ all in that band. Attempt 3 is not adopted.
 Attempt 1: shared copy buses
 ----------------------------
 
-The RTL change (each channel's read data joins a registered read bus at a station beside its
-pins, low halves west and high halves east) is recorded below once its global route is in.
+Each channel's read pin register became its station on a read bus: the low half of a line
+moves west station to station to the west staging macro and the high half east to the east
+one, so no cut carries more than 256 read wires each way. The write data stays one bus past
+every channel. This is an RTL change after the freeze. It passed every bench run, the
+migration model, coverage (99.16% lines, 98.52% branches) and the mutants (28 of 30, control
+18 of 20) and was proved equal to its synthesized netlist, and it adds 2,666 cells, mostly
+the 1,536 selects in front of the stations. It lives on the branch ``copybus`` (commit
+fda8fa6), with the pin register placement following a port through up to two cells.
+
+==========================  ======  ===========  ==========  ===========  =============
+Run                         Strip   Overflow     Setup (ps)  Hold cells   Copy wires at
+                            (um)    (tracks)     at GR       (tree + GR)  222 / 325 um
+==========================  ======  ===========  ==========  ===========  =============
+s110: flat merge            110     3,283        +6.8        15,282       999 / 1,282
+r110: read bus              110     804          -27.2       13,361       1,028 / 1,102
+r120: read bus, this flow   120     1,348        -56.9       14,457       not counted
+==========================  ======  ===========  ==========  ===========  =============
+
+The read bus took the overflow at 110 um down to a quarter, since the read data no longer
+runs from every channel's pin rows to both ends of the strip, and it took 1,900 fewer hold
+cells. r120 ran with this session's flow (the slices' H-tree and the new slice views), whose
+overflow sits in the band below slices 1 and 2, where their south ports enter the strip and
+the H-tree's trunk and branches cross. Neither run reached a global route without overflow,
+so the change is not adopted into this closure: taking it would have meant a new routing
+trial at each strip height and a full sign-off of new RTL, without a strip that routes in
+hand. Its review findings are in the review table (CR-4, CR-5).
 
 Outcome
 -------
 
-No attempt routes below a 135 um strip, and the top keeps the 135 um strip of the routed
-layout (127,487 um2). The area goal stays in ``signoff/pending`` with this figure. What
-limits the strip is pin access at its two edges at about 110 um, not the centre cut's wire
-count, and the next step there is the south edge's pin and register rows and the ports of
-slices 1 and 2.
+No attempt reached a global route without overflow below the 135 um strip, and the top
+keeps the 135 um strip of the routed layout (127,487 um2). The area goal stays in
+``signoff/pending`` with this figure. At about 110 um the strip is limited by pin access at
+its two edges, the south centre and the band below slices 1 and 2, not by the centre cut's
+wire count. The best attempt is the read bus (804 tracks of overflow at 110 um). The next
+steps are the read bus together with the south edge's pin and register rows and the slices'
+south port positions.

@@ -10,18 +10,18 @@ atu_slice,bench_table_writes_per_kcycle,250
 atu_slice,bench_translations_per_kcycle,4000
 atu_slice,bench_workload_end_ns,8515
 atu_slice,bench_workload_start_ns,5784
-atu_slice,cell_area_um2,3559.44
+atu_slice,cell_area_um2,3636.72
 atu_slice,core_area_um2,15935.4
 atu_slice,die_area_um2,15935.4
 atu_slice,excepted_endpoints,0
 atu_slice,exceptions,1
-atu_slice,hold_slack_ns,0.006309
+atu_slice,hold_slack_ns,0.006394
 atu_slice,period_ns,0.8889
-atu_slice,power_mw,51.5715
-atu_slice,setup_slack_ns,0.02402
-atu_slice,synth_cells,13760
+atu_slice,power_mw,51.3202
+atu_slice,setup_slack_ns,0.007245
+atu_slice,synth_cells,13735
 atu_slice,timed_endpoints,28988
-atu_slice,wire_length_um,203905
+atu_slice,wire_length_um,197249
 atu_top,bench_cycles,9599
 atu_top,bench_dirwrite_translations_per_kcycle,3752
 atu_top,bench_hit_latency_max,11

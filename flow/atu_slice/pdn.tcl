@@ -6,13 +6,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The M6 straps are the block's supply pins, which the top joins from M7.
-# At a 5.4 um pitch the rails drop well under a millivolt between straps,
-# and the straps take about 8% of the M5 tracks that the feedthrough uses
-# over the banks.
+# The M5 straps are 2.7 um apart. At 5.4 um the rails beside the directory
+# macro, which end at its halo, were fed from one strap 5 um away, and a
+# cluster of SRAM clock buffers there dropped 8.5 mV on VSS (1.21%, against
+# the slice's 1%). The straps take about 16% of the M5 tracks that the
+# feedthrough uses over the banks.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,6 +1,9 @@
 # Repair step of the top's ECO stage, with the router's own command for a
 # routed database: it repairs limits and timing on extracted wires, routes
 # the changes, extracts again and undoes a round that made things worse.
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 2 \
+# With -all_gains a narrow miss also gets its late nets shortened and its
+# late registers' clocks moved: a port path into a copy channel's write gate
+# missed by 5.3 ps without it.
+repair_routed_timing -rounds 3 -all_gains -setup_margin 5 -hold_margin 2 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)]

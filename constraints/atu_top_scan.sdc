@@ -14,6 +14,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # inputs of the flops are not.
 set_case_analysis 1 [get_ports scan_en]
 
+# A slice never issues copy commands, and its cmd_data[4:0] (the copy flag
+# and the reserved bits) are tied low inside it, so its timing view has no
+# arc from them and the egress stations' spare_data registers behind them
+# would stay untimed. The constant is stated at the slices' pins.
+set_case_analysis 0 [get_pins {
+  u_slice*/cmd_data[0] u_slice*/cmd_data[1] u_slice*/cmd_data[2]
+  u_slice*/cmd_data[3] u_slice*/cmd_data[4]
+}]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -60,6 +60,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pin_registers.tcl
+# The port buffers are made and placed at their pins by that hook.
+export DONT_BUFFER_PORTS = 1
 export PIN_BUFFER_ROWS = 5
 export PIN_REGISTER_ROWS = 60
 export PIN_REGISTER_SPREAD = 2

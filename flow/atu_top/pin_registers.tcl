@@ -148,3 +148,53 @@ foreach entry $wanted {
   dict set taken $y $spans
 }
 puts "Pin registers: [llength $wanted] fixed above the media pins"
+
+# Port buffers at their pins
+# The flow's own port buffering comes after this hook and leaves each buffer
+# to the placer, which pulled that of med0_wr_ready to the strip's centre,
+# 130 um from its pin, so its path into the channel's write gate missed
+# setup. The buffers are made here instead, set down at their pins in the
+# rows kept for them and held there for the global placement. The flow's
+# list of cells not to use is set first, or the kit's delay cells would
+# serve as port buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+buffer_ports
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set die [$block getDieArea]
+set edges {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set side [expr {[$box yMin] <= [$die yMin] ? "south" : "north"}]
+  dict lappend edges $side [list $x $inst]
+}
+set placed 0
+dict for {side entries} $edges {
+  set index 0
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry x inst
+    set layer [expr {$index % $buffer_rows}]
+    if {$side eq "south"} {
+      set y [expr {[$die yMin] + $layer * $row_height}]
+    } else {
+      set y [expr {[$die yMax] - ($layer + 1) * $row_height}]
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {([$die xMin] + int(round(double($x - $width / 2 - [$die xMin]) / $site)) * $site)}]
+    set x [expr {min(max($x, [$die xMin]), [$die xMax] - $width)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    incr index
+    incr placed
+  }
+}
+puts "Port buffers: $placed set down at their pins"

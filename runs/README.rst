@@ -18,6 +18,10 @@ top-2026-12-22-route        atu_top     GDS              -13.3       -26.1      
 top-2026-12-22-signoff      atu_top     sign-off         -10.6       -24.9      met          0 (drt)     2 rules, 457 markers     below
 top-2026-12-22-signoff2     atu_top     sign-off, part   +3.9        0          +8.7         0 (drt)     not ended                below
 slice-2026-12-22-signoff3   atu_slice   sign-off, PASS   +24.0       0          +6.3         0           0                        3,559 + 5,969
+top-2026-12-23-budgets      both        budget check     below       below      below        not run     not run                  not judged
+top-2026-12-23-outline      atu_top     global route     -161 to +7  below      -22 to +7    804 best    not run                  99,929 to 116,344 die
+slice-2026-12-23-signoff    atu_slice   sign-off, PASS   +7.2        0          +6.4         0           0                        3,637 + 5,969
+top-2026-12-23-route        atu_top     GDS, views       +38.5       0          +8.9         0 (drt)     0 (router)               127,487 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -32,3 +36,7 @@ Records
 * `top-2026-12-22-signoff <top-2026-12-22-signoff.rst>`_
 * `top-2026-12-22-signoff2 <top-2026-12-22-signoff2.rst>`_
 * `slice-2026-12-22-signoff3 <slice-2026-12-22-signoff3.rst>`_
+* `top-2026-12-23-budgets <top-2026-12-23-budgets.rst>`_
+* `top-2026-12-23-outline <top-2026-12-23-outline.rst>`_
+* `slice-2026-12-23-signoff <slice-2026-12-23-signoff.rst>`_
+* `top-2026-12-23-route <top-2026-12-23-route.rst>`_

@@ -99,9 +99,3 @@ to_ns = "workload_end_ns"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
 reason = "registers are 32-bit words, so address bits 1:0 are not decoded; protection and strobes are accepted and ignored, and every write takes all 32 bits"
-
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.cmd_data"]
-to = ["u_egress_xbar.g_channel[*].u_channel.g_queue[*].u_queue.u_station.out_data", "u_egress_xbar.g_channel[*].u_channel.g_queue[*].u_queue.u_station.spare_data"]
-reason = "cmd_data[4:0] of a slice are tied low inside it, since a slice never issues copy commands, so the slice's timing view has no arc for them"

@@ -174,16 +174,13 @@ without parasitics (constants and unloaded nets).
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
-slice's own flops. ``budgets.rst`` lists every slice port with the budgets of the slice
-constraints that came with its views, the mean clock arrival that they count from (267.0 ps
-at SS alone, 380.5 to 432.6 ps in the four placements) and the port's worst slack in each
-placement. In the layout named above the constraints gave 380 ps outside to the north ports
-and 400 ps to the south ports, and those budgets do not hold. The budget check finds the
-placements outside them by up to 147.5 ps for setup (``tbl_done`` in ``u_slice3``, SS) and
-67.8 ps for hold (``flt_data`` in ``u_slice2``, SS). Each slice is clocked 71 to 166 ps
-later than its budgets assume, because the top feeds the slice's clock pin ahead by the
-slice's mean insertion delay rather than by its budgets' reference. Flat timing across both
-levels meets all the same, and the miss stays on the sign-off pending list.
+slice's own flops. The top clocks the four slice pins through one H-tree, so they sit within
+a few picoseconds of each other, and the budgets give each group what the routed top takes
+outside the slice, from 480 ps (requests and table inputs) to 610 ps (the table port's
+outputs to the control block), with 30 ps of hold window on the north inputs and the south
+outputs. ``budgets.rst`` lists every slice port with these budgets, the mean clock arrival
+that they count from and the port's worst slack in each placement, and the budget check
+compares the slice alone with each placement of the flat top.
 
 Scan
 ----

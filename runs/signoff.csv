@@ -33,11 +33,15 @@ atu_top,bench_table_writes_per_kcycle,250
 atu_top,bench_translations_per_kcycle,4000
 atu_top,bench_workload_end_ns,8515
 atu_top,bench_workload_start_ns,5784
-atu_top,cell_area_um2,10772.3
+atu_top,cell_area_um2,10932.3
 atu_top,core_area_um2,127487
 atu_top,die_area_um2,127487
-atu_top,hold_slack_ns,0.003158
+atu_top,excepted_endpoints,0
+atu_top,exceptions,4
+atu_top,hold_slack_ns,0.008436
 atu_top,period_ns,0.8889
-atu_top,setup_slack_ns,-0.010631
-atu_top,synth_cells,40561
-atu_top,wire_length_um,1.36128e+06
+atu_top,power_mw,231.835
+atu_top,setup_slack_ns,0.030568
+atu_top,synth_cells,40627
+atu_top,timed_endpoints,75798
+atu_top,wire_length_um,1.31862e+06

@@ -57,3 +57,26 @@ against the 120 ps added), which the slice's re-layout must find.
 The slice was laid out again on the new budgets (final setup +14.5 ps, hold +7.8 ps in the
 flow's own report) and goes through a whole sign-off run of its own before the top is laid
 out on its new views. The budget check is run again once both levels have been signed off.
+
+Result on the routed top
+------------------------
+
+After the slice's sign-off on these budgets and the top's run 8 on its views, the budget
+check passes 46 of its 48 items. The four slice pins are clocked within 5.2 ps of each other
+(197.1 to 202.3 ps at SS), and the slices' registers 173 to 175 ps later than the slice
+alone at SS. The worst margins:
+
+::
+
+    FAIL budgets func SS u_slice3 setup: -0.6 ps worst margin at cmd_data[42], clock +173.1 ps later than alone
+    PASS budgets func SS u_slice0 setup: +10.1 ps worst margin at ft_rsp_in_data[3]
+    PASS budgets func SS u_slice2 hold: +10.0 ps worst margin at ft_req_out_hdr[6]
+    PASS budgets func FF u_slice3 hold: +15.2 ps worst margin at ft_rsp_out_data[7]
+    46 passed, 2 failed
+
+The miss is slice 3's command data into the egress queue of media channel 0, the longest
+hop of the strip, which took 520.6 ps outside the slice against the 520 ps budget of its
+group. The fix is 10 ps more for the pipe outputs, with the slice laid out and signed off
+again and the top laid out on its views, which did not fit this session; the check stays
+listed with this figure. Flat timing across both levels meets in both modes at SS, FF and
+TT (worst setup +24.1 ps at SS, worst hold +1.1 ps at FF).

@@ -16,54 +16,70 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst).
 
 **The slice is signed off; the top is not.** The slice's whole sign-off run gives SIGNOFF
-PASS (`runs/slice-2026-12-22-signoff3.rst`). The top is routed with no router violation and
-reaches GDS and its hand-off views (`runs/top-2026-12-22-route.rst`). Its first whole
-sign-off run failed on items that the flow of commit 8a53c86 fixes (`runs/top-2026-12-22-signoff.rst`).
-The second whole run (`runs/top-2026-12-22-signoff2.rst`) was stopped unfinished at this
-landing: slack, power, IR, LVS, structure, crossings and routing pass there, 76 pins over
-the slew limit fail, and the deck, the port audit and mutants had not ended. Flat timing
-across both levels meets. The items still open are in `signoff/pending`; the next step is a
-scripted ECO stage on the routed top for the slew misses. The RTL is frozen at commit 782788f
-(see the specification's section on the freeze).
+PASS (`runs/slice-2026-12-23-signoff.rst`). The top's whole run gives SIGNOFF OPEN
+(`runs/top-2026-12-23-signoff.rst`): every check passes, setup, hold, slew, the deck, LVS,
+equivalence, the port audit and IR drop among them, except the specification's area goal of
+100,000 um2, which the routed top misses at 127,487 um2. Three attempts at a lower strip are
+recorded (`runs/top-2026-12-23-outline.rst`); none routed below the 135 um strip. Of the
+project's own checks all pass except the slice budget check, which misses one port group of
+one placement by 0.6 ps. The open items are in `signoff/pending` and below. The RTL is frozen
+at commit 782788f; the shared copy read bus tried as an outline attempt lives on the branch
+`copybus` and is not part of this design.
 
 ![Routed top](doc/images/atu_top_route.png)
 
 ## Targets and results
 
 Figures name the run that made them. All runs are at commit 782788f's RTL. The slice's
-figures come from its sign-off run on commit 8a53c86, the top's layout figures from the
-flow of commit 8a53c86 (stage reports in `build/atu_top/base/final`), and its sign-off
-figures from the second run, on that layout and commit d9ff06a's pending list.
+figures come from its sign-off run at commit e4b978d (`runs/slice-2026-12-23-signoff.rst`),
+the top's layout figures from run 8 of `runs/top-2026-12-23-route.rst`, and its sign-off
+figures from the whole run at commit ac13d09 (`runs/top-2026-12-23-signoff.rst`). The
+project's own checks ran on those two runs' outputs at commit 8e31403 (`make own-checks`).
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +24.0 ps, hold +6.3 ps (FF); top setup +3.9 ps, hold +8.7 ps (FF) | `runs/slice-2026-12-22-signoff3.rst`, `runs/top-2026-12-22-signoff2.rst` | met at both levels |
+| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +7.2 ps, hold +6.4 ps (FF); top setup +30.6 ps, hold +8.4 ps (FF) | slice and top sign-off runs of 2026-12-23 | met at both levels |
 | Translations per kcycle | 4000 | 4000 | bench `workload` | met (RTL) |
 | Hit latency | at most 12 cycles | 11 | bench `workload` | met (RTL) |
 | Miss latency | at most 16 cycles | 11 | bench `workload` | met (RTL) |
 | Table writes with full throughput | one per 16 cycles per slice (250 per kcycle) | 250 | bench `workload` | met (RTL) |
 | All-miss stream on one bank | 14/16 at the highest write rate | 3716 per kcycle | bench `onebank` | listed, writes arrive slower |
 | All-miss stream with directory writes | 15/16 | 3752 per kcycle | bench `dirwrite` | met (RTL) |
-| SLVT share | at most 25% | slice 0.7%, top 5.6%, design 3.2% (routed) | `make check-slvt` | met |
+| SLVT share | at most 25% | slice 7.2%, top 6.8%, design 7.0% (routed) | `make check-slvt` | met |
 | Flops behind clock gates | at least 90% | slice 99.8%, top 99.0%, design 99.5% | `make check-gating` | met |
 | Scan shift through every chain | every bit | slice 2 chains, top 9 chains, 13 of 13 | `make check-scan` on the routed levels | met |
-| Idle power against full load | at most 15% | 10.6% (4.04 of 38.19 mW, routed, extracted) | `make check-idle-power` on the second top run | met |
-| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.77%, top 1.18% (VDD) | `runs/slice-2026-12-22-signoff3.rst`, `runs/top-2026-12-22-signoff2.rst` | met at each level; `check-ir-sum` not run on the top |
-| Slice outline | 1.4:1 tall, 54% start | 106.92 x 149.04 um, 1.394:1, 53.2% | slice flow | width set by the 20 um pair channel |
+| Idle power against full load | at most 15% | 11.2% (4.11 of 36.86 mW, routed, extracted) | `make check-idle-power` | met |
+| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.52%, top 1.18%, sum 1.70% | sign-off runs, `make check-ir-sum` | met |
+| Slice outline | 1.4:1 tall, 54% start, at most 16,000 um2 | 106.92 x 149.04 um, 15,935 um2 | slice sign-off goals | met |
 | Channels between slices | at most 12 um | 4 um | top floorplan | met |
-| Top outline | strip set by its congestion | 443.8 x 287.3 um, 1.54:1, 135 um strip | `runs/top-2026-12-22-route.rst` | routed, 0 router violations |
+| Top area | at most 100,000 um2 | 127,487 um2 (443.8 x 287.3 um, 135 um strip) | top sign-off goals, `runs/top-2026-12-23-outline.rst` | open: no strip below 135 um routed |
 | Outline | about 2.5:1 | 1.54:1 | plan derivation, DR-9 | open: not reachable with these slices |
-| Clock trees | insertion and skew recorded | clk registers 439 ps mean, 45 ps skew (SS); axi_clk 447 ps, 12 ps | `make tree-report-top` | recorded |
-| Flat timing across both levels | met | func SS setup +4.4 ps, FF hold +8.7 ps, both modes, SS FF TT | `make check-flat-timing` on the second top run | met |
-| One set of slice budgets in all four placements | met | misses by up to 147.5 ps (setup) and 67.8 ps (hold) | `make check-budgets` | open |
-| Sign-off at slice and top | SIGNOFF PASS | slice PASS; top FAIL at its first run, second run not ended (electrical fails) | `signoff run` | top open |
+| Clock trees | insertion and skew recorded | clk registers 453.6 ps mean, 42.1 ps spread (SS); slice pins 197.1 to 202.3 ps; axi_clk 482.0 ps | `make tree-report-top` | recorded |
+| Flat timing across both levels | met | setup +24.1 ps (SS), hold +1.1 ps (FF), both modes, SS FF TT | `make check-flat-timing` | met |
+| One set of slice budgets in all four placements | met | 46 of 48; u_slice3 `cmd_data[42]` 0.6 ps over at SS | `make check-budgets` | open |
+| Sign-off at slice and top | SIGNOFF PASS | slice PASS; top OPEN (area goal only) | `signoff run` | top open |
 
-Cell counts: at first synthesis the slice has 13,760 cells and the top 40,561 with the
-slices as black boxes; routed, the slice has 20,833 and the top 82,452, or 165,784 in the
+Cell counts: at first synthesis the slice has 13,735 cells and the top 40,627 with the
+slices as black boxes; routed, the slice has 22,076 and the top 76,540, or 164,844 in the
 whole design, against the requirements' estimate of about 104,000. The top's hold repair
-alone added about 14,000 cells, mostly at the media read data inputs. The top is more than
-twice the requirements' estimate, mostly in the crossbars' two-entry queues and the 512-bit
-copy data registers; the specification explains it.
+added about 17,700 cells, most at the media read data inputs, whose budgets count from the
+reference register's early clock while their hold counts from the capturing register's late
+one. The top is more than twice the requirements' estimate, mostly in the crossbars'
+two-entry queues and the 512-bit copy data registers; the specification explains it.
+
+### Open items
+
+- `atu_top:goals:die_area_um2`: 127,487 um2 against 100,000. The strip is limited by pin
+  access at its south centre and below slices 1 and 2 at about 110 um; the best attempt,
+  the shared copy read bus, left 804 tracks of overflow at 110 um.
+- `check-budgets`: slice 3's `cmd_data[42]` takes 520.6 ps outside the slice against its
+  group's 520 ps at SS.
+- `outline-ratio`: 1.54:1 against 2.5:1.
+- `onebank-rate`: the bench's one-bank write rate against the specification's write slots.
+- Weaknesses found and not fixed: some of the strip's wires enter the 4 um channels between
+  the slices, which the specification keeps free of signals; flat-timing hold at FF has
+  only 1.1 ps in hand; the SRAM and staging buffer figures rest on abstract, typical-only
+  views and are estimates.
 
 ## Building and testing
 
@@ -81,7 +97,9 @@ how each step uses them are described in [tools/README.rst](tools/README.rst).
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `signoff run signoff/atu_slice.toml` | the slice's whole sign-off (the top's after it) |
 
-`build/` is made by the flow; it is not part of the repository. The last run of `.ci/run`
-in a fresh clone, with an empty HOME, passed all eight steps on commit 330736d.
+`build/` is made by the flow; it is not part of the repository. `make handoff` collects
+both levels' views, the budget table, the flat timing and idle power summaries and the bus
+plan into `build/handoff/`. The last run of `.ci/run` in a fresh clone, with an empty HOME,
+passed all eight steps on commit 330736d.
 
 Run records are in [runs/](runs/README.rst).

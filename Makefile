@@ -226,15 +226,17 @@ include flow/handoff.mk
 
 # Whole sign-off
 # Both levels to GDS and views, the sign-off command on each, one at a time,
-# and the project's own checks, which read what sign-off extracted. The slice
-# is signed off first, since the top's power, drop and level checks read its
-# report.
+# the hand-off set and the project's own checks, which read what sign-off
+# extracted. The slice is signed off first, since the top's power, drop and
+# level checks read its report. The hand-off set is collected before the
+# checks' verdict, so that a missed target still leaves it.
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) views-slice handoff-slice
 	signoff run signoff/atu_slice.toml -j $(THREADS)
 	$(MAKE) final-top views-top tree-report-top handoff-top
 	signoff run signoff/atu_top.toml -j $(THREADS)
+	$(MAKE) handoff
 	$(MAKE) own-checks
 
 own-checks:

@@ -91,7 +91,7 @@ how each step uses them are described in [tools/README.rst](tools/README.rst).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks of both levels, the slice flow through placement with its checks and equivalence, early sign-off of both levels and the project's own checks |
-| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, the hand-off set and the project's own checks |
 | `make final-slice views-slice handoff-slice` | the slice to GDS and its hand-off views |
 | `make final-top views-top handoff-top tree-report-top` | the top to GDS, its hand-off views and its clock tree report |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`), outside CI |

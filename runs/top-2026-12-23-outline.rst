@@ -90,8 +90,9 @@ migration model, coverage (99.16% lines, 98.52% branches) and the mutants (28 of
 18 of 20) and was proved equal to its synthesized netlist, and it adds 2,666 cells, mostly
 the 1,536 selects in front of the stations. It lives on the branch ``copybus`` (commit
 fda8fa6), with the pin register placement following a port through up to two cells, and
-as ``top-2026-12-23-copybus.patch`` beside this record, written by ``git diff d1d7a43
-fda8fa6 -- rtl tb flow doc`` and applied with ``git apply`` to commit d1d7a43.
+as ``top-2026-12-23-copybus.patch`` beside this record (the RTL, testbench and placement
+script changes), written by ``git diff fda8fa6^ fda8fa6 -- rtl tb flow``, which
+``git apply`` takes on this commit.
 
 ==========================  ======  ===========  ==========  ===========  =============
 Run                         Strip   Overflow     Setup (ps)  Hold cells   Copy wires at

@@ -6,13 +6,15 @@ hardened slice ``atu_slice`` in a row along its north edge and a strip of shared
 along its south edge. The chip sees only the top's ports, listed in the interface's section
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
-Figures here name the layout they come from. Unless a figure says otherwise, that is the
-layout of the flow of commit 8a53c86 (slice database of 2026-12-22 22:03 UTC, top of
-22:14 UTC), with the extraction, flat timing, idle power and scan traces made from it after
-the top's second sign-off run. The top's outline is about to change, because the strip
-height is being lowered, so every figure that depends on the outline (size, pin positions,
-insertion delays, bus lengths) is written again by ``make handoff`` for the layout at hand.
-The copies in ``build/handoff`` are the ones to use, and the tables below belong to the
+Figures here name the layout they come from. Unless a figure says otherwise, the slice is
+the one laid out and signed off in the run slice-2026-12-23-signoff (commit e4b978d, routed
+database of 2026-12-23 01:33 UTC). The top is run 8 of the run top-2026-12-23-route (flow of
+commit bd3cca6, routed database of 02:42 UTC), which its whole sign-off run
+top-2026-12-23-signoff judged at commit ac13d09. The project's own checks (flat timing, slice
+budgets, idle power and scan) were run at commit 8e31403 on the extractions of those sign-off
+runs, the top's of 03:21 UTC. ``make handoff`` writes every figure that depends on the layout
+(size, pin positions, insertion delays, bus lengths, check results) again for the layout at
+hand. The copies in ``build/handoff`` are the ones to use, and the tables below belong to the
 layout named above.
 
 Hand-off views
@@ -71,8 +73,8 @@ from the block's west edge:
 ========================================  =====  =========  ==============================
 Pins                                      Edge   Layers     Position
 ========================================  =====  =========  ==============================
-``fab0_*``, ``fab1_*``, ``fab2_*``,       north  M5         5.2 to 19.8, 116.2 to 130.9,
-``fab3_*``                                                  227.1 to 241.6, 338.0 to 352.6
+``fab0_*``, ``fab1_*``, ``fab2_*``,       north  M5         5.4 to 20.7, 116.3 to 131.6,
+``fab3_*``                                                  227.2 to 242.5, 338.2 to 353.4
 ``med0_*``                                south  M5, M7     34.3 to 108.8
 ``med1_*``                                south  M5, M7     113.0 to 203.5
 ``s_axil_*``, ``clk``, ``axi_clk``,       south  M5, M7     203.5 to 240.0
@@ -81,25 +83,25 @@ Pins                                      Edge   Layers     Position
 ``med3_*``                                south  M5, M7     334.8 to 409.4
 ========================================  =====  =========  ==============================
 
-Each fabric port's pins lie directly above its slice, ports 0 to 3 west to east, at the
-M5 pitch of 0.096 um. Each media port's pins lie below its slice on M5 and M7 at two tracks'
-spacing. The fabric controllers should sit north of the block in port order and the media
-channel controllers south of it in channel order, so that the chip's wires to the pins stay
-short.
+Each fabric port's pins lie directly above its slice, ports 0 to 3 west to east, mostly
+0.096 um apart (two M5 tracks). Each media port's pins lie below its slice on M5 and M7 at
+two tracks' spacing. The fabric controllers should sit north of the block in port order and
+the media channel controllers south of it in channel order, so that the chip's wires to the
+pins stay short.
 
 Power
 -----
 
-The block's supply pins are ``VDD`` and ``VSS``. Their M9 straps are 1.6 um wide and run
-the full height of the block, 41 of each, every 10.8 um, with ``VSS`` from x = 2.2 um and
+The block's supply pins are ``VDD`` and ``VSS``. Their M9 straps are 1.6 um wide and run the
+full height of the block, 41 of each, every 10.8 um, with ``VSS`` from x = 2.2 um and
 ``VDD`` from x = 7.6 um. The M8 straps end at the west and east edges, where they are pins
-as well. The slices' supply pins are on M6 and are joined from above inside the block,
-so the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid
-above must meet every M9 strap. Static IR drop is at most 3% per rail inside the block,
-1.0% in a slice and 2.0% at the top, counted from the block's own M9 straps, and measured
-0.77% in the slice and 1.18% at the top (VDD) in their sign-off runs. The chip's own drop
-to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64 (32
-macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
+as well. The slices' supply pins are on M6 and are joined from above inside the block, so
+the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid above
+must meet every M9 strap. Static IR drop is at most 3% per rail inside the block, 1.0% in a
+slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.52% in the
+slice and 1.18% at the top in their sign-off runs, 1.70% for the two together. The chip's
+own drop to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64
+(32 macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
 estimates, since the SRAM views are abstract, and so are both drops.
 
 Clocks and resets
@@ -120,18 +122,25 @@ corner. In the layout named above it is:
 ===========  ============  ========  ======  ======  =========
 Clock        Corner        Mean, ps  Min     Max     Registers
 ===========  ============  ========  ======  ======  =========
-``clk``      slow (SS)     389.6     361.1   406.1   15,867
-``clk``      fast (FF)     223.4     213.8   243.1   15,867
-``clk``      typical (TT)  282.2     267.3   301.1   15,867
-``axi_clk``  slow (SS)     437.9     426.8   440.8   635
-``axi_clk``  fast (FF)     254.0     249.8   258.8   635
-``axi_clk``  typical (TT)  320.9     315.7   324.0   635
+``clk``      slow (SS)     418.0     389.4   431.6   15,867
+``clk``      fast (FF)     245.0     230.5   256.3   15,867
+``clk``      typical (TT)  306.1     288.1   318.3   15,867
+``axi_clk``  slow (SS)     475.0     464.4   478.0   635
+``axi_clk``  fast (FF)     270.5     265.6   274.1   635
+``axi_clk``  typical (TT)  345.1     338.8   347.7   635
 ===========  ============  ========  ======  ======  =========
 
-The slices' flops see ``clk`` at 380.5 to 432.6 ps at SS in the flat run, close to the top's
-own registers. ``axi_clk`` is built to the ``clk`` arrival at the crossing registers, not to
-the ``clk`` mean, so its mean is later. The chip drives both pins with aligned edges and
-leaves this offset to the block.
+Like the Liberty views, the ``.latency`` views are timed without the input drivers, so the
+chip's own clock driver comes on top of them. The flow's clock tree report, the flat run and
+the budget check time the clock pins through the BUFx4 that the block's constraints put on
+every input, and so give later figures. In the report of run 8 the top's own ``clk``
+registers are at 453.6 ps mean (425.0 to 467.1 ps) and the ``axi_clk`` registers at 482.0 ps
+at SS. The top clocks the four slices through an H-tree of its own from the ``clk`` port,
+and the report puts their clock pins at 197.1 to 202.3 ps at SS. In the flat run the slices'
+flops see ``clk`` at a mean of 430.5 to 432.7 ps at SS, 173 to 175 ps later than in the
+slice alone (257.4 ps). ``axi_clk`` is built to the ``clk`` arrival at the crossing
+registers, not to the ``clk`` mean, so its mean is later. The chip drives both pins with
+aligned edges and leaves this offset to the block.
 
 Both resets are synchronous and active low. ``rst_n`` must be synchronous to ``clk`` and
 ``axi_rst_n`` to ``axi_clk`` at the pins, so the chip's reset controller drives each one
@@ -149,8 +158,8 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's port registers, with 0 ps for hold
-on every port. Every port meets a register near its pin, so the chip's wire to the pin is
-the only other delay in each budget.
+on every port. Every port has a buffer set down at its pin and meets a register near it, so
+the chip's wire to the pin is the only other delay in each budget.
 
 =================================  ==============  ==========================================
 Ports                              Outside, max    Clock
@@ -168,9 +177,10 @@ The top's constraints drive every input with a BUFx4 and load every output with 
 ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 Flat timing of the top and its four slices, each level with its own extracted parasitics,
-meets in both modes at SS, FF and TT. The worst setup slack is +4.4 ps (func, SS, at
-``med3_rd_data[383]``) and the worst hold slack +8.7 ps (FF), with 293 of 170,178 drivers
-without parasitics (constants and unloaded nets).
+meets in both modes at SS, FF and TT. The worst setup slack is +24.1 ps (func, SS, from
+``med0_cmd_ready`` to the spare gate of media channel 0's egress station) and the worst hold
+slack +1.1 ps (FF, in both modes, at the output ``med2_wr_data[249]``), with 315 of 169,256
+drivers without parasitics (constants and unloaded nets).
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
@@ -181,6 +191,11 @@ outputs to the control block), with 30 ps of hold window on the north inputs and
 outputs. ``budgets.rst`` lists every slice port with these budgets, the mean clock arrival
 that they count from and the port's worst slack in each placement, and the budget check
 compares the slice alone with each placement of the flat top.
+
+On this layout the budget check passes 46 of its 48 items. It misses by 0.6 ps at
+``u_slice3`` ``cmd_data[42]`` (SS, setup), where slice 3's command data to the egress queue
+of media channel 0, the longest hop of the strip, takes 520.6 ps outside the slice against
+the 520 ps of its group. ``budgets.rst`` shows the flat slacks, which meet at every port.
 
 Scan
 ----
@@ -194,15 +209,15 @@ the routed layouts named above:
 =======  ======  ==========  ==============================
 Chain    Flops   Inversions  Through
 =======  ======  ==========  ==============================
-0        4,664   4,838       ``u_slice0`` chain 0
-1        4,664   4,702       ``u_slice0`` chain 1
-2        4,665   4,817       ``u_slice1`` chain 0
-3        4,664   4,726       ``u_slice1`` chain 1
-4        4,664   4,820       ``u_slice2`` chain 0
-5        4,665   4,701       ``u_slice2`` chain 1
-6        4,664   4,822       ``u_slice3`` chain 0
-7        4,665   4,749       ``u_slice3`` chain 1
-8        635     637         top only
+0        4,664   4,760       ``u_slice0`` chain 0
+1        4,664   4,800       ``u_slice0`` chain 1
+2        4,665   4,751       ``u_slice1`` chain 0
+3        4,664   4,776       ``u_slice1`` chain 1
+4        4,664   4,770       ``u_slice2`` chain 0
+5        4,665   4,787       ``u_slice2`` chain 1
+6        4,664   4,760       ``u_slice3`` chain 0
+7        4,665   4,793       ``u_slice3`` chain 1
+8        635     643         top only
 =======  ======  ==========  ==============================
 
 Each slice chain holds 2,681 flops. A chain with an odd number of inversions (chains 2, 5, 7 and
@@ -247,21 +262,23 @@ Bus plan
 --------
 
 The request and response buses of the fabric ports cross the slice row as feedthroughs over
-the slices, on M5 above the banks. Every other bus runs east-west in the south strip and
-climbs to its slice's south edge. Each row below is one hop, from a register or a pin to
-the next, and every hop takes one cycle. The fabric buses are split at the slice's north and
-south edges, and the slice's rows hold its own part of the hop into its station and of the
-hop out of it. Width counts the pins that a hop is traced from, with one ready per
-destination where the ready comes from a queue at each destination. Layers and lengths are measured on the routed databases by ``make handoff``
-(``scripts/bus_plan.tcl`` in the router's session), from the register or pin at one end of
-each bit through its repeaters to the next register, logic or pin, and the slice's rows on
-the slice's own database. Layers carrying at least 5% of a hop's wire are named. Stations
-and cycles are the specification's.
+the slices, on M5 above the banks between the slice's M5 supply straps, which are 2.7 um
+apart. Every other bus runs east-west in the south strip and climbs to its slice's south
+edge. Each row below is one hop, from a register or a pin to the next, and every hop takes
+one cycle. The fabric buses are split at the slice's north and south edges, and the slice's
+rows hold its own part of the hop into its station and of the hop out of it. Width counts
+the pins that a hop is traced from, with one ready per destination where the ready comes
+from a queue at each destination. Layers and lengths are measured on the routed databases by
+``make handoff`` (``scripts/bus_plan.tcl`` in the router's session), from the register or
+pin at one end of each bit through its repeaters to the next register, logic or pin, and the
+slice's rows on the slice's own database. Layers carrying at least 5% of a hop's wire are
+named. Stations and cycles are the specification's.
 
 The specification keeps the 4 um channels between the slices free of signals. Some strip
-wire still turns up into them, mostly in their lowest 15 um, and the route column gives its
-length in parentheses. Figures are from the layout named
-at the top of this note.
+wire still turns up into them. The hand-off's bus table does not give that wire for each
+hop, so the channel lengths are not recomputed here. The raw measurement of this layout finds
+about 700 um in the three channels, the most on the table answers (213 um) and the table
+port (153 um). Figures are from the layout named at the top of this note.
 
 .. list-table::
    :header-rows: 1
@@ -277,169 +294,169 @@ at the top of this note.
      - Route
    * - fabric request, pins to slice p
      - 106, 4 of them
-     - M3 45%, M5 28%, M2 16%, M4 11%
-     - 5
-     - 14
+     - M3 65%, M5 28%
+     - 3
+     - 4
      - F in slice p
      - 1
      - north edge, pins above slice p
    * - fabric request through slice p
      - 106 in + 109 out
-     - M5 81%, M3 16%
-     - 76
-     - 155
+     - M5 76%, M3 11%, M6 8%
+     - 85
+     - 245
      - F in slice p
      - 1
      - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
      - 109, 4 of them
-     - M4 44%, M2 23%, M6 13%, M5 10%, M3 8%
-     - 176
-     - 303
+     - M4 43%, M2 26%, M6 13%, M5 9%, M3 8%
+     - 193
+     - 315
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
      - 108, 4 of them
-     - M6 59%, M4 19%, M7 9%, M5 8%
-     - 96
-     - 252
+     - M6 57%, M4 20%, M7 10%, M5 9%
+     - 85
+     - 232
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
      - 39, 4 of them
-     - M4 42%, M2 23%, M5 11%, M6 10%, M3 10%
-     - 156
-     - 308
+     - M4 38%, M2 28%, M5 13%, M3 10%, M6 7%
+     - 160
+     - 337
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
      - 34, 4 of them
-     - M6 69%, M4 15%, M7 8%
-     - 131
-     - 309
+     - M6 60%, M4 22%, M7 9%, M5 5%
+     - 137
+     - 300
      - response station in slice p
      - 1
      - south strip, below slice p
    * - fabric response through slice p
      - 34 in + 34 out
-     - M5 70%, M3 24%
-     - 78
-     - 179
+     - M5 57%, M3 35%
+     - 81
+     - 192
      - response station in slice p
      - 1
      - feedthrough over slice p
    * - fabric response, slice p to pins
      - 34, 4 of them
-     - M5 77%, M3 16%
+     - M5 74%, M3 21%
      - 3
-     - 6
+     - 4
      - response station in slice p
      - 1
      - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
      - 109, 4 of them
-     - M4 29%, M5 23%, M6 20%, M7 10%, M3 9%, M2 9%
-     - 225
-     - 394
+     - M4 31%, M5 22%, M6 16%, M2 12%, M7 10%, M3 9%
+     - 234
+     - 400
      - EQ queues at media port c
      - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
      - 35
-     - M4 36%, M6 21%, M3 16%, M5 16%, M2 9%
-     - 73
-     - 175
+     - M4 53%, M3 17%, M2 11%, M6 10%, M5 7%
+     - 76
+     - 153
      - EQ queues at media port c
      - 1
      - south strip
    * - media commands, E to the pins of port c
      - 98, 4 of them
-     - M3 36%, M4 19%, M2 17%, M5 17%, M7 8%
-     - 17
-     - 265
+     - M3 42%, M4 18%, M2 17%, M5 16%
+     - 14
+     - 306
      - E at the pins
      - 1
      - south edge, below slice c
    * - copy read data, pins of port c to its pin register
      - 514, 4 of them
-     - M3 34%, M5 24%, M2 20%, M7 13%, M4 7%
-     - 12
-     - 167
+     - M3 50%, M5 23%, M2 19%, M4 5%
+     - 10
+     - 132
      - pin register
      - 1
      - south edge, below slice c
    * - copy read data, pin register to the staging station
      - 512, 4 of them
-     - M4 28%, M6 21%, M2 17%, M3 14%, M5 14%, M7 7%
-     - 105
-     - 364
+     - M4 29%, M2 19%, M3 17%, M6 16%, M5 14%
+     - 107
+     - 405
      - one station, then the staging macros
      - 1
      - south strip, to both ends
    * - copy write data, staging read station to the pin registers
      - 512
-     - M6 30%, M4 28%, M2 14%, M5 12%, M7 9%, M3 9%
-     - 398
-     - 589
+     - M6 28%, M4 28%, M5 14%, M2 13%, M3 10%, M7 7%
+     - 420
+     - 595
      - pin register of every port
      - 1
      - south strip, from both ends
    * - copy write data, pin register to the pins of port c
      - 514, 4 of them
-     - M3 38%, M4 20%, M5 19%, M2 14%, M7 5%
-     - 13
-     - 250
+     - M3 45%, M4 17%, M2 16%, M5 16%
+     - 12
+     - 328
      - pin register at the pins
      - 1
      - south edge, below slice c
    * - broadcast, engine station to the stations below every slice
      - 94
-     - M4 34%, M2 29%, M6 13%, M5 11%, M3 11%
-     - 364
-     - 450
+     - M2 31%, M4 31%, M6 14%, M3 12%, M5 10%
+     - 349
+     - 408
      - one beside the engine, one below each slice
      - 1 (3 to S0 of every slice)
      - south strip
    * - broadcast, station to slice s
      - 94, 4 of them
-     - M4 37%, M2 27%, M3 20%, M5 9%, M6 6%
-     - 24
-     - 208
+     - M2 36%, M4 31%, M3 19%, M5 6%, M6 5%
+     - 28
+     - 197
      - input register of slice s
      - 1 (3 to S0 of every slice)
      - south strip, below slice s
    * - fence status, slice s to the engine
      - 1, 4 of them
-     - M4 59%, M5 33%
-     - 60
-     - 167
+     - M4 51%, M5 26%, M2 15%
+     - 93
+     - 159
      - one below slice s, one beside the engine
      - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
      - 88, 4 of them (97 wires)
-     - M4 32%, M2 25%, M6 22%, M5 9%, M3 7%
-     - 383
-     - 482
+     - M4 28%, M2 27%, M6 26%, M5 7%, M3 7%
+     - 371
+     - 475
      - output register of the control block
      - 1
      - south strip
    * - table answers and error events, slices to the control block
      - 37, 4 of them
-     - M4 38%, M6 22%, M2 20%, M5 7%, M3 6%, M7 5%
-     - 133
-     - 310
+     - M4 40%, M2 22%, M6 18%, M5 8%, M3 7%
+     - 112
+     - 424
      - output registers of each slice
      - 1
      - south strip
    * - AXI4-Lite, pins to the slave
      - 124
-     - M5 43%, M7 35%, M3 15%
-     - 72
-     - 168
+     - M5 42%, M7 32%, M3 20%
+     - 67
+     - 94
      - AXI slave registers
      - 1 of axi_clk
      - south edge, centre
@@ -447,13 +464,18 @@ at the top of this note.
 What was not run, and estimates
 -------------------------------
 
-* The top is not signed off. Its second sign-off run was stopped before the deck, the port
-  audit and mutants had ended, and it failed 76 pins over the slew limit. Every figure of the
-  top here comes from that layout, before any ECO.
+* The top is not signed off. Its whole sign-off run passes every check but the
+  specification's area goal, which is open at 127,487 um2 against at most 100,000 um2. The
+  slice is signed off.
+* The budget check misses by 0.6 ps at ``u_slice3`` ``cmd_data[42]`` (see "Port budgets").
+  The fix, 10 ps more for that port group with both levels laid out again, has not been
+  made.
+* The sign-off deck runs on a sample of windows, 261 of the top's 1,305 and 36 of the
+  slice's 165.
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
   view with a 10% derate, and every power and IR-drop figure that includes them is an
   estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
-  drops. The standard-cell share of idle power (10.6%, 4.038 of 38.185 mW at TT) does not
+  drops. The standard-cell share of idle power (11.2%, 4.111 of 36.855 mW at TT) does not
   include them.
 * The kit has one set of extraction rules, so the SPEF is the same at every corner.
 * The chip's own supply drop to the block's M9 straps, chip wires over the block and the

@@ -79,7 +79,8 @@ two-entry queues and the 512-bit copy data registers; the specification explains
 - Weaknesses found and not fixed: some of the strip's wires enter the 4 um channels between
   the slices, which the specification keeps free of signals; flat-timing hold at FF has
   only 1.1 ps in hand; the SRAM and staging buffer figures rest on abstract, typical-only
-  views and are estimates.
+  views and are estimates; the bus plan's writer counts wire in the channels between slices
+  twice in its layer totals and never in its channel column (under 1% of any share).
 
 ## Building and testing
 

@@ -102,7 +102,10 @@ for key, level, title, stations, cycles, route in PLAN:
     figures = bus["figures"]
     if int(figures["bits"]) == 0:
         fail(f"{key} has no routed bit")
-    layers = {name: value for name, value in bus["layers"].items() if name != "channel"}
+    # bus_plan.tcl gives each layer's length, and apart from it the part of
+    # that layer's wire inside a channel between slices as channel_<layer>.
+    layers = {name: value for name, value in bus["layers"].items() if not name.startswith("channel_")}
+    in_channels = sum(value for name, value in bus["layers"].items() if name.startswith("channel_"))
     total = sum(layers.values())
     if total <= 0.0:
         fail(f"{key} has no routed wire")
@@ -133,7 +136,7 @@ for key, level, title, stations, cycles, route in PLAN:
         "wire_um": float(figures["total_um"]),
         "mean_bit_um": float(figures["mean_um"]),
         "longest_bit_um": float(figures["max_um"]),
-        "channel_um": bus["layers"].get("channel", 0.0),
+        "channel_um": in_channels,
         "stations": stations,
         "cycles": cycles,
         "route": route,

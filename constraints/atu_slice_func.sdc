@@ -3,7 +3,9 @@
 # The top clocks all four slice pins through one H-tree, so each slice's
 # registers sit at the same offset from the strip's. The budgets below are
 # what the routed top takes outside the slice on each group of ports, at the
-# slow corner, with 20 to 30 ps in hand (runs/top-2026-12-23-budgets.rst):
+# slow corner, with 20 to 30 ps in hand (runs/top-2026-12-23-budgets.rst).
+# The pipe outputs had 520 ps until the routed top took 520.6 ps on slice 3's
+# command data to media channel 0's egress queue; they now have 540.
 #
 #   group                                    outside, ps   was
 #   north inputs (fabric request, ready)         520       380
@@ -11,7 +13,7 @@
 #   south feedthrough inputs                     500       400
 #   south feedthrough outputs                    540       400
 #   requests, commands, faults in                480       400
-#   requests, commands, faults out               520       400
+#   requests, commands, faults out               540       400
 #   table port and broadcast in                  480       400
 #   table port and status out                    610       400
 #   reset and scan                               400       400
@@ -70,7 +72,7 @@ set pipe_inputs [get_ports {req_valid req_data* cmd_ready* cmd_done* flt_ready*}
 set pipe_outputs [get_ports {req_ready cmd_valid cmd_data* flt_valid flt_data*}]
 set_input_delay {*}$outside -max 480 $pipe_inputs
 set_input_delay {*}$outside -min 0 $pipe_inputs
-set_output_delay {*}$outside -max 520 $pipe_outputs
+set_output_delay {*}$outside -max 540 $pipe_outputs
 set_output_delay {*}$outside -min -30 $pipe_outputs
 
 # Table port, broadcast and status

@@ -55,7 +55,7 @@ set pipe_inputs [get_ports {req_valid req_data* cmd_ready* cmd_done* flt_ready*}
 set pipe_outputs [get_ports {req_ready cmd_valid cmd_data* flt_valid flt_data*}]
 set_input_delay {*}$outside -max 480 $pipe_inputs
 set_input_delay {*}$outside -min 0 $pipe_inputs
-set_output_delay {*}$outside -max 520 $pipe_outputs
+set_output_delay {*}$outside -max 540 $pipe_outputs
 set_output_delay {*}$outside -min -30 $pipe_outputs
 
 # Table port, broadcast and status

@@ -714,7 +714,7 @@ Ports                                                  Edge   Outside  Inside, a
 ``ft_rsp_in_ready``
 ``req_*``, ``cmd_ready``, ``cmd_done*``, ``flt_ready``  south  480 ps   384 ps
 inputs
-``req_ready``, ``cmd_valid``, ``cmd_data``,            south  520 ps   344 ps
+``req_ready``, ``cmd_valid``, ``cmd_data``,            south  540 ps   324 ps
 ``flt_valid``, ``flt_data``
 ``tbl_*`` and ``bc_data`` inputs                       south  480 ps   384 ps
 ``tbl_*``, ``mig_clear``, ``ecc_*`` outputs            south  610 ps   254 ps
@@ -723,7 +723,10 @@ inputs
 
 The minimum is 0 ps, except where the top's early paths arrive before the slice's registers
 are clocked: the north inputs may change up to 30 ps before the clock, and the south outputs
-must hold for 30 ps after it. Inputs are driven by a BUFx4, the strip's repeater, and outputs
+must hold for 30 ps after it. The pipe outputs first had 520 ps outside; the routed top
+took 520.6 ps on slice 3's command data to media channel 0's egress queue, the strip's
+longest hop, so they now have 540 ps, which the slice alone had in hand (117 ps of setup
+slack on these ports in its sign-off run of 2026-12-23). Inputs are driven by a BUFx4, the strip's repeater, and outputs
 see 4 fF, about 15 um of wire and the repeater's input. The slice's constraints hold these
 values. The budget check times the slice alone and in each placement of the flat top, and
 flat timing across both levels checks that the top's paths fit them.

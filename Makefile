@@ -231,11 +231,13 @@ include flow/handoff.mk
 # level checks read its report. The hand-off set is collected before the
 # checks' verdict, so that a missed target still leaves it.
 .PHONY: signoff own-checks
+# Each run's figures go to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) views-slice handoff-slice
-	signoff run signoff/atu_slice.toml -j $(THREADS)
+	signoff run signoff/atu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) final-top views-top tree-report-top handoff-top
-	signoff run signoff/atu_top.toml -j $(THREADS)
+	signoff run signoff/atu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 	$(MAKE) own-checks
 

@@ -22,6 +22,7 @@ top-2026-12-23-budgets      both        budget check     below       below      
 top-2026-12-23-outline      atu_top     global route     -161 to +7  below      -22 to +7    804 best    not run                  99,929 to 116,344 die
 slice-2026-12-23-signoff    atu_slice   sign-off, PASS   +7.2        0          +6.4         0           0                        3,637 + 5,969
 top-2026-12-23-route        atu_top     GDS, views       +38.5       0          +8.9         0 (drt)     0 (router)               127,487 die
+top-2026-12-23-signoff      atu_top     sign-off, OPEN   +30.6       0          +8.4         0 (drt)     0 (261 windows)          127,487 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -40,3 +41,4 @@ Records
 * `top-2026-12-23-outline <top-2026-12-23-outline.rst>`_
 * `slice-2026-12-23-signoff <slice-2026-12-23-signoff.rst>`_
 * `top-2026-12-23-route <top-2026-12-23-route.rst>`_
+* `top-2026-12-23-signoff <top-2026-12-23-signoff.rst>`_

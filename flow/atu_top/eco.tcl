@@ -39,6 +39,13 @@ proc summary {label} {
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 unset_case_analysis [get_ports scan_en]
 
+# The same holds for the slices' tied cmd_data[4:0], which the constraints
+# state constant at the slice pins. Their nets run up to 300 um to the egress
+# stations, and the release run's sign-off found eight of their pins at up to
+# 329.6 ps.
+unset_case_analysis [get_pins {u_slice*/cmd_data[0] u_slice*/cmd_data[1] u_slice*/cmd_data[2]
+  u_slice*/cmd_data[3] u_slice*/cmd_data[4]}]
+
 # Before
 extract $out/before.spef
 set log [open $out/eco.txt w]

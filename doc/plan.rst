@@ -712,8 +712,8 @@ Ports                                                  Edge   Outside  Inside, a
 ``ft_req_out_ready``, ``ft_rsp_in_*``                  south  500 ps   364 ps
 ``ft_req_out_valid``, ``ft_req_out_hdr``,              south  540 ps   324 ps
 ``ft_rsp_in_ready``
-``req_*``, ``cmd_ready``, ``cmd_done*``, ``flt_ready``  south  480 ps   384 ps
-inputs
+``req_*``, ``cmd_ready``, ``cmd_done*``,               south  480 ps   384 ps
+``flt_ready`` inputs
 ``req_ready``, ``cmd_valid``, ``cmd_data``,            south  540 ps   324 ps
 ``flt_valid``, ``flt_data``
 ``tbl_*`` and ``bc_data`` inputs                       south  480 ps   384 ps

@@ -6,15 +6,15 @@ entries, ``tbl_accept``), with the flow of commit 71a1c51: two-corner repair, th
 tree on M5 with the SRAM clock pins fed from their own buffers, the constraints read again
 after the tree.
 
-==========  ===========  ========  ==========  =======  ==============================
-Stage       Worst setup  TNS       Worst hold  Cells    Area with macros (um2)
-==========  ===========  ========  ==========  =======  ==============================
-place       +10.1 ps     0         -0.7 ps     15,475   9,080
-cts         +8.9 ps      0         +11.7 ps    19,818   9,481
-grt         +19.2 ps     0         +14.9 ps    21,550   9,635
-final       +32.2 ps     0         +11.9 ps    21,550   9,635
-sign-off    +37.6 ps SS  0         +11.6 ps FF 21,550   3,597 cells + 5,969 macros
-==========  ===========  ========  ==========  =======  ==============================
+==========  ===========  ========  ===========  =======  ==============================
+Stage       Worst setup  TNS       Worst hold   Cells    Area with macros (um2)
+==========  ===========  ========  ===========  =======  ==============================
+place       +10.1 ps     0         -0.7 ps      15,475   9,080
+cts         +8.9 ps      0         +11.7 ps     19,818   9,481
+grt         +19.2 ps     0         +14.9 ps     21,550   9,635
+final       +32.2 ps     0         +11.9 ps     21,550   9,635
+sign-off    +37.6 ps SS  0         +11.6 ps FF  21,550   3,597 cells + 5,969 macros
+==========  ===========  ========  ===========  =======  ==============================
 
 Global routing had no overflow (22% usage). The router and the sign-off DRC left no marker
 that a stock block does not also have, and LVS passed. Start utilisation is 53.2% in an

@@ -25,8 +25,10 @@
 #
 # The minimum is 0 ps, except where the top's early paths arrive before the
 # slice's registers are clocked: the north inputs may change up to 30 ps
-# before the clock, and the outputs to the strip's stations must hold for 30 ps
-# after it. Inputs are driven by a BUFx4 (the top's repeater) and outputs see
+# before the clock, and the outputs to the strip's stations must hold for 45 ps
+# after it. The release run's top took 35.6 ps of hold on slice 2's flt_data[29]
+# at SS, more than the 30 ps first given, while the slice alone holds its
+# outputs 32 ps beyond that window at FF. Inputs are driven by a BUFx4 (the top's repeater) and outputs see
 # 4 fF (about 15 um of wire and the repeater's input).
 
 # Clock
@@ -65,7 +67,7 @@ set ft_outputs [get_ports {ft_req_out_valid ft_req_out_hdr* ft_rsp_in_ready}]
 set_input_delay {*}$outside -max 500 $ft_inputs
 set_input_delay {*}$outside -min 0 $ft_inputs
 set_output_delay {*}$outside -max 540 $ft_outputs
-set_output_delay {*}$outside -min -30 $ft_outputs
+set_output_delay {*}$outside -min -45 $ft_outputs
 
 # Requests, commands and faults
 set pipe_inputs [get_ports {req_valid req_data* cmd_ready* cmd_done* flt_ready*}]
@@ -73,7 +75,7 @@ set pipe_outputs [get_ports {req_ready cmd_valid cmd_data* flt_valid flt_data*}]
 set_input_delay {*}$outside -max 480 $pipe_inputs
 set_input_delay {*}$outside -min 0 $pipe_inputs
 set_output_delay {*}$outside -max 540 $pipe_outputs
-set_output_delay {*}$outside -min -30 $pipe_outputs
+set_output_delay {*}$outside -min -45 $pipe_outputs
 
 # Table port, broadcast and status
 set control_inputs [get_ports {tbl_valid tbl_op* tbl_index* tbl_data* tbl_inject* bc_data*}]
@@ -81,7 +83,7 @@ set control_outputs [get_ports {tbl_done tbl_error tbl_rdata* tbl_accept mig_cle
 set_input_delay {*}$outside -max 480 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 610 $control_outputs
-set_output_delay {*}$outside -min -30 $control_outputs
+set_output_delay {*}$outside -min -45 $control_outputs
 
 # Reset and scan
 set test_inputs [get_ports {rst_n scan_en scan_in*}]
@@ -89,4 +91,4 @@ set test_outputs [get_ports {scan_out*}]
 set_input_delay {*}$outside -max 400 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 400 $test_outputs
-set_output_delay {*}$outside -min -30 $test_outputs
+set_output_delay {*}$outside -min -45 $test_outputs

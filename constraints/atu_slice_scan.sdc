@@ -32,7 +32,7 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside -min -30 [get_ports scan_out*]
+set_output_delay {*}$outside -min -45 [get_ports scan_out*]
 
 # Feedthrough, north edge
 set north_inputs [get_ports {ft_req_in_valid ft_req_in_hdr* ft_rsp_out_ready}]
@@ -48,7 +48,7 @@ set ft_outputs [get_ports {ft_req_out_valid ft_req_out_hdr* ft_rsp_in_ready}]
 set_input_delay {*}$outside -max 500 $ft_inputs
 set_input_delay {*}$outside -min 0 $ft_inputs
 set_output_delay {*}$outside -max 540 $ft_outputs
-set_output_delay {*}$outside -min -30 $ft_outputs
+set_output_delay {*}$outside -min -45 $ft_outputs
 
 # Requests, commands and faults
 set pipe_inputs [get_ports {req_valid req_data* cmd_ready* cmd_done* flt_ready*}]
@@ -56,7 +56,7 @@ set pipe_outputs [get_ports {req_ready cmd_valid cmd_data* flt_valid flt_data*}]
 set_input_delay {*}$outside -max 480 $pipe_inputs
 set_input_delay {*}$outside -min 0 $pipe_inputs
 set_output_delay {*}$outside -max 540 $pipe_outputs
-set_output_delay {*}$outside -min -30 $pipe_outputs
+set_output_delay {*}$outside -min -45 $pipe_outputs
 
 # Table port, broadcast and status
 set control_inputs [get_ports {tbl_valid tbl_op* tbl_index* tbl_data* tbl_inject* bc_data*}]
@@ -64,7 +64,7 @@ set control_outputs [get_ports {tbl_done tbl_error tbl_rdata* tbl_accept mig_cle
 set_input_delay {*}$outside -max 480 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 610 $control_outputs
-set_output_delay {*}$outside -min -30 $control_outputs
+set_output_delay {*}$outside -min -45 $control_outputs
 
 # Reset
 set_input_delay {*}$outside -max 400 [get_ports rst_n]

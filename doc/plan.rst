@@ -723,12 +723,15 @@ Ports                                                  Edge   Outside  Inside, a
 
 The minimum is 0 ps, except where the top's early paths arrive before the slice's registers
 are clocked: the north inputs may change up to 30 ps before the clock, and the south outputs
-must hold for 30 ps after it. The pipe outputs first had 520 ps outside; the routed top
-took 520.6 ps on slice 3's command data to media channel 0's egress queue, the strip's
-longest hop, so they now have 540 ps, which the slice alone had in hand (117 ps of setup
-slack on these ports in its sign-off run of 2026-12-23). Inputs are driven by a BUFx4, the strip's repeater, and outputs
-see 4 fF, about 15 um of wire and the repeater's input. The slice's constraints hold these
-values. The budget check times the slice alone and in each placement of the flat top, and
+must hold for 45 ps after it. Two values were raised after the release run's first
+layouts. The pipe outputs first had 520 ps outside, and the routed top took 520.6 ps on
+slice 3's command data to media channel 0's egress queue, the strip's longest hop, so they
+now have 540 ps, which the slice alone had in hand (117 ps of setup slack on these ports).
+The south outputs first had to hold for 30 ps, and the routed top needed 33.9 and 35.6 ps
+on slice 1's feedthrough header and slice 2's fault data at SS, so they now hold for 45 ps,
+which the slice alone meets with 29.6 ps to spare at FF in the release run. Inputs are
+driven by a BUFx4, the strip's repeater, and outputs see 4 fF, about 15 um of wire and the
+repeater's input. The slice's constraints hold these values. The budget check times the slice alone and in each placement of the flat top, and
 flat timing across both levels checks that the top's paths fit them.
 
 Power and clock gating

@@ -85,6 +85,11 @@ export SKIP_REPORT_METRICS = 1
 # EARLY_CLOCK_ADVANCE. The copy channels' read gates were tried there and are
 # not: the routed top then took as many hold cells, and the gates' enables
 # from med*_rd_valid missed setup by 20.6 ps (runs/top-2026-12-23-outline.rst).
+# They go the other way instead: LATE_CLOCK_GATES get LATE_CLOCK_BUFFERS
+# delay buffers ahead of their clock pin (about 34 ps at SS), since the third
+# release run missed their enables by 13.4 ps (runs/release-2026-12-23.rst).
+# On that run's placement the tree's repair then met setup where it had left
+# -10 ps, for about the same number of hold cells.
 # Hold repair may use the kit's delay cells, which take a third of the cells
 # that buffers do for the same delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -101,6 +106,8 @@ export SRAM_CLOCK_SCENES = slow fast
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export EARLY_CLOCK_GATES ?=
 export EARLY_CLOCK_ADVANCE ?= 35
+export LATE_CLOCK_GATES ?= u_copy_engine.g_channel*.u_channel.u_read_gate.u_icg
+export LATE_CLOCK_BUFFERS ?= 2
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10
 

@@ -263,6 +263,43 @@ foreach gate $early_gates {
     [$gate getName] $lifts [mean_arrival clk $gated] $mean]
 }
 
+# Copy channel gates behind the tree
+# A read gate opens on med<c>_rd_valid, whose budget counts from the
+# registers' mean, while the tree clocks the gate about 190 ps ahead of it and
+# the ICG needs 60 to 70 ps of setup at SS. The release run's third top missed
+# that check by 13.4 ps. Gates named in LATE_CLOCK_GATES get
+# LATE_CLOCK_BUFFERS buffers between the tree and their clock pin, which their
+# registers follow, and hold repair below pads the read data inputs for it.
+set late_master [[ord::get_db] findMaster $::env(AXI_DELAY_BUFFER)]
+set late_count 0
+foreach pattern $::env(LATE_CLOCK_GATES) {
+  foreach gate [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$gate getName]]]} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set gated [gated_registers $gate]
+    set before [mean_arrival clk $gated]
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $::env(LATE_CLOCK_BUFFERS)} {incr i} {
+      set name late_clock_$late_count
+      set buffer [odb::dbInst_create $block $late_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr late_count
+    }
+    estimate_parasitics -placement
+    puts [format "Clock tree: %s %d buffers later, registers %.1f ps, were %.1f ps" \
+      [$gate getName] $::env(LATE_CLOCK_BUFFERS) [mean_arrival clk $gated] $before]
+  }
+}
+
 # Hold repair
 # The kit's delay cells give a hold delay in one or two cells where buffers
 # take four. They are freed only where HOLD_DELAY_CELLS names them.

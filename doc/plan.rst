@@ -126,6 +126,11 @@ A fault takes the same path up to Q. It then goes through the response queue R[p
 slice p and the response feedthrough station of slice p, and reaches ``fab<p>_rsp`` at edge
 11 as well.
 
+The arbiters behind the queues X[s][p] and R[p][s] are round robin over their four sources,
+the ports for X and the slices for R. The search starts one past the source of the last
+transfer, and the pointer moves only on a transfer, never while the output stalls. After a
+reset the search starts at source 0.
+
 Every long valid/ready hop (F, X, S0, Q, EQ, E and the response stations) is a two-entry
 station with a registered ready (DR-3, DR-12). The station's spare entry takes the transfer
 that arrives in the cycle the output stalls, and nothing is lost. The slice never stalls
@@ -855,9 +860,12 @@ faults            every fault code and their order, write permission on hits and
                   retry, media block reuse after a write with a stalled queue, the register
                   map's decode, and every bit of ``WINDOW`` inverted in every slice (DR-4,
                   SR-1, SR-3, SR-6)
-backpressure      random ready on every media and fabric response port and random read data
-                  during a copy, then each port alone sending to the other three slices while
-                  its own slice is idle (DR-12, DR-14)
+backpressure      the first grants of the R arbiters after reset, with slices 0 and 3
+                  answering ports 1 to 3 in the same cycle, and two slices answering each
+                  port while it stalls, both in round-robin order, then random ready on every
+                  media and fabric response port and random read data during a copy, and each
+                  port alone sending to the other three slices while its own slice is idle
+                  (DR-12, DR-14)
 onebank           every lookup misses on one bank (banks 0, 5, 2 and 7 in slices 0 to 3)
                   while entries of that bank are written (DR-7, SP-1)
 dirwrite          every lookup misses while directory words are written, and every slice

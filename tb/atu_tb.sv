@@ -416,6 +416,10 @@ module atu_tb;
     return header(p, write, s, 1, b, line);
   endfunction
 
+  // Tags of the faults taken at each port, in order, while a test follows them
+  bit record_faults = 1'b0;
+  logic [15:0] fault_tags [4][$];
+
   // Fabric drivers and response monitors
   always @(posedge clk) begin
     logic [103:0] hdr;
@@ -431,6 +435,9 @@ module atu_tb;
             error($sformatf("port %0d: fault %h has unknown bits", p, fab_rsp_data[p]));
           end else begin
             scoreboard.on_fault(p, fab_rsp_data[p], now_cycle);
+            if (record_faults) begin
+              fault_tags[p].push_back(fab_rsp_data[p][31:16]);
+            end
           end
         end
         if (count_ready && !fab_req_ready[p]) begin
@@ -1813,12 +1820,85 @@ module atu_tb;
     read_written_lines(1, 1, 3);
   endtask
 
+  // An out-of-window request of port p to slice s, which faults whatever the tables hold
+  function automatic logic [15:0] send_window_fault(int p, int s, int line);
+    logic [15:0] tag;
+    tag = 16'(next_tag[p]);
+    send(p, header_from(p, 1'b0, source_of(p), fabric_address(window_value ^ 12'h001, 1, s, 0, line, 0)));
+    return tag;
+  endfunction
+
+  function automatic void check_fault_order(string what, int p, logic [15:0] expected [$]);
+    if (fault_tags[p].size() != expected.size()) begin
+      error($sformatf("backpressure: port %0d took %0d faults of %0d in %s", p, fault_tags[p].size(), expected.size(), what));
+      return;
+    end
+    foreach (expected[i]) begin
+      if (fault_tags[p][i] != expected[i]) begin
+        error($sformatf("backpressure: fault %0d of %s at port %0d has tag %h, round robin gives %h", i, what, p,
+                        fault_tags[p][i], expected[i]));
+        return;
+      end
+    end
+  endfunction
+
+  // First grants of the response arbiters after the power-on reset. All four ports send
+  // to slice 0 in the same cycle, and X[0] passes port p's request p cycles after port 0's.
+  // Port p sends to slice 3 in that cycle, filling the gap with reads to slices 1 and 2,
+  // so slices 0 and 3 answer port p in the same cycle and R[p] grants slice 0 first.
+  task automatic first_grant_check();
+    logic [15:0] expected [4][$];
+    for (int p = 0; p < 4; p++) begin
+      fault_tags[p].delete();
+    end
+    record_faults = 1'b1;
+    send_block(0, 1'b0, 0, 1, 0, 0);
+    for (int p = 1; p < 4; p++) begin
+      expected[p].push_back(send_window_fault(p, 0, 0));
+      for (int i = 1; i < p; i++) begin
+        send_block(p, 1'b0, p - i, 1, i, 0);
+      end
+      expected[p].push_back(send_window_fault(p, 3, 0));
+    end
+    wait_quiet(1000);
+    record_faults = 1'b0;
+    for (int p = 1; p < 4; p++) begin
+      check_fault_order("the first grant after reset", p, expected[p]);
+    end
+  endtask
+
+  // Slices p+1 and p+3 answer port p alternately while its response ready is low, and the
+  // port then takes one fault at a time with one to three cycles of stall in between. The
+  // pointer of R[p] moves only on a transfer, so with both slices waiting the grant
+  // alternates and the faults come back in request order.
+  task automatic stalled_port_order(int p);
+    logic [15:0] expected [$];
+    fault_tags[p].delete();
+    record_faults = 1'b1;
+    rsp_ready_mode[p] = READY_NEVER;
+    for (int i = 0; i < 12; i++) begin
+      expected.push_back(send_window_fault(p, (p + 1 + 2 * (i % 2)) % 4, i));
+    end
+    wait_cycles(40);
+    for (int i = 0; i < 200 && fault_tags[p].size() < expected.size(); i++) begin
+      rsp_ready_mode[p] = READY_ALWAYS;
+      wait_cycles(1);
+      rsp_ready_mode[p] = READY_NEVER;
+      wait_cycles(1 + i % 3);
+    end
+    rsp_ready_mode[p] = READY_ALWAYS;
+    wait_quiet(1000);
+    record_faults = 1'b0;
+    check_fault_order("two slices to a stalled port", p, expected);
+  endtask
+
   // Run: random back-pressure, and one port sending to the three other slices
   task automatic run_backpressure();
     int count_before;
     longint start;
     int rate;
-    $display("backpressure: random ready on every media and fabric response port and random read data during a copy;");
+    $display("backpressure: the order of faults from two slices to one port after reset and behind a stalled port,");
+    $display("backpressure: random ready on every media and fabric response port and random read data during a copy,");
     $display("backpressure: then each port alone sends to the three other slices while its own slice is idle");
     plan_standard();
     for (int s = 0; s < 4; s++) begin
@@ -1827,6 +1907,13 @@ module atu_tb;
       plan_words(s, 168, 171);
     end
     initialise();
+
+    // Response arbiters, before any other fabric traffic
+    first_grant_check();
+    for (int p = 0; p < 4; p++) begin
+      stalled_port_order(p);
+    end
+
     target_slice = 3;
     target_segment = 1;
     target_block = 5;

@@ -23,6 +23,8 @@ top-2026-12-23-outline      atu_top     global route     -161 to +7  below      
 slice-2026-12-23-signoff    atu_slice   sign-off, PASS   +7.2        0          +6.4         0           0                        3,637 + 5,969
 top-2026-12-23-route        atu_top     GDS, views       +38.5       0          +8.9         0 (drt)     0 (router)               127,487 die
 top-2026-12-23-signoff      atu_top     sign-off, OPEN   +30.6       0          +8.4         0 (drt)     0 (261 windows)          127,487 die
+release-2026-12-23 run 1    both        sign-off, FAIL   +19.2       0          +6.7         0 (drt)     not ended                127,487 die
+release-2026-12-23 run 2    both        sign-off, OPEN   +19.2       0          +6.7         0 (drt)     0 (261 windows)          127,487 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -42,3 +44,4 @@ Records
 * `slice-2026-12-23-signoff <slice-2026-12-23-signoff.rst>`_
 * `top-2026-12-23-route <top-2026-12-23-route.rst>`_
 * `top-2026-12-23-signoff <top-2026-12-23-signoff.rst>`_
+* `release-2026-12-23 <release-2026-12-23.rst>`_

@@ -1,0 +1,92 @@
+release-2026-12-23: make signoff from a clean checkout
+======================================================
+
+Release 1.0 is judged by ``make signoff THREADS=12`` in a fresh clone of the repository with
+an empty ``build/``, so that both levels are synthesised, laid out, signed off and handed
+off from committed files alone. Each run below is such a clone. The sign-off lock check is
+not applicable inside a clone, since the specification's lock folder sits beside the
+project's own checkout only; ``signoff lock`` passes there on every commit named below.
+
+Run 1, commit b6f180b
+---------------------
+
+The first clean run took the slice's pipe outputs to 540 ps outside (``runs/
+top-2026-12-23-budgets.rst``). The slice was laid out in 15 minutes and signed off in
+12 (SIGNOFF PASS, setup +21.8 ps SS, hold +7.8 ps FF, IR 0.49%, 22,128 cells). The top's
+flow took 7 minutes to GDS. Its sign-off stopped being useful at the electrical check:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst _059492_/A1 0.3296 ns (at most 0.32),
+                 u_egress_xbar.g_channel[3].u_channel.g_queue[0].u_queue.u_station.spare_data[4]$_DFF_P_/D 0.3295 ns
+            fail slew/scan/SS: 8 pins over (the same pins)
+    PASS  slack        36 of 36 items passed     (setup +19.2 ps SS, hold +6.7 ps FF)
+
+All eight pins sit on the nets of the slices' tied ``cmd_data[4:0]``, which run up to
+300 um from the slice pins to the egress stations. The top's constraints state those pins
+constant, and the flow's timer then gives their nets no slew at all, so the ECO stage never
+saw them. In a scratch session on this run's routed database the same nets read up to
+386.5 ps once the case analysis was lifted. The ECO stage now lifts it on these pins as it
+already did on ``scan_en`` (commit d7f169c). On the same database the stage then repaired
+133 limit misses to none, where it had found 109. The run was stopped during the deck, at
+41 minutes, to start run 2.
+
+Run 2, commit d7f169c
+---------------------
+
+The slice's layout came out identical to run 1's (the same DEF, from the same inputs at the
+same thread count) and gave SIGNOFF PASS again.
+The top's ECO stage found 133 misses and left none (setup +10.1 ps, hold +8.6 ps in its own
+timing). Its whole sign-off took 80 minutes and gave SIGNOFF OPEN, with only the
+specification's area goal open:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  goals        0 of 1 items passed
+            fail die_area_um2: 1.2749e+05 (at most 1e+05) [open: ...]
+    SIGNOFF OPEN atu_top (not signed off): 27 passed; open: goals
+
+The project's own checks then passed, all but one:
+
+::
+
+    PASS flat_timing func SS setup: +18.6 ps worst slack, 0.0 ps total
+    PASS flat_timing func FF hold: +6.6 ps worst slack, 0.0 ps total
+    FAIL budgets func SS u_slice1 hold: -3.9 ps worst margin at ft_req_out_hdr[21], clock +174.5 ps later than alone
+    FAIL budgets func SS u_slice2 hold: -5.6 ps worst margin at flt_data[29], clock +176.6 ps later than alone
+    44 passed, 4 failed         (the same two in the scan mode)
+    PASS idle_power share: idle 3.546 mW is 9.6% of full load 36.787 mW (at most 15%)
+    PASS ir_sum sum: 0.49% + 1.18% = 1.67% (at most 3%)
+
+The setup margins of the budget check are now +30.7 ps or more on every slice, so the pipe
+outputs' 20 ps more did what it was meant to. The new misses are hold at SS: the top's
+capture of slice 1's feedthrough header and slice 2's fault data needs the slice outputs
+to hold for 33.9 and 35.6 ps after the clock, and the slice's constraints promised 30. Flat
+timing meets hold on these ports, since the slice alone holds its outputs far longer (its
+worst output hold slack is +32 ps at FF and +100 ps at SS against the 30 ps window). The
+slice's south outputs now promise 45 ps (commit ac97b2d), and the budget check on run 2's
+extraction with that window passes 48 of 48, the worst hold margin +9.4 ps at slice 2's
+``flt_data[29]``.
+
+=======================================  ===================  ===================
+Figure                                   Top, run 8 of 12-23  Run 2
+=======================================  ===================  ===================
+top setup, SS (ps)                       +30.6                +19.2
+top hold, FF (ps)                        +8.4                 +6.7
+top IR drop                              1.18%                1.18%
+top placed cells                         76,540               77,344
+slice setup, SS / hold, FF (ps)          +7.2 / +6.4          +21.8 / +7.8
+flat setup SS / hold FF (ps)             +24.1 / +1.1         +18.6 / +6.6
+budget check                             46 of 48             44 of 48
+idle share                               11.2%                9.6%
+=======================================  ===================  ===================
+
+The top's clock tree report of run 2 puts the ``clk`` registers at 467.2 ps mean (436.0 to
+481.5 ps), the slice pins at 198.7 to 202.9 ps and the ``axi_clk`` registers at 486.7 ps at
+SS. The deck ran on the same 261 windows of 1,305 that the command samples. Surviving
+mutants are those of the earlier runs (two at each level in each draw).

@@ -6,13 +6,11 @@ hardened slice ``atu_slice`` in a row along its north edge and a strip of shared
 along its south edge. The chip sees only the top's ports, listed in the interface's section
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
-Figures here name the layout they come from. Unless a figure says otherwise, the slice is
-the one laid out and signed off in the run slice-2026-12-23-signoff (commit e4b978d, routed
-database of 2026-12-23 01:33 UTC). The top is run 8 of the run top-2026-12-23-route (flow of
-commit bd3cca6, routed database of 02:42 UTC), which its whole sign-off run
-top-2026-12-23-signoff judged at commit ac13d09. The project's own checks (flat timing, slice
-budgets, idle power and scan) were run at commit 8e31403 on the extractions of those sign-off
-runs, the top's of 03:21 UTC. ``make handoff`` writes every figure that depends on the layout
+Figures here name the layout they come from. Unless a figure says otherwise, both levels
+are those of run 2 of the release run release-2026-12-23, ``make signoff`` from a clean
+checkout at commit d7f169c: the slice routed at 2026-12-23 06:55 UTC and the top at 07:15
+UTC, each level's sign-off run on them, and the project's own checks (flat timing, slice
+budgets, idle power and scan) on sign-off's extraction of 07:17 UTC. ``make handoff`` writes every figure that depends on the layout
 (size, pin positions, insertion delays, bus lengths, check results) again for the layout at
 hand. The copies in ``build/handoff`` are the ones to use, and the tables below belong to the
 layout named above.
@@ -98,8 +96,8 @@ full height of the block, 41 of each, every 10.8 um, with ``VSS`` from x = 2.2 u
 as well. The slices' supply pins are on M6 and are joined from above inside the block, so
 the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid above
 must meet every M9 strap. Static IR drop is at most 3% per rail inside the block, 1.0% in a
-slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.52% in the
-slice and 1.18% at the top in their sign-off runs, 1.70% for the two together. The chip's
+slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.49% in the
+slice and 1.18% at the top in their sign-off runs, 1.67% for the two together. The chip's
 own drop to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64
 (32 macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
 estimates, since the SRAM views are abstract, and so are both drops.
@@ -122,23 +120,23 @@ corner. In the layout named above it is:
 ===========  ============  ========  ======  ======  =========
 Clock        Corner        Mean, ps  Min     Max     Registers
 ===========  ============  ========  ======  ======  =========
-``clk``      slow (SS)     418.0     389.4   431.6   15,867
-``clk``      fast (FF)     245.0     230.5   256.3   15,867
-``clk``      typical (TT)  306.1     288.1   318.3   15,867
-``axi_clk``  slow (SS)     475.0     464.4   478.0   635
-``axi_clk``  fast (FF)     270.5     265.6   274.1   635
-``axi_clk``  typical (TT)  345.1     338.8   347.7   635
+``clk``      slow (SS)     431.9     400.7   446.3   15,867
+``clk``      fast (FF)     249.0     235.5   262.6   15,867
+``clk``      typical (TT)  314.2     297.6   327.8   15,867
+``axi_clk``  slow (SS)     479.6     474.1   483.2   635
+``axi_clk``  fast (FF)     271.4     269.1   275.9   635
+``axi_clk``  typical (TT)  347.4     345.1   350.7   635
 ===========  ============  ========  ======  ======  =========
 
 Like the Liberty views, the ``.latency`` views are timed without the input drivers, so the
 chip's own clock driver comes on top of them. The flow's clock tree report, the flat run and
 the budget check time the clock pins through the BUFx4 that the block's constraints put on
-every input, and so give later figures. In the report of run 8 the top's own ``clk``
-registers are at 453.6 ps mean (425.0 to 467.1 ps) and the ``axi_clk`` registers at 482.0 ps
+every input, and so give later figures. In the flow's report the top's own ``clk``
+registers are at 467.2 ps mean (436.0 to 481.5 ps) and the ``axi_clk`` registers at 486.7 ps
 at SS. The top clocks the four slices through an H-tree of its own from the ``clk`` port,
-and the report puts their clock pins at 197.1 to 202.3 ps at SS. In the flat run the slices'
-flops see ``clk`` at a mean of 430.5 to 432.7 ps at SS, 173 to 175 ps later than in the
-slice alone (257.4 ps). ``axi_clk`` is built to the ``clk`` arrival at the crossing
+and the report puts their clock pins at 198.7 to 202.9 ps at SS. In the flat run the slices'
+flops see ``clk`` at a mean of 433.3 to 436.3 ps at SS, 174 to 177 ps later than in the
+slice alone (259.7 ps). ``axi_clk`` is built to the ``clk`` arrival at the crossing
 registers, not to the ``clk`` mean, so its mean is later. The chip drives both pins with
 aligned edges and leaves this offset to the block.
 
@@ -177,25 +175,28 @@ The top's constraints drive every input with a BUFx4 and load every output with 
 ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 Flat timing of the top and its four slices, each level with its own extracted parasitics,
-meets in both modes at SS, FF and TT. The worst setup slack is +24.1 ps (func, SS, from
-``med0_cmd_ready`` to the spare gate of media channel 0's egress station) and the worst hold
-slack +1.1 ps (FF, in both modes, at the output ``med2_wr_data[249]``), with 315 of 169,256
-drivers without parasitics (constants and unloaded nets).
+meets in both modes at SS, FF and TT. The worst setup slack is +18.6 ps (func, SS, from
+the table port's result toggle in the ``clk`` domain to the AXI slave's read data in the
+``axi_clk`` domain) and the worst hold slack +6.6 ps (FF, in both modes, inside the AXI
+register block), with 319 of 170,231 drivers without parasitics (constants and unloaded
+nets).
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
 slice's own flops. The top clocks the four slice pins through one H-tree, so they sit within
 a few picoseconds of each other, and the budgets give each group what the routed top takes
 outside the slice, from 480 ps (requests and table inputs) to 610 ps (the table port's
-outputs to the control block), with 30 ps of hold window on the north inputs and the south
-outputs. ``budgets.rst`` lists every slice port with these budgets, the mean clock arrival
+outputs to the control block). The north inputs may change up to 30 ps before the clock, and
+the south outputs must hold for 30 ps after it. ``budgets.rst`` lists every slice port with these budgets, the mean clock arrival
 that they count from and the port's worst slack in each placement, and the budget check
 compares the slice alone with each placement of the flat top.
 
-On this layout the budget check passes 46 of its 48 items. It misses by 0.6 ps at
-``u_slice3`` ``cmd_data[42]`` (SS, setup), where slice 3's command data to the egress queue
-of media channel 0, the longest hop of the strip, takes 520.6 ps outside the slice against
-the 520 ps of its group. ``budgets.rst`` shows the flat slacks, which meet at every port.
+On this layout the budget check passes 44 of its 48 items. Every setup item passes, with
++30.7 ps or more. Hold misses at SS in both modes, at ``u_slice1`` ``ft_req_out_hdr[21]``
+(3.9 ps) and ``u_slice2`` ``flt_data[29]`` (5.6 ps): the top's capture of these outputs
+needs them held for 33.9 and 35.6 ps after the slice's clock, against the 30 ps that the
+slice's constraints promise. The slice alone holds them much longer, so ``budgets.rst``
+shows flat hold slack at every port.
 
 Scan
 ----
@@ -210,14 +211,14 @@ the routed layouts named above:
 Chain    Flops   Inversions  Through
 =======  ======  ==========  ==============================
 0        4,664   4,760       ``u_slice0`` chain 0
-1        4,664   4,800       ``u_slice0`` chain 1
-2        4,665   4,751       ``u_slice1`` chain 0
-3        4,664   4,776       ``u_slice1`` chain 1
-4        4,664   4,770       ``u_slice2`` chain 0
-5        4,665   4,787       ``u_slice2`` chain 1
-6        4,664   4,760       ``u_slice3`` chain 0
-7        4,665   4,793       ``u_slice3`` chain 1
-8        635     643         top only
+1        4,664   4,772       ``u_slice0`` chain 1
+2        4,665   4,753       ``u_slice1`` chain 0
+3        4,664   4,772       ``u_slice1`` chain 1
+4        4,664   4,764       ``u_slice2`` chain 0
+5        4,665   4,763       ``u_slice2`` chain 1
+6        4,664   4,758       ``u_slice3`` chain 0
+7        4,665   4,785       ``u_slice3`` chain 1
+8        635     639         top only
 =======  ======  ==========  ==============================
 
 Each slice chain holds 2,681 flops. A chain with an odd number of inversions (chains 2, 5, 7 and
@@ -275,188 +276,209 @@ slice's rows on the slice's own database. Layers carrying at least 5% of a hop's
 named. Stations and cycles are the specification's.
 
 The specification keeps the 4 um channels between the slices free of signals. Some strip
-wire still turns up into them. The hand-off's bus table does not give that wire for each
-hop, so the channel lengths are not recomputed here. The raw measurement of this layout finds
-about 700 um in the three channels, the most on the table answers (213 um) and the table
-port (153 um). Figures are from the layout named at the top of this note.
+wire still turns up into them, and the table gives it for each hop (about 700 um in the
+three channels, the most on the table port, the table answers and the request crossbar).
+Figures are from the layout named at the top of this note.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 22 9 9 18 8 16
+   :widths: 24 12 20 8 8 8 16 8 14
 
    * - Bus
      - Width
      - Layers
      - Mean bit, um
      - Longest bit, um
+     - In channels, um
      - Stations
      - Cycles
      - Route
    * - fabric request, pins to slice p
      - 106, 4 of them
-     - M3 65%, M5 28%
+     - M3 53%, M5 40%
      - 3
      - 4
+     - 0
      - F in slice p
      - 1
      - north edge, pins above slice p
    * - fabric request through slice p
      - 106 in + 109 out
-     - M5 76%, M3 11%, M6 8%
-     - 85
-     - 245
+     - M5 73%, M3 15%, M6 7%
+     - 84
+     - 222
+     - 0
      - F in slice p
      - 1
      - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
      - 109, 4 of them
-     - M4 43%, M2 26%, M6 13%, M5 9%, M3 8%
-     - 193
-     - 315
+     - M4 45%, M2 25%, M6 12%, M5 9%, M3 8%
+     - 191
+     - 304
+     - 144
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
      - 108, 4 of them
-     - M6 57%, M4 20%, M7 10%, M5 9%
-     - 85
-     - 232
+     - M6 62%, M4 18%, M7 9%, M5 8%
+     - 81
+     - 237
+     - 16
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
      - 39, 4 of them
-     - M4 38%, M2 28%, M5 13%, M3 10%, M6 7%
-     - 160
-     - 337
+     - M4 39%, M2 29%, M5 13%, M3 11%, M6 6%
+     - 161
+     - 305
+     - 116
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
      - 34, 4 of them
-     - M6 60%, M4 22%, M7 9%, M5 5%
-     - 137
+     - M6 71%, M4 14%, M7 9%
+     - 134
      - 300
+     - 40
      - response station in slice p
      - 1
      - south strip, below slice p
    * - fabric response through slice p
      - 34 in + 34 out
-     - M5 57%, M3 35%
+     - M5 55%, M3 38%
      - 81
-     - 192
+     - 163
+     - 0
      - response station in slice p
      - 1
      - feedthrough over slice p
    * - fabric response, slice p to pins
      - 34, 4 of them
-     - M5 74%, M3 21%
+     - M5 81%, M3 14%
      - 3
      - 4
+     - 0
      - response station in slice p
      - 1
      - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
      - 109, 4 of them
-     - M4 31%, M5 22%, M6 16%, M2 12%, M7 10%, M3 9%
-     - 234
-     - 400
+     - M4 31%, M5 23%, M6 16%, M2 11%, M3 9%, M7 9%
+     - 235
+     - 413
+     - 0
      - EQ queues at media port c
      - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
      - 35
-     - M4 53%, M3 17%, M2 11%, M6 10%, M5 7%
-     - 76
-     - 153
+     - M4 46%, M6 17%, M3 16%, M2 10%, M5 9%
+     - 75
+     - 149
+     - 0
      - EQ queues at media port c
      - 1
      - south strip
    * - media commands, E to the pins of port c
      - 98, 4 of them
-     - M3 42%, M4 18%, M2 17%, M5 16%
-     - 14
-     - 306
+     - M3 40%, M2 21%, M4 16%, M5 16%
+     - 19
+     - 335
+     - 0
      - E at the pins
      - 1
      - south edge, below slice c
    * - copy read data, pins of port c to its pin register
      - 514, 4 of them
-     - M3 50%, M5 23%, M2 19%, M4 5%
-     - 10
-     - 132
+     - M3 50%, M5 25%, M2 16%
+     - 9
+     - 209
+     - 0
      - pin register
      - 1
      - south edge, below slice c
    * - copy read data, pin register to the staging station
      - 512, 4 of them
-     - M4 29%, M2 19%, M3 17%, M6 16%, M5 14%
-     - 107
-     - 405
+     - M4 26%, M2 26%, M3 21%, M5 12%, M6 11%
+     - 112
+     - 450
+     - 0
      - one station, then the staging macros
      - 1
      - south strip, to both ends
    * - copy write data, staging read station to the pin registers
      - 512
-     - M6 28%, M4 28%, M5 14%, M2 13%, M3 10%, M7 7%
-     - 420
-     - 595
+     - M6 32%, M4 22%, M7 15%, M5 12%, M2 11%, M3 8%
+     - 460
+     - 698
+     - 0
      - pin register of every port
      - 1
      - south strip, from both ends
    * - copy write data, pin register to the pins of port c
      - 514, 4 of them
-     - M3 45%, M4 17%, M2 16%, M5 16%
-     - 12
-     - 328
+     - M3 46%, M2 21%, M4 16%, M5 14%
+     - 14
+     - 356
+     - 0
      - pin register at the pins
      - 1
      - south edge, below slice c
    * - broadcast, engine station to the stations below every slice
      - 94
-     - M2 31%, M4 31%, M6 14%, M3 12%, M5 10%
-     - 349
-     - 408
+     - M2 32%, M4 29%, M3 13%, M6 13%, M5 11%
+     - 360
+     - 444
+     - 60
      - one beside the engine, one below each slice
      - 1 (3 to S0 of every slice)
      - south strip
    * - broadcast, station to slice s
      - 94, 4 of them
-     - M2 36%, M4 31%, M3 19%, M5 6%, M6 5%
+     - M2 37%, M4 30%, M3 22%, M5 6%
      - 28
-     - 197
+     - 201
+     - 32
      - input register of slice s
      - 1 (3 to S0 of every slice)
      - south strip, below slice s
    * - fence status, slice s to the engine
      - 1, 4 of them
-     - M4 51%, M5 26%, M2 15%
-     - 93
-     - 159
+     - M2 38%, M4 28%, M5 19%, M7 9%
+     - 95
+     - 162
+     - 0
      - one below slice s, one beside the engine
      - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
-     - 88, 4 of them (97 wires)
-     - M4 28%, M2 27%, M6 26%, M5 7%, M3 7%
-     - 371
-     - 475
+     - 88, 4 of them (92 wires)
+     - M4 30%, M6 27%, M2 23%, M5 8%, M3 6%, M7 5%
+     - 401
+     - 468
+     - 150
      - output register of the control block
      - 1
      - south strip
    * - table answers and error events, slices to the control block
      - 37, 4 of them
-     - M4 40%, M2 22%, M6 18%, M5 8%, M3 7%
+     - M4 40%, M2 26%, M6 15%, M5 8%, M3 7%
      - 112
-     - 424
+     - 406
+     - 149
      - output registers of each slice
      - 1
      - south strip
    * - AXI4-Lite, pins to the slave
      - 124
-     - M5 42%, M7 32%, M3 20%
-     - 67
-     - 94
+     - M5 47%, M3 36%, M7 10%
+     - 69
+     - 125
+     - 0
      - AXI slave registers
      - 1 of axi_clk
      - south edge, centre
@@ -467,15 +489,14 @@ What was not run, and estimates
 * The top is not signed off. Its whole sign-off run passes every check but the
   specification's area goal, which is open at 127,487 um2 against at most 100,000 um2. The
   slice is signed off.
-* The budget check misses by 0.6 ps at ``u_slice3`` ``cmd_data[42]`` (see "Port budgets").
-  The fix, 10 ps more for that port group with both levels laid out again, has not been
-  made.
+* The budget check misses hold on two slice outputs at SS by up to 5.6 ps (see "Port
+  budgets").
 * The sign-off deck runs on a sample of windows, 261 of the top's 1,305 and 36 of the
   slice's 165.
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
   view with a 10% derate, and every power and IR-drop figure that includes them is an
   estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
-  drops. The standard-cell share of idle power (11.2%, 4.111 of 36.855 mW at TT) does not
+  drops. The standard-cell share of idle power (9.6%, 3.546 of 36.787 mW at TT) does not
   include them.
 * The kit has one set of extraction rules, so the SPEF is the same at every corner.
 * The chip's own supply drop to the block's M9 straps, chip wires over the block and the

@@ -90,3 +90,45 @@ The top's clock tree report of run 2 puts the ``clk`` registers at 467.2 ps mean
 481.5 ps), the slice pins at 198.7 to 202.9 ps and the ``axi_clk`` registers at 486.7 ps at
 SS. The deck ran on the same 261 windows of 1,305 that the command samples. Surviving
 mutants are those of the earlier runs (two at each level in each draw).
+
+Run 3, commit ac97b2d (branch ``holdwindow``)
+---------------------------------------------
+
+The slice's south outputs now promise a 45 ps hold window, and nothing else changed. The
+slice's flow pads its outputs against the wider window, so its layout differs from run 2's
+(22,254 cells). Its sign-off gave SIGNOFF PASS (setup +13.2 ps SS, hold +4.3 ps FF, IR
+0.48%), with its worst output hold slack +29.6 ps at FF against the new window. The top was
+laid out again on the new slice views, and its ECO stage left a setup miss that it could not
+repair (before: 267 limit misses, setup -22.3 ps; after: none, setup -17.4 ps). Sign-off
+agreed:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.013438 ns (at least 0), med3_rd_valid to
+                 u_copy_engine.g_channel[3].u_channel.u_read_gate.u_icg/ENA; 1 of 35269 endpoints miss
+                 (hold +8.4 ps at FF passes)
+
+The run was stopped after LVS, at 21 minutes, since the verdict could no longer be PASS or
+OPEN. The budget check and flat timing were run by hand on its extraction:
+
+::
+
+    PASS budgets func SS u_slice2 hold: +9.8 ps worst margin at flt_data[22], clock +169.0 ps later than alone
+    48 passed, 0 failed
+    FAIL flat_timing func SS setup: -9.2 ps worst slack, -9.2 ps total
+    PASS flat_timing func FF hold: +6.9 ps worst slack, 0.0 ps total
+
+So the wider hold window closes the budget check on both layouts, and the new miss is in the
+top alone. The read gate of a copy channel opens on ``med<c>_rd_valid``, which the
+specification times 440 ps after the mean clock of the port registers, while the tree
+clocks the gate's ICG about 190 ps before those registers (285 ps at SS against 476 ps),
+and the ICG needs 72 ps of setup at SS. Of the 888.9 ps period that leaves about 160 ps for
+the pin buffer, the enable logic and the wire to the gate, which the placement of run 2 met
+and that of run 3 missed by 13.4 ps. The fix belongs in the top's clock tree: the four read
+gates and the four write gates, whose enables come from ``med<c>_rd_valid`` and
+``med<c>_wr_ready``, should be clocked at their registers' depth rather than at the
+tree's gate level, with the hold of the read data pin registers that they clock repaired
+again. It has not been made. The hold window stays on its branch until a run with it
+reaches the top's sign-off without a timing miss, so that ``main`` keeps the state of run 2.

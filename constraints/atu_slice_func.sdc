@@ -16,7 +16,8 @@
 #   requests, commands, faults out               540       400
 #   table port and broadcast in                  480       400
 #   table port and status out                    610       400
-#   reset and scan                               400       400
+#   reset and scan enable                        400       400
+#   scan chain in and out                        540       400
 #
 # The table port's outputs go to the control block at the strip's centre, up
 # to 330 um away, and the north inputs come through the top's fabric budget
@@ -28,8 +29,17 @@
 # before the clock, and the outputs to the strip's stations must hold for 45 ps
 # after it. The release run's top took 35.6 ps of hold on slice 2's flt_data[29]
 # at SS, more than the 30 ps first given, while the slice alone holds its
-# outputs 32 ps beyond that window at FF. Inputs are driven by a BUFx4 (the top's repeater) and outputs see
-# 4 fF (about 15 um of wire and the repeater's input).
+# outputs 32 ps beyond that window at FF.
+#
+# The scan chain ports join the top's chains, which string the top's flops
+# west to east and enter each slice from the middle of their group, so the
+# flop next to a slice may sit well away from it: release run 4's top took
+# 415.3 ps at SS from copy channel 1's last chain flop to slice 0's
+# scan_in[1]. The chain ports now have the 540 ps of the station outputs,
+# which the slice's few cells behind them leave in hand.
+#
+# Inputs are driven by a BUFx4 (the top's repeater) and outputs see 4 fF
+# (about 15 um of wire and the repeater's input).
 
 # Clock
 create_clock -name clk -period 888.9 [get_ports clk]
@@ -86,9 +96,10 @@ set_output_delay {*}$outside -max 610 $control_outputs
 set_output_delay {*}$outside -min -45 $control_outputs
 
 # Reset and scan
-set test_inputs [get_ports {rst_n scan_en scan_in*}]
-set test_outputs [get_ports {scan_out*}]
+set test_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max 400 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 400 $test_outputs
-set_output_delay {*}$outside -min -45 $test_outputs
+set_input_delay {*}$outside -max 540 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 540 [get_ports scan_out*]
+set_output_delay {*}$outside -min -45 [get_ports scan_out*]

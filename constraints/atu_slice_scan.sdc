@@ -29,9 +29,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chains
-set_input_delay {*}$outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$outside -max 540 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -max 540 [get_ports scan_out*]
 set_output_delay {*}$outside -min -45 [get_ports scan_out*]
 
 # Feedthrough, north edge

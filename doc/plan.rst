@@ -723,7 +723,8 @@ Ports                                                  Edge   Outside  Inside, a
 ``flt_valid``, ``flt_data``
 ``tbl_*`` and ``bc_data`` inputs                       south  480 ps   384 ps
 ``tbl_*``, ``mig_clear``, ``ecc_*`` outputs            south  610 ps   254 ps
-``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      south  400 ps   464 ps
+``rst_n``, ``scan_en``                                south  400 ps   464 ps
+``scan_in``, ``scan_out``                              south  540 ps   324 ps
 =====================================================  =====  =======  =========================
 
 The minimum is 0 ps, except where the top's early paths arrive before the slice's registers
@@ -736,7 +737,12 @@ The south outputs first had to hold for 30 ps, and the routed top needed 33.9 an
 on slice 1's feedthrough header and slice 2's fault data at SS, so they now hold for 45 ps,
 which the slice alone meets with 29.6 ps to spare at FF in the release run. Inputs are
 driven by a BUFx4, the strip's repeater, and outputs see 4 fF, about 15 um of wire and the
-repeater's input. The slice's constraints hold these values. The budget check times the slice alone and in each placement of the flat top, and
+repeater's input. The scan chain ports first had 400 ps with the reset, and release run 4's
+top took 415.3 ps at SS from copy channel 1's last chain flop to slice 0's ``scan_in[1]``:
+the top strings its flops west to east in eight groups and enters each slice from the
+middle of its chain's group, so the flop ahead of a slice may sit well away from its pins. The chain ports now have the 540 ps of the station
+outputs; behind them the slice has one input buffer and its hold delay before the first
+flop's scan input. The slice's constraints hold these values. The budget check times the slice alone and in each placement of the flat top, and
 flat timing across both levels checks that the top's paths fit them.
 
 Power and clock gating

@@ -26,6 +26,7 @@ top-2026-12-23-signoff      atu_top     sign-off, OPEN   +30.6       0          
 release-2026-12-23 run 1    both        sign-off, FAIL   +19.2       0          +6.7         0 (drt)     not ended                127,487 die
 release-2026-12-23 run 2    both        sign-off, OPEN   +19.2       0          +6.7         0 (drt)     0 (261 windows)          127,487 die
 release-2026-12-23 run 3    both        sign-off, FAIL   -13.4       -13.4      +8.4         0 (drt)     not ended                127,487 die
+release-2026-12-23 run 4    both        sign-off, OPEN   +15.5       0          +8.9         0 (drt)     0 (261 windows)          127,487 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records

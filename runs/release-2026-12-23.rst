@@ -132,3 +132,20 @@ gates and the four write gates, whose enables come from ``med<c>_rd_valid`` and
 tree's gate level, with the hold of the read data pin registers that they clock repaired
 again. It has not been made. The hold window stays on its branch until a run with it
 reaches the top's sign-off without a timing miss, so that ``main`` keeps the state of run 2.
+
+Run 4, commit 4aef014 (branch ``holdwindow``)
+---------------------------------------------
+
+Run 3's code with the copy channels' read gates clocked two delay buffers (about 34 ps)
+later, so that their enables from ``med<c>_rd_valid`` meet setup, and the bench's
+arbitration-order checks. The slice's layout is run 3's (same inputs); its sign-off was run
+again for the new bench: SIGNOFF PASS, setup +13.2 ps SS, hold +4.3 ps FF, IR 0.48%, mutants
+28 of 30. The top was laid out again from its floorplan in the same clone (ECO: 366 limit
+misses to none, setup +8.0 ps). Its whole sign-off gave SIGNOFF OPEN with only the area goal
+open: setup +15.5 ps SS, hold +8.9 ps FF, IR 1.18%, port skew 33.4 ps, 74,639 cells, mutants
+29 of 30 (control 19 of 20). Own checks: flat timing 18 of 18 (setup +15.4 ps SS, hold
++4.5 ps FF), scan, xprop, gating, SLVT, idle power and IR sum pass; the budget check passes
+46 of 48, every hold item now passes, and a new setup miss is at ``u_slice0`` ``scan_in[1]``
+(-15.3 ps at SS, both modes): the top's scan input path to slice 0 takes more than the 400 ps
+of the reset and scan group. The fix (more outside time for ``scan_in`` or a station nearer
+slice 0) has not been made, so ``main`` keeps run 2's code and this run stays on its branch.

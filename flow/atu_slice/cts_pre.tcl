@@ -22,3 +22,25 @@ puts "Clock tree: [llength $::sram_clocks] SRAM clock pins held back"
 # The tree runs on M4 to M6, mostly M5, where the platform's estimate takes
 # nearly three times the resistance.
 set_wire_rc -clock -layer M5
+
+# Port buffers
+# Timing repair after placement may rebuild the logic behind an input's
+# buffer and leave a gate on the port itself, as it did on ft_rsp_out_ready
+# in release run 5. The net between each port and its one buffer or inverter
+# is kept as it is, and the cell itself may still be resized.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  if {[regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+    incr kept
+  }
+}
+puts "Port nets kept: $kept"

@@ -740,10 +740,25 @@ driven by a BUFx4, the strip's repeater, and outputs see 4 fF, about 15 um of wi
 repeater's input. The scan chain ports first had 400 ps with the reset, and release run 4's
 top took 415.3 ps at SS from copy channel 1's last chain flop to slice 0's ``scan_in[1]``:
 the top strings its flops west to east in eight groups and enters each slice from the
-middle of its chain's group, so the flop ahead of a slice may sit well away from its pins. The chain ports now have the 540 ps of the station
-outputs; behind them the slice has one input buffer and its hold delay before the first
-flop's scan input. The slice's constraints hold these values. The budget check times the slice alone and in each placement of the flat top, and
-flat timing across both levels checks that the top's paths fit them.
+middle of its chain's group, so the flop ahead of a slice may sit well away from its pins.
+The chain ports now have the 540 ps of the station outputs; behind them the slice has one
+input buffer and its hold delay before the first flop's scan input. The slice's constraints
+hold these values.
+
+The budget check times the slice alone and in each placement of the flat top, and flat
+timing across both levels checks that the top's paths fit them. The top's layout works on
+a budget view of the slice rather than on its timing view. The timing view gives each input
+the setup time of the paths behind it, so the top saw the slack left inside the slice as
+its own, and each routed top missed some budget by up to 15 ps on whichever inputs its
+placement had made longest (release runs 4 and 6). In the budget view each input's setup
+time is the period, less the uncertainty, the slice's insertion delay and the input's
+arrival behind its pin when it sits at its budget (from the slice alone, counted from the
+mean clock arrival as the check counts). An input then meets setup in the top's layout
+exactly when it keeps to its budget, and the layout's 20 ps setup margin applies to the
+budgets too. On release run 6's routed top the budget view's slack at the slice inputs was
+within 17.6 ps of the check's margin on every pin and within 1 ps at the median. The outputs
+and hold keep the timing view. The sign-off, the top's own views and the hand-off use the
+slice's timing view.
 
 Power and clock gating
 ----------------------

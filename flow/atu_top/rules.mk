@@ -27,6 +27,14 @@ TOP_SLICE_VIEWS := $(if $(wildcard $(SLICE_OWN_VIEWS)/atu_slice.lef),$(SLICE_OWN
 SLICE_VIEW_ODB = $(lastword $(wildcard $(addprefix $(SLICE_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 VIEW_MACRO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_256x32.lib)
 
+# Budget view
+# With the slice's own views the layout times the slices' inputs against
+# their port budgets, not against the slack that the slice leaves inside,
+# which the top would otherwise spend (scripts/budget_view.py). The sign-off,
+# the top's own views and the hand-off keep the slice's views.
+BUDGET_VIEWS := $(TOP_BUILD)/budget_views
+TOP_FLOW_VIEWS := $(if $(wildcard $(SLICE_OWN_VIEWS)/atu_slice.lef),$(BUDGET_VIEWS),$(INTERIM_VIEWS))
+
 # Layout of the top: one run a strip height, each in a flow variant of its own
 STRIP_HEIGHT ?= 135
 TOP_VARIANT ?= base
@@ -42,7 +50,7 @@ define top_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/atu_top/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(DONT_USE)" SLICE_VIEWS=$(TOP_SLICE_VIEWS) STRIP_HEIGHT=$(STRIP_HEIGHT) \
+  DONT_USE_CELLS="$(DONT_USE)" SLICE_VIEWS=$(TOP_FLOW_VIEWS) STRIP_HEIGHT=$(STRIP_HEIGHT) \
   $(TOP_FLOW_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 endef
 
@@ -61,8 +69,20 @@ $(INTERIM_VIEWS)/atu_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_SDC) flow/atu_top/slic
 	    > /dev/null || exit 1; \
 	done
 
+$(BUDGET_VIEWS)/atu_slice.lef: $(SLICE_OWN_VIEWS)/views.done $(SLICE_SDC) flow/atu_top/budget_arrivals.tcl scripts/budget_view.py
+	mkdir -p $(BUDGET_VIEWS)
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/budget_arrivals.tcl RUN_LOG_NAME_STEM=budget_arrivals \
+	  VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/$(SLICE_SDC) VIEW_MACRO_LIBS="$(VIEW_MACRO_LIBS)" \
+	  BUDGET_ARRIVALS=$(BUDGET_VIEWS)/atu_slice_slow.arrivals > /dev/null
+	$(PYTHON) scripts/budget_view.py --lib $(SLICE_OWN_VIEWS)/atu_slice_slow.lib \
+	  --arrivals $(BUDGET_VIEWS)/atu_slice_slow.arrivals --latency $(SLICE_OWN_VIEWS)/atu_slice_slow.latency \
+	  --sdc $(SLICE_SDC) --out $(BUDGET_VIEWS)/atu_slice_slow.lib
+	cp $(SLICE_OWN_VIEWS)/atu_slice_fast.lib $(SLICE_OWN_VIEWS)/atu_slice_typical.lib \
+	  $(SLICE_OWN_VIEWS)/atu_slice_slow.latency $(BUDGET_VIEWS)
+	cp $(SLICE_OWN_VIEWS)/atu_slice.lef $@
+
 # A new netlist, new constraints or new slice views restart the layout.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SLICE_VIEWS)/atu_slice.lef
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOW_VIEWS)/atu_slice.lef
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -171,7 +191,8 @@ $(TOP_VIEWS)/views.done: $(TOP_BUILD)/final.done $(TOP_SDC) flow/write_views.tcl
 	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/atu_top_views.sdc
 	$(foreach corner,$(TOP_CORNERS),$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(TOP_VIEWS)/atu_top_views.sdc \
-	  VIEW_DIR=$(TOP_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_EDGE_BAND=$(VIEW_EDGE_BAND) VIEW_M5_PITCH=$(VIEW_M5_PITCH) &&) true
+	  VIEW_DIR=$(TOP_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_EDGE_BAND=$(VIEW_EDGE_BAND) VIEW_M5_PITCH=$(VIEW_M5_PITCH) \
+	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) &&) true
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/atu_top.v
 	$(foreach corner,$(TOP_CORNERS),cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/atu_top_$(corner).spef &&) true
 	cp constraints/atu_top_func.sdc constraints/atu_top_scan.sdc $(TOP_VIEWS)
@@ -186,4 +207,5 @@ handoff-top: $(TOP_VIEWS)/views.done
 .PHONY: tree-report-top
 tree-report-top: $(TOP_BUILD)/final.done flow/tree_report.tcl
 	$(foreach corner,slow fast,$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/tree_report.tcl \
-	  RUN_LOG_NAME_STEM=tree_$(corner) CORNERS=$(corner) TREE_REPORT=$(TOP_RUN)/final/tree_$(corner).txt TREE_SDC=$(CURDIR)/$(TOP_SDC) &&) true
+	  RUN_LOG_NAME_STEM=tree_$(corner) CORNERS=$(corner) TREE_REPORT=$(TOP_RUN)/final/tree_$(corner).txt TREE_SDC=$(CURDIR)/$(TOP_SDC) \
+	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) &&) true

@@ -85,11 +85,14 @@ export SKIP_REPORT_METRICS = 1
 # EARLY_CLOCK_ADVANCE. The copy channels' read gates were tried there and are
 # not: the routed top then took as many hold cells, and the gates' enables
 # from med*_rd_valid missed setup by 20.6 ps (runs/top-2026-12-23-outline.rst).
-# They go the other way instead: LATE_CLOCK_GATES get LATE_CLOCK_BUFFERS
-# delay buffers ahead of their clock pin (about 34 ps at SS), since the third
-# release run missed their enables by 13.4 ps (runs/release-2026-12-23.rst).
+# They go the other way instead: LATE_CLOCK_GATES get up to LATE_CLOCK_BUFFERS
+# delay buffers ahead of their clock pin (about 17 ps each at SS), since the
+# third release run missed their enables by 13.4 ps (runs/release-2026-12-23.rst).
 # On that run's placement the tree's repair then met setup where it had left
-# -10 ps, for about the same number of hold cells.
+# -10 ps, for about the same number of hold cells. Their read data registers
+# are port registers, so a buffer stays only while the gate's latest register
+# is at most LATE_CLOCK_SKEW after the registers' mean, against the 44.4 ps
+# port skew that sign-off allows.
 # Hold repair may use the kit's delay cells, which take a third of the cells
 # that buffers do for the same delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -108,6 +111,7 @@ export EARLY_CLOCK_GATES ?=
 export EARLY_CLOCK_ADVANCE ?= 35
 export LATE_CLOCK_GATES ?= u_copy_engine.g_channel*.u_channel.u_read_gate.u_icg
 export LATE_CLOCK_BUFFERS ?= 2
+export LATE_CLOCK_SKEW ?= 32
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10
 

@@ -266,11 +266,33 @@ foreach gate $early_gates {
 # Copy channel gates behind the tree
 # A read gate opens on med<c>_rd_valid, whose budget counts from the
 # registers' mean, while the tree clocks the gate about 190 ps ahead of it and
-# the ICG needs 60 to 70 ps of setup at SS. The release run's third top missed
-# that check by 13.4 ps. Gates named in LATE_CLOCK_GATES get
+# the ICG needs 60 to 80 ps of setup at SS. The release run's third top missed
+# that check by 13.4 ps. Gates named in LATE_CLOCK_GATES get up to
 # LATE_CLOCK_BUFFERS buffers between the tree and their clock pin, which their
 # registers follow, and hold repair below pads the read data inputs for it.
+# These registers are port registers, which must stay within the sign-off's
+# port skew of the mean. Release run 6 put two buffers on every gate and
+# clocked channel 2's read data 65 ps after the mean, against a limit of
+# 44.4 ps, so a buffer now stays only while the gate's latest register is
+# at most LATE_CLOCK_SKEW after the registers' mean.
+proc latest_arrival {clock pins} {
+  set latest ""
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      if {$latest eq "" || $late > $latest} {
+        set latest $late
+      }
+    }
+  }
+  if {$latest eq ""} {
+    error "no $clock register has an arrival"
+  }
+  return $latest
+}
+
 set late_master [[ord::get_db] findMaster $::env(AXI_DELAY_BUFFER)]
+set ceiling [expr {[mean_arrival clk $registers] + $::env(LATE_CLOCK_SKEW)}]
 set late_count 0
 foreach pattern $::env(LATE_CLOCK_GATES) {
   foreach gate [$block getInsts] {
@@ -281,22 +303,34 @@ foreach pattern $::env(LATE_CLOCK_GATES) {
     set gated [gated_registers $gate]
     set before [mean_arrival clk $gated]
     lassign [$gate getLocation] x y
-    for {set i 0} {$i < $::env(LATE_CLOCK_BUFFERS)} {incr i} {
+    set added 0
+    while {$added < $::env(LATE_CLOCK_BUFFERS)} {
       set name late_clock_$late_count
+      set feed [$clock_pin getNet]
       set buffer [odb::dbInst_create $block $late_master $name]
       set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
-      [$buffer findITerm A] connect [$clock_pin getNet]
+      [$buffer findITerm A] connect $feed
       $clock_pin disconnect
       $clock_pin connect $net
       [$buffer findITerm Y] connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       incr late_count
+      estimate_parasitics -placement
+      if {[latest_arrival clk $gated] > $ceiling} {
+        # Past the port skew: the buffer comes out again
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        break
+      }
+      incr added
     }
-    estimate_parasitics -placement
-    puts [format "Clock tree: %s %d buffers later, registers %.1f ps, were %.1f ps" \
-      [$gate getName] $::env(LATE_CLOCK_BUFFERS) [mean_arrival clk $gated] $before]
+    puts [format "Clock tree: %s %d buffers later, registers %.1f ps, were %.1f ps, latest %.1f ps against %.1f ps" \
+      [$gate getName] $added [mean_arrival clk $gated] $before [latest_arrival clk $gated] $ceiling]
   }
 }
 

@@ -149,3 +149,75 @@ open: setup +15.5 ps SS, hold +8.9 ps FF, IR 1.18%, port skew 33.4 ps, 74,639 ce
 (-15.3 ps at SS, both modes): the top's scan input path to slice 0 takes more than the 400 ps
 of the reset and scan group. The fix (more outside time for ``scan_in`` or a station nearer
 slice 0) has not been made, so ``main`` keeps run 2's code and this run stays on its branch.
+
+Run 5, commit 616a987 (branch ``holdwindow``)
+---------------------------------------------
+
+The slice's scan chain ports got the 540 ps outside of the station outputs, where they had
+the reset's 400 ps. On run 4's extraction the budget check with the new constraints gave 48
+of 48 (worst setup +12.1 ps at slice 3's ``tbl_data[4]``, worst hold +16.1 ps at slice 2's
+``flt_data[22]``). The new constraints gave a new slice layout, and its sign-off failed on
+one item:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ft_rsp_out_ready
+    PASS  slack        36 of 36 items passed     (setup +8.2 ps SS, hold +11.0 ps FF)
+
+The placed database had the port on a BUFx3, and the clock tree stage's timing repair
+rebuilt the logic behind it into an OR2 on the port itself (``remap2612`` in ``4_cts.odb``).
+The top's flow already keeps the net between each port and its buffer once it is placed;
+the slice's did not. Its tree stage now does the same for every port with one buffer or
+inverter on it (758 nets on this run's placement), and the run was stopped after the
+slice's sign-off, at 16 minutes.
+
+Run 6, commit b0a5dc9 (branch ``holdwindow``)
+---------------------------------------------
+
+Run 5's code with the slice's port nets kept from the clock tree stage on. The slice gave
+SIGNOFF PASS: setup +1.4 ps SS (at ``ft_req_in_hdr[6]``, a north input at its 520 ps
+budget), hold +8.4 ps FF, IR 0.39%, 22,119 cells, mutants 28 of 30. The top's ECO stage
+left no limit miss (setup +8.4 ps, hold +9.0 ps in its own timing). Its sign-off failed on
+one check, with the area goal open as before:
+
+::
+
+    PASS  slack        36 of 36 items passed      (setup +11.6 ps SS, hold +8.5 ps FF)
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.065196 ns (at most 0.044445),
+                 u_copy_engine.g_channel[2].u_channel.read_data[251]$_DFF_P_/CLK at 0.5083, mean 0.4431;
+                 512 of 4583 port registers over
+            (TT 52.4 ps and FF 45.2 ps, the same registers)
+
+The two delay buffers ahead of every copy read gate clock its read data registers about
+34 ps after the others, and channel 2's gated tree came out another 15 to 30 ps later than
+the other channels' on this placement. In the router's own timing the read data registers
+sat at 512 to 518 ps in channels 0, 1 and 3 and at 529 to 546 ps in channel 2, against
+474 to 488 ps for the write data registers, while the read gates' enables had 34 to 51 ps
+of setup slack. Run 4 had passed the same check with 33.4 ps. The make stopped at the
+failed sign-off, so the hand-off and the project's own checks did not run. The budget
+check, run by hand on this run's extraction, passed 44 of 48:
+
+::
+
+    FAIL budgets func SS u_slice2 setup: -11.6 ps worst margin at req_data[40], clock +176.6 ps later than alone
+    FAIL budgets func SS u_slice3 setup: -4.4 ps worst margin at req_data[63], clock +175.5 ps later than alone
+    (the same two in scan mode; every hold item passes, the worst +8.9 ps)
+
+Each complete run so far has missed a different few slice ports by up to 16 ps: the top is
+laid out on the slice's timing view, which gives each input the setup time of the paths
+behind it, so the top's repair sees the slack left inside the slice as its own. At slice 2's
+``req_data[40]`` the slice's view read 60.8 ps of slack where the budget is missed by
+11.6 ps. Two changes follow for run 7:
+
+- The top's layout works on a budget view of the slice, whose setup time at each input is
+  the period less the uncertainty, the slice's insertion delay and the input's arrival at
+  its budget (from the slice alone, counted from the mean clock arrival as the budget check
+  counts). On this run's routed top the budget view's slack at the 1,796 slice inputs was
+  within 17.6 ps of the budget check's margin at every pin and within 0.4 ps at the median
+  (5% to 95% of pins: -16.3 to +11.7 ps), so the layout's 20 ps setup margin now holds the
+  budgets too. A first version that added each input's slack behind the pin to the slice's
+  own setup times read 28 to 116 ps below the check's margin and was dropped.
+- A read gate takes a delay buffer only while its latest read data register stays within
+  32 ps of the registers' mean at the tree stage.

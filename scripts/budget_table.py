@@ -54,12 +54,20 @@ for line in sdc.splitlines():
     if match:
         groups[match.group(1)] = (match.group(2).split(), group)
         continue
-    match = re.match(r"set_(input|output)_delay\s.*-(max|min)\s+([-\d.]+)\s+\$(\w+)", line)
+    match = re.match(r"set_(input|output)_delay\s.*-(max|min)\s+([-\d.]+)\s+\$(\w+)$", line)
     if match:
         direction, side, value, name = match.groups()
         if name not in groups:
             fail(f"{args.sdc}: ${name} is used before it is set")
         delays.append((direction, side, float(value), groups[name]))
+        continue
+    match = re.match(r"set_(input|output)_delay\s.*-(max|min)\s+([-\d.]+)\s+\[get_ports\s+(?:\{([^}]*)\}|([^\]\s]+))\]$", line)
+    if match:
+        direction, side, value, listed, single = match.groups()
+        delays.append((direction, side, float(value), ((listed or single).split(), group)))
+        continue
+    if re.match(r"set_(input|output)_delay\s", line):
+        fail(f"{args.sdc}: a delay cannot be read: {line!r}")
 
 
 def budget(direction, bit):

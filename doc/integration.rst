@@ -7,10 +7,11 @@ along its south edge. The chip sees only the top's ports, listed in the interfac
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
 Figures here name the layout they come from. Unless a figure says otherwise, both levels
-are those of run 2 of the release run release-2026-12-23, ``make signoff`` from a clean
-checkout at commit d7f169c: the slice routed at 2026-12-23 06:55 UTC and the top at 07:15
-UTC, each level's sign-off run on them, and the project's own checks (flat timing, slice
-budgets, idle power and scan) on sign-off's extraction of 07:17 UTC. ``make handoff`` writes every figure that depends on the layout
+are those of run 7 of the release run release-2026-12-23: the slice laid out by ``make
+signoff`` from a clean checkout at commit b0a5dc9 (run 6), the top laid out from its
+floorplan at commit a14faa6 on it, each level's sign-off run on them, and the project's own
+checks (flat timing, slice budgets, idle power and scan) on sign-off's extraction.
+``make handoff`` writes every figure that depends on the layout
 (size, pin positions, insertion delays, bus lengths, check results) again for the layout at
 hand. The copies in ``build/handoff`` are the ones to use, and the tables below belong to the
 layout named above.
@@ -132,11 +133,11 @@ Like the Liberty views, the ``.latency`` views are timed without the input drive
 chip's own clock driver comes on top of them. The flow's clock tree report, the flat run and
 the budget check time the clock pins through the BUFx4 that the block's constraints put on
 every input, and so give later figures. In the flow's report the top's own ``clk``
-registers are at 467.2 ps mean (436.0 to 481.5 ps) and the ``axi_clk`` registers at 486.7 ps
+registers are at 461.6 ps mean (428.6 to 473.3 ps) and the ``axi_clk`` registers at 470.9 ps
 at SS. The top clocks the four slices through an H-tree of its own from the ``clk`` port,
-and the report puts their clock pins at 198.7 to 202.9 ps at SS. In the flat run the slices'
-flops see ``clk`` at a mean of 433.3 to 436.3 ps at SS, 174 to 177 ps later than in the
-slice alone (259.7 ps). ``axi_clk`` is built to the ``clk`` arrival at the crossing
+and the report puts their clock pins at 203.3 to 207.1 ps at SS. In the flat run the slices'
+flops see ``clk`` at a mean of 437.7 to 439.3 ps at SS, 177 to 179 ps later than in the
+slice alone (260.6 ps). ``axi_clk`` is built to the ``clk`` arrival at the crossing
 registers, not to the ``clk`` mean, so its mean is later. The chip drives both pins with
 aligned edges and leaves this offset to the block.
 
@@ -175,28 +176,28 @@ The top's constraints drive every input with a BUFx4 and load every output with 
 ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 Flat timing of the top and its four slices, each level with its own extracted parasitics,
-meets in both modes at SS, FF and TT. The worst setup slack is +18.6 ps (func, SS, from
-the table port's result toggle in the ``clk`` domain to the AXI slave's read data in the
-``axi_clk`` domain) and the worst hold slack +6.6 ps (FF, in both modes, inside the AXI
-register block), with 319 of 170,231 drivers without parasitics (constants and unloaded
-nets).
+meets in both modes at SS, FF and TT. The worst setup slack is +5.3 ps (func, SS, from
+the table port's operation flag in the ``clk`` domain to the AXI slave's write response in
+the ``axi_clk`` domain) and the worst hold slack +8.1 ps (FF, in both modes, inside the AXI
+slave's write slots), with 339 of 168,709 drivers without parasitics (constants and
+unloaded nets).
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
 slice's own flops. The top clocks the four slice pins through one H-tree, so they sit within
 a few picoseconds of each other, and the budgets give each group what the routed top takes
-outside the slice, from 480 ps (requests and table inputs) to 610 ps (the table port's
-outputs to the control block). The north inputs may change up to 30 ps before the clock, and
-the south outputs must hold for 30 ps after it. ``budgets.rst`` lists every slice port with these budgets, the mean clock arrival
+outside the slice, from 400 ps (reset and scan enable) and 480 ps (requests and table
+inputs) to 610 ps (the table port's outputs to the control block). The north inputs may
+change up to 30 ps before the clock, and the south outputs must hold for 45 ps after it.
+The top is laid out on a budget view of the slice, whose setup time at each input holds
+that input to its budget, so the top's repair keeps its paths into the slices within them.
+``budgets.rst`` lists every slice port with these budgets, the mean clock arrival
 that they count from and the port's worst slack in each placement, and the budget check
 compares the slice alone with each placement of the flat top.
 
-On this layout the budget check passes 44 of its 48 items. Every setup item passes, with
-+30.7 ps or more. Hold misses at SS in both modes, at ``u_slice1`` ``ft_req_out_hdr[21]``
-(3.9 ps) and ``u_slice2`` ``flt_data[29]`` (5.6 ps): the top's capture of these outputs
-needs them held for 33.9 and 35.6 ps after the slice's clock, against the 30 ps that the
-slice's constraints promise. The slice alone holds them much longer, so ``budgets.rst``
-shows flat hold slack at every port.
+On this layout the budget check passes all 48 of its items, in both modes at SS, FF and TT.
+The worst setup margin is +40.3 ps (``u_slice0`` ``ft_rsp_out_data[4]``, SS) and the worst
+hold margin +9.5 ps (``u_slice3`` ``ft_rsp_out_data[15]``, FF).
 
 Scan
 ----
@@ -489,8 +490,6 @@ What was not run, and estimates
 * The top is not signed off. Its whole sign-off run passes every check but the
   specification's area goal, which is open at 127,487 um2 against at most 100,000 um2. The
   slice is signed off.
-* The budget check misses hold on two slice outputs at SS by up to 5.6 ps (see "Port
-  budgets").
 * The sign-off deck runs on a sample of windows, 261 of the top's 1,305 and 36 of the
   slice's 165.
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical

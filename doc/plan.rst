@@ -756,7 +756,9 @@ arrival behind its pin when it sits at its budget (from the slice alone, counted
 mean clock arrival as the check counts). An input then meets setup in the top's layout
 exactly when it keeps to its budget, and the layout's 20 ps setup margin applies to the
 budgets too. On release run 6's routed top the budget view's slack at the slice inputs was
-within 17.6 ps of the check's margin on every pin and within 1 ps at the median. The outputs
+within 17.6 ps of the check's margin on every pin and within 1 ps at the median, and the
+top of release run 7, laid out on it, passes the check with at least 40.3 ps of setup
+margin. The outputs
 and hold keep the timing view. The sign-off, the top's own views and the hand-off use the
 slice's timing view.
 

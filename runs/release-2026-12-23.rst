@@ -221,3 +221,68 @@ behind it, so the top's repair sees the slack left inside the slice as its own. 
   own setup times read 28 to 116 ps below the check's margin and was dropped.
 - A read gate takes a delay buffer only while its latest read data register stays within
   32 ps of the registers' mean at the tree stage.
+
+Run 7, commit a14faa6 (branch ``holdwindow``), the release run
+-------------------------------------------------------------
+
+The top was laid out again from its floorplan in run 6's clone on the budget view of the
+slice, with read gate delay buffers bounded by the port skew. The slice's inputs are run 6's,
+so its layout and its SIGNOFF PASS stand (setup +1.4 ps SS, hold +8.4 ps FF, IR 0.39%,
+22,119 cells, port skew 17.6 ps, mutants 28 of 30). The tree stage gave every read gate no
+buffer: the latest read data register already sat 39 to 41 ps past the registers' midway
+mean. The ECO stage found 202 limit misses at the slow corner and 4 at the fast one and left
+none (setup +18.2 ps in the budget view, hold +8.4 ps). The top's whole sign-off:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed      (setup +9.7 ps SS, hold +8.1 ps FF)
+    PASS  clocks       16 of 16 items passed      (port skew 24.7 ps, at most 44.4)
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed        (29 of 30, control 19 of 20)
+    OPEN  goals        3 of 4 items passed
+            fail die_area_um2: 1.2749e+05 (at most 1e+05) [open: ...]
+    SIGNOFF OPEN atu_top (not signed off): 27 passed; open: goals
+
+The project's own checks all passed:
+
+::
+
+    PASS flat_timing func SS setup: +5.3 ps worst slack, 0.0 ps total
+    PASS flat_timing func FF hold: +8.1 ps worst slack, 0.0 ps total
+    PASS budgets func SS u_slice0 setup: +40.3 ps worst margin at ft_rsp_out_data[4], clock +178.7 ps later than alone
+    PASS budgets func FF u_slice3 hold: +9.5 ps worst margin at ft_rsp_out_data[15]
+    48 passed, 0 failed
+    PASS idle_power share: idle 4.064 mW is 10.8% of full load 37.596 mW (at most 15%)
+    PASS ir_sum sum: 0.39% + 1.18% = 1.57% (at most 3%)
+    PASS gating design: 99.5% of 37950 flops behind 619 clock gates (at least 90%), top and 4 slices
+    PASS slvt design: 7.4% SLVT of 164297 cells (at most 25%), LVT 16761, RVT 135399, SLVT 12137, top and 4 slices
+
+The budget check's worst setup margin rose from -11.6 ps in run 6 to +40.3 ps; the worst
+input margins are now above the layout's 20 ps aim, and the outputs, which the budget view
+leaves to the timing view, set the worst figure. The hand-off then stopped: the budget
+table found no budget for ``scan_in``, whose delays the constraints now set on the ports
+directly. The table's reader was fixed at commit e89087a. Checking that commit out in the
+clone first went through a stale branch of the clone at b0a5dc9, and the make deleted the
+top's stage databases before it was stopped; the top was then laid out again at e89087a,
+whose layout inputs equal a14faa6's, and the hand-off built from it.
+
+=======================================  ===================  ===================
+Figure                                   Run 2 (d7f169c)      Run 7 (a14faa6)
+=======================================  ===================  ===================
+top setup, SS (ps)                       +19.2                +9.7
+top hold, FF (ps)                        +6.7                 +8.1
+top port skew (ps)                       20.5                 24.7
+top IR drop                              1.18%                1.18%
+top placed cells                         77,344               75,821
+slice setup, SS / hold, FF (ps)          +21.8 / +7.8         +1.4 / +8.4
+flat setup SS / hold FF (ps)             +18.6 / +6.6         +5.3 / +8.1
+budget check                             44 of 48             48 of 48
+idle share                               9.6%                 10.8%
+top mutants                              28 of 30             29 of 30
+=======================================  ===================  ===================
+
+The top's clock tree report puts the ``clk`` registers at 461.6 ps mean (428.6 to 473.3 ps),
+the slice pins at 203.3 to 207.1 ps and the ``axi_clk`` registers at 470.9 ps at SS. Not
+run on this layout: the lock check inside the clone (it passes in the project's own
+checkout), and the outline attempts, which stand as recorded.

@@ -13,52 +13,54 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-**The slice is signed off; the top is not.** The release run (`make signoff` from a clean
-checkout at commit d7f169c, `runs/release-2026-12-23.rst`) gives SIGNOFF PASS for the slice
-and SIGNOFF OPEN for the top: every check of the top passes, setup, hold, slew, the deck,
-LVS, equivalence, the port audit and IR drop among them, except the specification's area
-goal of 100,000 um2, which the routed top misses at 127,487 um2. Three attempts at a lower
-strip are recorded (`runs/top-2026-12-23-outline.rst`); none routed below the 135 um strip.
-Of the project's own checks all pass except the slice budget check, which misses hold on two
-slice outputs at SS by up to 5.6 ps. The open items are in `signoff/pending` and below. The
-RTL is frozen at commit 782788f; the shared copy read bus tried as an outline attempt lives
-on the branch `copybus` and is not part of this design.
+**The slice is signed off; the top is signed off on every check but its area goal.** The
+release run (run 7 of `runs/release-2026-12-23.rst`, `make signoff` at commit a14faa6 on the
+slice layout of its clean run 6) gives SIGNOFF PASS for the slice and SIGNOFF OPEN for the
+top: every check of the top passes, setup, hold, slew, port skew, the deck, LVS,
+equivalence, the port audit and IR drop among them, except the specification's area goal of
+100,000 um2, which the routed top misses at 127,487 um2. Three attempts at a lower strip are
+recorded (`runs/top-2026-12-23-outline.rst`); none routed below the 135 um strip. All of the
+project's own checks pass, the slice budget check in all four placements among them. The
+open items are in `signoff/pending` and below. The RTL is frozen at commit 782788f; the
+shared copy read bus tried as an outline attempt lives on the branch `copybus` and is not
+part of this design.
 
 ![Routed top](doc/images/atu_top_route.png)
 
 ## Targets and results
 
 Figures name the run that made them. All runs are at commit 782788f's RTL. Unless a row says
-otherwise, every figure comes from run 2 of the release run, `make signoff THREADS=12` in a
-fresh clone at commit d7f169c (`runs/release-2026-12-23.rst`): the sign-off command's whole
-run on each level, then the project's own checks on what it extracted. Bench figures are
-the RTL bench's, which sign-off runs.
+otherwise, every figure comes from run 7 of the release run (`runs/release-2026-12-23.rst`):
+the slice was laid out and signed off by `make signoff THREADS=12` in a fresh clone at commit
+b0a5dc9 (run 6), and the top was laid out from its floorplan and signed off at commit
+a14faa6 in the same clone, whose slice inputs are unchanged; the project's own checks then
+ran on what sign-off extracted. Bench figures are the RTL bench's, which sign-off runs.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +21.8 ps, hold +7.8 ps (FF); top setup +19.2 ps, hold +6.7 ps (FF) | sign-off of both levels | met at both levels |
+| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +1.4 ps, hold +8.4 ps (FF); top setup +9.7 ps, hold +8.1 ps (FF) | sign-off of both levels | met at both levels |
 | Translations per kcycle | 4000 | 4000 | bench `workload` | met (RTL) |
 | Hit latency | at most 12 cycles | 11 | bench `workload` | met (RTL) |
 | Miss latency | at most 16 cycles | 11 | bench `workload` | met (RTL) |
 | Table writes with full throughput | one per 16 cycles per slice (250 per kcycle) | 250 | bench `workload` | met (RTL) |
 | All-miss stream on one bank | 14/16 at the highest write rate | 3716 per kcycle | bench `onebank` | listed, writes arrive slower |
 | All-miss stream with directory writes | 15/16 | 3752 per kcycle | bench `dirwrite` | met (RTL) |
-| SLVT share | at most 25% | slice 4.2%, top 6.2%, design 5.1% (routed) | `make check-slvt` | met |
+| SLVT share | at most 25% | slice 6.2%, top 8.7%, design 7.4% (routed) | `make check-slvt` | met |
 | Flops behind clock gates | at least 90% | slice 99.8%, top 99.0%, design 99.5% | `make check-gating` | met |
 | Scan shift through every chain | every bit | slice 2 chains, top 9 chains, 13 of 13 | `make check-scan` | met |
-| Idle power against full load | at most 15% | 9.6% (3.55 of 36.79 mW, routed, extracted) | `make check-idle-power` | met |
-| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.49%, top 1.18%, sum 1.67% | sign-off, `make check-ir-sum` | met |
+| Idle power against full load | at most 15% | 10.8% (4.06 of 37.60 mW, routed, extracted) | `make check-idle-power` | met |
+| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.39%, top 1.18%, sum 1.57% | sign-off, `make check-ir-sum` | met |
 | Slice outline | 1.4:1 tall, 54% start, at most 16,000 um2 | 106.92 x 149.04 um, 15,935 um2 | slice sign-off goals | met |
 | Channels between slices | at most 12 um | 4 um | top floorplan | met |
 | Top area | at most 100,000 um2 | 127,487 um2 (443.8 x 287.3 um, 135 um strip) | top sign-off goals, `runs/top-2026-12-23-outline.rst` | open: no strip below 135 um routed |
 | Outline | about 2.5:1 | 1.54:1 | plan derivation, DR-9 | open: not reachable with these slices |
-| Clock trees | insertion and skew recorded | clk registers 467.2 ps mean, 45.6 ps spread (SS); slice pins 198.7 to 202.9 ps; axi_clk 486.7 ps | `make tree-report-top` | recorded |
-| Flat timing across both levels | met | setup +18.6 ps (SS), hold +6.6 ps (FF), both modes, SS FF TT | `make check-flat-timing` | met |
-| One set of slice budgets in all four placements | met | 44 of 48; hold at SS on slice 1 `ft_req_out_hdr[21]` and slice 2 `flt_data[29]`, 3.9 and 5.6 ps short | `make check-budgets` | open |
+| Clock trees | insertion and skew recorded | clk registers 461.6 ps mean, 44.7 ps spread (SS); slice pins 203.3 to 207.1 ps; axi_clk 470.9 ps; port skew at sign-off slice 17.6 ps, top 24.7 ps (at most 44.4) | `make tree-report-top` | recorded |
+| Flat timing across both levels | met | setup +5.3 ps (SS), hold +8.1 ps (FF), both modes, SS FF TT | `make check-flat-timing` | met |
+| One set of slice budgets in all four placements | met | 48 of 48, both modes at SS FF TT; worst setup margin +40.3 ps (SS), worst hold +9.5 ps (FF) | `make check-budgets` | met |
 | Sign-off at slice and top | SIGNOFF PASS | slice PASS; top OPEN (area goal only) | `signoff run` | top open |
 
 Cell counts: at first synthesis the slice has 13,735 cells and the top 40,627 with the
-slices as black boxes; routed, the slice has 22,128 and the top 77,344, or 165,856 in the
+slices as black boxes; routed, the slice has 22,119 and the top 75,821, or 164,297 in the
 whole design, against the requirements' estimate of about 104,000. Most of the top's growth
 is hold repair at the media read data inputs, whose budgets count from the reference
 register's early clock while their hold counts from the capturing register's late one, and
@@ -70,20 +72,22 @@ explains it.
 - `atu_top:goals:die_area_um2`: 127,487 um2 against 100,000. The strip is limited by pin
   access at its south centre and below slices 1 and 2 at about 110 um; the best attempt,
   the shared copy read bus, left 804 tracks of overflow at 110 um.
-- `check-budgets`: the routed top needs slice 1's `ft_req_out_hdr[21]` and slice 2's
-  `flt_data[29]` to hold 33.9 and 35.6 ps after the clock at SS, and the slice's constraints
-  give 30 ps. Flat timing meets hold on both.
 - `outline-ratio`: 1.54:1 against 2.5:1.
 - `onebank-rate`: the bench's one-bank write rate against the specification's write slots.
 - Weaknesses found and not fixed: some of the strip's wires enter the 4 um channels between
   the slices, which the specification keeps free of signals; the SRAM and staging buffer
   figures rest on abstract, typical-only views and are estimates.
-- Surviving mutants: each level's draw leaves four (two of 30, two of 20 in control logic),
-  within the bars. The slice's four and one of the top's only open a slice's branch clock
-  gate more, and one of the top's breaks the saturation of a 32-bit error counter that
-  software cannot preset; no test at the ports can see these. The top's other two (the
-  response arbiter's reset value, and its merge's transfer stuck at 1) are caught by
-  arbitration-order checks on the branch `tb-mutants`, which are not part of this release.
+- Surviving mutants: the slice's draw leaves four (two of 30, two of 20 in control logic)
+  and the top's two (one of each), within the bars. The slice's four and the top's control
+  survivor only open a slice's branch clock gate more, and the top's other breaks the
+  saturation of a 32-bit error counter that software cannot preset; no test at the ports can
+  see these.
+- The slice's setup slack at SS is +1.4 ps, at a north feedthrough input at its 520 ps
+  budget; the sign-off passes it, with little in hand.
+- The copy read gates' enables from `med<c>_rd_valid` met setup on this layout with no delay
+  buffer ahead of the gates. The tree stage's rule that adds them compares the latest
+  register's late arrival with the registers' midway mean, which is stricter than the
+  sign-off's port skew, and allowed none here; run 3 missed that enable by 13.4 ps with none.
 
 ## Building and testing
 

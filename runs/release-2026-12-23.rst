@@ -265,7 +265,8 @@ table found no budget for ``scan_in``, whose delays the constraints now set on t
 directly. The table's reader was fixed at commit e89087a. Checking that commit out in the
 clone first went through a stale branch of the clone at b0a5dc9, and the make deleted the
 top's stage databases before it was stopped; the top was then laid out again at e89087a,
-whose layout inputs equal a14faa6's, and the hand-off built from it.
+whose layout inputs equal a14faa6's. Its final DEF came out byte for byte the same as run
+7's, and the hand-off was built from it.
 
 =======================================  ===================  ===================
 Figure                                   Run 2 (d7f169c)      Run 7 (a14faa6)

@@ -97,8 +97,8 @@ full height of the block, 41 of each, every 10.8 um, with ``VSS`` from x = 2.2 u
 as well. The slices' supply pins are on M6 and are joined from above inside the block, so
 the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid above
 must meet every M9 strap. Static IR drop is at most 3% per rail inside the block, 1.0% in a
-slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.49% in the
-slice and 1.18% at the top in their sign-off runs, 1.67% for the two together. The chip's
+slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.39% in the
+slice and 1.18% at the top in their sign-off runs, 1.57% for the two together. The chip's
 own drop to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64
 (32 macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
 estimates, since the SRAM views are abstract, and so are both drops.
@@ -121,12 +121,12 @@ corner. In the layout named above it is:
 ===========  ============  ========  ======  ======  =========
 Clock        Corner        Mean, ps  Min     Max     Registers
 ===========  ============  ========  ======  ======  =========
-``clk``      slow (SS)     431.9     400.7   446.3   15,867
-``clk``      fast (FF)     249.0     235.5   262.6   15,867
-``clk``      typical (TT)  314.2     297.6   327.8   15,867
-``axi_clk``  slow (SS)     479.6     474.1   483.2   635
-``axi_clk``  fast (FF)     271.4     269.1   275.9   635
-``axi_clk``  typical (TT)  347.4     345.1   350.7   635
+``clk``      slow (SS)     426.1     393.1   437.7   15,867
+``clk``      fast (FF)     245.0     230.0   256.4   15,867
+``clk``      typical (TT)  309.3     288.4   319.4   15,867
+``axi_clk``  slow (SS)     464.2     453.9   468.5   635
+``axi_clk``  fast (FF)     266.3     261.0   269.5   635
+``axi_clk``  typical (TT)  338.6     331.5   342.0   635
 ===========  ============  ========  ======  ======  =========
 
 Like the Liberty views, the ``.latency`` views are timed without the input drivers, so the
@@ -211,15 +211,15 @@ the routed layouts named above:
 =======  ======  ==========  ==============================
 Chain    Flops   Inversions  Through
 =======  ======  ==========  ==============================
-0        4,664   4,760       ``u_slice0`` chain 0
-1        4,664   4,772       ``u_slice0`` chain 1
-2        4,665   4,753       ``u_slice1`` chain 0
-3        4,664   4,772       ``u_slice1`` chain 1
-4        4,664   4,764       ``u_slice2`` chain 0
-5        4,665   4,763       ``u_slice2`` chain 1
-6        4,664   4,758       ``u_slice3`` chain 0
-7        4,665   4,785       ``u_slice3`` chain 1
-8        635     639         top only
+0        4,664   4,784       ``u_slice0`` chain 0
+1        4,664   4,762       ``u_slice0`` chain 1
+2        4,665   4,761       ``u_slice1`` chain 0
+3        4,664   4,798       ``u_slice1`` chain 1
+4        4,664   4,778       ``u_slice2`` chain 0
+5        4,665   4,765       ``u_slice2`` chain 1
+6        4,664   4,776       ``u_slice3`` chain 0
+7        4,665   4,769       ``u_slice3`` chain 1
+8        635     643         top only
 =======  ======  ==========  ==============================
 
 Each slice chain holds 2,681 flops. A chain with an odd number of inversions (chains 2, 5, 7 and
@@ -296,7 +296,7 @@ Figures are from the layout named at the top of this note.
      - Route
    * - fabric request, pins to slice p
      - 106, 4 of them
-     - M3 53%, M5 40%
+     - M3 64%, M5 30%
      - 3
      - 4
      - 0
@@ -305,53 +305,53 @@ Figures are from the layout named at the top of this note.
      - north edge, pins above slice p
    * - fabric request through slice p
      - 106 in + 109 out
-     - M5 73%, M3 15%, M6 7%
+     - M5 77%, M3 12%, M6 5%
      - 84
-     - 222
+     - 212
      - 0
      - F in slice p
      - 1
      - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
      - 109, 4 of them
-     - M4 45%, M2 25%, M6 12%, M5 9%, M3 8%
+     - M4 45%, M2 18%, M6 18%, M5 9%, M3 7%
      - 191
-     - 304
-     - 144
+     - 339
+     - 98
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
      - 108, 4 of them
-     - M6 62%, M4 18%, M7 9%, M5 8%
-     - 81
-     - 237
-     - 16
+     - M6 68%, M7 12%, M4 10%, M5 7%
+     - 86
+     - 224
+     - 33
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
      - 39, 4 of them
-     - M4 39%, M2 29%, M5 13%, M3 11%, M6 6%
+     - M4 36%, M2 20%, M6 18%, M5 13%, M3 10%
      - 161
-     - 305
-     - 116
+     - 351
+     - 71
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
      - 34, 4 of them
-     - M6 71%, M4 14%, M7 9%
-     - 134
-     - 300
-     - 40
+     - M6 73%, M7 11%, M4 10%
+     - 139
+     - 304
+     - 61
      - response station in slice p
      - 1
      - south strip, below slice p
    * - fabric response through slice p
      - 34 in + 34 out
-     - M5 55%, M3 38%
-     - 81
+     - M5 67%, M3 27%
+     - 80
      - 163
      - 0
      - response station in slice p
@@ -359,7 +359,7 @@ Figures are from the layout named at the top of this note.
      - feedthrough over slice p
    * - fabric response, slice p to pins
      - 34, 4 of them
-     - M5 81%, M3 14%
+     - M5 76%, M3 18%
      - 3
      - 4
      - 0
@@ -368,117 +368,117 @@ Figures are from the layout named at the top of this note.
      - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
      - 109, 4 of them
-     - M4 31%, M5 23%, M6 16%, M2 11%, M3 9%, M7 9%
+     - M4 29%, M5 22%, M6 22%, M7 12%, M3 8%, M2 7%
      - 235
-     - 413
-     - 0
+     - 431
+     - 8
      - EQ queues at media port c
      - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
      - 35
-     - M4 46%, M6 17%, M3 16%, M2 10%, M5 9%
-     - 75
-     - 149
+     - M4 55%, M3 20%, M2 14%, M5 8%
+     - 72
+     - 148
      - 0
      - EQ queues at media port c
      - 1
      - south strip
    * - media commands, E to the pins of port c
      - 98, 4 of them
-     - M3 40%, M2 21%, M4 16%, M5 16%
-     - 19
-     - 335
+     - M3 48%, M2 22%, M4 14%, M5 11%
+     - 15
+     - 353
      - 0
      - E at the pins
      - 1
      - south edge, below slice c
    * - copy read data, pins of port c to its pin register
      - 514, 4 of them
-     - M3 50%, M5 25%, M2 16%
-     - 9
-     - 209
+     - M3 58%, M2 20%, M5 13%, M4 5%
+     - 11
+     - 216
      - 0
      - pin register
      - 1
      - south edge, below slice c
    * - copy read data, pin register to the staging station
      - 512, 4 of them
-     - M4 26%, M2 26%, M3 21%, M5 12%, M6 11%
-     - 112
-     - 450
+     - M4 24%, M2 23%, M3 21%, M6 13%, M5 12%, M7 7%
+     - 114
+     - 474
      - 0
      - one station, then the staging macros
      - 1
      - south strip, to both ends
    * - copy write data, staging read station to the pin registers
      - 512
-     - M6 32%, M4 22%, M7 15%, M5 12%, M2 11%, M3 8%
-     - 460
-     - 698
+     - M6 32%, M4 24%, M7 16%, M5 13%, M2 8%, M3 7%
+     - 464
+     - 714
      - 0
      - pin register of every port
      - 1
      - south strip, from both ends
    * - copy write data, pin register to the pins of port c
      - 514, 4 of them
-     - M3 46%, M2 21%, M4 16%, M5 14%
+     - M3 55%, M2 18%, M4 13%, M5 10%
      - 14
-     - 356
+     - 380
      - 0
      - pin register at the pins
      - 1
      - south edge, below slice c
    * - broadcast, engine station to the stations below every slice
      - 94
-     - M2 32%, M4 29%, M3 13%, M6 13%, M5 11%
-     - 360
-     - 444
-     - 60
+     - M2 41%, M4 28%, M3 14%, M5 9%, M6 7%
+     - 366
+     - 436
+     - 59
      - one beside the engine, one below each slice
      - 1 (3 to S0 of every slice)
      - south strip
    * - broadcast, station to slice s
      - 94, 4 of them
-     - M2 37%, M4 30%, M3 22%, M5 6%
-     - 28
-     - 201
-     - 32
+     - M2 35%, M4 28%, M3 21%, M5 7%
+     - 25
+     - 198
+     - 12
      - input register of slice s
      - 1 (3 to S0 of every slice)
      - south strip, below slice s
    * - fence status, slice s to the engine
      - 1, 4 of them
-     - M2 38%, M4 28%, M5 19%, M7 9%
-     - 95
-     - 162
+     - M4 56%, M5 32%, M2 12%
+     - 99
+     - 163
      - 0
      - one below slice s, one beside the engine
      - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
      - 88, 4 of them (92 wires)
-     - M4 30%, M6 27%, M2 23%, M5 8%, M3 6%, M7 5%
-     - 401
-     - 468
-     - 150
+     - M6 45%, M4 21%, M2 13%, M7 10%, M5 8%
+     - 403
+     - 501
+     - 193
      - output register of the control block
      - 1
      - south strip
    * - table answers and error events, slices to the control block
      - 37, 4 of them
-     - M4 40%, M2 26%, M6 15%, M5 8%, M3 7%
-     - 112
-     - 406
-     - 149
+     - M4 39%, M2 27%, M6 13%, M5 8%, M3 8%
+     - 114
+     - 419
+     - 153
      - output registers of each slice
      - 1
      - south strip
    * - AXI4-Lite, pins to the slave
      - 124
-     - M5 47%, M3 36%, M7 10%
+     - M5 52%, M3 39%
      - 69
-     - 125
+     - 103
      - 0
      - AXI slave registers
      - 1 of axi_clk
@@ -495,7 +495,7 @@ What was not run, and estimates
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
   view with a 10% derate, and every power and IR-drop figure that includes them is an
   estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
-  drops. The standard-cell share of idle power (9.6%, 3.546 of 36.787 mW at TT) does not
+  drops. The standard-cell share of idle power (10.8%, 4.064 of 37.596 mW at TT) does not
   include them.
 * The kit has one set of extraction rules, so the SPEF is the same at every corner.
 * The chip's own supply drop to the block's M9 straps, chip wires over the block and the

@@ -10,18 +10,18 @@ atu_slice,bench_table_writes_per_kcycle,250
 atu_slice,bench_translations_per_kcycle,4000
 atu_slice,bench_workload_end_ns,8515
 atu_slice,bench_workload_start_ns,5784
-atu_slice,cell_area_um2,3643.28
+atu_slice,cell_area_um2,3639.84
 atu_slice,core_area_um2,15935.4
 atu_slice,die_area_um2,15935.4
 atu_slice,excepted_endpoints,0
 atu_slice,exceptions,1
-atu_slice,hold_slack_ns,0.007784
+atu_slice,hold_slack_ns,0.008362
 atu_slice,period_ns,0.8889
-atu_slice,power_mw,51.4143
-atu_slice,setup_slack_ns,0.021788
+atu_slice,power_mw,51.5395
+atu_slice,setup_slack_ns,0.001416
 atu_slice,synth_cells,13735
 atu_slice,timed_endpoints,28988
-atu_slice,wire_length_um,199659
+atu_slice,wire_length_um,198960
 atu_top,bench_cycles,9599
 atu_top,bench_dirwrite_translations_per_kcycle,3752
 atu_top,bench_hit_latency_max,11
@@ -33,15 +33,15 @@ atu_top,bench_table_writes_per_kcycle,250
 atu_top,bench_translations_per_kcycle,4000
 atu_top,bench_workload_end_ns,8515
 atu_top,bench_workload_start_ns,5784
-atu_top,cell_area_um2,10945.3
+atu_top,cell_area_um2,10863.2
 atu_top,core_area_um2,127487
 atu_top,die_area_um2,127487
 atu_top,excepted_endpoints,0
 atu_top,exceptions,4
-atu_top,hold_slack_ns,0.006691
+atu_top,hold_slack_ns,0.00809
 atu_top,period_ns,0.8889
-atu_top,power_mw,231.749
-atu_top,setup_slack_ns,0.019232
+atu_top,power_mw,232.558
+atu_top,setup_slack_ns,0.009722
 atu_top,synth_cells,40627
 atu_top,timed_endpoints,75798
-atu_top,wire_length_um,1.35573e+06
+atu_top,wire_length_um,1.37018e+06

@@ -89,6 +89,14 @@ explains it.
   register's late arrival with the registers' midway mean, which is stricter than the
   sign-off's port skew, and allowed none here; run 3 missed that enable by 13.4 ps with none.
 
+- The top's layout holds only the slice inputs' setup to their budgets, through the budget
+  view; the outputs and hold are laid out on the slice's timing view and were met on this
+  layout with +40.3 ps (setup, an output) and +9.5 ps (hold) in the budget check.
+- The release figures come from two clones' worth of steps: the slice of the clean run 6
+  and the top laid out on it at a14faa6, whose slice inputs are the same. A single clean
+  `make signoff` of the release commit has not been run; the top laid out again at e89087a
+  gave the same DEF byte for byte.
+
 ## Building and testing
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with its ASAP7

@@ -116,6 +116,6 @@ how each step uses them are described in [tools/README.rst](tools/README.rst).
 `build/` is made by the flow; it is not part of the repository. `make handoff` collects
 both levels' views, the budget table, the flat timing and idle power summaries and the bus
 plan into `build/handoff/`. The last run of `.ci/run` in a fresh clone, with an empty HOME,
-passed all eight steps on commit 8e31403.
+passed all eight steps on commit e89087a, whose code is the release's.
 
 Run records are in [runs/](runs/README.rst).

@@ -7,10 +7,10 @@ along its south edge. The chip sees only the top's ports, listed in the interfac
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
 Figures here name the layout they come from. Unless a figure says otherwise, both levels
-are those of run 7 of the release run release-2026-12-23: the slice laid out by ``make
-signoff`` from a clean checkout at commit b0a5dc9 (run 6), the top laid out from its
-floorplan at commit a14faa6 on it, each level's sign-off run on them, and the project's own
-checks (flat timing, slice budgets, idle power and scan) on sign-off's extraction.
+are those of release 1.0 (tag ``v1.0``), as run 7 of the release run release-2026-12-23 laid
+them out and signed them off, with the project's own checks (flat timing, slice budgets,
+idle power and scan) on sign-off's extraction. Run 8, a single ``make signoff`` of the tag
+from a clean checkout, gave the same layouts and the same figures.
 ``make handoff`` writes every figure that depends on the layout
 (size, pin positions, insertion delays, bus lengths, check results) again for the layout at
 hand. The copies in ``build/handoff`` are the ones to use, and the tables below belong to the

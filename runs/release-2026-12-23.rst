@@ -287,3 +287,47 @@ The top's clock tree report puts the ``clk`` registers at 461.6 ps mean (428.6 t
 the slice pins at 203.3 to 207.1 ps and the ``axi_clk`` registers at 470.9 ps at SS. Not
 run on this layout: the lock check inside the clone (it passes in the project's own
 checkout), and the outline attempts, which stand as recorded.
+
+Run 8, tag v1.0 (commit 889196d), one clean ``make signoff``
+------------------------------------------------------------
+
+Run 7's figures came from steps in one clone over three commits of equal layout inputs, so
+the tagged commit was built once more as the release asks: a fresh clone of v1.0 with an
+empty ``build/`` and a single ``make signoff THREADS=12``, which exited 0 after 1 h 47 min
+with a peak of 16.6 GB in one process. It synthesised and laid out both levels, wrote their views, signed off
+each, built the hand-off set and ran the project's own checks.
+
+=====================================  ==============  ====================================
+Step                                   Ended (UTC)     Result
+=====================================  ==============  ====================================
+slice to GDS and views                 17:34           DEF equal to run 6's
+slice sign-off                         17:45           SIGNOFF PASS, 27 passed
+top to GDS, views and tree report      17:53           DEF equal to run 7's
+top sign-off                           19:04           SIGNOFF OPEN, open: goals
+hand-off set                           19:11           equal to run 7's but for dates
+project's own checks                   19:18           all passed
+=====================================  ==============  ====================================
+
+Both sign-off reports give the same figures as run 7's, all 113 of the slice and 120 of the
+top, save the simulator's run time. The GDS files differ from run 7's only in the dates of
+their library and structure records. The hand-off files differ only in the line that dates
+the layout, and the clock tree report is the same file. The own checks printed the same
+lines:
+
+::
+
+    SIGNOFF PASS atu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN atu_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS flat_timing func SS setup: +5.3 ps worst slack, 0.0 ps total
+    PASS flat_timing func FF hold: +8.1 ps worst slack, 0.0 ps total
+    PASS budgets func SS u_slice0 setup: +40.3 ps worst margin at ft_rsp_out_data[4], clock +178.7 ps later than alone
+    PASS budgets func FF u_slice3 hold: +9.5 ps worst margin at ft_rsp_out_data[15], clock +111.0 ps later than alone
+    PASS idle_power share: idle 4.064 mW is 10.8% of full load 37.596 mW (at most 15%)
+    PASS ir_sum sum: 0.39% + 1.18% = 1.57% (at most 3%)
+    PASS gating design: 99.5% of 37950 flops behind 619 clock gates (at least 90%), top and 4 slices
+    PASS slvt design: 7.4% SLVT of 164297 cells (at most 25%), LVT 16761, RVT 135399, SLVT 12137, top and 4 slices
+    scan 13 passed, xprop 50 passed, budgets 48 passed, flat timing 18 passed, 0 failed
+
+The release's figures therefore rebuild from the tagged commit alone. As in every clone, the
+lock check was not applicable there; ``signoff lock`` passes in the project's own checkout
+at v1.0. The area goal stays open, as listed.

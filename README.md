@@ -14,14 +14,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst).
 
 **The slice is signed off; the top is signed off on every check but its area goal.** The
-release run (run 7 of `runs/release-2026-12-23.rst`, `make signoff` at commit a14faa6 on the
-slice layout of its clean run 6) gives SIGNOFF PASS for the slice and SIGNOFF OPEN for the
-top: every check of the top passes, setup, hold, slew, port skew, the deck, LVS,
-equivalence, the port audit and IR drop among them, except the specification's area goal of
-100,000 um2, which the routed top misses at 127,487 um2. Three attempts at a lower strip are
-recorded (`runs/top-2026-12-23-outline.rst`); none routed below the 135 um strip. All of the
-project's own checks pass, the slice budget check in all four placements among them. The
-open items are in `signoff/pending` and below. The RTL is frozen at commit 782788f; the
+release is tagged `v1.0` (commit 889196d). One `make signoff THREADS=12` of that tag in a
+fresh clone (run 8 of `runs/release-2026-12-23.rst`, 1 h 47 min) gives SIGNOFF PASS for the
+slice and SIGNOFF OPEN for the top: every check of the top passes, setup, hold, slew, port
+skew, the deck, LVS, equivalence, the port audit and IR drop among them, except the
+specification's area goal of 100,000 um2, which the routed top misses at 127,487 um2. Three
+attempts at a lower strip are recorded (`runs/top-2026-12-23-outline.rst`); none routed below
+the 135 um strip. All of the project's own checks pass, the slice budget check in all four
+placements among them. The open items are in `signoff/pending` and below. The RTL is frozen at commit 782788f; the
 shared copy read bus tried as an outline attempt lives on the branch `copybus` and is not
 part of this design.
 
@@ -30,11 +30,12 @@ part of this design.
 ## Targets and results
 
 Figures name the run that made them. All runs are at commit 782788f's RTL. Unless a row says
-otherwise, every figure comes from run 7 of the release run (`runs/release-2026-12-23.rst`):
-the slice was laid out and signed off by `make signoff THREADS=12` in a fresh clone at commit
-b0a5dc9 (run 6), and the top was laid out from its floorplan and signed off at commit
-a14faa6 in the same clone, whose slice inputs are unchanged; the project's own checks then
-ran on what sign-off extracted. Bench figures are the RTL bench's, which sign-off runs.
+otherwise, every figure comes from run 8 of the release run (`runs/release-2026-12-23.rst`):
+one `make signoff THREADS=12` of the tag `v1.0` (commit 889196d) in a fresh clone, which
+laid out both levels, signed each off and ran the project's own checks on what sign-off
+extracted. Its layouts, sign-off figures, own checks and hand-off set equal those of run 7,
+from which the tagged commit's own README took them. Bench figures are the RTL bench's,
+which sign-off runs.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -88,14 +89,9 @@ explains it.
   buffer ahead of the gates. The tree stage's rule that adds them compares the latest
   register's late arrival with the registers' midway mean, which is stricter than the
   sign-off's port skew, and allowed none here; run 3 missed that enable by 13.4 ps with none.
-
 - The top's layout holds only the slice inputs' setup to their budgets, through the budget
   view; the outputs and hold are laid out on the slice's timing view and were met on this
   layout with +40.3 ps (setup, an output) and +9.5 ps (hold) in the budget check.
-- The release figures come from two clones' worth of steps: the slice of the clean run 6
-  and the top laid out on it at a14faa6, whose slice inputs are the same. A single clean
-  `make signoff` of the release commit has not been run; the top laid out again at e89087a
-  gave the same DEF byte for byte.
 
 ## Building and testing
 

@@ -7,10 +7,11 @@ along its south edge. The chip sees only the top's ports, listed in the interfac
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
 Figures here name the layout they come from. Unless a figure says otherwise, both levels
-are those of release 1.0 (tag ``v1.0``), as run 7 of the release run release-2026-12-23 laid
-them out and signed them off, with the project's own checks (flat timing, slice budgets,
-idle power and scan) on sign-off's extraction. Run 8, a single ``make signoff`` of the tag
-from a clean checkout, gave the same layouts and the same figures.
+are those of release 1.1 (tag ``v1.1``), laid out and signed off by run 9 of the release run
+release-2026-12-23, a single ``make signoff`` from a clean checkout, with the project's own
+checks (flat timing, slice budgets, idle power and scan) on sign-off's extraction. Release
+1.1 differs from 1.0 only in the top's routing: the channels between the slices are closed
+to wires, and the top's last repair keeps 20 ps of setup margin.
 ``make handoff`` writes every figure that depends on the layout
 (size, pin positions, insertion delays, bus lengths, check results) again for the layout at
 hand. The copies in ``build/handoff`` are the ones to use, and the tables below belong to the
@@ -121,22 +122,22 @@ corner. In the layout named above it is:
 ===========  ============  ========  ======  ======  =========
 Clock        Corner        Mean, ps  Min     Max     Registers
 ===========  ============  ========  ======  ======  =========
-``clk``      slow (SS)     426.1     393.1   437.7   15,867
-``clk``      fast (FF)     245.0     230.0   256.4   15,867
-``clk``      typical (TT)  309.3     288.4   319.4   15,867
-``axi_clk``  slow (SS)     464.2     453.9   468.5   635
-``axi_clk``  fast (FF)     266.3     261.0   269.5   635
-``axi_clk``  typical (TT)  338.6     331.5   342.0   635
+``clk``      slow (SS)     427.7     392.6   441.6   15,867
+``clk``      fast (FF)     246.1     231.2   261.2   15,867
+``clk``      typical (TT)  310.6     288.1   324.8   15,867
+``axi_clk``  slow (SS)     465.8     455.4   470.3   635
+``axi_clk``  fast (FF)     267.1     261.9   270.3   635
+``axi_clk``  typical (TT)  339.7     332.6   343.0   635
 ===========  ============  ========  ======  ======  =========
 
 Like the Liberty views, the ``.latency`` views are timed without the input drivers, so the
 chip's own clock driver comes on top of them. The flow's clock tree report, the flat run and
 the budget check time the clock pins through the BUFx4 that the block's constraints put on
 every input, and so give later figures. In the flow's report the top's own ``clk``
-registers are at 461.6 ps mean (428.6 to 473.3 ps) and the ``axi_clk`` registers at 470.9 ps
+registers are at 463.3 ps mean (428.3 to 477.2 ps) and the ``axi_clk`` registers at 472.6 ps
 at SS. The top clocks the four slices through an H-tree of its own from the ``clk`` port,
-and the report puts their clock pins at 203.3 to 207.1 ps at SS. In the flat run the slices'
-flops see ``clk`` at a mean of 437.7 to 439.3 ps at SS, 177 to 179 ps later than in the
+and the report puts their clock pins at 205.1 to 209.6 ps at SS. In the flat run the slices'
+flops see ``clk`` at a mean of 437.1 to 440.9 ps at SS, 177 to 180 ps later than in the
 slice alone (260.6 ps). ``axi_clk`` is built to the ``clk`` arrival at the crossing
 registers, not to the ``clk`` mean, so its mean is later. The chip drives both pins with
 aligned edges and leaves this offset to the block.
@@ -176,11 +177,10 @@ The top's constraints drive every input with a BUFx4 and load every output with 
 ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 Flat timing of the top and its four slices, each level with its own extracted parasitics,
-meets in both modes at SS, FF and TT. The worst setup slack is +5.3 ps (func, SS, from
-the table port's operation flag in the ``clk`` domain to the AXI slave's write response in
-the ``axi_clk`` domain) and the worst hold slack +8.1 ps (FF, in both modes, inside the AXI
-slave's write slots), with 339 of 168,709 drivers without parasitics (constants and
-unloaded nets).
+meets in both modes at SS, FF and TT. The worst setup slack is +8.6 ps (func, SS, from
+``med0_wr_ready`` to copy channel 0's write gate) and the worst hold slack +5.8 ps (FF, in
+both modes, from an egress station register to ``med3_cmd_data[88]``), with 339 of 168,205
+drivers without parasitics (constants and unloaded nets).
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
@@ -196,8 +196,8 @@ that they count from and the port's worst slack in each placement, and the budge
 compares the slice alone with each placement of the flat top.
 
 On this layout the budget check passes all 48 of its items, in both modes at SS, FF and TT.
-The worst setup margin is +40.3 ps (``u_slice0`` ``ft_rsp_out_data[4]``, SS) and the worst
-hold margin +9.5 ps (``u_slice3`` ``ft_rsp_out_data[15]``, FF).
+The worst setup margin is +39.1 ps (``u_slice2`` ``ft_rsp_out_data[4]``, SS) and the worst
+hold margin +15.0 ps (``u_slice1`` ``ft_rsp_out_data[15]``, TT).
 
 Scan
 ----
@@ -211,14 +211,14 @@ the routed layouts named above:
 =======  ======  ==========  ==============================
 Chain    Flops   Inversions  Through
 =======  ======  ==========  ==============================
-0        4,664   4,784       ``u_slice0`` chain 0
-1        4,664   4,762       ``u_slice0`` chain 1
-2        4,665   4,761       ``u_slice1`` chain 0
-3        4,664   4,798       ``u_slice1`` chain 1
-4        4,664   4,778       ``u_slice2`` chain 0
-5        4,665   4,765       ``u_slice2`` chain 1
+0        4,664   4,778       ``u_slice0`` chain 0
+1        4,664   4,758       ``u_slice0`` chain 1
+2        4,665   4,763       ``u_slice1`` chain 0
+3        4,664   4,804       ``u_slice1`` chain 1
+4        4,664   4,776       ``u_slice2`` chain 0
+5        4,665   4,761       ``u_slice2`` chain 1
 6        4,664   4,776       ``u_slice3`` chain 0
-7        4,665   4,769       ``u_slice3`` chain 1
+7        4,665   4,775       ``u_slice3`` chain 1
 8        635     643         top only
 =======  ======  ==========  ==============================
 
@@ -276,9 +276,9 @@ pin at one end of each bit through its repeaters to the next register, logic or 
 slice's rows on the slice's own database. Layers carrying at least 5% of a hop's wire are
 named. Stations and cycles are the specification's.
 
-The specification keeps the 4 um channels between the slices free of signals. Some strip
-wire still turns up into them, and the table gives it for each hop (about 700 um in the
-three channels, the most on the table port, the table answers and the request crossbar).
+The specification keeps the 4 um channels between the slices free of signals. The top's
+router has obstructions on M2 to M7 over them, and the table's column of wire in the
+channels is zero for every hop (release 1.0 had about 700 um there).
 Figures are from the layout named at the top of this note.
 
 .. list-table::
@@ -296,7 +296,7 @@ Figures are from the layout named at the top of this note.
      - Route
    * - fabric request, pins to slice p
      - 106, 4 of them
-     - M3 64%, M5 30%
+     - M3 65%, M5 28%
      - 3
      - 4
      - 0
@@ -314,37 +314,37 @@ Figures are from the layout named at the top of this note.
      - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
      - 109, 4 of them
-     - M4 45%, M2 18%, M6 18%, M5 9%, M3 7%
+     - M4 45%, M2 24%, M6 12%, M5 9%, M3 8%
      - 191
-     - 339
-     - 98
+     - 325
+     - 0
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
      - 108, 4 of them
-     - M6 68%, M7 12%, M4 10%, M5 7%
+     - M6 62%, M4 17%, M7 11%, M5 8%
      - 86
-     - 224
-     - 33
+     - 218
+     - 0
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
      - 39, 4 of them
-     - M4 36%, M2 20%, M6 18%, M5 13%, M3 10%
-     - 161
-     - 351
-     - 71
+     - M4 40%, M2 26%, M5 13%, M3 11%, M6 8%
+     - 159
+     - 292
+     - 0
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
      - 34, 4 of them
-     - M6 73%, M7 11%, M4 10%
-     - 139
-     - 304
-     - 61
+     - M6 71%, M4 12%, M7 11%
+     - 138
+     - 309
+     - 0
      - response station in slice p
      - 1
      - south strip, below slice p
@@ -359,7 +359,7 @@ Figures are from the layout named at the top of this note.
      - feedthrough over slice p
    * - fabric response, slice p to pins
      - 34, 4 of them
-     - M5 76%, M3 18%
+     - M5 74%, M3 20%
      - 3
      - 4
      - 0
@@ -368,88 +368,88 @@ Figures are from the layout named at the top of this note.
      - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
      - 109, 4 of them
-     - M4 29%, M5 22%, M6 22%, M7 12%, M3 8%, M2 7%
+     - M4 31%, M5 22%, M6 16%, M3 11%, M2 10%, M7 10%
      - 235
-     - 431
-     - 8
+     - 387
+     - 0
      - EQ queues at media port c
      - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
      - 35
-     - M4 55%, M3 20%, M2 14%, M5 8%
+     - M4 52%, M3 21%, M2 15%, M5 6%, M6 6%
      - 72
-     - 148
+     - 146
      - 0
      - EQ queues at media port c
      - 1
      - south strip
    * - media commands, E to the pins of port c
      - 98, 4 of them
-     - M3 48%, M2 22%, M4 14%, M5 11%
+     - M3 41%, M2 21%, M5 15%, M4 14%
      - 15
-     - 353
+     - 310
      - 0
      - E at the pins
      - 1
      - south edge, below slice c
    * - copy read data, pins of port c to its pin register
      - 514, 4 of them
-     - M3 58%, M2 20%, M5 13%, M4 5%
-     - 11
-     - 216
+     - M3 50%, M5 21%, M2 19%, M4 6%
+     - 10
+     - 190
      - 0
      - pin register
      - 1
      - south edge, below slice c
    * - copy read data, pin register to the staging station
      - 512, 4 of them
-     - M4 24%, M2 23%, M3 21%, M6 13%, M5 12%, M7 7%
+     - M2 24%, M4 23%, M3 21%, M6 13%, M5 12%, M7 7%
      - 114
-     - 474
+     - 447
      - 0
      - one station, then the staging macros
      - 1
      - south strip, to both ends
    * - copy write data, staging read station to the pin registers
      - 512
-     - M6 32%, M4 24%, M7 16%, M5 13%, M2 8%, M3 7%
-     - 464
-     - 714
+     - M6 31%, M4 24%, M7 14%, M5 13%, M2 10%, M3 8%
+     - 461
+     - 723
      - 0
      - pin register of every port
      - 1
      - south strip, from both ends
    * - copy write data, pin register to the pins of port c
      - 514, 4 of them
-     - M3 55%, M2 18%, M4 13%, M5 10%
-     - 14
-     - 380
+     - M3 47%, M2 19%, M5 14%, M4 14%
+     - 12
+     - 353
      - 0
      - pin register at the pins
      - 1
      - south edge, below slice c
    * - broadcast, engine station to the stations below every slice
      - 94
-     - M2 41%, M4 28%, M3 14%, M5 9%, M6 7%
-     - 366
-     - 436
-     - 59
+     - M2 40%, M4 25%, M3 14%, M5 10%, M6 9%
+     - 375
+     - 445
+     - 0
      - one beside the engine, one below each slice
      - 1 (3 to S0 of every slice)
      - south strip
    * - broadcast, station to slice s
      - 94, 4 of them
-     - M2 35%, M4 28%, M3 21%, M5 7%
-     - 25
+     - M2 36%, M4 28%, M3 22%, M5 6%
+     - 24
      - 198
-     - 12
+     - 0
      - input register of slice s
      - 1 (3 to S0 of every slice)
      - south strip, below slice s
    * - fence status, slice s to the engine
      - 1, 4 of them
-     - M4 56%, M5 32%, M2 12%
+     - M4 42%, M7 19%, M2 18%, M5 13%, M6 8%
      - 99
      - 163
      - 0
@@ -457,28 +457,28 @@ Figures are from the layout named at the top of this note.
      - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
-     - 88, 4 of them (92 wires)
-     - M6 45%, M4 21%, M2 13%, M7 10%, M5 8%
-     - 403
-     - 501
-     - 193
+     - 88, 4 of them (94 wires)
+     - M6 39%, M4 24%, M2 16%, M5 8%, M7 8%
+     - 392
+     - 478
+     - 0
      - output register of the control block
      - 1
      - south strip
    * - table answers and error events, slices to the control block
      - 37, 4 of them
-     - M4 39%, M2 27%, M6 13%, M5 8%, M3 8%
-     - 114
-     - 419
-     - 153
+     - M4 40%, M2 30%, M6 10%, M3 8%, M5 7%
+     - 112
+     - 319
+     - 0
      - output registers of each slice
      - 1
      - south strip
    * - AXI4-Lite, pins to the slave
      - 124
-     - M5 52%, M3 39%
+     - M3 45%, M5 41%, M7 8%
      - 69
-     - 103
+     - 104
      - 0
      - AXI slave registers
      - 1 of axi_clk
@@ -495,7 +495,7 @@ What was not run, and estimates
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
   view with a 10% derate, and every power and IR-drop figure that includes them is an
   estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
-  drops. The standard-cell share of idle power (10.8%, 4.064 of 37.596 mW at TT) does not
+  drops. The standard-cell share of idle power (10.8%, 4.049 of 37.391 mW at TT) does not
   include them.
 * The kit has one set of extraction rules, so the SPEF is the same at every corner.
 * The chip's own supply drop to the block's M9 straps, chip wires over the block and the

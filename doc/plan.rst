@@ -505,7 +505,8 @@ Floorplan and clocking
 ----------------------
 
 The four slices sit in a row along the north edge, all R0, with 4 um channels between them
-that carry no signals. A south strip holds the crossbars, the broadcast tree, the copy
+that carry no signals. Obstructions on the signal layers (M2 to M7) keep the top's router
+out of them. A south strip holds the crossbars, the broadcast tree, the copy
 engine, the staging buffer and the control block.
 
 Slice
@@ -757,9 +758,8 @@ mean clock arrival as the check counts). An input then meets setup in the top's 
 exactly when it keeps to its budget, and the layout's 20 ps setup margin applies to the
 budgets too. On release run 6's routed top the budget view's slack at the slice inputs was
 within 17.6 ps of the check's margin on every pin and within 1 ps at the median, and the
-top of release run 7, laid out on it, passes the check with at least 40.3 ps of setup
-margin. The outputs
-and hold keep the timing view. The sign-off, the top's own views and the hand-off use the
+tops of release runs 7 and 9, laid out on it, pass the check with at least 40.3 and 39.1 ps
+of setup margin. The outputs and hold keep the timing view. The sign-off, the top's own views and the hand-off use the
 slice's timing view.
 
 Power and clock gating

@@ -31,6 +31,7 @@ release-2026-12-23 run 5    atu_slice   sign-off, FAIL   +8.2        0          
 release-2026-12-23 run 6    both        sign-off, FAIL   +11.6       0          +8.5         0 (drt)     0 (261 windows)          127,487 die
 release-2026-12-23 run 7    both        sign-off, OPEN   +9.7        0          +8.1         0 (drt)     0 (261 windows)          127,487 die
 release-2026-12-23 run 8    both        sign-off, OPEN   +9.7        0          +8.1         0 (drt)     0 (261 windows)          127,487 die
+release-2026-12-23 run 9    both        sign-off, OPEN   +12.1       0          +7.7         0 (drt)     0 (261 windows)          127,487 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records

@@ -331,3 +331,71 @@ lines:
 The release's figures therefore rebuild from the tagged commit alone. As in every clone, the
 lock check was not applicable there; ``signoff lock`` passes in the project's own checkout
 at v1.0. The area goal stays open, as listed.
+
+Run 9, commit 3624e79 (release 1.1), one clean ``make signoff``
+---------------------------------------------------------------
+
+Release 1.0's router turned about 700 um of strip wire, on 153 nets, up to 25 um into the
+three 4 um channels between the slices (360 um on M6, 181 um on M4), which the
+specification keeps free of signals. Commit 025aaeb puts obstructions on M2 to M7 over the
+channels before global routing. In a trial clone at that commit the channels held no wire
+and the router ended with no violation, but the top's sign-off, run with ``--only
+slack,electrical``, missed setup by 1.3 ps at SS from ``med3_rd_valid`` to copy channel 3's
+read gate, the path that set release 1.0's +9.7 ps. The detour had made the input path 13 ps
+slower, and the ECO stage, which saw the path at about +12 ps, stopped at its 5 ps margin.
+Sign-off's reference clock for this input arrives 16 ps later than the router's timing puts
+it, so the ECO stage now repairs setup to a 20 ps margin (commit 3624e79). In the trial the
+path then came out at +17.9 ps at sign-off, and the worst setup slack was +12.1 ps, from
+``med0_wr_ready`` to copy channel 0's write gate.
+
+Run 9 is one ``make signoff THREADS=12`` of 3624e79 in a fresh clone, which exited 0 after
+1 h 40 min. The slice's layout is run 8's, byte for byte, and it passed again. The top's
+DEF equals the trial's. The top's whole sign-off:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed      (setup +12.1 ps SS, hold +7.7 ps FF)
+    PASS  clocks       16 of 16 items passed      (port skew 26.1 ps, at most 44.4)
+    PASS  drc          3 of 3 items passed        (261 of 1,305 windows)
+    PASS  mutants      2 of 2 items passed        (29 of 30, control 19 of 20)
+    OPEN  goals        3 of 4 items passed
+            fail die_area_um2: 1.2749e+05 (at most 1e+05) [open: ...]
+    SIGNOFF OPEN atu_top (not signed off): 27 passed; open: goals
+
+The project's own checks all passed:
+
+::
+
+    PASS flat_timing func SS setup: +8.6 ps worst slack, 0.0 ps total
+    PASS flat_timing func FF hold: +5.8 ps worst slack, 0.0 ps total
+    PASS budgets func SS u_slice2 setup: +39.1 ps worst margin at ft_rsp_out_data[4], clock +180.3 ps later than alone
+    PASS budgets func TT u_slice1 hold: +15.0 ps worst margin at ft_rsp_out_data[15]
+    48 passed, 0 failed
+    PASS idle_power share: idle 4.049 mW is 10.8% of full load 37.391 mW (at most 15%)
+    PASS ir_sum sum: 0.39% + 1.18% = 1.57% (at most 3%)
+    PASS gating design: 99.5% of 37950 flops behind 619 clock gates (at least 90%), top and 4 slices
+    PASS slvt design: 6.8% SLVT of 163793 cells (at most 25%), LVT 16923, RVT 135738, SLVT 11132, top and 4 slices
+    scan 13 passed, xprop 50 passed, flat timing 18 passed, 0 failed
+
+The hand-off's bus plan gives 0 um of wire in the channels for every hop.
+
+=======================================  ===================  ===================
+Figure                                   Run 8 (v1.0)         Run 9 (3624e79)
+=======================================  ===================  ===================
+wire in the slice channels (um)          about 700            0
+top setup, SS (ps)                       +9.7                 +12.1
+top hold, FF (ps)                        +8.1                 +7.7
+top port skew (ps)                       24.7                 26.1
+top placed cells                         75,821               75,317
+flat setup SS / hold FF (ps)             +5.3 / +8.1          +8.6 / +5.8
+budget check worst setup / hold (ps)     +40.3 / +9.5         +39.1 / +15.0
+idle share                               10.8%                10.8%
+top mutants                              29 of 30             29 of 30
+=======================================  ===================  ===================
+
+The flat run's worst hold moved from inside the AXI slave to an egress station's path to
+``med3_cmd_data[88]`` at FF (+5.8 ps), and the top's own worst hold (+7.7 ps) is a scan
+shift path between two copy channel data registers. The tag ``v1.1`` adds only documents to 3624e79, and no second
+clean run of the tag was made; run 8 showed that a clean run of equal inputs gives the same
+layouts and figures. Not run here: the lock check inside the clone, as before.

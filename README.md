@@ -14,8 +14,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst).
 
 **The slice is signed off; the top is signed off on every check but its area goal.** The
-release is tagged `v1.0` (commit 889196d). One `make signoff THREADS=12` of that tag in a
-fresh clone (run 8 of `runs/release-2026-12-23.rst`, 1 h 47 min) gives SIGNOFF PASS for the
+release is tagged `v1.1`. One `make signoff THREADS=12` of its code (commit 3624e79) in a
+fresh clone (run 9 of `runs/release-2026-12-23.rst`, 1 h 40 min) gives SIGNOFF PASS for the
 slice and SIGNOFF OPEN for the top: every check of the top passes, setup, hold, slew, port
 skew, the deck, LVS, equivalence, the port audit and IR drop among them, except the
 specification's area goal of 100,000 um2, which the routed top misses at 127,487 um2. Three
@@ -25,43 +25,44 @@ placements among them. The open items are in `signoff/pending` and below. The RT
 shared copy read bus tried as an outline attempt lives on the branch `copybus` and is not
 part of this design.
 
-![Routed top](doc/images/atu_top_route.png)
+![Routed top, release run 9](doc/images/atu_top_route.png)
 
 ## Targets and results
 
 Figures name the run that made them. All runs are at commit 782788f's RTL. Unless a row says
-otherwise, every figure comes from run 8 of the release run (`runs/release-2026-12-23.rst`):
-one `make signoff THREADS=12` of the tag `v1.0` (commit 889196d) in a fresh clone, which
-laid out both levels, signed each off and ran the project's own checks on what sign-off
-extracted. Its layouts, sign-off figures, own checks and hand-off set equal those of run 7,
-from which the tagged commit's own README took them. Bench figures are the RTL bench's,
-which sign-off runs.
+otherwise, every figure comes from run 9 of the release run (`runs/release-2026-12-23.rst`):
+one `make signoff THREADS=12` of commit 3624e79 in a fresh clone, which laid out both levels,
+signed each off and ran the project's own checks on what sign-off extracted. The tag `v1.1`
+adds only documents to that commit. Release 1.1 closes the channels between the slices to
+the top's wires and gives the top's last repair a 20 ps setup margin; release 1.0 (tag
+`v1.0`, runs 7 and 8) had about 700 um of strip wire in those channels. Bench figures are
+the RTL bench's, which sign-off runs.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +1.4 ps, hold +8.4 ps (FF); top setup +9.7 ps, hold +8.1 ps (FF) | sign-off of both levels | met at both levels |
+| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +1.4 ps, hold +8.4 ps (FF); top setup +12.1 ps, hold +7.7 ps (FF) | sign-off of both levels | met at both levels |
 | Translations per kcycle | 4000 | 4000 | bench `workload` | met (RTL) |
 | Hit latency | at most 12 cycles | 11 | bench `workload` | met (RTL) |
 | Miss latency | at most 16 cycles | 11 | bench `workload` | met (RTL) |
 | Table writes with full throughput | one per 16 cycles per slice (250 per kcycle) | 250 | bench `workload` | met (RTL) |
 | All-miss stream on one bank | 14/16 at the highest write rate | 3716 per kcycle | bench `onebank` | listed, writes arrive slower |
 | All-miss stream with directory writes | 15/16 | 3752 per kcycle | bench `dirwrite` | met (RTL) |
-| SLVT share | at most 25% | slice 6.2%, top 8.7%, design 7.4% (routed) | `make check-slvt` | met |
+| SLVT share | at most 25% | slice 6.2%, top 7.5%, design 6.8% (routed) | `make check-slvt` | met |
 | Flops behind clock gates | at least 90% | slice 99.8%, top 99.0%, design 99.5% | `make check-gating` | met |
 | Scan shift through every chain | every bit | slice 2 chains, top 9 chains, 13 of 13 | `make check-scan` | met |
-| Idle power against full load | at most 15% | 10.8% (4.06 of 37.60 mW, routed, extracted) | `make check-idle-power` | met |
+| Idle power against full load | at most 15% | 10.8% (4.05 of 37.39 mW, routed, extracted) | `make check-idle-power` | met |
 | Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.39%, top 1.18%, sum 1.57% | sign-off, `make check-ir-sum` | met |
 | Slice outline | 1.4:1 tall, 54% start, at most 16,000 um2 | 106.92 x 149.04 um, 15,935 um2 | slice sign-off goals | met |
 | Channels between slices | at most 12 um | 4 um | top floorplan | met |
 | Top area | at most 100,000 um2 | 127,487 um2 (443.8 x 287.3 um, 135 um strip) | top sign-off goals, `runs/top-2026-12-23-outline.rst` | open: no strip below 135 um routed |
 | Outline | about 2.5:1 | 1.54:1 | plan derivation, DR-9 | open: not reachable with these slices |
-| Clock trees | insertion and skew recorded | clk registers 461.6 ps mean, 44.7 ps spread (SS); slice pins 203.3 to 207.1 ps; axi_clk 470.9 ps; port skew at sign-off slice 17.6 ps, top 24.7 ps (at most 44.4) | `make tree-report-top` | recorded |
-| Flat timing across both levels | met | setup +5.3 ps (SS), hold +8.1 ps (FF), both modes, SS FF TT | `make check-flat-timing` | met |
-| One set of slice budgets in all four placements | met | 48 of 48, both modes at SS FF TT; worst setup margin +40.3 ps (SS), worst hold +9.5 ps (FF) | `make check-budgets` | met |
+| Clock trees | insertion and skew recorded | clk registers 463.3 ps mean, 49.0 ps spread (SS); slice pins 205.1 to 209.6 ps; axi_clk 472.6 ps; port skew at sign-off slice 17.6 ps, top 26.1 ps (at most 44.4) | `make tree-report-top` | recorded |
+| Flat timing across both levels | met | setup +8.6 ps (SS), hold +5.8 ps (FF), both modes, SS FF TT | `make check-flat-timing` | met |
+| One set of slice budgets in all four placements | met | 48 of 48, both modes at SS FF TT; worst setup margin +39.1 ps (SS), worst hold +15.0 ps (TT) | `make check-budgets` | met |
 | Sign-off at slice and top | SIGNOFF PASS | slice PASS; top OPEN (area goal only) | `signoff run` | top open |
 
 Cell counts: at first synthesis the slice has 13,735 cells and the top 40,627 with the
-slices as black boxes; routed, the slice has 22,119 and the top 75,821, or 164,297 in the
+slices as black boxes; routed, the slice has 22,119 and the top 75,317, or 163,793 in the
 whole design, against the requirements' estimate of about 104,000. Most of the top's growth
 is hold repair at the media read data inputs, whose budgets count from the reference
 register's early clock while their hold counts from the capturing register's late one, and
@@ -75,9 +76,8 @@ explains it.
   the shared copy read bus, left 804 tracks of overflow at 110 um.
 - `outline-ratio`: 1.54:1 against 2.5:1.
 - `onebank-rate`: the bench's one-bank write rate against the specification's write slots.
-- Weaknesses found and not fixed: some of the strip's wires enter the 4 um channels between
-  the slices, which the specification keeps free of signals; the SRAM and staging buffer
-  figures rest on abstract, typical-only views and are estimates.
+- The SRAM and staging buffer figures rest on abstract, typical-only views and are
+  estimates.
 - Surviving mutants: the slice's draw leaves four (two of 30, two of 20 in control logic)
   and the top's two (one of each), within the bars. The slice's four and the top's control
   survivor only open a slice's branch clock gate more, and the top's other breaks the
@@ -88,10 +88,12 @@ explains it.
 - The copy read gates' enables from `med<c>_rd_valid` met setup on this layout with no delay
   buffer ahead of the gates. The tree stage's rule that adds them compares the latest
   register's late arrival with the registers' midway mean, which is stricter than the
-  sign-off's port skew, and allowed none here; run 3 missed that enable by 13.4 ps with none.
+  sign-off's port skew, and allowed none here. Run 3 missed that enable by 13.4 ps with none,
+  and the first layout with closed channels by 1.3 ps, where the router's last repair had
+  seen about +12 ps; that repair now keeps 20 ps of setup margin.
 - The top's layout holds only the slice inputs' setup to their budgets, through the budget
   view; the outputs and hold are laid out on the slice's timing view and were met on this
-  layout with +40.3 ps (setup, an output) and +9.5 ps (hold) in the budget check.
+  layout with +39.1 ps (setup, an output) and +15.0 ps (hold) in the budget check.
 
 ## Building and testing
 

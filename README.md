@@ -111,9 +111,14 @@ how each step uses them are described in [tools/README.rst](tools/README.rst).
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`), outside CI |
 | `signoff run signoff/atu_slice.toml` | the slice's whole sign-off (the top's after it) |
 
+The top chooses between the slice's own views and interim ones when make starts, so the
+slice's views must be built by a make call of their own before the top's. `make signoff`
+does so; `make views-slice final-top` in one call lays the top out on the interim views and
+then stops at the clock tree stage, which needs the slice's latency view.
+
 `build/` is made by the flow; it is not part of the repository. `make handoff` collects
 both levels' views, the budget table, the flat timing and idle power summaries and the bus
 plan into `build/handoff/`. The last run of `.ci/run` in a fresh clone, with an empty HOME,
-passed all eight steps on commit e89087a, whose code is the release's.
+passed all eight steps on commit 3624e79, whose code is release 1.1's (1,047 s).
 
 Run records are in [runs/](runs/README.rst).

@@ -21,9 +21,9 @@ skew, the deck, LVS, equivalence, the port audit and IR drop among them, except 
 specification's area goal of 100,000 um2, which the routed top misses at 127,487 um2. Three
 attempts at a lower strip are recorded (`runs/top-2026-12-23-outline.rst`); none routed below
 the 135 um strip. All of the project's own checks pass, the slice budget check in all four
-placements among them. The open items are in `signoff/pending` and below. The RTL is frozen at commit 782788f; the
-shared copy read bus tried as an outline attempt lives on the branch `copybus` and is not
-part of this design.
+placements among them. The open items are in `signoff/pending` and below. The RTL is
+frozen at commit 782788f; the shared copy read bus tried as an outline attempt lives on the
+branch `copybus` and is not part of this design.
 
 ![Routed top, release run 9](doc/images/atu_top_route.png)
 
@@ -94,6 +94,9 @@ explains it.
 - The top's layout holds only the slice inputs' setup to their budgets, through the budget
   view; the outputs and hold are laid out on the slice's timing view and were met on this
   layout with +39.1 ps (setup, an output) and +15.0 ps (hold) in the budget check.
+- Run 9 built commit 3624e79, and the tag `v1.1` adds only documents to it. A clean
+  `make signoff` of the tag itself has not been run; for release 1.0, run 8 rebuilt the
+  tagged commit to the same layouts and figures as the run its README cited.
 
 ## Building and testing
 

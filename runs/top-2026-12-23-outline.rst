@@ -117,7 +117,7 @@ Outcome
 
 No attempt reached a global route without overflow below the 135 um strip, and the top
 keeps the 135 um strip of the routed layout (127,487 um2). The area goal stays in
-``signoff/pending`` with this figure. At about 110 um the strip is limited by pin access at
+``tb/pending`` with this figure. At about 110 um the strip is limited by pin access at
 its two edges, the south centre and the band below slices 1 and 2, not by the centre cut's
 wire count. The best attempt is the read bus (804 tracks of overflow at 110 um). The next
 steps are the read bus together with the south edge's pin and register rows and the slices'

@@ -44,7 +44,7 @@ and ``--record``. It took 87 minutes. Every check but the area goal passes:
     SIGNOFF OPEN atu_top (not signed off): 28 passed; open: goals; not applicable: frozen,
       antenna, rebuilt, faults, record
 
-The one open item is the specification's area goal, which stays in ``signoff/pending`` after
+The one open item is the specification's area goal, which stays in ``tb/pending`` after
 the three outline attempts (``runs/top-2026-12-23-outline.rst``):
 
 ::

@@ -1152,6 +1152,7 @@ module atu_tb;
     int queued_ids [4];
     int entry;
     int copied_before;
+    int waited;
     logic [31:0] count_before;
     longint start;
     $display("resets: rst_n alone in mid-traffic with a table write outstanding and in mid-copy, copy writes cut between");
@@ -1308,6 +1309,12 @@ module atu_tb;
     wait_watermark(9000, 200000);
     wr_ready_mode[new_block[13:12]] = READY_NEVER;
     wait_cycles(100);
+    // W may stand at a batch end, so wait for the next batch's writes
+    waited = 0;
+    while (media_unpaired_commands[new_block[13:12]] == 0 && waited < 2000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
     $display("resets: rst_n low with copy write data held back, %0d beats unpaired", media_unpaired[new_block[13:12]]);
     if (media_unpaired[new_block[13:12]] == 0) begin
       error("resets: no copy write command was waiting for its data");
@@ -1319,7 +1326,15 @@ module atu_tb;
     // The reverse: data accepted and its command not
     cmd_ready_mode[new_block[13:12]] = READY_NEVER;
     wait_cycles(100);
+    waited = 0;
+    while (media_unpaired_beats[new_block[13:12]] == 0 && waited < 2000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
     $display("resets: rst_n low with copy write commands held back, %0d beats unpaired", media_unpaired[new_block[13:12]]);
+    if (media_unpaired_beats[new_block[13:12]] == 0) begin
+      error("resets: no copy write data beat was waiting for its command");
+    end
     clk_reset(16);
     cmd_ready_mode[new_block[13:12]] = READY_ALWAYS;
 
@@ -1327,7 +1342,15 @@ module atu_tb;
     wait_watermark(15000, 200000);
     rd_valid_mode[old_block[13:12]] = READY_NEVER;
     wait_cycles(60);
+    waited = 0;
+    while (media_reads_owed[old_block[13:12]] < 8 && waited < 2000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
     $display("resets: rst_n low with %0d copy read beats owed", media_reads_owed[old_block[13:12]]);
+    if (media_reads_owed[old_block[13:12]] == 0) begin
+      error("resets: no copy read beat was owed at the reset");
+    end
     clk_reset(16);
     rd_valid_mode[old_block[13:12]] = READY_ALWAYS;
 

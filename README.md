@@ -21,7 +21,7 @@ skew, the deck, LVS, equivalence, the port audit and IR drop among them, except 
 specification's area goal of 100,000 um2, which the routed top misses at 127,487 um2. Three
 attempts at a lower strip are recorded (`runs/top-2026-12-23-outline.rst`); none routed below
 the 135 um strip. All of the project's own checks pass, the slice budget check in all four
-placements among them. The open items are in `signoff/pending` and below. The RTL is
+placements among them. The open items are in `tb/pending` and below. The RTL is
 frozen at commit 782788f; the shared copy read bus tried as an outline attempt lives on the
 branch `copybus` and is not part of this design.
 

@@ -137,6 +137,42 @@ that arrives in the cycle the output stalls, and nothing is lost. The slice neve
 inside S1 to S5. S0 holds for three reasons only: no output queue credit, a held write of a
 migration, and the one-cycle hold that gives a table access its slot.
 
+Media pin stations
+~~~~~~~~~~~~~~~~~~
+
+The media ports' inputs arrive 440 ps into the cycle. A clock gate must see its enable
+before the clock rises at the gate, which sits ahead of the registers that it clocks, so an
+input that reaches a gate's enable in the cycle it arrives leaves the least slack of any
+path in the top. Every release of the top had its worst setup path there
+(``med3_rd_valid`` into copy channel 3's read gate, ``med0_wr_ready`` into channel 0's write
+gate), and the router's estimate of such a path differed from sign-off's by about 15 ps. No
+media input therefore reaches a clock gate's enable, or the load enable of a wide register,
+in the cycle it arrives. It may only reach single-bit state registers and control logic.
+
+The E station and each channel's copy write data leave through a two-entry pin station.
+Each entry loads from the strip side when a registered write pointer selects it and its own
+registered full flag is clear, and the pins see the entry that a registered read pointer
+selects. The media port's ready only moves the read pointer and clears a full flag at the
+clock edge. The ready towards the strip is a register that is high while an entry is free.
+Throughput is one transfer per cycle and the latency is that of the two-entry station it
+replaces: a transfer loaded at edge n is offered at the pins from edge n + 1. Since the
+write station no longer needs the media port's ready to decide a load, the engine moves a
+line out of its read station whenever the write station has a free entry, and the rewind
+on a lost line stays for the rare cycle in which both entries are full.
+
+On the read side ``med<c>_rd_ready`` is already a register, high while the engine is owed
+beats on that channel. The read data register loads in every cycle in which that ready is
+high and the engine keeps beats (state ``READ``), whether or not ``med<c>_rd_valid`` is
+set, and a register beside it takes ``med<c>_rd_valid`` and ``med<c>_rd_ready`` together.
+The staging buffer takes the data only in the cycle after a beat, when that register is
+set, so a load without a beat only leaves the data register holding a value that nothing
+reads. In ``DROP`` the gate stays closed, as before. The pins' behaviour is unchanged: the
+valid, ready and data of every media port follow the interface's timing exactly as before.
+
+The stations add 96 + 512 registers and their output selects to each channel, about
+2,500 cells for the four channels, against the delay cells that the capture registers'
+clock placement removes (Row, strip and pins).
+
 Output queue
 ~~~~~~~~~~~~
 

@@ -155,7 +155,7 @@ registered full flag is clear, and the pins see the entry that a registered read
 selects. The media port's ready only moves the read pointer and clears a full flag at the
 clock edge. The ready towards the strip is a register that is high while an entry is free.
 Throughput is one transfer per cycle and the latency is that of the two-entry station it
-replaces: a transfer loaded at edge n is offered at the pins from edge n + 1. Since the
+replaces: a transfer that enters at edge n is offered at the pins from that edge on. Since the
 write station no longer needs the media port's ready to decide a load, the engine moves a
 line out of its read station whenever the write station has a free entry, and the rewind
 on a lost line stays for the rare cycle in which both entries are full.

@@ -23,6 +23,7 @@
   "rtl/top/atu_ctrl.sv",
   "rtl/top/atu_ctrl_error_counter.sv",
   "rtl/top/atu_egress_xbar.sv",
+  "rtl/top/atu_pin_station.sv",
   "rtl/top/atu_regs.sv",
   "rtl/top/atu_req_xbar.sv",
   "rtl/top/atu_reset.sv",

@@ -20,6 +20,7 @@ module atu_copy_channel
 
   // Write data to the media port
   input  logic write_offer,
+  output logic write_ready,
   input  logic [LINE_W-1:0] write_load_data,
   output logic med_wr_valid,
   input  logic med_wr_ready,
@@ -29,15 +30,14 @@ module atu_copy_channel
 
   logic read_handshake;
   logic read_store;
+  logic read_load;
   logic write_handshake;
-  logic write_load;
   logic read_clk;
-  logic write_clk;
 
   assign read_handshake = med_rd_valid & med_rd_ready;
   assign read_store = read_handshake & read_keep;
+  assign read_load = med_rd_ready & read_keep;
   assign write_handshake = med_wr_valid & med_wr_ready;
-  assign write_load = write_offer & (~med_wr_valid | med_wr_ready);
 
   // Read pin register
   always_ff @(posedge clk) begin
@@ -50,9 +50,12 @@ module atu_copy_channel
     end
   end
 
+  // The data register loads in every cycle that a beat may come, so its gate
+  // sees only registers and not the late med_rd_valid. A load without a beat
+  // is never used, since read_valid stays low after it.
   atu_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_store | ~rst_n),
+    .enable(read_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -61,25 +64,20 @@ module atu_copy_channel
     read_data <= med_rd_data;
   end
 
-  // Write pin register, reloaded in the cycle of its handshake
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      med_wr_valid <= 1'b0;
-    end else begin
-      med_wr_valid <= write_load | (med_wr_valid & ~med_wr_ready);
-    end
-  end
-
-  atu_clock_gate u_write_gate (
+  // Write pin station
+  atu_pin_station #(
+    .WIDTH(LINE_W)
+  ) u_write_station (
     .clk(clk),
-    .enable(write_load | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(write_clk)
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(write_offer),
+    .in_ready(write_ready),
+    .in_data(write_load_data),
+    .out_valid(med_wr_valid),
+    .out_ready(med_wr_ready),
+    .out_data(med_wr_data)
   );
-
-  always_ff @(posedge write_clk) begin
-    med_wr_data <= write_load_data;
-  end
 
   // Handshakes seen at the pins. These count through a reset of rst_n alone,
   // because the media controller on the other side is not reset with it.

@@ -76,7 +76,7 @@ module atu_copy_engine
   localparam logic [4:0] FENCE_CYCLES = 5'd16;
   localparam logic [4:0] INVALIDATE_CYCLES = 5'd16;
 
-  // Lines read from the staging buffer ahead of the write pin register
+  // Lines read from the staging buffer ahead of the write pin station
   localparam logic [5:0] DATA_WINDOW = 6'd4;
 
   typedef enum logic [2:0] {
@@ -168,6 +168,7 @@ module atu_copy_engine
   logic [CHANNELS-1:0][LINE_W-1:0] pin_read_data;
   logic [CHANNELS-1:0] read_accepted;
   logic [CHANNELS-1:0] write_offer;
+  logic [CHANNELS-1:0] write_ready;
   logic [CHANNELS-1:0] write_accepted;
   logic read_phase;
   logic beat_stored;
@@ -414,14 +415,12 @@ module atu_copy_engine
   end
 
   // Lines out of the staging buffer. A line waits in the read station until
-  // the write pin register can take it. If a later read lands first, the line
-  // is read again, so the pin register needs no spare entry. The pin register
-  // makes the same load decision from its own ready, to keep that late input
-  // off the long wires.
+  // the write pin station's registered ready shows a free entry. If both
+  // entries are still full when a later read lands, the line is read again.
   assign expected_slot = data_load_line[5:0];
   assign data_in_flight = data_issue_line[5:0] - data_load_line[5:0];
   assign station_match = (state == WRITE) & station_valid & (station_slot == expected_slot);
-  assign pin_free = ~|(med_wr_valid & new_select) | |(med_wr_ready & new_select);
+  assign pin_free = |(write_ready & new_select);
   assign data_move = station_match & pin_free;
   assign data_lost = station_match & ~pin_free & stage2_valid;
   assign data_issue_now = (state == WRITE) & ~data_rewind & (data_issue_line != read_pointer) & (data_in_flight < DATA_WINDOW);
@@ -544,7 +543,7 @@ module atu_copy_engine
     .read_data(stage_read_data)
   );
 
-  // Pin registers of each media channel
+  // Pin registers and stations of each media channel
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     atu_copy_channel u_channel (
       .clk(clk),
@@ -561,6 +560,7 @@ module atu_copy_engine
       .read_data(pin_read_data[channel]),
       .read_accepted(read_accepted[channel]),
       .write_offer(write_offer[channel]),
+      .write_ready(write_ready[channel]),
       .write_load_data(stage_read_data),
       .med_wr_valid(med_wr_valid[channel]),
       .med_wr_ready(med_wr_ready[channel]),

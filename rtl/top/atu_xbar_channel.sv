@@ -111,7 +111,7 @@ module atu_xbar_channel
 
   // Output station at the media pins. It has no outer clock gate, since the
   // extra gate delay on its clock would come straight out of the output budget.
-  atu_skid #(
+  atu_pin_station #(
     .WIDTH(CMD_W + 3)
   ) u_station (
     .clk(clk),
@@ -130,13 +130,15 @@ module atu_xbar_channel
   // Acceptance pulses, one cycle after the media handshake. These flops take
   // no reset, because a command can still be accepted at the first edge of a
   // reset and the engine keeps counting across a reset of clk alone. The gate
-  // is open in reset, so they clear one edge after the station does.
+  // is open in reset, so they clear one edge after the station does. It opens
+  // on the offered command rather than on its acceptance, to keep the late
+  // med_cmd_ready off its enable.
   assign accept = med_cmd_valid & med_cmd_ready;
   assign done_pending = |cmd_done;
 
   atu_clock_gate u_done_gate (
     .clk(clk),
-    .enable(accept | done_pending | ~rst_n),
+    .enable(med_cmd_valid | done_pending | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(done_clk)
   );

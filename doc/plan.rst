@@ -169,9 +169,18 @@ set, so a load without a beat only leaves the data register holding a value that
 reads. In ``DROP`` the gate stays closed, as before. The pins' behaviour is unchanged: the
 valid, ready and data of every media port follow the interface's timing exactly as before.
 
-The stations add 96 + 512 registers and their output selects to each channel, about
-2,500 cells for the four channels, against the delay cells that the capture registers'
-clock placement removes (Row, strip and pins).
+The E station also sends each accepted command's ``cmd_done`` pulse back to its slice or
+the engine. The gate of those pulse registers opens while a command is offered at the pins
+rather than when it is accepted, which loads the same values and keeps ``med<c>_cmd_ready``
+off its enable.
+
+The E station already had two entries, so it gains only two pointer flops. The write data
+gains a second 512-bit entry, its clock gate and four flops of pointers, flags and ready.
+For the four channels that is 2,072 registers and four clock gates, and the top's
+synthesis grew from 40,629 to 43,201 cells, against the delay cells that the capture
+registers' clock placement removes (Row, strip and pins). The pins now see a 2:1 select
+behind the entries, and the read pointer of a write station drives 512 selects, so the
+output budget of these ports also carries that pointer's buffer tree.
 
 Output queue
 ~~~~~~~~~~~~
@@ -603,8 +612,10 @@ arrival. With 5% derates on a tree of about 440 ps that asks for some 45 to 57 p
 every one of the 2,048 bits, which hold repair gives with the kit's delay cells, about 6,400
 cells in all. Hanging the copy channels' read gates higher up the tree, so that their
 registers lead the mean, was tried and not adopted: it saved no hold cells on the routed top,
-and the gates' enables, which come from ``med<c>_rd_valid``, then missed setup (CR-1, and the
-outline record of 2026-12-23 in runs/).
+and the gates' enables, which then came from ``med<c>_rd_valid``, missed setup (CR-1, and the
+outline record of 2026-12-23 in runs/). The read gates now open on registers alone
+(`Media pin stations`_), so their clock can be placed like that of the other capture
+registers.
 
 Outline
 ~~~~~~~
@@ -695,7 +706,7 @@ EQ to E                                       5:1 arbiter next to the media pins
 copy read data                                pin register to the port registers of the far
                                               staging macro, up to 450 um
 copy write data                               read station of the far staging macro to the
-                                              write pin register, up to 450 um
+                                              write pin station, up to 450 um
 ``axi_clk`` to ``clk`` and back               one 888.9 ps ``clk`` cycle, register to register
 ============================================  ==================================================
 
@@ -806,9 +817,9 @@ entries and pipeline stations included. A second gate stops each slice pipeline'
 when no request, table operation or broadcast change is in flight. The feedthrough stations
 have their own gates outside that branch, and a port's traffic to other slices never waits
 on its own slice (DR-14). The 512-bit pin and station registers of the copy data open only
-when data moves, and the broadcast stations only when the broadcast changes. At least 90% of
-the flops sit behind clock gates, and standard-cell power with the ports idle and no
-migration is at most 15% of that at full load. SLVT is held to 25% of the cells by the
+while a copy reads or writes on their channel, and the broadcast stations only when the
+broadcast changes. At least 90% of the flops sit behind clock gates, and standard-cell
+power with the ports idle and no migration is at most 15% of that at full load. SLVT is held to 25% of the cells by the
 synthesis and repair settings, for the device's leakage budget.
 
 SRAM power at full rate is taken as 2.0 mW per 256x64, 1.2 mW per 256x32 and 3.0 mW per
@@ -1030,8 +1041,14 @@ records.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 782788f, the last commit that changed ``rtl/``. Both levels
-have reached GDS and a whole sign-off run in both modes from it, the testbench reaches
-99.4% of lines and 97.7% of branches at the slice and 98.7% and 97.5% at the top, and it
-catches 28 of 30 mutants at each level. From here on an RTL change needs a reason from a
-report, a review or a failing test, and its commit message names it.
+The RTL was frozen at commit 782788f. Both levels have reached GDS and a whole sign-off
+run in both modes from it, the testbench reaches 99.4% of lines and 97.7% of branches at
+the slice and 98.7% and 97.5% at the top, and it catches 28 of 30 mutants at each level.
+From here on an RTL change needs a reason from a report, a review or a failing test, and
+its commit message names it.
+
+The top's RTL changed after the freeze at the copy channels and the E stations (commit
+a65e4d1), because every release's worst setup path at the top ran from a media input into
+a clock gate's enable (`Media pin stations`_). The slice's RTL is unchanged. At that commit
+the testbench reaches 99.2% of lines and 98.5% of branches at the top and catches 28 of 30
+mutants (19 of 20 in control logic).

@@ -4,9 +4,9 @@ Manduria-ATU design review
 Each row is a fault shown by a concrete case, with its severity, the fix now in the
 specification and the run that covers it. DR rows come from the review of the plan, SR
 rows from the second review, SP rows from faults found while the specification was
-written and by the protocol models, and CR rows from the review of the changes after the
-RTL freeze (the slices' H-tree, the slice budgets, media read hold and the shared copy read
-bus tried on the branch ``copybus``). Bench runs are named as in the testbench, and model runs
+written and by the protocol models, and CR rows from the reviews of the changes after the
+RTL freeze (the slices' H-tree, the slice budgets, media read hold, the shared copy read
+bus tried on the branch ``copybus``, and from CR-8 the media pin stations of release 1.2). Bench runs are named as in the testbench, and model runs
 as in the models' Makefile.
 
 .. list-table::
@@ -296,3 +296,39 @@ as in the models' Makefile.
      - The specification gives the rule (nearest multiple of 4.32 um to half the strip less
        half the macro), which the macro placement script applies.
      - floorplan check of the top, macros in sign-off
+   * - CR-8
+     - The rule lets media inputs reach only single-bit registers, but the owed read count,
+       the kept command and data counts and ``W`` are wider and move on media handshakes. A
+       read beat handed over at the edge where a reset of ``clk`` alone takes hold would be
+       lost from the owed count if its registered pulse were cleared by ``rst_n``, and
+       ``DROP`` would then wait forever for a beat the controller no longer owes.
+     - serious
+     - The specification states that these counts move only on the channel's registered
+       accept pulses, which are cleared by the joint reset alone, as the counts are, and
+       never on the pins themselves.
+     - resets (its three bounded waits), model run migration
+   * - CR-9
+     - The stations' cost was given as about 2,500 cells, but a second 512-bit entry and its
+       output selects for each channel come to about twice that, and the stations take no
+       hold delay off the read data, which comes from the derates on the tree.
+     - moderate
+     - The specification gives the cost from synthesis (2,072 registers and 2,572 cells,
+       since the E station already had two entries) and claims no hold saving for the
+       stations. The read data's hold is taken by the capture registers' clock arrivals and
+       counted on the routed top.
+     - synthesis counts, top-2026-12-24-hold
+   * - CR-10
+     - An entry that loads whenever the write pointer selects it and it is empty would be
+       clocked in every idle cycle, 2,432 flops in all, in the idle window as well.
+     - moderate
+     - An entry loads only on a transfer from the strip side, its registered valid with the
+       station's ready.
+     - check-idle-power, check-gating
+   * - CR-11
+     - With two entries and a registered free flag the engine might never meet a full
+       station, so the rewind of a lost line could not fire and its mutants would survive.
+     - minor
+     - None needed: with the media ready low for two cycles both entries fill, the free flag
+       falls, and a line that the staging read pipeline delivers meanwhile is lost and read
+       again, as before.
+     - migration runs with back-pressure, branch coverage

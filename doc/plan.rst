@@ -148,10 +148,15 @@ path in the top. Every release of the top had its worst setup path there
 gate), and the router's estimate of such a path differed from sign-off's by about 15 ps. No
 media input therefore reaches a clock gate's enable, or the load enable of a wide register,
 in the cycle it arrives. It may only reach single-bit state registers and control logic.
+The engine's wider state that moves on media handshakes (the owed read count, the kept
+command and data counts and ``W``) moves only on each channel's registered accept pulses,
+which are cleared by the joint reset alone, as those counts are. A beat handed over at the
+edge where a reset of ``clk`` alone takes hold is therefore still counted (CR-8).
 
 The E station and each channel's copy write data leave through a two-entry pin station.
-Each entry loads from the strip side when a registered write pointer selects it and its own
-registered full flag is clear, and the pins see the entry that a registered read pointer
+An entry loads only on a transfer from the strip side, when the strip's valid is set, a
+registered write pointer selects the entry and its registered full flag is clear, so an
+idle station clocks nothing (CR-10). The pins see the entry that a registered read pointer
 selects. The media port's ready only moves the read pointer and clears a full flag at the
 clock edge. The ready towards the strip is a register that is high while an entry is free.
 Throughput is one transfer per cycle and the latency is that of the two-entry station it
@@ -177,8 +182,9 @@ off its enable.
 The E station already had two entries, so it gains only two pointer flops. The write data
 gains a second 512-bit entry, its clock gate and four flops of pointers, flags and ready.
 For the four channels that is 2,072 registers and four clock gates, and the top's
-synthesis grew from 40,629 to 43,201 cells, against the delay cells that the capture
-registers' clock placement removes (Row, strip and pins). The pins now see a 2:1 select
+synthesis grew from 40,629 to 43,201 cells. The stations take no hold delay off the read
+data, which comes from the derates on the tree. That is the work of the capture registers'
+clock arrivals (Row, strip and pins), whose saving is counted on the routed top (CR-9). The pins now see a 2:1 select
 behind the entries, and the read pointer of a write station drives 512 selects, so the
 output budget of these ports also carries that pointer's buffer tree.
 

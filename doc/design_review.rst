@@ -304,8 +304,8 @@ as in the models' Makefile.
        ``DROP`` would then wait forever for a beat the controller no longer owes.
      - serious
      - The specification states that these counts move only on the channel's registered
-       accept pulses, which are cleared by the joint reset alone, as the counts are, and
-       never on the pins themselves.
+       accept pulses, which a reset of ``clk`` alone never clears, and never on the pins
+       themselves.
      - resets (its three bounded waits), model run migration
    * - CR-9
      - The stations' cost was given as about 2,500 cells, but a second 512-bit entry and its

@@ -150,7 +150,7 @@ media input therefore reaches a clock gate's enable, or the load enable of a wid
 in the cycle it arrives. It may only reach single-bit state registers and control logic.
 The engine's wider state that moves on media handshakes (the owed read count, the kept
 command and data counts and ``W``) moves only on each channel's registered accept pulses,
-which are cleared by the joint reset alone, as those counts are. A beat handed over at the
+which a reset of ``clk`` alone never clears. A beat handed over at the
 edge where a reset of ``clk`` alone takes hold is therefore still counted (CR-8).
 
 The E station and each channel's copy write data leave through a two-entry pin station.

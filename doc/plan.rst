@@ -777,7 +777,7 @@ Ports                                                  Edge   Outside  Inside, a
 ``flt_valid``, ``flt_data``
 ``tbl_*`` and ``bc_data`` inputs                       south  480 ps   384 ps
 ``tbl_*``, ``mig_clear``, ``ecc_*`` outputs            south  610 ps   254 ps
-``rst_n``, ``scan_en``                                south  400 ps   464 ps
+``rst_n``, ``scan_en``                                 south  400 ps   464 ps
 ``scan_in``, ``scan_out``                              south  540 ps   324 ps
 =====================================================  =====  =======  =========================
 

@@ -223,7 +223,7 @@ behind it, so the top's repair sees the slack left inside the slice as its own. 
   32 ps of the registers' mean at the tree stage.
 
 Run 7, commit a14faa6 (branch ``holdwindow``), the release run
--------------------------------------------------------------
+--------------------------------------------------------------
 
 The top was laid out again from its floorplan in run 6's clone on the budget view of the
 slice, with read gate delay buffers bounded by the port skew. The slice's inputs are run 6's,

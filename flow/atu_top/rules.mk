@@ -209,3 +209,21 @@ tree-report-top: $(TOP_BUILD)/final.done flow/tree_report.tcl
 	$(foreach corner,slow fast,$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/tree_report.tcl \
 	  RUN_LOG_NAME_STEM=tree_$(corner) CORNERS=$(corner) TREE_REPORT=$(TOP_RUN)/final/tree_$(corner).txt TREE_SDC=$(CURDIR)/$(TOP_SDC) \
 	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) &&) true
+
+# Hold repair cells of each stage, by the stage that inserted them and by port
+# group, for the stages that the variant has reached
+.PHONY: hold-cells-top
+HOLD_STAGES := tree:4_cts grt:5_1_grt route:5_route eco:6_1_fill
+
+hold-cells-top:
+	mkdir -p $(TOP_RUN)/hold
+	earlier=""; \
+	for pair in $(HOLD_STAGES); do \
+	  stage=$${pair%%:*}; odb=$(TOP_RESULTS)/$${pair##*:}.odb; \
+	  test -f $$odb || continue; \
+	  $(top_flow) run RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl RUN_LOG_NAME_STEM=hold_$$stage \
+	    HOLD_STAGE=$$stage HOLD_ODB=$$odb HOLD_LIST=$(TOP_RUN)/hold/$$stage.list \
+	    HOLD_TABLE=$(TOP_RUN)/hold/$$stage.txt "HOLD_EARLIER=$$earlier" > /dev/null || exit 1; \
+	  cat $(TOP_RUN)/hold/$$stage.txt; \
+	  earlier="$$earlier $$stage=$(TOP_RUN)/hold/$$stage.list"; \
+	done

@@ -80,19 +80,11 @@ export SKIP_REPORT_METRICS = 1
 # port, and the register tree is delayed at its root until it trails them by
 # the slices' insertion delay. The staging macros join the register tree 40 ps
 # ahead of their registers, and the axi_clk tree is delayed at its root to
-# the clk arrival at the control bridge. Gates named in EARLY_CLOCK_GATES
-# hang higher up the tree, so that their registers lead the mean by up to
-# EARLY_CLOCK_ADVANCE. The copy channels' read gates were tried there and are
-# not: the routed top then took as many hold cells, and the gates' enables
-# from med*_rd_valid missed setup by 20.6 ps (runs/top-2026-12-23-outline.rst).
-# They go the other way instead: LATE_CLOCK_GATES get up to LATE_CLOCK_BUFFERS
-# delay buffers ahead of their clock pin (about 17 ps each at SS), since the
-# third release run missed their enables by 13.4 ps (runs/release-2026-12-23.rst).
-# On that run's placement the tree's repair then met setup where it had left
-# -10 ps, for about the same number of hold cells. Their read data registers
-# are port registers, so a buffer stays only while the gate's latest register
-# is at most LATE_CLOCK_SKEW after the registers' mean, against the 44.4 ps
-# port skew that sign-off allows.
+# the clk arrival at the control bridge. The media pin registers that an
+# input reaches through buffers alone are then clocked early and the
+# registers that only drive media outputs late, within PORT_CLOCK_SPAN of the
+# registers' mean, which stays where it was. Sign-off allows 44.4 ps, and the
+# rest is kept for routing.
 # Hold repair may use the kit's delay cells, which take a third of the cells
 # that buffers do for the same delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -107,11 +99,10 @@ export SRAM_CLOCK_ADVANCE = 40
 export SLICE_CLOCK_SPAN = 80
 export SRAM_CLOCK_SCENES = slow fast
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
-export EARLY_CLOCK_GATES ?=
-export EARLY_CLOCK_ADVANCE ?= 35
-export LATE_CLOCK_GATES ?= u_copy_engine.g_channel*.u_channel.u_read_gate.u_icg
-export LATE_CLOCK_BUFFERS ?= 2
-export LATE_CLOCK_SKEW ?= 32
+export MEDIA_INPUTS = med*_rd_data* med*_rd_valid med*_cmd_ready med*_wr_ready
+export MEDIA_OUTPUTS = med*_cmd_valid med*_cmd_data* med*_wr_valid med*_wr_data* med*_rd_ready
+export PORT_CLOCK_SPAN ?= 38
+export PORT_CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_L
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10
 

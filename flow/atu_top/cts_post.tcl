@@ -184,13 +184,73 @@ while {$target - $arrival > $::env(AXI_BALANCE_STEP)} {
 puts [format "Clock tree: axi_clk %.1f ps, clk at the bridge %.1f ps, %d delay buffers" \
   $arrival $target $added]
 
-# Media read registers ahead of the tree
-# An input budget counts from the early arrival of the reference register
-# and its hold from a capturing register's late one, so each media read bit
-# needed about 45 ps of delay cells. The read gates of the copy channels are
-# hung higher up the tree, one branch at a time, until their registers lead
-# the mean by about EARLY_CLOCK_ADVANCE, inside the window that sign-off allows
-# for registers on port paths.
+# Media port registers
+# An input's budget counts from the reference register's early arrival and
+# its hold from the capturing register's late one, so with 5% derates on the
+# whole tree every media read data bit needed 45 to 57 ps of hold delay. The
+# pin registers that a media input reaches through buffers alone are clocked
+# early instead, and the registers that drive media outputs and take no media
+# input are clocked late, until the mean arrival of all clk registers, which
+# the port budgets count from, is back where it was. A register that takes a
+# media input and drives a media output stays on the tree, since it would
+# trade the hold of the one for that of the other. No port register may move
+# beyond PORT_CLOCK_SPAN of the mean, which keeps sign-off's port skew bound
+# with room for routing.
+proc clock_pin {inst} {
+  get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK
+}
+
+proc sta_name {inst} {
+  get_full_name [get_cells -of_objects [clock_pin $inst]]
+}
+
+proc arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $times
+}
+
+proc buffered_loads {net} {
+  set loads {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  return $loads
+}
+
+proc matching_ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
 proc gated_registers {gate} {
   set pins {}
   set front [list [[$gate findITerm GCLK] getNet]]
@@ -218,121 +278,222 @@ proc gated_registers {gate} {
   return $pins
 }
 
-set early_gates {}
-foreach pattern $::env(EARLY_CLOCK_GATES) {
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      lappend early_gates $inst
+set media_inputs [matching_ports $::env(MEDIA_INPUTS)]
+set media_outputs [matching_ports $::env(MEDIA_OUTPUTS)]
+set taking [dict create]
+foreach pin [get_fanout -from [get_ports $media_inputs] -endpoints_only -flat] {
+  dict set taking [get_full_name [get_cells -of_objects $pin]] 1
+}
+set driving [dict create]
+foreach pin [get_fanin -to [get_ports $media_outputs] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    dict set driving [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set early_registers {}
+foreach name $media_inputs {
+  foreach iterm [buffered_loads [[$block findBTerm $name] getNet]] {
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"
+        && ![dict exists $driving [sta_name $inst]]} {
+      lappend early_registers $inst
     }
   }
 }
-set mean [mean_arrival clk $registers]
-set target [expr {$mean - $::env(EARLY_CLOCK_ADVANCE)}]
-foreach gate $early_gates {
-  set clock_pin [$gate findITerm CLK]
-  set gated [gated_registers $gate]
-  set arrival [mean_arrival clk $gated]
-  set lifts 0
-  while {$arrival > $target} {
+set late_registers {}
+dict for {name -} $driving {
+  if {![dict exists $taking $name]} {
+    lappend late_registers [$block findInst $name]
+  }
+}
+
+# Groups that move together: a clock gate whose registers all move, or else
+# the registers of one leaf net
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
     set driver ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver $iterm
+        set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      break
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      return ""
     }
-    set feed [[[$driver getInst] findITerm A] getNet]
-    set net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $feed
-    estimate_parasitics -placement
-    set lifted [mean_arrival clk $gated]
-    if {$target - $lifted > $arrival - $target} {
-      # One branch too far: the earlier place misses the target by more
-      $clock_pin disconnect
-      $clock_pin connect $net
-      estimate_parasitics -placement
-      break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
     }
-    set arrival $lifted
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc moving_groups {instances} {
+  set chosen [dict create]
+  foreach inst $instances {
+    dict set chosen [sta_name $inst] 1
+  }
+  set by_gate [dict create]
+  foreach inst $instances {
+    dict lappend by_gate [gate_of $inst] $inst
+  }
+  set groups {}
+  dict for {gate members} $by_gate {
+    if {$gate ne ""} {
+      set whole 1
+      foreach pin [gated_registers $gate] {
+        if {![dict exists $chosen [get_full_name [get_cells -of_objects $pin]]]} {
+          set whole 0
+          break
+        }
+      }
+      if {$whole} {
+        lappend groups [list [$gate findITerm CLK] $members]
+        continue
+      }
+    }
+    set by_leaf [dict create]
+    foreach inst $members {
+      dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    dict for {leaf leaf_members} $by_leaf {
+      lappend groups [list "" $leaf_members]
+    }
+  }
+  return $groups
+}
+
+proc group_pins {group} {
+  lmap inst [lindex $group 1] {clock_pin $inst}
+}
+
+# Pins that move a group: its gate's clock pin, or its registers'
+proc group_iterms {group} {
+  lassign $group gate_pin members
+  if {$gate_pin ne ""} {
+    return [list $gate_pin]
+  }
+  lmap inst $members {$inst findITerm CLK}
+}
+
+# A delay buffer ahead of some clock pins, at a given place
+proc delay_pins {pins master name x y} {
+  set block [ord::get_db_block]
+  set feed [[lindex $pins 0] getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  return $buffer
+}
+
+proc undelay {buffer} {
+  set feed [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  estimate_parasitics -placement
+}
+
+proc earliest {group} {
+  tcl::mathfunc::min {*}[arrivals [group_pins $group]]
+}
+
+set window $::env(PORT_CLOCK_SPAN)
+set mean [mean_arrival clk $registers]
+set floor [expr {$mean - $window}]
+set ceiling [expr {$mean + $window}]
+set trim_master [[ord::get_db] findMaster $::env(PORT_CLOCK_TRIM_BUFFER)]
+set delay_master [[ord::get_db] findMaster $::env(AXI_DELAY_BUFFER)]
+set moved 0
+
+# One branch up the tree: the pins move to the net that feeds their driver;
+# 0 where that driver is no tree buffer
+proc lift_group {group} {
+  set pins [group_iterms $group]
+  set driver ""
+  foreach iterm [[[lindex $pins 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set feed [[$driver findITerm A] getNet]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $feed
+  }
+  estimate_parasitics -placement
+  return 1
+}
+
+# Capture registers early
+# Up the tree until the earliest register passes the floor, then back by
+# small buffers at the gate until it is inside again.
+foreach group [moving_groups $early_registers] {
+  set before [arrivals [group_pins $group]]
+  set lifts 0
+  while {[earliest $group] > $floor && [lift_group $group]} {
     incr lifts
   }
-  puts [format "Clock tree: %s %d branches up, registers %.1f ps against a mean of %.1f ps" \
-    [$gate getName] $lifts [mean_arrival clk $gated] $mean]
+  set trims 0
+  set pins [group_iterms $group]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  while {[earliest $group] < $floor && $trims < 8} {
+    delay_pins $pins $trim_master port_clock_$moved $x $y
+    set pins [group_iterms $group]
+    incr moved
+    incr trims
+  }
+  set after [arrivals [group_pins $group]]
+  puts [format "Clock tree: %d media capture registers %d branches up, %d trim buffers, %.1f to %.1f ps, were %.1f to %.1f ps" \
+    [llength $after] $lifts $trims [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
 }
 
-# Copy channel gates behind the tree
-# A read gate opens on med<c>_rd_valid, whose budget counts from the
-# registers' mean, while the tree clocks the gate about 190 ps ahead of it and
-# the ICG needs 60 to 80 ps of setup at SS. The release run's third top missed
-# that check by 13.4 ps. Gates named in LATE_CLOCK_GATES get up to
-# LATE_CLOCK_BUFFERS buffers between the tree and their clock pin, which their
-# registers follow, and hold repair below pads the read data inputs for it.
-# These registers are port registers, which must stay within the sign-off's
-# port skew of the mean. Release run 6 put two buffers on every gate and
-# clocked channel 2's read data 65 ps after the mean, against a limit of
-# 44.4 ps, so a buffer now stays only while the gate's latest register is
-# at most LATE_CLOCK_SKEW after the registers' mean.
-proc latest_arrival {clock pins} {
-  set latest ""
-  foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      if {$latest eq "" || $late > $latest} {
-        set latest $late
-      }
+# Launch registers late, a buffer a group in turn, until the mean is back
+set late_groups [moving_groups $late_registers]
+set progress 1
+while {$progress && [mean_arrival clk $registers] < $mean - 0.5} {
+  set progress 0
+  foreach group $late_groups {
+    if {[mean_arrival clk $registers] >= $mean - 0.5} {
+      break
     }
-  }
-  if {$latest eq ""} {
-    error "no $clock register has an arrival"
-  }
-  return $latest
-}
-
-set late_master [[ord::get_db] findMaster $::env(AXI_DELAY_BUFFER)]
-set ceiling [expr {[mean_arrival clk $registers] + $::env(LATE_CLOCK_SKEW)}]
-set late_count 0
-foreach pattern $::env(LATE_CLOCK_GATES) {
-  foreach gate [$block getInsts] {
-    if {![string match $pattern [string map {\\ {}} [$gate getName]]]} {
+    set pins [group_iterms $group]
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    set buffer [delay_pins $pins $delay_master port_clock_$moved $x $y]
+    if {[tcl::mathfunc::max {*}[arrivals [group_pins $group]]] > $ceiling} {
+      undelay $buffer
       continue
     }
-    set clock_pin [$gate findITerm CLK]
-    set gated [gated_registers $gate]
-    set before [mean_arrival clk $gated]
-    lassign [$gate getLocation] x y
-    set added 0
-    while {$added < $::env(LATE_CLOCK_BUFFERS)} {
-      set name late_clock_$late_count
-      set feed [$clock_pin getNet]
-      set buffer [odb::dbInst_create $block $late_master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      $clock_pin disconnect
-      $clock_pin connect $net
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr late_count
-      estimate_parasitics -placement
-      if {[latest_arrival clk $gated] > $ceiling} {
-        # Past the port skew: the buffer comes out again
-        $clock_pin disconnect
-        $clock_pin connect $feed
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        estimate_parasitics -placement
-        break
-      }
-      incr added
-    }
-    puts [format "Clock tree: %s %d buffers later, registers %.1f ps, were %.1f ps, latest %.1f ps against %.1f ps" \
-      [$gate getName] $added [mean_arrival clk $gated] $before [latest_arrival clk $gated] $ceiling]
+    incr moved
+    set progress 1
   }
 }
+foreach group $late_groups {
+  set times [arrivals [group_pins $group]]
+  puts [format "Clock tree: %d media launch registers at %.1f to %.1f ps" \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+puts [format "Clock tree: clk registers' mean %.1f ps, was %.1f ps, port registers kept within %.1f to %.1f ps" \
+  [mean_arrival clk $registers] $mean $floor $ceiling]
 
 # Hold repair
 # The kit's delay cells give a hold delay in one or two cells where buffers

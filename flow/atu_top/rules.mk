@@ -227,3 +227,15 @@ hold-cells-top:
 	  cat $(TOP_RUN)/hold/$$stage.txt; \
 	  earlier="$$earlier $$stage=$(TOP_RUN)/hold/$$stage.list"; \
 	done
+
+# Clock arrivals of the port registers at the tree and global route stages
+.PHONY: port-arrivals-top
+port-arrivals-top:
+	mkdir -p $(TOP_RUN)/arrivals
+	for stage in 4_cts 5_1_grt; do \
+	  test -f $(TOP_RESULTS)/$$stage.odb || continue; \
+	  $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/port_arrivals.tcl RUN_LOG_NAME_STEM=arrivals_$$stage \
+	    ARRIVAL_ODB=$(TOP_RESULTS)/$$stage.odb ARRIVAL_SDC=$(TOP_RESULTS)/$$stage.sdc \
+	    ARRIVAL_REPORT=$(TOP_RUN)/arrivals/$$stage.txt > /dev/null || exit 1; \
+	  cat $(TOP_RUN)/arrivals/$$stage.txt; \
+	done

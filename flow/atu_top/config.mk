@@ -81,10 +81,9 @@ export SKIP_REPORT_METRICS = 1
 # the slices' insertion delay. The staging macros join the register tree 40 ps
 # ahead of their registers, and the axi_clk tree is delayed at its root to
 # the clk arrival at the control bridge. The media pin registers that an
-# input reaches through buffers alone are then clocked early and the
-# registers that only drive media outputs late, within PORT_CLOCK_SPAN of the
-# registers' mean, which stays where it was. Sign-off allows 44.4 ps, and the
-# rest is kept for routing.
+# input reaches through buffers alone then hang on buffers of their own
+# higher up the tree, at most PORT_CLOCK_SPAN ahead of the registers' mean.
+# Sign-off allows 44.4 ps, and the rest is kept for routing.
 # Hold repair may use the kit's delay cells, which take a third of the cells
 # that buffers do for the same delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

@@ -184,18 +184,17 @@ while {$target - $arrival > $::env(AXI_BALANCE_STEP)} {
 puts [format "Clock tree: axi_clk %.1f ps, clk at the bridge %.1f ps, %d delay buffers" \
   $arrival $target $added]
 
-# Media port registers
+# Media capture registers early
 # An input's budget counts from the reference register's early arrival and
 # its hold from the capturing register's late one, so with 5% derates on the
 # whole tree every media read data bit needed 45 to 57 ps of hold delay. The
-# pin registers that a media input reaches through buffers alone are clocked
-# early instead, and the registers that drive media outputs and take no media
-# input are clocked late, until the mean arrival of all clk registers, which
-# the port budgets count from, is back where it was. A register that takes a
-# media input and drives a media output stays on the tree, since it would
-# trade the hold of the one for that of the other. No port register may move
-# beyond PORT_CLOCK_SPAN of the mean, which keeps sign-off's port skew bound
-# with room for routing.
+# pin registers that a media input reaches through buffers alone, and that
+# drive no media output, are clocked ahead of the clk registers' mean instead,
+# by at most PORT_CLOCK_SPAN, which keeps sign-off's port skew bound with
+# room for routing. Launch registers are not moved the other way to hold the
+# mean: in the trials they drifted past the port skew bound at global route
+# and took 700 more hold cells at their own inputs, where the mean moves by
+# about 2 ps without them.
 proc clock_pin {inst} {
   get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK
 }
@@ -280,10 +279,6 @@ proc gated_registers {gate} {
 
 set media_inputs [matching_ports $::env(MEDIA_INPUTS)]
 set media_outputs [matching_ports $::env(MEDIA_OUTPUTS)]
-set taking [dict create]
-foreach pin [get_fanout -from [get_ports $media_inputs] -endpoints_only -flat] {
-  dict set taking [get_full_name [get_cells -of_objects $pin]] 1
-}
 set driving [dict create]
 foreach pin [get_fanin -to [get_ports $media_outputs] -startpoints_only -flat] {
   if {![get_property $pin is_port]} {
@@ -298,12 +293,6 @@ foreach name $media_inputs {
         && ![dict exists $driving [sta_name $inst]]} {
       lappend early_registers $inst
     }
-  }
-}
-set late_registers {}
-dict for {name -} $driving {
-  if {![dict exists $taking $name]} {
-    lappend late_registers [$block findInst $name]
   }
 }
 
@@ -395,105 +384,103 @@ proc delay_pins {pins master name x y} {
   return $buffer
 }
 
-proc undelay {buffer} {
-  set feed [[$buffer findITerm A] getNet]
-  set net [[$buffer findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  estimate_parasitics -placement
-}
-
 proc earliest {group} {
   tcl::mathfunc::min {*}[arrivals [group_pins $group]]
 }
 
-set window $::env(PORT_CLOCK_SPAN)
 set mean [mean_arrival clk $registers]
-set floor [expr {$mean - $window}]
-set ceiling [expr {$mean + $window}]
+set floor [expr {$mean - $::env(PORT_CLOCK_SPAN)}]
 set trim_master [[ord::get_db] findMaster $::env(PORT_CLOCK_TRIM_BUFFER)]
-set delay_master [[ord::get_db] findMaster $::env(AXI_DELAY_BUFFER)]
 set moved 0
 
-# One branch up the tree: the pins move to the net that feeds their driver;
-# 0 where that driver is no tree buffer
-proc lift_group {group} {
-  set pins [group_iterms $group]
-  set driver ""
-  foreach iterm [[[lindex $pins 0] getNet] getITerms] {
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      return [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    return 0
-  }
-  set feed [[$driver findITerm A] getNet]
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $feed
-  }
-  estimate_parasitics -placement
-  return 1
+  return ""
 }
 
-# Capture registers early
-# Up the tree until the earliest register passes the floor, then back by
-# small buffers at the gate until it is inside again.
+# Each group's gate, or its registers, hang on a tree buffer of its own,
+# tried on each branch up the tree in turn beside that branch's driver, until
+# the group's earliest register passes the floor. Small buffers at the gate
+# then bring it back inside. The buffer reaches at most SLICE_CLOCK_SPAN, as
+# in the slices' H-tree. A gate hung on a high branch directly loaded that
+# branch and every register below it, and sat at the end of a long wire whose
+# delay is the same at every corner: it led the mean by 21 ps at SS but by
+# only 9 ps at FF, where the media read hold binds.
+set branch_index 0
 foreach group [moving_groups $early_registers] {
   set before [arrivals [group_pins $group]]
-  set lifts 0
-  while {[earliest $group] > $floor && [lift_group $group]} {
-    incr lifts
+  set pins [group_iterms $group]
+  set origin [[lindex $pins 0] getNet]
+  set feed $origin
+  set name media_branch_$branch_index
+  set branch [odb::dbInst_create $block $chain_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$branch findITerm Y] connect $net
+  [$branch findITerm A] connect $feed
+  lassign [[driver_inst $feed] getLocation] x y
+  $branch setLocation $x [expr {$y + $row}]
+  $branch setPlacementStatus PLACED
+  set levels 0
+  while {1} {
+    set driver [driver_inst $feed]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set above [driver_inst [[$driver findITerm A] getNet]]
+    if {$above eq ""} {
+      break
+    }
+    lassign [$above getLocation] x y
+    lassign [[lindex $pins 0] getAvgXY] - pin_x pin_y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $span} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $feed
+    $branch setLocation $x [expr {$y + $row}]
+    estimate_parasitics -placement
+    incr levels
+    if {[earliest $group] <= $floor} {
+      break
+    }
+  }
+  if {$levels == 0 || [earliest $group] >= [tcl::mathfunc::min {*}$before]} {
+    # No branch within reach gains: the group stays where the tree put it
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $origin
+    }
+    odb::dbInst_destroy $branch
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    set levels 0
   }
   set trims 0
-  set pins [group_iterms $group]
   lassign [[[lindex $pins 0] getInst] getLocation] x y
-  while {[earliest $group] < $floor && $trims < 8} {
+  while {$levels && [earliest $group] < $floor && $trims < 8} {
     delay_pins $pins $trim_master port_clock_$moved $x $y
-    set pins [group_iterms $group]
     incr moved
     incr trims
   }
   set after [arrivals [group_pins $group]]
-  puts [format "Clock tree: %d media capture registers %d branches up, %d trim buffers, %.1f to %.1f ps, were %.1f to %.1f ps" \
-    [llength $after] $lifts $trims [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+  puts [format "Clock tree: %d media capture registers on a buffer %d branches up, %d trim buffers, %.1f to %.1f ps, were %.1f to %.1f ps" \
+    [llength $after] $levels $trims [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
+  incr branch_index
 }
 
-# Launch registers late, a buffer a group in turn, until the mean is back
-set late_groups [moving_groups $late_registers]
-set progress 1
-while {$progress && [mean_arrival clk $registers] < $mean - 0.5} {
-  set progress 0
-  foreach group $late_groups {
-    if {[mean_arrival clk $registers] >= $mean - 0.5} {
-      break
-    }
-    set pins [group_iterms $group]
-    lassign [[[lindex $pins 0] getInst] getLocation] x y
-    set buffer [delay_pins $pins $delay_master port_clock_$moved $x $y]
-    if {[tcl::mathfunc::max {*}[arrivals [group_pins $group]]] > $ceiling} {
-      undelay $buffer
-      continue
-    }
-    incr moved
-    set progress 1
-  }
-}
-foreach group $late_groups {
-  set times [arrivals [group_pins $group]]
-  puts [format "Clock tree: %d media launch registers at %.1f to %.1f ps" \
-    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-puts [format "Clock tree: clk registers' mean %.1f ps, was %.1f ps, port registers kept within %.1f to %.1f ps" \
-  [mean_arrival clk $registers] $mean $floor $ceiling]
+puts [format "Clock tree: clk registers' mean %.1f ps, was %.1f ps, port registers kept after %.1f ps" \
+  [mean_arrival clk $registers] $mean $floor]
 
 # Hold repair
 # The kit's delay cells give a hold delay in one or two cells where buffers

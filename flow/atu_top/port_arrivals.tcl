@@ -59,20 +59,25 @@ foreach scene $::env(CORNERS) {
   set table [arrival_table $scene]
   set mean [expr {[tcl::mathop::+ {*}[dict values $table]] / [dict size $table]}]
   puts $report [format "%s: mean %.1f ps over %d registers" $scene $mean [dict size $table]]
-  puts $report [format "  %-20s %6s %8s %8s %8s" group count min mean max]
+  puts $report [format "  %-20s %6s %8s %8s %8s  %s" group count min mean max latest]
   foreach {group inputs outputs} $groups {
     set offsets {}
+    set latest ""
     dict for {name -} [dict get $members $group] {
       if {[dict exists $table $name]} {
-        lappend offsets [expr {[dict get $table $name] - $mean}]
+        set offset [expr {[dict get $table $name] - $mean}]
+        lappend offsets $offset
+        if {$latest eq "" || $offset > [lindex $latest 0]} {
+          set latest [list $offset $name]
+        }
       }
     }
     if {![llength $offsets]} {
       continue
     }
-    puts $report [format "  %-20s %6d %8.1f %8.1f %8.1f" $group [llength $offsets] \
+    puts $report [format "  %-20s %6d %8.1f %8.1f %8.1f  %s" $group [llength $offsets] \
       [tcl::mathfunc::min {*}$offsets] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] \
-      [tcl::mathfunc::max {*}$offsets]]
+      [tcl::mathfunc::max {*}$offsets] [lindex $latest 1]]
   }
 }
 close $report

@@ -597,14 +597,43 @@ the same wire and buffers. The register tree is then delayed at its root until i
 slices by their mean insertion delay, and the ``axi_clk`` tree is built to the ``clk``
 insertion delay at the crossing registers (DR-11).
 
-Each media read data bit is captured at its pin from a budget that counts from the early
-arrival of the reference register, while its hold counts from the capturing register's late
-arrival. With 5% derates on a tree of about 440 ps that asks for some 45 to 57 ps of delay on
-every one of the 2,048 bits, which hold repair gives with the kit's delay cells, about 6,400
-cells in all. Hanging the copy channels' read gates higher up the tree, so that their
-registers lead the mean, was tried and not adopted: it saved no hold cells on the routed top,
-and the gates' enables, which come from ``med<c>_rd_valid``, then missed setup (CR-1, and the
-outline record of 2026-12-23 in runs/).
+Each media read data bit is captured at its pin, so its hold check decides where the capture
+register is clocked. The bit's budget counts from the early arrival of the reference register,
+which sits at the mean arrival T of the ``clk`` registers, and its hold from the late arrival
+of the capturing register. The 5% derates then act on the whole of both trees, since the two
+share no clock path that the timer credits. If the capture register leads the mean by A and
+the data takes d from the port through the pin buffer, the bit needs
+
+    0.10 T - 1.05 A + t\ :sub:`hold` + 8 ps - d
+
+of hold delay. The terms at the tree stage, with the pin buffer as placed (BUFx2), are:
+
+======  ======  =======  ==================  ======  ==============  ================
+Corner  T       0.10 T   t\ :sub:`hold`      d       Need at A = 0   Lead for no need
+======  ======  =======  ==================  ======  ==============  ================
+SS      440 ps  44 ps    7 ps                30 ps   29 ps           28 ps
+FF      260 ps  26 ps    7 ps                15 ps   26 ps           25 ps
+======  ======  =======  ==================  ======  ==============  ================
+
+In release 1.1 the tree put the read data registers 2 to 11 ps behind the mean, and the
+routed top gave the bits about 6,600 hold cells. Sign-off holds every register on a port path
+within 5% of the period of the mean, 44.4 ps, at every corner. The read data registers of a
+channel are therefore clocked ahead of the mean: their gate, whose enable comes from registers
+alone, hangs on a tree buffer of its own on a higher branch, with the earliest register at
+most 38 ps ahead of the mean at SS at the tree stage. That leaves 6 ps of the window for
+routing. Part of the lead is wire, whose delay is the same at both corners, so the lead at FF
+comes out at 0.6 to 0.7 of that at SS. A channel whose registers lead by 33 ps at SS and 20 ps
+at FF needs no hold delay at SS and about 5 ps a bit at FF, which one delay cell or a pin
+buffer sized up gives. The gate's new buffer may sit at most 80 um from the gate, like the
+buffers of the slices' H-tree, since a longer wire moves at global route by more than the
+window leaves. A channel without such a branch keeps its place in the tree and its hold delay.
+
+Only registers that a media input reaches through buffers alone are moved. The valid, ready,
+pointer and full flag registers take their inputs through a gate or more and have their own
+delay, and several of them drive media outputs as well. The mean moves 1 to 3 ps earlier,
+which the budgets follow. Delaying the launch registers to hold it in place was tried and not
+adopted: they drifted up to 62 ps past the mean at global route and needed 700 more hold cells
+at their own inputs (the hold record of 2026-12-24 in runs/).
 
 Outline
 ~~~~~~~

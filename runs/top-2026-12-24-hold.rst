@@ -138,10 +138,30 @@ Not checked
   (``first_data[496]``) sits 44.4 ps after the mean at SS, at the window's edge. Whether
   channel 0's move caused it was not checked. A move that gains less than a trim buffer's
   step should be dropped before a routed run.
-- The scan shift group (11,000 cells on the new RTL) and the global route stage's use of
-  buffers instead of delay cells are larger than the media read data and are not addressed
-  here. Freeing the delay cells at global route needs the stage's dont-use list changed,
-  since no hook runs between that list and the repair.
+- The scan shift group (11,000 cells on the new RTL) is larger than the media read data and
+  is not addressed here.
+
+Delay cells at global route
+---------------------------
+
+The global route stage repairs hold with buffers, because it applies the list of cells not
+to use right before its repair and the kit's delay cells fall under that list's pattern for
+weak cells. We gave the stage a list that named the kit's other weak cells one by one and
+left the delay cells free, and ran the same flow again from the floorplan (variant nhb
+against nfin4, the same tree stage). The stage then used delay cells throughout but took
+more of them, and the count rose:
+
+==================================  ==========  ==========
+Global route stage                  nfin4       nhb
+==================================  ==========  ==========
+hold cells inserted                 7,100       8,496
+of them delay cells                 0           8,474
+setup SS / hold FF at GR (ps)       +20.9/+9.4  +26.1/+8.9
+overflow (tracks)                   1,935       2,274
+==================================  ==========  ==========
+
+A delay cell (0.058 to 0.102 um\ :sup:`2`) is no smaller than the BUFx2 (0.073 um\ :sup:`2`)
+that the stage takes, so the change saved neither cells nor area and was not adopted.
 - Two runs of nearly equal inputs differed by several hundred hold cells in the scan group
   and by 400 tracks of overflow, so differences below that are not significant.
 - Overflow was read from the router's last report only, without a congestion map.

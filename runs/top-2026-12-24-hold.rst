@@ -140,6 +140,15 @@ Not checked
   step should be dropped before a routed run.
 - The scan shift group (11,000 cells on the new RTL) is larger than the media read data and
   is not addressed here.
+- Two runs of nearly equal inputs differed by several hundred hold cells in the scan group
+  and by 400 tracks of overflow, so differences below that are not significant.
+- Overflow was read from the router's last report only, without a congestion map.
+- A shorter insertion delay was not tried. The mean sits at 446 ps because the register tree
+  trails the slices, whose pins the H-tree clocks at 190 ps (five BUFx12f stages over about
+  300 um) and whose own tree adds 258 ps. A faster H-tree alone would bring the mean to about
+  390 ps (the register tree's root delay chain then shrinks), and a shorter slice tree too to
+  about 350 ps, where the register tree's own depth takes over. At 350 ps the need at A = 0
+  falls by about 10 ps a bit at SS and 5 ps at FF. The slice tree needs a new slice layout.
 
 Delay cells at global route
 ---------------------------
@@ -162,12 +171,3 @@ overflow (tracks)                   1,935       2,274
 
 A delay cell (0.058 to 0.102 um\ :sup:`2`) is no smaller than the BUFx2 (0.073 um\ :sup:`2`)
 that the stage takes, so the change saved neither cells nor area and was not adopted.
-- Two runs of nearly equal inputs differed by several hundred hold cells in the scan group
-  and by 400 tracks of overflow, so differences below that are not significant.
-- Overflow was read from the router's last report only, without a congestion map.
-- A shorter insertion delay was not tried. The mean sits at 446 ps because the register tree
-  trails the slices, whose pins the H-tree clocks at 190 ps (five BUFx12f stages over about
-  300 um) and whose own tree adds 258 ps. A faster H-tree alone would bring the mean to about
-  390 ps (the register tree's root delay chain then shrinks), and a shorter slice tree too to
-  about 350 ps, where the register tree's own depth takes over. At 350 ps the need at A = 0
-  falls by about 10 ps a bit at SS and 5 ps at FF. The slice tree needs a new slice layout.

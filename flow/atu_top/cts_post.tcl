@@ -334,6 +334,8 @@ foreach pattern $::env(LATE_CLOCK_GATES) {
   }
 }
 
+source $::env(PROJECT_DIR)/flow/atu_top/scan_order.tcl
+
 # Hold repair
 # The kit's delay cells give a hold delay in one or two cells where buffers
 # take four. They are freed only where HOLD_DELAY_CELLS names them.

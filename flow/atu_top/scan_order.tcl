@@ -13,10 +13,6 @@ proc is_buffer {inst} {
   regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
 
-proc is_port_buffer {inst} {
-  regexp {^(input|output)[0-9]+$} [$inst getName]
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -60,35 +56,38 @@ proc only_sink {net} {
   return [lindex $found 0]
 }
 
-# Pin that takes the chain's last flop: the input of the first buffer of
-# the port's own buffer chain
-proc output_sink {bterm} {
-  set sink $bterm
-  set net [$bterm getNet]
+# The buffers that placement put in front of a slice's chain input or a scan
+# output port stay, and the new last flop takes the first of them.
+proc exit_sink {sink} {
   while {1} {
+    set net [$sink getNet]
     set driver [driver_of $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-      break
+      return $sink
     }
-    set loads 0
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       incr loads [$iterm isInputSignal]
     }
-    if {$loads || [llength [$net getBTerms]] != 1} {
-      break
+    if {$loads != 1} {
+      return $sink
     }
     set sink [[$driver getInst] findITerm A]
-    set net [$sink getNet]
   }
-  return $sink
 }
 
-proc pin_path {inst pin} {
-  return "[string map {[ \\[ ] \\]} [$inst getName]]/$pin"
+proc point_of {net} {
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    return [lrange [$driver getAvgXY] 1 2]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc early_arrival {inst clock} {
-  with_output_to_variable text {report_arrival -scene fast -digits 3 [pin_path $inst CLK]}
+  set pin "[string map {[ \\[ ] \\]} [$inst getName]]/CLK"
+  with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no $clock arrival at [$inst getName]"
   }
@@ -110,21 +109,33 @@ proc gate_of {net} {
   }
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
+proc centre {object} {
+  set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc distance {first second} {
-  lassign [centre $first] x1 y1
-  lassign [centre $second] x2 y2
+proc gap {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
+proc nearest {point flops} {
+  set best ""
+  set best_gap ""
+  foreach inst $flops {
+    set distance [gap $point [centre $inst]]
+    if {$best_gap eq "" || $distance < $best_gap} {
+      set best $inst
+      set best_gap $distance
+    }
+  }
+  list $best $best_gap
+}
+
 # Steps of a flop order: count, on one leaf, under one gate, and the length
-# from flop to flop in um
+# from flop to flop
 proc steps {flops} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set leaf 0
   set gate 0
   set length 0
@@ -133,73 +144,62 @@ proc steps {flops} {
     set net_b [[$second findITerm CLK] getNet]
     incr leaf [expr {$net_a eq $net_b}]
     incr gate [expr {[gate_of $net_a] eq [gate_of $net_b]}]
-    incr length [distance $first $second]
+    incr length [gap [centre $first] [centre $second]]
   }
-  list [expr {[llength $flops] - 1}] $leaf $gate [expr {$length / $dbu}]
+  list [expr {[llength $flops] - 1}] $leaf $gate $length
 }
 
-proc nearest {from flops} {
-  set best ""
-  set best_gap ""
-  foreach inst $flops {
-    set gap [distance $from $inst]
-    if {$best_gap eq "" || $gap < $best_gap} {
-      set best $inst
-      set best_gap $gap
-    }
-  }
-  list $best $best_gap
-}
-
-# New order of one chain's flops
-proc clock_order {flops clock window slack} {
+# New order of one part of a chain, from the point where it enters
+proc clock_order {flops clock start stripe window slack} {
   set leaves [dict create]
-  set rank 0
   foreach inst $flops {
-    dict lappend leaves [[$inst findITerm CLK] getNet] [list $rank $inst]
-    incr rank
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
   }
 
-  # Leaves by their mean place in the old chain
+  # Leaves by the place of their centre along the old chain's stripes
   set groups {}
-  dict for {net members} $leaves {
-    set ranks [lmap entry $members {lindex $entry 0}]
-    set mean [expr {double([tcl::mathop::+ {*}$ranks]) / [llength $ranks]}]
-    set arrival [early_arrival [lindex $members 0 1] $clock]
-    lappend groups [list $mean $arrival [lmap entry $members {lindex $entry 1}]]
+  dict for {net insts} $leaves {
+    set xs [lmap inst $insts {lindex [centre $inst] 0}]
+    set ys [lmap inst $insts {lindex [centre $inst] 1}]
+    set column [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $stripe}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set arrival [early_arrival [lindex $insts 0] $clock]
+    lappend groups [list $column [expr {$column % 2 ? -$y : $y}] $arrival $insts]
   }
-  set groups [lsort -real -index 0 $groups]
+  set groups [lsort -integer -index 1 $groups]
+  set groups [lsort -integer -index 0 $groups]
 
   # Next leaf
   # Of the next few leaves along the old chain, the nearest is taken, and of
   # those about as near, the one clocked latest, so that the step between
   # two leaves runs from a later clock to an earlier one.
   set order {}
-  set last [lindex $groups 0 2 0]
+  set last $start
   while {[llength $groups]} {
     set candidates {}
     set index 0
     foreach group [lrange $groups 0 [expr {$window - 1}]] {
-      lappend candidates [list $index [lindex [nearest $last [lindex $group 2]] 1] [lindex $group 1]]
+      lappend candidates [list $index [lindex [nearest $last [lindex $group 3]] 1] [lindex $group 2]]
       incr index
     }
     set closest [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 1}]]
     set choice ""
     foreach candidate $candidates {
-      lassign $candidate index gap arrival
-      if {$gap <= $closest + $slack && ($choice eq "" || $arrival > [lindex $choice 1])} {
+      lassign $candidate index distance arrival
+      if {$distance <= $closest + $slack && ($choice eq "" || $arrival > [lindex $choice 1])} {
         set choice [list $index $arrival]
       }
     }
     set index [lindex $choice 0]
-    set left [lindex $groups $index 2]
+    set left [lindex $groups $index 3]
     set groups [lreplace $groups $index $index]
 
     # Inside a leaf, always the nearest flop next
     while {[llength $left]} {
-      set last [lindex [nearest $last $left] 0]
-      lappend order $last
-      set left [lsearch -all -inline -exact -not $left $last]
+      set inst [lindex [nearest $last $left] 0]
+      lappend order $inst
+      set last [centre $inst]
+      set left [lsearch -all -inline -exact -not $left $inst]
     }
   }
   return $order
@@ -207,7 +207,7 @@ proc clock_order {flops clock window slack} {
 
 # Buffers that fed only scan inputs lose their loads and go
 proc remove_unloaded {net} {
-  while {$net ne "NULL"} {
+  while {1} {
     if {[llength [$net getBTerms]]} {
       return
     }
@@ -217,14 +217,10 @@ proc remove_unloaded {net} {
       }
     }
     set driver [driver_of $net]
-    if {$driver eq ""} {
-      odb::dbNet_destroy $net
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
       return
     }
     set inst [$driver getInst]
-    if {![is_buffer $inst] || [is_port_buffer $inst]} {
-      return
-    }
     set feed [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
@@ -233,19 +229,12 @@ proc remove_unloaded {net} {
   }
 }
 
-proc string_flops {head flops} {
-  set net $head
-  foreach inst $flops {
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
-  }
-  return $net
-}
-
 # A window of six leaves keeps the chain's course along the strip, and 2 um
 # is about the spacing of neighbouring flops in a leaf.
+set dbu [$block getDbUnitsPerMicron]
+set stripe [expr {10 * $dbu}]
 set window 6
-set slack [expr {2 * [$block getDbUnitsPerMicron]}]
+set slack [expr {2 * $dbu}]
 set report [open $::env(REPORTS_DIR)/scan_order.txt w]
 set removed_buffers 0
 set totals {before {0 0 0 0} after {0 0 0 0}}
@@ -256,77 +245,78 @@ foreach bterm [$block getBTerms] {
   }
   set clock [expr {$chain == 8 ? "axi_clk" : "clk"}]
 
-  # Old chain: flops ahead of the slice, the slice pins, flops behind it
-  set ahead {}
-  set behind {}
-  set slice_input ""
-  set slice_output ""
-  set first_ahead ""
-  set first_behind ""
-  set old_nets {}
+  # Parts of the old chain: ahead of the slice and behind it, each with the
+  # net that feeds its first flop and the pin that takes its last one
+  set parts {}
+  set flops {}
+  set entry ""
   lassign [only_sink [$bterm getNet]] kind sink
-  while {$kind ne "port"} {
-    lappend old_nets [$sink getNet]
-    if {$kind eq "slice"} {
-      set slice_input $sink
-      regexp {\[(\d+)\]} [[$sink getMTerm] getName] -> index
-      set slice_output [[$sink getInst] findITerm "scan_out\[$index\]"]
-      lassign [only_sink [$slice_output getNet]] kind sink
+  while {1} {
+    if {$kind eq "flop"} {
+      if {$entry eq ""} {
+        set entry [$sink getNet]
+      }
+      set inst [$sink getInst]
+      lappend flops $inst
+      lassign [only_sink [[$inst findITerm QN] getNet]] kind sink
       continue
     }
-    set inst [$sink getInst]
-    if {$slice_input eq ""} {
-      lappend ahead $inst
-      if {$first_ahead eq ""} {
-        set first_ahead [$sink getNet]
-      }
-    } else {
-      lappend behind $inst
-      if {$first_behind eq ""} {
-        set first_behind [$sink getNet]
-      }
+    lappend parts [list $entry $flops [exit_sink $sink]]
+    set flops {}
+    set entry ""
+    if {$kind eq "port"} {
+      break
     }
-    lassign [only_sink [[$inst findITerm QN] getNet]] kind sink
+    regexp {\[(\d+)\]} [[$sink getMTerm] getName] -> index
+    lassign [only_sink [[[$sink getInst] findITerm "scan_out\[$index\]"] getNet]] kind sink
   }
   if {$sink ne [$block findBTerm "scan_out\[$chain\]"]} {
     error "chain $chain ends at [$sink getName]"
   }
-  set flops [concat $ahead $behind]
-  set before [steps $flops]
-  set order [clock_order $flops $clock $window $slack]
-  set after [steps $order]
 
-  # Same pins, new order
-  set port_sink [output_sink $sink]
-  lappend old_nets [$port_sink getNet]
-  foreach inst $flops {
-    [$inst findITerm SI] disconnect
-  }
-  $port_sink disconnect
-  if {$slice_input ne ""} {
-    $slice_input disconnect
-    set middle [llength $ahead]
-    $slice_input connect [string_flops $first_ahead [lrange $order 0 [expr {$middle - 1}]]]
-    $port_sink connect [string_flops $first_behind [lrange $order $middle end]]
-  } else {
-    $port_sink connect [string_flops $first_ahead $order]
-  }
-  foreach net [lsort -unique $old_nets] {
-    remove_unloaded $net
+  # Same flops in each part, new order
+  set before {0 0 0 0}
+  set after {0 0 0 0}
+  foreach part $parts {
+    lassign $part entry flops exit
+
+    # The flop nearest the exit goes last, since its path to a port or a
+    # slice has a budget to meet.
+    set last [lindex [nearest [centre $exit] $flops] 0]
+    set order [clock_order [lsearch -all -inline -exact -not $flops $last] $clock [point_of $entry] \
+      $stripe $window $slack]
+    lappend order $last
+    set old_nets [list [$exit getNet]]
+    foreach inst $flops {
+      set pin [$inst findITerm SI]
+      lappend old_nets [$pin getNet]
+      $pin disconnect
+    }
+    $exit disconnect
+    set net $entry
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    $exit connect $net
+    foreach old [lsort -unique $old_nets] {
+      remove_unloaded $old
+    }
+    set before [lmap total $before figure [steps $flops] {expr {$total + $figure}}]
+    set after [lmap total $after figure [steps $order] {expr {$total + $figure}}]
   }
 
-  puts $report [format "chain %d flops %d steps %d on one leaf %d -> %d under one gate %d -> %d length %d -> %d um" \
-    $chain [llength $flops] [lindex $before 0] [lindex $before 1] [lindex $after 1] \
-    [lindex $before 2] [lindex $after 2] [lindex $before 3] [lindex $after 3]]
-  foreach key {before after} figures [list $before $after] {
-    dict set totals $key [lmap total [dict get $totals $key] figure $figures {expr {$total + $figure}}]
-  }
+  puts $report [format "chain %d steps %d on one leaf %d -> %d under one gate %d -> %d length %d -> %d um" \
+    $chain [lindex $before 0] [lindex $before 1] [lindex $after 1] [lindex $before 2] [lindex $after 2] \
+    [expr {[lindex $before 3] / $dbu}] [expr {[lindex $after 3] / $dbu}]]
+  dict set totals before [lmap total [dict get $totals before] figure $before {expr {$total + $figure}}]
+  dict set totals after [lmap total [dict get $totals after] figure $after {expr {$total + $figure}}]
 }
 
 lassign [dict get $totals before] count leaf gate length
 lassign [dict get $totals after] - new_leaf new_gate new_length
 set summary [format "Scan order: %d steps, on one leaf %d -> %d, under one gate %d -> %d, flop to flop %d -> %d um, %d buffers removed" \
-  $count $leaf $new_leaf $gate $new_gate $length $new_length $removed_buffers]
+  $count $leaf $new_leaf $gate $new_gate [expr {$length / $dbu}] [expr {$new_length / $dbu}] $removed_buffers]
 puts $report $summary
 close $report
 puts $summary

@@ -542,7 +542,11 @@ enable. There are 9 chains. Chains 0 to 7 hold ``clk`` flops, two of them throug
 (chain k passes through slice k / 2), and chain 8 holds the ``axi_clk`` flops. Chains stay
 within one clock domain and need no lockup latches. The flow swaps the flops for scan flops
 after the floorplan and stitches the chains by location after the first global placement.
-The slice's RTL declares the ports of its two chains, with ``scan_out`` tied low until the
+Once the top's clock tree is built, and before hold repair, each part of a chain (ahead of its
+slice and behind it) is strung again over the same flops, leaf by leaf of the tree, with a
+later clocked leaf first where that costs no wire. A shift path between two branches sees
+their skew in the fast corner's hold check, and such paths took most of the top's hold cells
+until the chains followed the tree. The slice's RTL declares the ports of its two chains, with ``scan_out`` tied low until the
 flow stitches them. The scan flops have only an inverted output, so a chain shifts the
 complement of every other stage.
 

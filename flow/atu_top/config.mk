@@ -93,6 +93,8 @@ export SKIP_REPORT_METRICS = 1
 # are port registers, so a buffer stays only while the gate's latest register
 # is at most LATE_CLOCK_SKEW after the registers' mean, against the 44.4 ps
 # port skew that sign-off allows.
+# Before hold repair the scan chains are strung again leaf by leaf of the
+# built tree, so that few shift paths cross between its branches.
 # Hold repair may use the kit's delay cells, which take a third of the cells
 # that buffers do for the same delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

@@ -84,6 +84,8 @@ export SKIP_REPORT_METRICS = 1
 # input reaches through buffers alone then hang on buffers of their own
 # higher up the tree, at most PORT_CLOCK_SPAN ahead of the registers' mean.
 # Sign-off allows 44.4 ps, and the rest is kept for routing.
+# Before hold repair the scan chains are strung again leaf by leaf of the
+# built tree, so that few shift paths cross between its branches.
 # Hold repair may use the kit's delay cells, which take a third of the cells
 # that buffers do for the same delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

@@ -482,6 +482,8 @@ foreach group [moving_groups $early_registers] {
 puts [format "Clock tree: clk registers' mean %.1f ps, was %.1f ps, port registers kept after %.1f ps" \
   [mean_arrival clk $registers] $mean $floor]
 
+source $::env(PROJECT_DIR)/flow/atu_top/scan_order.tcl
+
 # Hold repair
 # The kit's delay cells give a hold delay in one or two cells where buffers
 # take four. They are freed only where HOLD_DELAY_CELLS names them.

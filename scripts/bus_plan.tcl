@@ -84,7 +84,7 @@ proc plain {name} {
 }
 
 proc is_repeater {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # Channels between the slices, in the top's slice row

@@ -40,7 +40,7 @@ proc port_group {name} {
 }
 
 proc is_buffer {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc driver {net} {

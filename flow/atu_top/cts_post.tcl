@@ -225,7 +225,7 @@ proc buffered_loads {net} {
           continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         } else {
           lappend loads $iterm
@@ -262,7 +262,7 @@ proc gated_registers {gate} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
           lappend next [[$inst findITerm Y] getNet]
         } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
           lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]

@@ -10,7 +10,7 @@ proc is_flop {inst} {
 }
 
 proc is_buffer {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc driver_of {net} {

@@ -45,7 +45,10 @@ export STRIP_HEIGHT ?= 135
 export NORTH_ROWS = 8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
-export REGION_KINDS ?= none
+# The staging buffer's registers sit in a column beside their macro. Left
+# free, the placer put them below the macros and in the pin rows of channels
+# 1 and 2, and the copy buses ran along the south edge.
+export REGION_KINDS ?= staging
 export REGION_DENSITY ?= 0.5
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

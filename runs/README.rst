@@ -32,7 +32,7 @@ release-2026-12-23 run 6    both        sign-off, FAIL   +11.6       0          
 release-2026-12-23 run 7    both        sign-off, OPEN   +9.7        0          +8.1         0 (drt)     0 (261 windows)          127,487 die
 release-2026-12-23 run 8    both        sign-off, OPEN   +9.7        0          +8.1         0 (drt)     0 (261 windows)          127,487 die
 release-2026-12-23 run 9    both        sign-off, OPEN   +12.1       0          +7.7         0 (drt)     0 (261 windows)          127,487 die
-top-2026-12-24-strip        atu_top     global route     -221 to +30 below      -0.4 to +7   503 best    not run                  116,344 to 127,487 die
+top-2026-12-24-strip        atu_top     global route     -221 to +30 below      -0.4 to +7   503 best    not run                  111,910 to 127,487 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records

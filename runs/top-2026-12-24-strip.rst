@@ -22,12 +22,13 @@ Run     Strip   Die (um2)     Overflow    Setup (ps)  Hold cells   Overflow by b
 ======  ======  ============  ==========  ==========  ===========  ===================================
 s110    110     116,344       810         -221.9      14,706       318 / 24 / 138 / 330
 st110   110     116,344       623         -41.0       17,442       212 / 61 / 101 / 249
+st100   100     111,910       923         -47.4       16,395       316 / 64 / 241 / 302
 b135    135     127,487       685         -163.1      14,105       206 / 44 / 81 / 354
 st135   135     127,487       503         +30.1       16,438       195 / 79 / 105 / 124
 ======  ======  ============  ==========  ==========  ===========  ===================================
 
-``s110`` and ``b135`` are the flow as it stands, ``st110`` and ``st135`` the same with the
-staging region below. ``b135`` gave the same overflow and setup as the main build's 135 um
+``s110`` and ``b135`` are the flow as it stands, ``st110``, ``st100`` and ``st135`` the same
+with the staging region below. ``b135`` gave the same overflow and setup as the main build's 135 um
 run of the same flow. All overflow is against the 0.25 layer adjustment, and the router
 reports free tracks on every edge (``all have free tracks``).
 
@@ -75,8 +76,9 @@ Not checked
 -----------
 
 No run went on to detailed routing, so the region is not yet shown to route clean at
-135 um, although its global route has less overflow there than the flow before it. Strips of
-100, 90 and 73 um were not run. The pin layers and pitch of the media ports, the pin register
+135 um, although its global route has less overflow there than the flow before it. At 100 um (``st100``) the region
+leaves 923 tracks, and the band below the slices more than doubles (241), so 100 um is not yet
+plausible. Strips of 90 and 73 um were not run. The pin layers and pitch of the media ports, the pin register
 rows, the spread of the shared pins and the slices' south port partners were analysed but not
 changed: the first two bands' nets put the copy buses first, and the shared pins carry less
 than 4% of the south band's overflow. The remaining south overflow at 110 um is again 71%

@@ -45,6 +45,10 @@ export STRIP_HEIGHT ?= 135
 export NORTH_ROWS = 8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+# REGION_KINDS = staging holds the staging buffer's registers in a column
+# beside their macro. It cut the overflow at 90 um from 1,105 to 943 tracks
+# but cost about 2,300 hold cells, and the top routes clean without it, so
+# the registers are left to the placer.
 export REGION_KINDS ?= none
 export REGION_DENSITY ?= 0.5
 export MACRO_ROWS_HALO_X = 1.08

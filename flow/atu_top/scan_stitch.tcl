@@ -190,6 +190,23 @@ if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerm
     odb::dbNet_destroy $old
   }
 }
+
+# The tie left scan_out[8] without a port buffer, so it gets one at its pin.
+# Without it the last flop drives the port and its own logic, and the port
+# sees whatever placement repair leaves on that net.
+set port [$block findBTerm {scan_out[8]}]
+if {$sink eq $port} {
+  set tail [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_8_buffer]
+  set port_net [odb::dbNet_create $block {scan_out[8]}]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $tail
+  [$buffer findITerm Y] connect $port_net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [[$block getDieArea] yMin]
+  $buffer setPlacementStatus PLACED
+}
 puts $report "chain 8 top_flops [llength $axi_flops]"
 close $report
 puts "Scan stitch: $count clk flops in $core_chains chains, [llength $axi_flops] axi_clk flops in chain 8"

@@ -3,7 +3,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(RESULTS_DIR) [file dirname $::env(ARRIVAL_ODB)]
 load_design [file tail $::env(ARRIVAL_ODB)] [file tail $::env(ARRIVAL_SDC)]
 set_propagated_clock [all_clocks]
-if {[string match 5_* [file tail $::env(ARRIVAL_ODB)]]} {
+if {[info exists ::env(ARRIVAL_SPEF)]} {
+  read_spef $::env(ARRIVAL_SPEF)
+} elseif {[string match 5_* [file tail $::env(ARRIVAL_ODB)]]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -36,7 +36,7 @@ BUDGET_VIEWS := $(TOP_BUILD)/budget_views
 TOP_FLOW_VIEWS := $(if $(wildcard $(SLICE_OWN_VIEWS)/atu_slice.lef),$(BUDGET_VIEWS),$(INTERIM_VIEWS))
 
 # Layout of the top: one run a strip height, each in a flow variant of its own
-STRIP_HEIGHT ?= 135
+STRIP_HEIGHT ?= 73
 TOP_VARIANT ?= base
 TOP_RUN = $(TOP_BUILD)/$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/atu_top/$(TOP_VARIANT)
@@ -240,3 +240,7 @@ port-arrivals-top:
 	    ARRIVAL_REPORT=$(TOP_RUN)/arrivals/$$stage.txt > /dev/null || exit 1; \
 	  cat $(TOP_RUN)/arrivals/$$stage.txt; \
 	done
+	test ! -f $(TOP_RESULTS)/6_final.spef || $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/port_arrivals.tcl \
+	  RUN_LOG_NAME_STEM=arrivals_6_final ARRIVAL_ODB=$(TOP_RESULTS)/6_final.odb ARRIVAL_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  ARRIVAL_SPEF=$(TOP_RESULTS)/6_final.spef ARRIVAL_REPORT=$(TOP_RUN)/arrivals/6_final.txt > /dev/null
+	test ! -f $(TOP_RESULTS)/6_final.spef || cat $(TOP_RUN)/arrivals/6_final.txt

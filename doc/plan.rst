@@ -590,8 +590,8 @@ Row, strip and pins
 One 64x256 staging macro (33.25 x 46.8 um) sits at each end of the strip with its pins
 facing inward, the west one MY and the east one R0. Each holds one 256-bit half of every
 line, so no bus passes over a macro (DR-8). The macros sit about halfway up the strip, their
-lower edge at the multiple of 4.32 um nearest to half the strip less half the macro (43.2 um
-in the 135 um strip), so that the copy buses run through the middle of the strip and leave
+lower edge at the multiple of 4.32 um nearest to half the strip less half the macro (12.96 um
+in the 73 um strip), so that the copy buses run through the middle of the strip and leave
 the south edge to the media pin registers. In the south corners the buses and their
 repeaters crowded those registers, and the first detailed route failed at the centre of the
 south edge.
@@ -657,23 +657,37 @@ at their own inputs (the hold record of 2026-12-24 in runs/).
 Outline
 ~~~~~~~
 
-The strip's height is set by its wiring. At its centre cut it carries the copy read and
-write buses (1,024 wires), four request buses (424) and four fault buses (136), four command
-buses (396), the engine's command bus (99) and the broadcast and table port (about 180),
-near 2,260 wires (DR-21). The strip routes east-west on M2, M4 and M6. With M4 (20.8 tracks
-per um) and M6 (15.6) at 60% and a third of M2 (27.8), that gives 31 tracks per um, and the
-strip needs about 73 um. The strip's cells do not limit it. At first synthesis the top's
-standard cells take about 5,900 um\ :sup:`2`, a fifth of what such a strip holds beside the
-two staging macros.
+The strip's height was first derived from its wiring. At its centre cut it carries the copy
+read and write buses (1,024 wires), four request buses (424) and four fault buses (136), four
+command buses (396), the engine's command bus (99) and the broadcast and table port (about
+180), near 2,260 wires (DR-21). The strip routes east-west on M2, M4 and M6. With M4 (20.8
+tracks per um) and M6 (15.6) at 60% and a third of M2 (27.8), that gives 31 tracks per um,
+and the strip needs about 73 um.
+
+The routed tops counted more. Some 3,000 to 3,500 nets cross the centre, because the
+clock, control, hold and repair logic crosses it too, and release 1.1 needed a 135 um strip.
+Its global route at 110 um overflowed in two bands, not at the centre: the lowest 20 um of
+the south centre, where the media pin registers, some 15,000 hold cells of the media read
+data and the scan chains, and the AXI4-Lite, clock and scan pins met, and the 25 um below
+slices 1 and 2, where their south ports enter the strip. With the media pin stations, the
+read registers' clock arrivals and the scan chains ordered against the tree, the routed top
+holds about 7,700 hold cells at 135 um where it held 15,790, and the detailed route is clean
+at every strip tried from 135 um down to 73 um. Below about 85 um the global route overflows
+the capacity left after the router's 25% reserve on every layer nearly everywhere between
+the staging macros (11,354 tracks at 73 um), so the 73 um layout uses that reserve, and the
+top takes the 73 um strip as derived. Strips below 73 um were not tried, since the die
+would then be smaller than the goal asks and the strip would leave less than the 13 um
+above and below the staging macros in which the copy buses turn (the outline record of 2026-12-24 in
+runs/).
 
 The row is 4 x 106.92 um of slices plus three 4 um channels, 439.7 um, and with 2 um margins
-the die is about 444 um wide. The height is 149.04 um of slices, 73 um of strip and a north
-margin of about 3 um for the rows of the fabric pins' buffers, 225 um in all. The outline is
-thus about 444 x 225 um, 2.0:1. The requirements ask for about 2.5:1. At the row's width
-that leaves a strip of about 25 um, less than a staging macro and about a third of what the
-wiring needs, and widening the die to 2.5:1 would add about a quarter more area of empty
-silicon. No fix exists within the slice rules, and the outline stays an open item with this
-derivation (DR-9). The top's trial global route sets the lowest strip that routes.
+the die is 443.772 um wide. The height is 149.04 um of slices, 72.9 um of strip (73 um on
+the row grid) and a north margin of 3.24 um for the rows of the fabric pins' buffers,
+225.18 um in all. The outline is thus 443.772 x 225.180 um, 99,929 um\ :sup:`2` and 1.97:1.
+The requirements ask for about 2.5:1. At the row's width that leaves a strip of about 25 um,
+less than a staging macro and about a third of what the wiring needs, and widening the die
+to 2.5:1 would add about a quarter more area of empty silicon. No fix exists within the
+slice rules, and the outline stays an open item with this derivation (DR-9).
 
 Sizes and margins
 -----------------

@@ -41,14 +41,19 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/atu_slice/scan_swap.tcl
 export SLICE_CHANNEL = 4
 export SIDE_MARGIN = 2
-export STRIP_HEIGHT ?= 135
+# The strip's height is the specification's 73 um. Release 1.1's flow did not
+# route below 135 um. The pin stations, the read registers' clock arrivals and
+# the scan order took the routed top's hold cells from about 15,800 to 7,700
+# at 135 um (9,900 at 73 um), and the detailed route is then clean down to
+# 73 um.
+export STRIP_HEIGHT ?= 73
 export NORTH_ROWS = 8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 # REGION_KINDS = staging holds the staging buffer's registers in a column
-# beside their macro. It cut the overflow at 90 um from 1,105 to 943 tracks
-# but cost about 2,300 hold cells, and the top routes clean without it, so
-# the registers are left to the placer.
+# beside their macro. It cut the overflow at 90 um from 1,105 to 943 tracks,
+# and at 110 um it cost about 2,300 hold cells. The top routes clean without
+# it, so the registers are left to the placer.
 export REGION_KINDS ?= none
 export REGION_DENSITY ?= 0.5
 export MACRO_ROWS_HALO_X = 1.08

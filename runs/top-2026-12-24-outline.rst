@@ -8,8 +8,7 @@ routing and the ECO stage, since release 1.1's 135 um layout had routed clean fr
 route with 685 tracks of overflow. The global router counts overflow against the capacity
 left after the top's 0.25 layer adjustment on M2 to M7, so an edge in overflow still has
 free tracks, and only the edges it reports short of tracks are full. Each run used four
-threads. The overflow maps below bin the final global route's congestion report by 50 x
-10 um with a scratch script that is not part of the flow.
+threads.
 
 Runs
 ----
@@ -70,6 +69,15 @@ Where the overflow sits
       10     0    62   233   274   263    70   291    10     0
        0     0    55   153   206   219    44   264    14     0
 
+The maps and the pictures below come from ``scripts/congestion_map.py``, run on each layout's
+last congestion report of the global route stage, with 2 um bins in the pictures (white
+free, red the most overflow of that run). The 73 um overflow sits in narrow north-south
+columns across the whole strip between the staging macros.
+
+.. image:: images/top-2026-12-24-c135-overflow.png
+
+.. image:: images/top-2026-12-24-c73-overflow.png
+
 Down to 90 um the overflow stays in the two bands that the outline record of 2026-12-23
 found, the south centre (x = 150 to 250 um, where the AXI4-Lite, clock and scan pins and the
 control block meet) and the rows below slices 1 and 2. Below 85 um it spreads over the whole
@@ -96,4 +104,4 @@ Not checked
 - The 85 um and ``c90s`` runs were not routed. The staging region was not tried below 90 um.
 - Each strip was run once, at one placement. Two runs of nearly equal inputs have differed by
   several hundred hold cells and about 400 tracks of overflow.
-- No layout picture was kept of the trials; the release layout's pictures are in the README.
+- No layout picture was kept of the trials. The release layout's pictures are in the README.

@@ -13,21 +13,21 @@ threads.
 Runs
 ----
 
-=======  ======  =========  ===================  ==========  ==========  ====  ===========
-Run      Strip   Die        Overflow at GR       Setup at    After ECO,  DRC   Hold cells
-         (um)    (um2)      (tracks / edges      GR (ps)     setup /           (routed)
-                            short)                           hold (ps)
-=======  ======  =========  ===================  ==========  ==========  ====  ===========
-c135     135     127,487    1,416 / 0            -108.2      +31.7/+11.4 0     7,689
-c110     110     116,344    1,610 / 0            -105.9      +27.8/+10.5 0     6,065
-c100     100     111,910    650 / 0              -38.7       +21.1/+10.9 0     7,963
-c90      90      107,477    1,105 / 7            -134.1      +22.7/+11.0 0     7,045
-c85      85      105,320    1,855 / 14           -67.3       not run     -     -
-c80      80      103,044    3,130 / 28           -21.3       +22.4/+10.5 0     6,657
-c76      76      101,247    5,824 / 28           -111.3      +22.8/+11.1 0     7,034
-c73      73      99,929     11,354 / 49          -144.5      +20.8/+11.2 0     9,897
-c90s     90      107,477    943 / 7              -96.8       not run     -     -
-=======  ======  =========  ===================  ==========  ==========  ====  ===========
+=======  ======  =========  ===================  ==========  ==============  ====  ===========
+Run      Strip   Die        Overflow at GR       Setup at    After ECO,      DRC   Hold cells
+         (um)    (um2)      (tracks / edges      GR (ps)     setup / hold          (routed)
+                            short)                           (ps)
+=======  ======  =========  ===================  ==========  ==============  ====  ===========
+c135     135     127,487    1,416 / 0            -108.2      +31.7 / +11.4   0     7,689
+c110     110     116,344    1,610 / 0            -105.9      +27.8 / +10.5   0     6,065
+c100     100     111,910    650 / 0              -38.7       +21.1 / +10.9   0     7,963
+c90      90      107,477    1,105 / 7            -134.1      +22.7 / +11.0   0     7,045
+c85      85      105,320    1,855 / 14           -67.3       not run         -     -
+c80      80      103,044    3,130 / 28           -21.3       +22.4 / +10.5   0     6,657
+c76      76      101,247    5,824 / 28           -111.3      +22.8 / +11.1   0     7,034
+c73      73      99,929     11,354 / 49          -144.5      +20.8 / +11.2   0     9,897
+c90s     90      107,477    943 / 7              -96.8       not run         -     -
+=======  ======  =========  ===================  ==========  ==============  ====  ===========
 
 ``c90s`` is ``c90`` with the staging buffer's registers held in a column beside their
 macros (``REGION_KINDS = staging``). Release 1.1's own layout at 135 um had 15,790 hold

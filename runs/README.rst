@@ -34,7 +34,7 @@ release-2026-12-23 run 8    both        sign-off, OPEN   +9.7        0          
 release-2026-12-23 run 9    both        sign-off, OPEN   +12.1       0          +7.7         0 (drt)     0 (261 windows)          127,487 die
 top-2026-12-24-hold         atu_top     global route     +20.9       0          +9.4         1,815       not run                  127,487 die
 top-2026-12-24-scan         atu_top     global route     +26.8       0          +7.0         1,508       not run                  127,487 die
-top-2026-12-24-strip        atu_top     global route     -221 to +30 below      -0.4 to +7   503 best    not run                  111,910 to 127,487 die
+top-2026-12-24-strip        atu_top     global route     -222/+30    below      -0.4 to +7   503 best    not run                  111,910 to 127,487 die
 top-2026-12-24-outline      atu_top     ECO, 73-135 um   +20.8       0          +10.5        650-11,354  0 (drt)                  99,929 to 127,487 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 

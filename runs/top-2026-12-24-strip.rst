@@ -65,7 +65,7 @@ south band at x 150 to 325 um      318         212         206         195
 band below the slices              138         101         81          105
 setup at GR (ps)                   -221.9      -41.0       -163.1      +30.1
 hold cells                         14,706      17,442      14,105      16,438
-nets crossing x = 222 um           3,425       3,502       not counted not counted
+nets crossing x = 222 um           3,425       3,502       -           -
 =================================  ==========  ==========  ==========  ==========
 
 The worst setup path at 110 um is now ``med3_rd_valid`` into channel 3's read gate
@@ -75,11 +75,14 @@ cells, since its registers now sit at the same distance from every channel.
 Not checked
 -----------
 
-No run went on to detailed routing, so the region is not yet shown to route clean at
-135 um, although its global route has less overflow there than the flow before it. At 100 um (``st100``) the region
-leaves 923 tracks, and the band below the slices more than doubles (241), so 100 um is not yet
-plausible. Strips of 90 and 73 um were not run. The pin layers and pitch of the media ports, the pin register
-rows, the spread of the shared pins and the slices' south port partners were analysed but not
-changed: the first two bands' nets put the copy buses first, and the shared pins carry less
-than 4% of the south band's overflow. The remaining south overflow at 110 um is again 71%
-copy buses (staging 48%, read registers 23%), now at x = 150 to 200 and 300 to 340 um.
+No run went on to detailed routing, so the region is not yet shown to route clean at 135 um,
+although its global route has less overflow there than the flow before it. At 100 um
+(``st100``) the region leaves 923 tracks, and the band below the slices more than doubles
+(241), so 100 um is not yet plausible. Strips of 90 and 73 um were not run. The pin layers
+and pitch of the media ports, the pin register rows, the spread of the shared pins and the
+slices' south port partners were analysed but not changed: the first two bands' nets put the
+copy buses first, and the shared pins carry less than 4% of the south band's overflow. The
+remaining south overflow at 110 um is again 71% copy buses (staging 48%, read registers
+23%), now at x = 150 to 200 and 300 to 340 um. These runs were on the release RTL and
+flow, before the pin stations and the scan order, and the staging region was later left
+out of the flow (the outline record of 2026-12-24).

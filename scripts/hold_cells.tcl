@@ -14,7 +14,10 @@ set block [ord::get_db_block]
 
 # Port groups, first match wins
 set port_groups {
-  med*_rd_data*  {media read data}
+  med0_rd_data*  {read data, ch 0}
+  med1_rd_data*  {read data, ch 1}
+  med2_rd_data*  {read data, ch 2}
+  med3_rd_data*  {read data, ch 3}
   med*_cmd_ready {media other inputs}
   med*_wr_ready  {media other inputs}
   med*_rd_valid  {media other inputs}
@@ -26,7 +29,8 @@ set port_groups {
   rst_n          {scan and reset}
 }
 set groups {
-  {media read data} {media other inputs} {media outputs} {fabric} {AXI}
+  {read data, ch 0} {read data, ch 1} {read data, ch 2} {read data, ch 3}
+  {media other inputs} {media outputs} {fabric} {AXI}
   {scan and reset} {slice pins} {internal}
 }
 

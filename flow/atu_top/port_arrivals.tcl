@@ -39,6 +39,10 @@ proc cells_of {pins} {
 
 set groups {
   {media read data} {med*_rd_data*} {}
+  {read data, ch 0} {med0_rd_data*} {}
+  {read data, ch 1} {med1_rd_data*} {}
+  {read data, ch 2} {med2_rd_data*} {}
+  {read data, ch 3} {med3_rd_data*} {}
   {media other inputs} {med*_rd_valid med*_cmd_ready med*_wr_ready} {}
   {media outputs} {} {med*_cmd_valid med*_cmd_data* med*_wr_valid med*_wr_data* med*_rd_ready}
   {reset and scan} {rst_n scan_in*} {scan_out*}

@@ -36,6 +36,7 @@ top-2026-12-24-hold         atu_top     global route     +20.9       0          
 top-2026-12-24-scan         atu_top     global route     +26.8       0          +7.0         1,508       not run                  127,487 die
 top-2026-12-24-strip        atu_top     global route     -222/+30    below      -0.4 to +7   503 best    not run                  111,910 to 127,487 die
 top-2026-12-24-outline      atu_top     ECO, 73-135 um   +20.8       0          +10.5        650-11,354  0 (drt)                  99,929 to 127,487 die
+release-2026-12-24 run 1    both        sign-off, PASS   +13.1       0          +11.1        0 (drt)     0 (207 windows)          99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -60,3 +61,4 @@ Records
 * `top-2026-12-24-scan <top-2026-12-24-scan.rst>`_
 * `top-2026-12-24-strip <top-2026-12-24-strip.rst>`_
 * `top-2026-12-24-outline <top-2026-12-24-outline.rst>`_
+* `release-2026-12-24 <release-2026-12-24.rst>`_

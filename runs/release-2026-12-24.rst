@@ -1,0 +1,148 @@
+release-2026-12-24: release 1.2
+===============================
+
+Release 1.2 takes the top from release 1.1's 135 um strip (127,487 um\ :sup:`2`) to the
+specification's 73 um strip (99,929 um\ :sup:`2`). Three changes made the room. The media
+pin stations take every media input off the clock gate enables (an RTL change after the
+freeze, reviewed as CR-8 to CR-11), the media read data registers are clocked ahead of the
+mean (the hold record of 2026-12-24), and the scan chains are ordered against the clock
+tree before hold repair (the scan record of 2026-12-24). Together they took the routed
+top's hold cells from 15,790 to about 7,700 at the old strip, and the detailed route was
+then clean at every strip down to 73 um (the outline record of 2026-12-24).
+
+Run 1, commit 9601c31, one clean ``make signoff``
+-------------------------------------------------
+
+One ``make signoff THREADS=12`` of commit 9601c31 in a fresh clone, with an empty
+``build/``, exited 2 after 1 h 01 min (03:05 to 04:06 UTC) with a peak of 17.8 GB in one
+process. Both levels were laid out, signed off and handed off, and the project's own
+checks ran on sign-off's extraction. Both sign-off runs passed. Two of the own checks
+failed, and make stopped on them.
+
+::
+
+    SIGNOFF PASS atu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS atu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        36 of 36 items passed      (top setup +13.1 ps SS, hold +11.1 ps FF)
+    PASS  clocks       16 of 16 items passed      (top port skew 30.4 ps, at most 44.4)
+    PASS  electrical   13 of 13 items passed
+    PASS  goals        4 of 4 items passed        (die 99,929 um2, at most 100,000)
+    PASS  drc          3 of 3 items passed        (207 of 1,035 windows)
+
+    PASS idle_power share: idle 4.320 mW is 10.3% of full load 41.969 mW (at most 15%)
+    PASS ir_sum sum: 0.39% + 1.50% = 1.89% (at most 3%)
+    PASS gating design: 99.4% of 40022 flops behind 623 clock gates (at least 90%), top and 4 slices
+    PASS slvt design: 8.5% SLVT of 163845 cells (at most 25%), LVT 19257, RVT 130644, SLVT 13944, top and 4 slices
+    scan 13 of 13 chains, xprop 50 of 50
+    FAIL flat_timing func SS setup: -15.6 ps worst slack, -172.4 ps total
+    FAIL budgets func SS u_slice1 hold: -0.9 ps worst margin at flt_data[7], clock +178.6 ps later than alone
+    FAIL budgets func SS u_slice2 hold: -3.6 ps worst margin at cmd_data[17], clock +171.2 ps later than alone
+    FAIL budgets func SS u_slice3 setup: -9.2 ps worst margin at flt_data[33], clock +171.6 ps later than alone
+    42 passed, 6 failed
+
+The slice's layout is release 1.1's, and its figures are unchanged (setup +1.4 ps at SS,
+hold +8.4 ps at FF, IR 0.39%). The top's layout in the clean clone equals the one laid out
+in the working tree at the same commit (75,369 cells, setup +20.5 ps and hold +11.1 ps in
+the ECO stage's own timing).
+
+Top mutants: 28 of 30 caught, 19 of 20 in control logic. The new survivor 16 holds the
+second entry's clock gate of channel 0's write station closed in reset. That entry's flops
+take no reset and are always written before a valid transfer reads them, so the mutant
+only changes what ``med0_wr_data`` shows while ``med0_wr_valid`` is low. The other two
+survivors, 20 (saturation of a 32-bit error counter) and 106 (a slice's branch gate held
+open), are release 1.1's.
+
+What missed
+-----------
+
+The flat run misses setup on channel 1's command outputs by up to 15.6 ps, from the E
+station's read pointer through the pin station's output select to ``med1_cmd_data[26]``.
+The read pointer drives the select of every bit, and the path ends at the output port's
+budget. Sign-off's top alone times every path at +13.1 ps or more at SS, but the flat run
+puts the launch register at 477.1 ps and the output's reference register at 402.8 ps,
+where the pin station's outputs have less in hand than release 1.1's flop outputs had.
+The cause of the difference between the two views was not found in this run.
+
+The budget check misses by up to 9.2 ps on three slice outputs, two on hold and one on
+setup, all at SS. The top's layout holds only the slices' inputs to their budgets (the
+budget view), and times their outputs and hold on the slice's own view, so on the denser
+73 um strip its repair spent the outputs' budgets on two short paths and one long one.
+Both misses stay in ``tb/pending``.
+
+Hold cells
+----------
+
+Hold cells of the routed top by the stage that inserted them (tree, global route and ECO,
+since detailed routing adds none), with the kit's HB delay cells among them, counted by
+``make hold-cells-top`` on release 1.1's layout (laid out again at its flow) and on this
+run's:
+
+===================  ======  ======  ======  =======  =======  ======  ======  ======  =======  =======
+Group                1.1                                       1.2
+                     tree    GR      ECO     total    HB       tree    GR      ECO     total    HB
+===================  ======  ======  ======  =======  =======  ======  ======  ======  =======  =======
+media read data      4,460   1,740   459     6,659    4,934    2,783   3,434   16      6,233    3,007
+media other inputs   9       13      1       23       10       13      32      0       45       12
+AXI4-Lite            66      38      1       105      67       68      71      0       139      68
+scan and reset       4,724   2,516   1,076   8,316    5,850    934     1,357   82      2,373    1,036
+slice pins           0       0       0       0        0        0       1       0       1        0
+internal             165     374     148     687      337      193     906     8       1,107    183
+all                  9,424   4,681   1,685   15,790   11,198   3,991   5,801   106     9,898    4,306
+===================  ======  ======  ======  =======  =======  ======  ======  ======  =======  =======
+
+The scan shift paths lost 5,943 cells to the chain order. The media read data kept about
+three cells a bit at 73 um, though the same hooks left 3,830 at the 135 um strip's global
+route. Each channel's read registers lead the clk registers' mean by a different amount,
+and the bit's need at FF is about 26 ps less 1.05 times the lead (the specification's Row,
+strip and pins):
+
+=========  ==================  ==================  ==========  ==============
+Channel    Lead at SS (ps)     Lead at FF (ps)     Hold cells  Cells per bit
+=========  ==================  ==================  ==========  ==============
+0          21.6                11.9                1,843       3.6
+1          -8.3                -11.0               2,510       4.9
+2          22.9                19.3                998         1.9
+3          28.8                15.8                882         1.7
+=========  ==================  ==================  ==========  ==============
+
+Channel 1 found no branch of the tree within 80 um that would clock it earlier, so its bits
+need about 38 ps each at FF. The others lead by 12 to 19 ps at FF, and their bits need 6 to
+14 ps. The global route stage repairs with BUFx2 buffers, not delay cells, and added 3,434
+of the read data's cells. A shorter clock insertion delay would shrink the need on every
+bit (the hold record of 2026-12-24).
+
+Release 1.1 and 1.2
+-------------------
+
+========================================  ==========================  ==========================
+Figure                                    Release 1.1 (run 9 of       Release 1.2 (run 1 above)
+                                          release-2026-12-23)
+========================================  ==========================  ==========================
+die area (um2)                            127,487                     99,929
+outline (um), strip                       443.8 x 287.3, 135 um       443.8 x 225.2, 73 um
+top cells, routed                         75,317                      75,369
+top cells, first synthesis                40,627                      43,199
+hold cells, routed (HB among them)        15,790 (11,198)             9,898 (4,306)
+standard-cell power, full load (mW)       37.391                      41.969
+standard-cell power, idle (mW), share     4.049, 10.8%                4.320, 10.3%
+top setup SS / hold FF (ps)               +12.1 / +7.7                +13.1 / +11.1
+top port skew (ps)                        26.1                        30.4
+top IR drop, sum with the slice           1.18%, 1.57%                1.50%, 1.89%
+flat timing, setup SS / hold FF (ps)      +8.6 / +5.8                 -15.6 / +10.4
+budget check                              48 of 48                    42 of 48
+top mutants                               29 of 30                    28 of 30
+top sign-off                              OPEN (area goal)            PASS
+========================================  ==========================  ==========================
+
+Release 1.1's hold cells come from its flow laid out again on this machine, whose top has
+run 9's 75,317 cells. Its other figures are run 9's.
+
+Not run or not checked
+----------------------
+
+- The flat timing and budget misses were not repaired. A further clean run did not fit in
+  the time that was left.
+- The tag ``v1.2`` adds only documents to commit 9601c31, and no clean run of the tag itself
+  was made.
+- Power and IR drop rest on the staging and slice SRAMs' abstract, typical-only views and are
+  estimates.

@@ -6,97 +6,119 @@ translation slices (`atu_slice`), each with a 64-entry translation cache, its qu
 segment directory and of the SEC-DED block table. Translated 96-bit commands leave through
 an egress crossbar to four media channels. The top (`atu_top`) also holds a migration copy
 engine with its staging buffer and an AXI4-Lite control slave on a half-rate clock. The
-design is about 94,000 cells and 38 SRAMs at first synthesis.
+design is about 98,000 cells and 38 SRAMs at first synthesis.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-**The slice is signed off; the top is signed off on every check but its area goal.** The
-release is tagged `v1.1`. One `make signoff THREADS=12` of its code (commit 3624e79) in a
-fresh clone (run 9 of `runs/release-2026-12-23.rst`, 1 h 40 min) gives SIGNOFF PASS for the
-slice and SIGNOFF OPEN for the top: every check of the top passes, setup, hold, slew, port
-skew, the deck, LVS, equivalence, the port audit and IR drop among them, except the
-specification's area goal of 100,000 um2, which the routed top misses at 127,487 um2. Three
-attempts at a lower strip are recorded (`runs/top-2026-12-23-outline.rst`); none routed below
-the 135 um strip. All of the project's own checks pass, the slice budget check in all four
-placements among them. The open items are in `tb/pending` and below. The RTL is
-frozen at commit 782788f; the shared copy read bus tried as an outline attempt lives on the
-branch `copybus` and is not part of this design.
+**Both levels give SIGNOFF PASS; two of the project's own checks miss, so the design is not
+yet signed off.** The release is tagged `v1.2`. One `make signoff THREADS=12` of its code
+(commit 9601c31) in a fresh clone (run 1 of `runs/release-2026-12-24.rst`, 1 h 01 min) gives
+SIGNOFF PASS for the slice and for the top, whose die is now 443.8 x 225.2 um (99,929 um2, a
+73 um strip) against the specification's 100,000 um2. The flat timing across both levels
+misses setup at SS by 15.6 ps at media channel 1's command outputs, and the slice budget
+check passes 42 of 48, missing by up to 9.2 ps at three slice outputs. Both stand in
+`tb/pending` with the outline ratio and the one-bank write rate. Every other own check
+passes. Release 1.1 (tag `v1.1`, 135 um strip) stays buildable from its tag.
 
-![Routed top, release run 9](doc/images/atu_top_route.png)
+![Routed top, release run 1 of 2026-12-24](doc/images/atu_top_route.png)
 
 ## Targets and results
 
-Figures name the run that made them. All runs are at commit 782788f's RTL. Unless a row says
-otherwise, every figure comes from run 9 of the release run (`runs/release-2026-12-23.rst`):
-one `make signoff THREADS=12` of commit 3624e79 in a fresh clone, which laid out both levels,
-signed each off and ran the project's own checks on what sign-off extracted. The tag `v1.1`
-adds only documents to that commit. Release 1.1 closes the channels between the slices to
-the top's wires and gives the top's last repair a 20 ps setup margin; release 1.0 (tag
-`v1.0`, runs 7 and 8) had about 700 um of strip wire in those channels. Bench figures are
-the RTL bench's, which sign-off runs.
+Figures name the run that made them. Unless a row says otherwise, every figure comes from
+run 1 of the release record `runs/release-2026-12-24.rst`: one `make signoff THREADS=12` of
+commit 9601c31 in a fresh clone, which laid out both levels, signed each off and ran the
+project's own checks on what sign-off extracted. The tag `v1.2` adds only documents to that
+commit. Bench figures are the RTL bench's, which sign-off runs.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +1.4 ps, hold +8.4 ps (FF); top setup +12.1 ps, hold +7.7 ps (FF) | sign-off of both levels | met at both levels |
+| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +1.4 ps, hold +8.4 ps (FF); top setup +13.1 ps, hold +11.1 ps (FF) | sign-off of both levels | met at both levels |
 | Translations per kcycle | 4000 | 4000 | bench `workload` | met (RTL) |
 | Hit latency | at most 12 cycles | 11 | bench `workload` | met (RTL) |
 | Miss latency | at most 16 cycles | 11 | bench `workload` | met (RTL) |
 | Table writes with full throughput | one per 16 cycles per slice (250 per kcycle) | 250 | bench `workload` | met (RTL) |
 | All-miss stream on one bank | 14/16 at the highest write rate | 3716 per kcycle | bench `onebank` | listed, writes arrive slower |
 | All-miss stream with directory writes | 15/16 | 3752 per kcycle | bench `dirwrite` | met (RTL) |
-| SLVT share | at most 25% | slice 6.2%, top 7.5%, design 6.8% (routed) | `make check-slvt` | met |
-| Flops behind clock gates | at least 90% | slice 99.8%, top 99.0%, design 99.5% | `make check-gating` | met |
+| SLVT share | at most 25% | slice 6.2%, top 11.2%, design 8.5% (routed) | `make check-slvt` | met |
+| Flops behind clock gates | at least 90% | slice 99.8%, top 99.0%, design 99.4% | `make check-gating` | met |
 | Scan shift through every chain | every bit | slice 2 chains, top 9 chains, 13 of 13 | `make check-scan` | met |
-| Idle power against full load | at most 15% | 10.8% (4.05 of 37.39 mW, routed, extracted) | `make check-idle-power` | met |
-| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.39%, top 1.18%, sum 1.57% | sign-off, `make check-ir-sum` | met |
+| Idle power against full load | at most 15% | 10.3% (4.32 of 41.97 mW, routed, extracted) | `make check-idle-power` | met |
+| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.39%, top 1.50%, sum 1.89% | sign-off, `make check-ir-sum` | met |
 | Slice outline | 1.4:1 tall, 54% start, at most 16,000 um2 | 106.92 x 149.04 um, 15,935 um2 | slice sign-off goals | met |
 | Channels between slices | at most 12 um | 4 um | top floorplan | met |
-| Top area | at most 100,000 um2 | 127,487 um2 (443.8 x 287.3 um, 135 um strip) | top sign-off goals, `runs/top-2026-12-23-outline.rst` | open: no strip below 135 um routed |
-| Outline | about 2.5:1 | 1.54:1 | plan derivation, DR-9 | open: not reachable with these slices |
-| Clock trees | insertion and skew recorded | clk registers 463.3 ps mean, 49.0 ps spread (SS); slice pins 205.1 to 209.6 ps; axi_clk 472.6 ps; port skew at sign-off slice 17.6 ps, top 26.1 ps (at most 44.4) | `make tree-report-top` | recorded |
-| Flat timing across both levels | met | setup +8.6 ps (SS), hold +5.8 ps (FF), both modes, SS FF TT | `make check-flat-timing` | met |
-| One set of slice budgets in all four placements | met | 48 of 48, both modes at SS FF TT; worst setup margin +39.1 ps (SS), worst hold +15.0 ps (TT) | `make check-budgets` | met |
-| Sign-off at slice and top | SIGNOFF PASS | slice PASS; top OPEN (area goal only) | `signoff run` | top open |
+| Top area | at most 100,000 um2 | 99,929 um2 (443.8 x 225.2 um, 73 um strip) | top sign-off goals, `runs/top-2026-12-24-outline.rst` | met |
+| Outline | about 2.5:1 | 1.97:1 | plan derivation, DR-9 | open: not reachable with these slices |
+| Clock trees | insertion and skew recorded | clk registers 479.4 ps mean, 60.6 ps spread (SS); slice pins 205.3 to 212.6 ps; axi_clk 478.6 ps; port skew at sign-off slice 17.6 ps, top 30.4 ps (at most 44.4) | `make tree-report-top` | recorded |
+| Flat timing across both levels | met | setup -15.6 ps (SS, func), hold +10.4 ps (FF), both modes, SS FF TT | `make check-flat-timing` | open: 17 of 18 |
+| One set of slice budgets in all four placements | met | 42 of 48; misses at SS in both modes: hold -0.9 ps (slice 1) and -3.6 ps (slice 2), setup -9.2 ps (slice 3) | `make check-budgets` | open |
+| Sign-off at slice and top | SIGNOFF PASS | slice PASS; top PASS | `signoff run` | met |
 
-Cell counts: at first synthesis the slice has 13,735 cells and the top 40,627 with the
-slices as black boxes; routed, the slice has 22,119 and the top 75,317, or 163,793 in the
-whole design, against the requirements' estimate of about 104,000. Most of the top's growth
-is hold repair at the media read data inputs, whose budgets count from the reference
-register's early clock while their hold counts from the capturing register's late one, and
-the crossbars' two-entry queues and the 512-bit copy data registers; the specification
-explains it.
+Cell counts: at first synthesis the slice has 13,735 cells and the top 43,199 with the
+slices as black boxes; routed, the slice has 22,119 and the top 75,369, or 163,845 in the
+whole design, against the requirements' estimate of about 104,000. Most of the top's
+growth is hold repair (9,898 cells, of which 6,233 sit at the media read data inputs), the
+crossbars' two-entry queues and the 512-bit copy data registers, two per write station
+since release 1.2. The specification explains it.
+
+### Release 1.1 and 1.2
+
+| Figure | Release 1.1 (run 9 of release-2026-12-23) | Release 1.2 (run 1 of release-2026-12-24) |
+|---|---|---|
+| Die area, strip height | 127,487 um2, 135 um | 99,929 um2, 73 um |
+| Top cells, routed | 75,317 | 75,369 |
+| Hold cells, routed (HB delay cells among them) | 15,790 (11,198) | 9,898 (4,306) |
+| Standard-cell power, full load and idle | 37.39 and 4.05 mW, 10.8% | 41.97 and 4.32 mW, 10.3% |
+| Top setup SS, hold FF | +12.1 ps, +7.7 ps | +13.1 ps, +11.1 ps |
+| Top port skew | 26.1 ps | 30.4 ps |
+| Flat timing, setup SS and hold FF | +8.6 ps, +5.8 ps | -15.6 ps, +10.4 ps |
+| Budget check | 48 of 48 | 42 of 48 |
+| Top sign-off | OPEN, area goal | PASS |
+
+Release 1.1's hold cells were counted on its flow laid out again at 135 um; its other
+figures are run 9's. Release 1.2 made three changes. The media pin stations keep every
+media input off the clock gate enables, which had set the worst setup path of every earlier
+release (an RTL change after the freeze, reviewed as CR-8 to CR-11). The media read data
+registers are clocked ahead of the clk registers' mean, and the scan chains are ordered
+against the clock tree before hold repair, which took the scan shift paths from 8,316 hold
+cells to 2,373. The detailed route was then clean at every strip from 135 um down to 73 um
+(`runs/top-2026-12-24-outline.rst`).
 
 ### Open items
 
-- `atu_top:goals:die_area_um2`: 127,487 um2 against 100,000. The strip is limited by pin
-  access at its south centre and below slices 1 and 2 at about 110 um; the best attempt,
-  the shared copy read bus, left 804 tracks of overflow at 110 um.
-- `outline-ratio`: 1.54:1 against 2.5:1.
+- `check-flat-timing`: the flat run misses setup at SS by 15.6 ps (172.4 ps in total) from
+  the E station's read pointer of media channel 1 through the pin station's output select to
+  `med1_cmd_data[26]` and its neighbours. The top alone meets every path at sign-off with
+  +13.1 ps or more; the flat run times the launch register later and the output's
+  reference register earlier, and the cause of that difference is not yet found.
+- `check-budgets`: 42 of 48. The top's layout holds only the slices' inputs to their
+  budgets (the budget view) and times their outputs and hold on the slice's own view, and on
+  the 73 um strip three slice outputs miss their budgets at SS by 0.9, 3.6 and 9.2 ps.
+- `outline-ratio`: 1.97:1 against 2.5:1.
 - `onebank-rate`: the bench's one-bank write rate against the specification's write slots.
+- The media read data still carry 6,233 hold cells, about three a bit. Channel 1's read
+  registers found no branch of the clock tree within reach to clock them earlier and need
+  about five cells a bit; the others lead the mean by 12 to 19 ps at FF and need one or two
+  (`runs/release-2026-12-24.rst`). A shorter clock insertion delay, which needs a new slice
+  layout, would shrink the need on every bit.
+- The 73 um layout rests on the router's reserve: its global route overflows the capacity
+  left after the 25% layer adjustment nearly everywhere in the strip (11,354 tracks), and
+  only detailed routing shows that it fits. Strips below 73 um were not tried.
 - The SRAM and staging buffer figures rest on abstract, typical-only views and are
   estimates.
 - Surviving mutants: the slice's draw leaves four (two of 30, two of 20 in control logic)
-  and the top's two (one of each), within the bars. The slice's four and the top's control
-  survivor only open a slice's branch clock gate more, and the top's other breaks the
-  saturation of a 32-bit error counter that software cannot preset; no test at the ports can
-  see these.
+  and the top's three (two of 30, one of 20). The slice's four and the top's control
+  survivor only open a slice's branch clock gate more, one top survivor breaks the
+  saturation of a 32-bit error counter that software cannot preset, and the new one holds
+  the second entry's gate of a write station closed in reset, which only changes the write
+  data shown while its valid is low. No test at the ports can see these, and the testbench
+  is locked.
 - The slice's setup slack at SS is +1.4 ps, at a north feedthrough input at its 520 ps
   budget; the sign-off passes it, with little in hand.
-- The copy read gates' enables from `med<c>_rd_valid` met setup on this layout with no delay
-  buffer ahead of the gates. The tree stage's rule that adds them compares the latest
-  register's late arrival with the registers' midway mean, which is stricter than the
-  sign-off's port skew, and allowed none here. Run 3 missed that enable by 13.4 ps with none,
-  and the first layout with closed channels by 1.3 ps, where the router's last repair had
-  seen about +12 ps; that repair now keeps 20 ps of setup margin.
-- The top's layout holds only the slice inputs' setup to their budgets, through the budget
-  view; the outputs and hold are laid out on the slice's timing view and were met on this
-  layout with +39.1 ps (setup, an output) and +15.0 ps (hold) in the budget check.
-- Run 9 built commit 3624e79, and the tag `v1.1` adds only documents to it. A clean
-  `make signoff` of the tag itself has not been run; for release 1.0, run 8 rebuilt the
-  tagged commit to the same layouts and figures as the run its README cited.
+- Run 1 built commit 9601c31, and the tag `v1.2` adds only documents to it. A clean
+  `make signoff` of the tag itself has not been run.
 
 ## Building and testing
 
@@ -121,7 +143,9 @@ then stops at the clock tree stage, which needs the slice's latency view.
 
 `build/` is made by the flow; it is not part of the repository. `make handoff` collects
 both levels' views, the budget table, the flat timing and idle power summaries and the bus
-plan into `build/handoff/`. The last run of `.ci/run` in a fresh clone, with an empty HOME,
-passed all eight steps on commit 3624e79, whose code is release 1.1's (1,047 s).
+plan into `build/handoff/`. `make hold-cells-top` counts the top's hold cells by stage and
+port group, and `make port-arrivals-top` gives its port registers' clock arrivals against
+the mean. The last run of `.ci/run` in a fresh clone, with an empty HOME, passed all eight
+steps on commit b54d586, whose RTL and constraints are release 1.2's (about 18 minutes).
 
 Run records are in [runs/](runs/README.rst).

@@ -7,11 +7,16 @@ along its south edge. The chip sees only the top's ports, listed in the interfac
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
 Figures here name the layout they come from. Unless a figure says otherwise, both levels
-are those of release 1.1 (tag ``v1.1``), laid out and signed off by run 9 of the release run
-release-2026-12-23, a single ``make signoff`` from a clean checkout, with the project's own
-checks (flat timing, slice budgets, idle power and scan) on sign-off's extraction. Release
-1.1 differs from 1.0 only in the top's routing: the channels between the slices are closed
-to wires, and the top's last repair keeps 20 ps of setup margin.
+are those of release 1.2 (tag ``v1.2``), laid out and signed off by run 1 of the release
+record release-2026-12-24, a single ``make signoff`` from a clean checkout, with the
+project's own checks (flat timing, slice budgets, idle power and scan) on sign-off's
+extraction. Two of those checks fail on this layout and are listed at the end of this note.
+The slice is laid out as in release 1.1. The top's south strip is 73 um high instead of
+135 um. The media command ports and the copy write data now leave through two-entry pin
+stations, the media read data registers are clocked up to about 30 ps ahead of the mean of
+the ``clk`` registers, and the scan chains are ordered along the clock tree. Nothing at the
+ports has changed.
+
 ``make handoff`` writes every figure that depends on the layout
 (size, pin positions, insertion delays, bus lengths, check results) again for the layout at
 hand. The copies in ``build/handoff`` are the ones to use, and the tables below belong to the
@@ -56,12 +61,13 @@ the three SPEF files are the same extraction.
 Outline and layers
 ------------------
 
-The top is 443.772 x 287.28 um and each slice 106.92 x 149.04 um. The slices sit along
-the north edge with their lower edges 135 um above the block's, 4 um apart. The block routes
-its signals on M1 to M7 and carries its power grid on M8 and M9 over the whole outline. The
-abstract gives the block's own wires as obstructions instead of covering the outline, so a
-chip router could find gaps over the block. No chip wire over the block has been analysed,
-so chip signals should route around it.
+The top is 443.772 x 225.18 um (99,929 um2) and each slice 106.92 x 149.04 um. The slices
+sit along the north edge with their lower edges 72.9 um above the block's, 4 um apart, and
+the two staging macros sit at the west and east ends of the strip, 12.96 um above the
+block's lower edge. The block routes its signals on M1 to M7 and carries its power grid on
+M8 and M9 over the whole outline. The abstract gives the block's own wires as obstructions
+instead of covering the outline, so a chip router could find gaps over the block. No chip
+wire over the block has been analysed, so chip signals should route around it.
 
 Pins
 ----
@@ -99,7 +105,7 @@ as well. The slices' supply pins are on M6 and are joined from above inside the 
 the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid above
 must meet every M9 strap. Static IR drop is at most 3% per rail inside the block, 1.0% in a
 slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.39% in the
-slice and 1.18% at the top in their sign-off runs, 1.57% for the two together. The chip's
+slice and 1.50% at the top in their sign-off runs, 1.89% for the two together. The chip's
 own drop to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64
 (32 macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
 estimates, since the SRAM views are abstract, and so are both drops.
@@ -122,25 +128,25 @@ corner. In the layout named above it is:
 ===========  ============  ========  ======  ======  =========
 Clock        Corner        Mean, ps  Min     Max     Registers
 ===========  ============  ========  ======  ======  =========
-``clk``      slow (SS)     427.7     392.6   441.6   15,867
-``clk``      fast (FF)     246.1     231.2   261.2   15,867
-``clk``      typical (TT)  310.6     288.1   324.8   15,867
-``axi_clk``  slow (SS)     465.8     455.4   470.3   635
-``axi_clk``  fast (FF)     267.1     261.9   270.3   635
-``axi_clk``  typical (TT)  339.7     332.6   343.0   635
+``clk``      slow (SS)     438.8     397.8   458.2   17,939
+``clk``      fast (FF)     267.2     243.7   286.7   17,939
+``clk``      typical (TT)  328.5     303.5   347.7   17,939
+``axi_clk``  slow (SS)     471.5     466.7   474.6   635
+``axi_clk``  fast (FF)     272.2     268.7   280.1   635
+``axi_clk``  typical (TT)  344.8     341.2   350.6   635
 ===========  ============  ========  ======  ======  =========
 
 Like the Liberty views, the ``.latency`` views are timed without the input drivers, so the
 chip's own clock driver comes on top of them. The flow's clock tree report, the flat run and
 the budget check time the clock pins through the BUFx4 that the block's constraints put on
 every input, and so give later figures. In the flow's report the top's own ``clk``
-registers are at 463.3 ps mean (428.3 to 477.2 ps) and the ``axi_clk`` registers at 472.6 ps
+registers are at 479.4 ps mean (438.0 to 498.6 ps) and the ``axi_clk`` registers at 478.6 ps
 at SS. The top clocks the four slices through an H-tree of its own from the ``clk`` port,
-and the report puts their clock pins at 205.1 to 209.6 ps at SS. In the flat run the slices'
-flops see ``clk`` at a mean of 437.1 to 440.9 ps at SS, 177 to 180 ps later than in the
+and the report puts their clock pins at 205.3 to 212.6 ps at SS. In the flat run the slices'
+flops see ``clk`` at a mean of 431.8 to 439.3 ps at SS, 171 to 179 ps later than in the
 slice alone (260.6 ps). ``axi_clk`` is built to the ``clk`` arrival at the crossing
-registers, not to the ``clk`` mean, so its mean is later. The chip drives both pins with
-aligned edges and leaves this offset to the block.
+registers, not to the ``clk`` mean, so in the ``.latency`` views its mean is later. The
+chip drives both pins with aligned edges and leaves this offset to the block.
 
 Both resets are synchronous and active low. ``rst_n`` must be synchronous to ``clk`` and
 ``axi_rst_n`` to ``axi_clk`` at the pins, so the chip's reset controller drives each one
@@ -158,7 +164,9 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's port registers, with 0 ps for hold
-on every port. Every port has a buffer set down at its pin and meets a register near it, so
+on every port. At SS sign-off puts that mean at 443 ps, and every ``clk`` port register lies
+within 30.4 ps of it (44.4 ps is allowed), the earliest being the media read data
+registers. Every port has a buffer set down at its pin and meets a register near it, so
 the chip's wire to the pin is the only other delay in each budget.
 
 =================================  ==============  ==========================================
@@ -177,16 +185,22 @@ The top's constraints drive every input with a BUFx4 and load every output with 
 ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 Flat timing of the top and its four slices, each level with its own extracted parasitics,
-meets in both modes at SS, FF and TT. The worst setup slack is +8.6 ps (func, SS, from
-``med0_wr_ready`` to copy channel 0's write gate) and the worst hold slack +5.8 ps (FF, in
-both modes, from an egress station register to ``med3_cmd_data[88]``), with 339 of 168,205
-drivers without parasitics (constants and unloaded nets).
+meets hold in both modes at SS, FF and TT, and setup everywhere except in the functional
+mode at SS. There the worst setup slack is -15.6 ps (-172.4 ps in total), from the read
+pointer of the egress station of media port 2
+(``u_egress_xbar.g_channel[2].u_channel.u_station.read_pointer``) through the pin station's
+output select to ``med2_cmd_data[4]``. Most of the other failing paths end at
+``med1_cmd_data`` and a few at ``med1_wr_data``, all leaving through a pin station. The top
+alone meets these outputs at sign-off, with +61.7 ps on the worst path. The worst hold slack
+is +10.4 ps (FF, in both modes, inside ``u_slice0`` from ``u_s0.spare_data[25]`` to
+``u_ft_rsp.spare_data[3]``), with 338 of 168,255 drivers without parasitics (constants and
+unloaded nets).
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
 slice's own flops. The top clocks the four slice pins through one H-tree, so they sit within
-a few picoseconds of each other, and the budgets give each group what the routed top takes
-outside the slice, from 400 ps (reset and scan enable) and 480 ps (requests and table
+8 ps of each other, and the budgets give each group what the routed top takes outside the
+slice, from 400 ps (reset and scan enable) and 480 ps (requests and table
 inputs) to 610 ps (the table port's outputs to the control block). The north inputs may
 change up to 30 ps before the clock, and the south outputs must hold for 45 ps after it.
 The top is laid out on a budget view of the slice, whose setup time at each input holds
@@ -195,9 +209,11 @@ that input to its budget, so the top's repair keeps its paths into the slices wi
 that they count from and the port's worst slack in each placement, and the budget check
 compares the slice alone with each placement of the flat top.
 
-On this layout the budget check passes all 48 of its items, in both modes at SS, FF and TT.
-The worst setup margin is +39.1 ps (``u_slice2`` ``ft_rsp_out_data[4]``, SS) and the worst
-hold margin +15.0 ps (``u_slice1`` ``ft_rsp_out_data[15]``, TT).
+On this layout the budget check passes 42 of its 48 items. The six that fail are three
+items at SS, each failing in both modes. ``u_slice1`` misses hold by 0.9 ps at
+``flt_data[7]``, ``u_slice2`` misses hold by 3.6 ps at ``cmd_data[17]`` and ``u_slice3``
+misses setup by 9.2 ps at ``flt_data[33]``. At FF and TT every item passes, the tightest
+being hold at +2.8 ps (``u_slice2`` ``ft_rsp_out_data[15]``, FF).
 
 Scan
 ----
@@ -211,19 +227,19 @@ the routed layouts named above:
 =======  ======  ==========  ==============================
 Chain    Flops   Inversions  Through
 =======  ======  ==========  ==============================
-0        4,664   4,778       ``u_slice0`` chain 0
-1        4,664   4,758       ``u_slice0`` chain 1
-2        4,665   4,763       ``u_slice1`` chain 0
-3        4,664   4,804       ``u_slice1`` chain 1
-4        4,664   4,776       ``u_slice2`` chain 0
-5        4,665   4,761       ``u_slice2`` chain 1
-6        4,664   4,776       ``u_slice3`` chain 0
-7        4,665   4,775       ``u_slice3`` chain 1
-8        635     643         top only
+0        4,923   5,023       ``u_slice0`` chain 0
+1        4,923   5,007       ``u_slice0`` chain 1
+2        4,924   5,064       ``u_slice1`` chain 0
+3        4,923   5,041       ``u_slice1`` chain 1
+4        4,923   5,027       ``u_slice2`` chain 0
+5        4,924   5,043       ``u_slice2`` chain 1
+6        4,923   5,026       ``u_slice3`` chain 0
+7        4,924   5,012       ``u_slice3`` chain 1
+8        635     637         top only
 =======  ======  ==========  ==============================
 
-Each slice chain holds 2,681 flops. A chain with an odd number of inversions (chains 2, 5, 7 and
-8 here) shifts out the complement of what was shifted in.
+Each slice chain holds 2,681 flops. A chain with an odd number of inversions (chains 0, 1,
+3, 4, 5 and 8 here) shifts out the complement of what was shifted in.
 
 Software power-on sequence
 --------------------------
@@ -296,9 +312,9 @@ Figures are from the layout named at the top of this note.
      - Route
    * - fabric request, pins to slice p
      - 106, 4 of them
-     - M3 65%, M5 28%
+     - M3 59%, M5 33%
      - 3
-     - 4
+     - 5
      - 0
      - F in slice p
      - 1
@@ -314,36 +330,36 @@ Figures are from the layout named at the top of this note.
      - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
      - 109, 4 of them
-     - M4 45%, M2 24%, M6 12%, M5 9%, M3 8%
-     - 191
-     - 325
+     - M4 33%, M2 32%, M3 11%, M5 10%, M6 8%, M7 5%
+     - 207
+     - 459
      - 0
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
      - 108, 4 of them
-     - M6 62%, M4 17%, M7 11%, M5 8%
-     - 86
-     - 218
+     - M6 67%, M4 14%, M7 14%
+     - 190
+     - 440
      - 0
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
      - 39, 4 of them
-     - M4 40%, M2 26%, M5 13%, M3 11%, M6 8%
-     - 159
-     - 292
+     - M2 29%, M4 29%, M7 14%, M3 11%, M6 11%, M5 7%
+     - 198
+     - 510
      - 0
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
      - 34, 4 of them
-     - M6 71%, M4 12%, M7 11%
-     - 138
-     - 309
+     - M6 43%, M4 36%, M7 9%, M5 7%
+     - 109
+     - 274
      - 0
      - response station in slice p
      - 1
@@ -359,7 +375,7 @@ Figures are from the layout named at the top of this note.
      - feedthrough over slice p
    * - fabric response, slice p to pins
      - 34, 4 of them
-     - M5 74%, M3 20%
+     - M5 70%, M3 23%
      - 3
      - 4
      - 0
@@ -368,117 +384,117 @@ Figures are from the layout named at the top of this note.
      - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
      - 109, 4 of them
-     - M4 31%, M5 22%, M6 16%, M3 11%, M2 10%, M7 10%
-     - 235
-     - 387
+     - M4 34%, M2 25%, M6 12%, M5 11%, M3 10%, M7 7%
+     - 220
+     - 488
      - 0
      - EQ queues at media port c
      - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
      - 35
-     - M4 52%, M3 21%, M2 15%, M5 6%, M6 6%
-     - 72
-     - 146
+     - M4 40%, M2 38%, M3 16%
+     - 126
+     - 171
      - 0
      - EQ queues at media port c
      - 1
      - south strip
    * - media commands, E to the pins of port c
      - 98, 4 of them
-     - M3 41%, M2 21%, M5 15%, M4 14%
-     - 15
-     - 310
+     - M6 34%, M7 26%, M5 16%, M4 15%, M3 7%
+     - 74
+     - 283
      - 0
      - E at the pins
      - 1
      - south edge, below slice c
    * - copy read data, pins of port c to its pin register
      - 514, 4 of them
-     - M3 50%, M5 21%, M2 19%, M4 6%
-     - 10
-     - 190
+     - M3 59%, M2 22%, M4 7%, M5 6%
+     - 9
+     - 250
      - 0
      - pin register
      - 1
      - south edge, below slice c
    * - copy read data, pin register to the staging station
      - 512, 4 of them
-     - M2 24%, M4 23%, M3 21%, M6 13%, M5 12%, M7 7%
-     - 114
-     - 447
+     - M4 31%, M2 21%, M6 17%, M3 16%, M5 10%
+     - 105
+     - 526
      - 0
      - one station, then the staging macros
      - 1
      - south strip, to both ends
    * - copy write data, staging read station to the pin registers
      - 512
-     - M6 31%, M4 24%, M7 14%, M5 13%, M2 10%, M3 8%
-     - 461
-     - 723
+     - M4 33%, M6 21%, M2 21%, M3 11%, M5 9%
+     - 422
+     - 651
      - 0
      - pin register of every port
      - 1
      - south strip, from both ends
    * - copy write data, pin register to the pins of port c
      - 514, 4 of them
-     - M3 47%, M2 19%, M5 14%, M4 14%
-     - 12
-     - 353
+     - M5 43%, M3 42%, M4 6%
+     - 16
+     - 117
      - 0
      - pin register at the pins
      - 1
      - south edge, below slice c
    * - broadcast, engine station to the stations below every slice
      - 94
-     - M2 40%, M4 25%, M3 14%, M5 10%, M6 9%
-     - 375
-     - 445
+     - M2 41%, M4 23%, M7 13%, M3 13%, M6 7%
+     - 486
+     - 748
      - 0
      - one beside the engine, one below each slice
      - 1 (3 to S0 of every slice)
      - south strip
    * - broadcast, station to slice s
      - 94, 4 of them
-     - M2 36%, M4 28%, M3 22%, M5 6%
-     - 24
-     - 198
+     - M7 80%, M3 7%, M2 6%
+     - 57
+     - 543
      - 0
      - input register of slice s
      - 1 (3 to S0 of every slice)
      - south strip, below slice s
    * - fence status, slice s to the engine
      - 1, 4 of them
-     - M4 42%, M7 19%, M2 18%, M5 13%, M6 8%
-     - 99
-     - 163
+     - M2 44%, M4 25%, M5 19%, M3 12%
+     - 32
+     - 71
      - 0
      - one below slice s, one beside the engine
      - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
-     - 88, 4 of them (94 wires)
-     - M6 39%, M4 24%, M2 16%, M5 8%, M7 8%
-     - 392
-     - 478
+     - 88, 4 of them (91 wires)
+     - M4 33%, M6 25%, M2 19%, M7 10%, M5 8%, M3 6%
+     - 421
+     - 571
      - 0
      - output register of the control block
      - 1
      - south strip
    * - table answers and error events, slices to the control block
      - 37, 4 of them
-     - M4 40%, M2 30%, M6 10%, M3 8%, M5 7%
-     - 112
-     - 319
+     - M2 44%, M4 23%, M3 14%, M5 7%, M6 7%
+     - 118
+     - 349
      - 0
      - output registers of each slice
      - 1
      - south strip
    * - AXI4-Lite, pins to the slave
      - 124
-     - M3 45%, M5 41%, M7 8%
-     - 69
-     - 104
+     - M3 52%, M5 33%, M2 11%
+     - 34
+     - 100
      - 0
      - AXI slave registers
      - 1 of axi_clk
@@ -487,15 +503,21 @@ Figures are from the layout named at the top of this note.
 What was not run, and estimates
 -------------------------------
 
-* The top is not signed off. Its whole sign-off run passes every check but the
-  specification's area goal, which is open at 127,487 um2 against at most 100,000 um2. The
-  slice is signed off.
-* The sign-off deck runs on a sample of windows, 261 of the top's 1,305 and 36 of the
+* Both levels are signed off, but two of the project's own checks fail on this layout and
+  are open.
+* Flat timing misses setup in the functional mode at SS by 15.6 ps (-172.4 ps in total).
+  The worst path runs from ``u_egress_xbar.g_channel[2].u_channel.u_station.read_pointer``
+  through the pin station's output select to ``med2_cmd_data[4]``, and the top alone meets
+  it at sign-off.
+* The slice budget check passes 42 of its 48 items. At SS, in both modes, hold misses by
+  0.9 ps at ``u_slice1`` ``flt_data[7]`` and by 3.6 ps at ``u_slice2`` ``cmd_data[17]``,
+  and setup misses by 9.2 ps at ``u_slice3`` ``flt_data[33]``.
+* The sign-off deck runs on a sample of windows, 207 of the top's 1,035 and 36 of the
   slice's 165.
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
   view with a 10% derate, and every power and IR-drop figure that includes them is an
   estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
-  drops. The standard-cell share of idle power (10.8%, 4.049 of 37.391 mW at TT) does not
+  drops. The standard-cell share of idle power (10.3%, 4.320 of 41.969 mW at TT) does not
   include them.
 * The kit has one set of extraction rules, so the SPEF is the same at every corner.
 * The chip's own supply drop to the block's M9 straps, chip wires over the block and the

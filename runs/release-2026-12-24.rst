@@ -55,13 +55,16 @@ open), are release 1.1's.
 What missed
 -----------
 
-The flat run misses setup on channel 1's command outputs by up to 15.6 ps, from the E
-station's read pointer through the pin station's output select to ``med1_cmd_data[26]``.
-The read pointer drives the select of every bit, and the path ends at the output port's
-budget. Sign-off's top alone times every path at +13.1 ps or more at SS, but the flat run
-puts the launch register at 477.1 ps and the output's reference register at 402.8 ps,
-where the pin station's outputs have less in hand than release 1.1's flop outputs had.
-The cause of the difference between the two views was not found in this run.
+The flat run misses setup on media command outputs by up to 15.6 ps, from the E station's
+read pointer of channel 2 through the pin station's output select to ``med2_cmd_data[4]``,
+and by up to 12.8 ps on channel 1's (``med1_cmd_data[26]``). The read pointer drives the
+select of every bit, and the path ends at the output port's budget. Sign-off's top alone
+meets ``med2_cmd_data[4]`` with +61.7 ps. The flat run counts the output's budget from the
+register nearest the flat design's mean, a slice register (``u_slice0`` ``s4_request[66]``)
+clocked at 402.8 ps, about 40 ps ahead of the top registers' own mean of 443 ps, and the
+launch register sits at 480.9 ps. The pin station's outputs have less in hand there than
+release 1.1's flop outputs had. Whether the flat run's reference or the outputs' launch
+should move was not settled in this run.
 
 The budget check misses by up to 9.2 ps on three slice outputs, two on hold and one on
 setup, all at SS. The top's layout holds only the slices' inputs to their budgets (the
@@ -142,7 +145,7 @@ Not run or not checked
 
 - The flat timing and budget misses were not repaired. A further clean run did not fit in
   the time that was left.
-- The tag ``v1.2`` adds only documents to commit 9601c31, and no clean run of the tag itself
-  was made.
+- The tag ``v1.2`` adds to commit 9601c31 only documents and reporting scripts that neither
+  the layout nor ``make signoff`` runs, and no clean run of the tag itself was made.
 - Power and IR drop rest on the staging and slice SRAMs' abstract, typical-only views and are
   estimates.

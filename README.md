@@ -18,7 +18,7 @@ yet signed off.** The release is tagged `v1.2`. One `make signoff THREADS=12` of
 (commit 9601c31) in a fresh clone (run 1 of `runs/release-2026-12-24.rst`, 1 h 01 min) gives
 SIGNOFF PASS for the slice and for the top, whose die is now 443.8 x 225.2 um (99,929 um2, a
 73 um strip) against the specification's 100,000 um2. The flat timing across both levels
-misses setup at SS by 15.6 ps at media channel 1's command outputs, and the slice budget
+misses setup at SS by 15.6 ps at the media command outputs, and the slice budget
 check passes 42 of 48, missing by up to 9.2 ps at three slice outputs. Both stand in
 `tb/pending` with the outline ratio and the one-bank write rate. Every other own check
 passes. Release 1.1 (tag `v1.1`, 135 um strip) stays buildable from its tag.
@@ -30,8 +30,9 @@ passes. Release 1.1 (tag `v1.1`, 135 um strip) stays buildable from its tag.
 Figures name the run that made them. Unless a row says otherwise, every figure comes from
 run 1 of the release record `runs/release-2026-12-24.rst`: one `make signoff THREADS=12` of
 commit 9601c31 in a fresh clone, which laid out both levels, signed each off and ran the
-project's own checks on what sign-off extracted. The tag `v1.2` adds only documents to that
-commit. Bench figures are the RTL bench's, which sign-off runs.
+project's own checks on what sign-off extracted. The tag `v1.2` adds to that commit only
+documents and three reporting scripts (hold cells and port arrivals by channel, and the
+congestion map), which neither the layout nor `make signoff` runs. Bench figures are the RTL bench's, which sign-off runs.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
@@ -89,10 +90,10 @@ cells to 2,373. The detailed route was then clean at every strip from 135 um dow
 ### Open items
 
 - `check-flat-timing`: the flat run misses setup at SS by 15.6 ps (172.4 ps in total) from
-  the E station's read pointer of media channel 1 through the pin station's output select to
-  `med1_cmd_data[26]` and its neighbours. The top alone meets every path at sign-off with
-  +13.1 ps or more; the flat run times the launch register later and the output's
-  reference register earlier, and the cause of that difference is not yet found.
+  the E station's read pointer of media channel 2 through the pin station's output select to
+  `med2_cmd_data[4]`, and on channel 1's command outputs. The top alone meets that output at
+  sign-off with +61.7 ps. The flat run counts the output budget from a slice register
+  clocked at 402.8 ps, about 40 ps ahead of the top registers' mean of 443 ps.
 - `check-budgets`: 42 of 48. The top's layout holds only the slices' inputs to their
   budgets (the budget view) and times their outputs and hold on the slice's own view, and on
   the 73 um strip three slice outputs miss their budgets at SS by 0.9, 3.6 and 9.2 ps.
@@ -117,8 +118,8 @@ cells to 2,373. The detailed route was then clean at every strip from 135 um dow
   is locked.
 - The slice's setup slack at SS is +1.4 ps, at a north feedthrough input at its 520 ps
   budget; the sign-off passes it, with little in hand.
-- Run 1 built commit 9601c31, and the tag `v1.2` adds only documents to it. A clean
-  `make signoff` of the tag itself has not been run.
+- Run 1 built commit 9601c31, and the tag `v1.2` adds only documents and reporting scripts
+  to it. A clean `make signoff` of the tag itself has not been run.
 
 ## Building and testing
 

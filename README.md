@@ -147,6 +147,6 @@ both levels' views, the budget table, the flat timing and idle power summaries a
 plan into `build/handoff/`. `make hold-cells-top` counts the top's hold cells by stage and
 port group, and `make port-arrivals-top` gives its port registers' clock arrivals against
 the mean. The last run of `.ci/run` in a fresh clone, with an empty HOME, passed all eight
-steps on commit b54d586, whose RTL and constraints are release 1.2's (about 18 minutes).
+steps on commit 6a6eda7, whose code is release 1.2's (796 s).
 
 Run records are in [runs/](runs/README.rst).

@@ -102,6 +102,10 @@ Not checked
 
 - Only c73 went through sign-off. The other strips stop at the ECO stage's own timing.
 - The 85 um and ``c90s`` runs were not routed. The staging region was not tried below 90 um.
+- The shared copy read bus of the outline record of 2026-12-23 (CR-4, CR-5) was not tried on
+  this flow, since the flat merge routed clean down to the goal's 73 um.
+- The centre cut's wires were not counted by bus on these runs. The strip record of
+  2026-12-24 counted 3,425 to 3,502 nets across x = 222 um on the release 1.1 RTL.
 - Each strip was run once, at one placement. Two runs of nearly equal inputs have differed by
   several hundred hold cells and about 400 tracks of overflow.
 - No layout picture was kept of the trials. The release layout's pictures are in the README.

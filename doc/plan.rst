@@ -857,8 +857,35 @@ exactly when it keeps to its budget, and the layout's 20 ps setup margin applies
 budgets too. On release run 6's routed top the budget view's slack at the slice inputs was
 within 17.6 ps of the check's margin on every pin and within 1 ps at the median, and the
 tops of release runs 7 and 9, laid out on it, pass the check with at least 40.3 and 39.1 ps
-of setup margin. The outputs and hold keep the timing view. The sign-off, the top's own views and the hand-off use the
-slice's timing view.
+of setup margin.
+
+The outputs kept the timing view until release 1.2, and its first clean run missed the
+budget check by 9.2 ps of setup on slice 3's fault data and by 0.9 and 3.6 ps of hold on
+two south outputs: the top spent the slack that the slice leaves against its output
+budgets. The top's layout now also holds every slice output to its budget. In each stage
+each output's clock-to-output arc of each slice is set to when its budget lets it switch,
+at the latest for setup and at the earliest for hold: the required times at the port of
+the slice alone at its budgets, counted from the mean clock arrival as the check counts,
+plus the slice's insertion delay from its clock pin, at the slow and the fast corner. The
+values are set divided by the derates, which the timer applies to them as to computed
+arcs, and half the clock pin's early-to-late spread is given back on each side, since the
+budget counts from the mean. 12 ps are kept in hand for setup and 2 ps for hold. The
+budgets' required times are taken at the port, not at the cell that drives it: the north
+feedthrough outputs' drivers sit up to 65 ps of wire from their pins, and timed at the
+driver the layout saw those outputs 65 ps early and late and strung 200 ps of hold
+buffers ahead of the fabric ports.
+
+Held to these budgets, the response and egress crossbars' queue gates, which take their
+enables from slice outputs, missed setup by up to 23 ps, since a gate's enable is checked
+at the gate's clock pin, high in the tree, with about 70 ps of setup at SS. Clock gates
+whose enable keeps less than 20 ps of setup slack take the SLVT gate of the same size,
+which gains about 30 ps, once before the repair after global routing and again in the ECO
+stage. The media outputs are held 40 ps short of their 440 ps budget in the layout alone:
+the top alone credits the clock path that the budget's reference register shares with the
+launching one, about 30 ps at SS, while flat timing may take a slice register as the
+reference, which shares only the clock port, and release 1.2's first clean run missed flat
+timing by 15.6 ps at ``med2_cmd_data[4]``. The sign-off, the top's own views and the
+hand-off use the slice's timing view and the top's constraints as they stand.
 
 Power and clock gating
 ----------------------

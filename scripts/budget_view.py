@@ -20,7 +20,8 @@ import sys
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--lib", required=True, help="the slice's timing view")
-parser.add_argument("--arrivals", required=True, help="input arrivals behind each port, from the mean clock arrival, ps")
+parser.add_argument("--arrivals", required=True,
+                    help="port timing of the slice alone: input arrivals behind each port, from the mean clock arrival, ps")
 parser.add_argument("--latency", required=True, help="the view's clock insertion delay file")
 parser.add_argument("--sdc", required=True, help="the slice's constraints, for the period and setup uncertainty")
 parser.add_argument("--out", required=True, help="the budget view to write")
@@ -51,12 +52,12 @@ latency = float(latency.group(1))
 arrivals = {}
 for number, line in enumerate(read(args.arrivals).splitlines(), 1):
     words = line.split()
-    if not words or words[0].startswith("#") or words[0] == "mean":
+    if not words or words[0].startswith("#") or words[0] in ("mean", "insertion", "output"):
         continue
     try:
-        if len(words) != 2:
+        if len(words) != 3 or words[0] != "input":
             raise ValueError
-        arrivals[words[0]] = float(words[1])
+        arrivals[words[1]] = float(words[2])
     except ValueError:
         fail(f"{args.arrivals}:{number}: a line cannot be read: {line.strip()!r}")
 if not arrivals:

@@ -28,6 +28,22 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_s
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(STAGING_LIB) $(SLICE_VIEWS)/atu_slice_typical.lib
 
+# Layout budgets
+# The layout reads sign-off's constraints through layout.sdc, which holds the
+# clk outputs OUTPUT_MARGIN ps short of their budgets. In every stage the
+# slices' output arcs are set to their budgets (slice_budgets.tcl, from the
+# slice alone's port timing in SLICE_BUDGETS), with SLICE_BUDGET_MARGIN ps in
+# hand for setup and for hold, divided by the constraints' early and late
+# derates. With 2 ps for setup the top's layout met the outputs' budgets with
+# 11.1 ps in its own extraction, and the budget check on sign-off's missed by
+# 0.6 ps at slice 3's flt_data[33]: the last wire to the clock gate's enable
+# took 19 ps more there, and the gate's setup 16 ps more at its slower slew.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export OUTPUT_MARGIN = 40
+export SLICE_BUDGETS ?=
+export SLICE_BUDGET_MARGIN = 12 2
+export LAYOUT_DERATES = 0.95 1.05
+
 # Repair margins
 # The first routed top missed setup by 10.6 ps on three port paths and the
 # slew limit by up to 40 ps on 31 pins after extraction, so repairs keep that
@@ -100,7 +116,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TREE_SDC_FILE = $(SDC_FILE)
+export TREE_SDC_FILE = $(FLOW_DIR)/layout.sdc
 export TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_ARGS = -buf_list {$(TREE_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L \
   -tree_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_slew 50 \
@@ -128,6 +144,10 @@ export TOP_LAYER_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export ECO_SLEW_LIMIT = 304
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 10
+# Clock gates whose enable keeps less setup slack than this take the SLVT
+# gate of the same size (gate_vt.tcl), before the repair after global routing
+# and in the ECO stage.
+export ECO_GATE_MARGIN = 20
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

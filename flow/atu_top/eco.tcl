@@ -53,6 +53,14 @@ puts $log [summary before]
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/before_limits.txt
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
+# Clock gates whose enables still miss setup, on the extracted wires
+source $::env(PROJECT_DIR)/flow/atu_top/gate_vt.tcl
+set gates_swapped [swap_slow_gates]
+puts $log "clock gates swapped to SLVT [llength $gates_swapped]"
+foreach line $gates_swapped {
+  puts $log "  $line"
+}
+
 # Repair
 remove_fillers
 source $::env(ECO_REPAIR_TCL)

@@ -36,3 +36,10 @@ foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
       $east_left [expr {min($west_top, $east_top)}]
   }
 }
+
+# Clock gates whose enables miss setup on the placed wires take the SLVT gate
+# here, so that the repair after global routing starts from them; the ECO
+# stage does the same on the extracted wires.
+source $::env(PROJECT_DIR)/flow/atu_top/gate_vt.tcl
+estimate_parasitics -placement
+swap_slow_gates

@@ -34,6 +34,11 @@ VIEW_MACRO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256
 # the top's own views and the hand-off keep the slice's views.
 BUDGET_VIEWS := $(TOP_BUILD)/budget_views
 TOP_FLOW_VIEWS := $(if $(wildcard $(SLICE_OWN_VIEWS)/atu_slice.lef),$(BUDGET_VIEWS),$(INTERIM_VIEWS))
+# The slices' outputs are held to their budgets as well, by the port timing
+# of the slice alone at each of the layout's corners (slice_budgets.tcl).
+TOP_FLOW_BUDGETS := $(if $(wildcard $(SLICE_OWN_VIEWS)/atu_slice.lef),$(BUDGET_VIEWS))
+TOP_LAYOUT_SDC := flow/atu_top/layout.sdc
+TOP_BUDGET_SCRIPTS := $(TOP_LAYOUT_SDC) flow/atu_top/slice_budgets.tcl flow/atu_top/set_rc.tcl
 
 # Layout of the top: one run a strip height, each in a flow variant of its own
 STRIP_HEIGHT ?= 73
@@ -50,8 +55,8 @@ define top_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/atu_top/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(DONT_USE)" SLICE_VIEWS=$(TOP_FLOW_VIEWS) STRIP_HEIGHT=$(STRIP_HEIGHT) \
-  $(TOP_FLOW_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+  DONT_USE_CELLS="$(DONT_USE)" SLICE_VIEWS=$(TOP_FLOW_VIEWS) SLICE_BUDGETS=$(TOP_FLOW_BUDGETS) \
+  STRIP_HEIGHT=$(STRIP_HEIGHT) $(TOP_FLOW_TOOLS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 endef
 
 slice-views-top: $(INTERIM_VIEWS)/atu_slice.lef
@@ -71,9 +76,11 @@ $(INTERIM_VIEWS)/atu_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_SDC) flow/atu_top/slic
 
 $(BUDGET_VIEWS)/atu_slice.lef: $(SLICE_OWN_VIEWS)/views.done $(SLICE_SDC) flow/atu_top/budget_arrivals.tcl scripts/budget_view.py
 	mkdir -p $(BUDGET_VIEWS)
-	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/budget_arrivals.tcl RUN_LOG_NAME_STEM=budget_arrivals \
-	  VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/$(SLICE_SDC) VIEW_MACRO_LIBS="$(VIEW_MACRO_LIBS)" \
-	  BUDGET_ARRIVALS=$(BUDGET_VIEWS)/atu_slice_slow.arrivals > /dev/null
+	for corner in slow:WC fast:BC; do \
+	  $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/budget_arrivals.tcl RUN_LOG_NAME_STEM=budget_arrivals_$${corner%%:*} \
+	    VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/$(SLICE_SDC) VIEW_MACRO_LIBS="$(VIEW_MACRO_LIBS)" \
+	    VIEW_LIB_CORNER=$${corner##*:} BUDGET_ARRIVALS=$(BUDGET_VIEWS)/atu_slice_$${corner%%:*}.arrivals > /dev/null || exit 1; \
+	done
 	$(PYTHON) scripts/budget_view.py --lib $(SLICE_OWN_VIEWS)/atu_slice_slow.lib \
 	  --arrivals $(BUDGET_VIEWS)/atu_slice_slow.arrivals --latency $(SLICE_OWN_VIEWS)/atu_slice_slow.latency \
 	  --sdc $(SLICE_SDC) --out $(BUDGET_VIEWS)/atu_slice_slow.lib
@@ -82,10 +89,10 @@ $(BUDGET_VIEWS)/atu_slice.lef: $(SLICE_OWN_VIEWS)/views.done $(SLICE_SDC) flow/a
 	cp $(SLICE_OWN_VIEWS)/atu_slice.lef $@
 
 # A new netlist, new constraints or new slice views restart the layout.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOW_VIEWS)/atu_slice.lef
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOW_VIEWS)/atu_slice.lef $(TOP_BUDGET_SCRIPTS)
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_LAYOUT_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_BUILD)/synth.v $@
 
 floorplan-top: $(TOP_RUN)/floorplan.done
@@ -143,7 +150,7 @@ $(TOP_RUN)/cts.done: $(TOP_RUN)/place.done flow/atu_top/cts_pre.tcl flow/atu_top
 
 grt-top: $(TOP_RUN)/grt.done
 
-$(TOP_RUN)/grt.done: $(TOP_RUN)/cts.done flow/atu_top/grt_pre.tcl
+$(TOP_RUN)/grt.done: $(TOP_RUN)/cts.done flow/atu_top/grt_pre.tcl flow/atu_top/gate_vt.tcl
 	rm -f $(TOP_RESULTS)/[5-6]_*
 	$(top_flow) grt
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_grt \
@@ -161,7 +168,7 @@ $(TOP_RUN)/route.done: $(TOP_RUN)/grt.done
 .PHONY: eco-top
 eco-top: $(TOP_RUN)/eco.done
 
-$(TOP_RUN)/eco.done: $(TOP_RUN)/route.done flow/atu_top/eco.tcl tools/top_eco.tcl
+$(TOP_RUN)/eco.done: $(TOP_RUN)/route.done flow/atu_top/eco.tcl flow/atu_top/gate_vt.tcl tools/top_eco.tcl
 	rm -f $(TOP_RESULTS)/6_*
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_RUN)/eco
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc

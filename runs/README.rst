@@ -37,6 +37,7 @@ top-2026-12-24-scan         atu_top     global route     +26.8       0          
 top-2026-12-24-strip        atu_top     global route     -222/+30    below      -0.4 to +7   503 best    not run                  111,910 to 127,487 die
 top-2026-12-24-outline      atu_top     ECO, 73-135 um   +20.8       0          +10.5        650-11,354  0 (drt)                  99,929 to 127,487 die
 release-2026-12-24 run 1    both        sign-off, PASS   +13.1       0          +11.1        0 (drt)     0 (207 windows)          99,929 die
+top-2026-12-24-budgets      atu_top     sign-off slack   +23.7       0          +8.9         0 (drt)     not run                  99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -62,3 +63,4 @@ Records
 * `top-2026-12-24-strip <top-2026-12-24-strip.rst>`_
 * `top-2026-12-24-outline <top-2026-12-24-outline.rst>`_
 * `release-2026-12-24 <release-2026-12-24.rst>`_
+* `top-2026-12-24-budgets <top-2026-12-24-budgets.rst>`_

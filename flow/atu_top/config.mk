@@ -135,6 +135,10 @@ export AXI_BALANCE_STEP = 10
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export TOP_LAYER_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# The slices' supply shapes beyond their outlines are obstructions, stretched
+# this far (um) away from the slice for the deck's M5 line-end spacing
+# (grt_pre.tcl).
+export SLICE_EDGE_KEEPOUT = 0.045
 
 # ECO stage
 # The second top run missed the 320 ps slew limit by up to 22.5 ps at 76 pins

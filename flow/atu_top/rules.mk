@@ -74,8 +74,11 @@ $(INTERIM_VIEWS)/atu_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_SDC) flow/atu_top/slic
 	    > /dev/null || exit 1; \
 	done
 
-$(BUDGET_VIEWS)/atu_slice.lef: $(SLICE_OWN_VIEWS)/views.done $(SLICE_SDC) flow/atu_top/budget_arrivals.tcl scripts/budget_view.py
+$(BUDGET_VIEWS)/atu_slice.lef: $(SLICE_OWN_VIEWS)/views.done $(SLICE_SDC) flow/atu_top/budget_arrivals.tcl scripts/budget_view.py \
+  flow/atu_top/slice_edges.tcl
 	mkdir -p $(BUDGET_VIEWS)
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/slice_edges.tcl RUN_LOG_NAME_STEM=slice_edges \
+	  VIEW_ODB=$(SLICE_RESULTS)/6_final.odb EDGE_SHAPES=$(BUDGET_VIEWS)/atu_slice.edge > /dev/null
 	for corner in slow:WC fast:BC; do \
 	  $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/budget_arrivals.tcl RUN_LOG_NAME_STEM=budget_arrivals_$${corner%%:*} \
 	    VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/$(SLICE_SDC) VIEW_MACRO_LIBS="$(VIEW_MACRO_LIBS)" \

@@ -7,17 +7,21 @@
 # to when its budget lets it switch: at the latest for setup, at the earliest
 # for hold. The slice alone gives both as required times at the output pin,
 # counted from the mean clock arrival at its registers (budget_arrivals.tcl),
-# and the insertion delay from its clock pin to that mean is added. The timer derates a set arc as it does a computed one, so
-# the value is set divided by the constraints' derate. The timer adds the arc
-# to the clock pin's late arrival for setup and to its early one for hold,
-# while the budget counts from the mean, midway between them, so on the
-# built tree half that spread is given back on each side: the derates' share
-# of the pin's late arrival at the slow corner, scaled at the fast corner by
-# the ratio of the slice's insertion delays. The arrival is taken before the
-# stage estimates its wires, which leaves the spread a little short, on the
-# safe side. SLICE_BUDGET_MARGIN gives the ps kept in hand for setup and for
-# hold. Without SLICE_BUDGETS (the interim views) the
-# arcs stay as the view gives them.
+# and the insertion delay from its clock pin to that mean is added.
+#
+# The timer derates a set arc as it does a computed one, so the value is set
+# divided by the constraints' derate. It adds the arc to the clock pin's late
+# arrival for setup and to its early one for hold, while the budget counts
+# from the mean, midway between them, so on the built tree half that spread
+# is given back on each side: the derates' share of the pin's late arrival at
+# the slow corner, scaled at the fast corner by the ratio of the slice's
+# insertion delays. On the second budget trial's top
+# (runs/top-2026-12-24-budgets.rst) the slice clock pins spread from 174.9 to
+# 200.0 ps at SS, 12.6 ps each side of the mean, where the derates' share of
+# the late arrival is 9.5 ps, which keeps the layout a little on the safe
+# side. SLICE_BUDGET_MARGIN gives the ps kept in hand for setup and for hold.
+# Without SLICE_BUDGETS (the interim views) the arcs stay as the view gives
+# them.
 namespace eval ::slice_budgets {}
 
 proc ::slice_budgets::read_file {path} {
@@ -67,8 +71,18 @@ proc ::slice_budgets::apply {} {
     dict set budgets $scene [read_file $dir/atu_slice_$scene.arrivals]
   }
   set slow_insertion [dict get $budgets [lindex $::env(CORNERS) 0] insertion]
+  # The tree is built once the flow has said so or the constraints propagate
+  # the clock. The clock pins' arrivals are then taken on the placement's
+  # estimated wires, since the stage has not estimated them yet.
   set propagated 0
   catch {set propagated [get_property [get_clocks clk] is_propagated]}
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set propagated 1
+  }
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
   foreach scene $::env(CORNERS) {
     set values [dict get $budgets $scene]
     set insertion [dict get $values insertion]

@@ -880,12 +880,18 @@ enables from slice outputs, missed setup by up to 23 ps, since a gate's enable i
 at the gate's clock pin, high in the tree, with about 70 ps of setup at SS. Clock gates
 whose enable keeps less than 20 ps of setup slack take the SLVT gate of the same size,
 which gains about 30 ps, once before the repair after global routing and again in the ECO
-stage. The media outputs are held 40 ps short of their 440 ps budget in the layout alone:
+stage. The media outputs, and the ``clk`` chains' scan outputs with their 350 ps, are held 40 ps
+short of their budgets in the layout alone:
 the top alone credits the clock path that the budget's reference register shares with the
 launching one, about 30 ps at SS, while flat timing may take a slice register as the
 reference, which shares only the clock port, and release 1.2's first clean run missed flat
-timing by 15.6 ps at ``med2_cmd_data[4]``. The sign-off, the top's own views and the
-hand-off use the slice's timing view and the top's constraints as they stand.
+timing by 15.6 ps at ``med2_cmd_data[4]``. The slice's supply vias on its edge rows reach
+23 nm past its outline on M5, and its rails 9 nm on M2 to M4, where the abstract does not
+show them; a top wire that ended 36 nm below one broke the deck's 40 nm between M5 line ends
+in release 1.2's second clean run. The top's router now takes every supply shape of the
+routed slice beyond its outline as an obstruction, stretched 45 nm away from the slice. The
+sign-off, the top's own views and the hand-off use the slice's timing view and the top's
+constraints as they stand.
 
 Power and clock gating
 ----------------------

@@ -72,6 +72,27 @@ budget view), and times their outputs and hold on the slice's own view, so on th
 73 um strip its repair spent the outputs' budgets on two short paths and one long one.
 Both misses stay in ``tb/pending``.
 
+Run 2, commit 91e3ede
+---------------------
+
+The top's layout now holds the slices' outputs to their budgets, the media outputs 40 ps
+short of theirs, and gives late clock gates the SLVT cell (the budget record of 2026-12-24,
+trial 4). One ``make signoff THREADS=12`` of commit 91e3ede in a fresh clone exited 2 after
+53 min (06:19 to 07:12 UTC). The slice gave SIGNOFF PASS as in run 1. The top gave SIGNOFF
+FAIL on one rule of its DRC, every other check passing (setup +23.7 ps SS, hold +8.9 ps FF,
+port skew 36.8 ps against 44.4 ps), and make stopped before the project's own checks::
+
+    FAIL  drc          3 of 4 items passed, 1742 s
+            fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (310.62, 72.88)
+            in atu_top, (310.62, 72.84) in atu_top; stock blocks have none
+    SIGNOFF FAIL atu_top (not signed off): 28 passed; failed: drc
+
+The top's net from ``u_slice2`` ``cmd_data[11]`` ended a via landing 36 nm below the M5
+enclosure of one of the slice's supply vias on its bottom rail, which reaches 23 nm past the
+slice's outline where the abstract does not show it. The fix, the slice's supply shapes
+beyond its outline as obstructions of the top's router, is trial 5 to 7 of the budget
+record; run 3 builds it.
+
 Hold cells
 ----------
 

@@ -44,6 +44,14 @@ run 1        release 1.2, slice outputs on their view    +20.5 / +11.1     +13.1
 4            12 ps setup margin on slice outputs; gates  +14.2 / +9.1      +23.7       +8.9        +21.5 / +8.9     48 of 48
              also swapped before the global route's
              repair (13, then 10 in the ECO)
+5            the slices' supply shapes beyond their      -28.8 / +9.3      not run     not run     not run          not run
+             outlines as obstructions
+6            clock pin spread on estimated wires (8.2    +21.5 / +12.2     +23.8       +10.2       +22.4 / +10.2    48 of 48
+             ps at SS)
+7            obstructions stretched 45 nm away from the  +22.3 / +11.4     +23.8       +10.4       -15.6 / +10.4    48 of 48
+             slice
+8, 9         clk scan outputs 40 ps short; trial 9 at    -6.6 / +10.4      +10.2       +9.8        +2.3 / +9.7      48 of 48
+             THREADS=12
 ===========  ==========================================  ================  ==========  ==========  ===============  ==============
 
 The flow's ECO figures are the ECO stage's own timing with the layout's budgets and margins,
@@ -81,12 +89,42 @@ gates take SLVT. The routed top has 76,529 cells (12.4% SLVT) against 75,369 in 
 top's port skew was not checked in this trial; trial 3, with 27 gates swapped, gave
 30.0 ps against 44.4 ps.
 
+Release run 2 of 2026-12-24 laid out trial 4's settings from a clean clone and failed the
+top's sign-off on one DRC rule, M5.S.2 (40 nm between M5 line ends), at (310.62, 72.84): a
+top wire's via landing ended 36 nm below the M5 enclosure of a slice supply via, which
+reaches 23 nm past the slice's south edge. The slice's edge rows carry 40 such vias on the
+south edge and 13 on the north, and its rails reach 9 nm past the outline on M2 to M4; the
+abstract stops at the outline, so the top's router did not see them. From trial 5 on, the
+slice's supply shapes that cross its outline are written from the routed slice
+(``flow/atu_top/slice_edges.tcl``, 212 on M5) and become obstructions before global routing.
+
+Trial 5's hold repair strung five buffers between each slice's ``ft_rsp_out_data`` and the
+fabric response ports again (-28.8 ps): the clock pins' spread was read without wires
+(4.2 ps at SS), and on the tree's own reading of the constraints, before the clock is
+propagated, not at all. Trial 6 takes it after the tree on the placement's estimated wires
+(8.2 ps). A scan of trial 6's routed DEF for top M5 shapes within 40 nm of the slices'
+shapes beyond their outlines still found one, 36 nm below a via, so the router keeps side
+spacing from an obstruction but not line-end spacing. Trial 7 stretches each obstruction
+45 nm away from the slice, and the same scan found none in trials 7 to 9. The scan is a
+probe of the DEF, not a check of the project's; it found exactly the one marker that
+sign-off found in run 2's layout. The deck ran on its sample of windows only.
+
+Trial 7's flat timing missed by 15.6 ps at ``scan_out[7]``, whose functional budget of
+350 ps also counts from a slice register across both levels, so the clk chains' scan
+outputs take the media outputs' 40 ps. Trials 8 and 9 differ only in the thread count (8
+and 12) and gave the same layout (the same ECO figures and 78,457 cells). Their worst setup
+at sign-off is +10.2 ps at channel 1's read data inputs, whose hold chains carry up to
+300 ps at SS, and flat timing's +2.3 ps is the same path counted from a slice register's
+late arrival. The budget check's least margin is +4.2 ps of setup at ``req_data[39]``, an
+input on the budget view.
+
 Adopted
 -------
 
-Trial 4's settings, in commit 91e3ede: ``flow/atu_top/slice_budgets.tcl`` (through
+Trial 9's settings, in commits 91e3ede and b18718f: ``flow/atu_top/slice_budgets.tcl`` (through
 ``LAYER_PARASITICS_FILE`` and the tree's constraints ``flow/atu_top/layout.sdc``),
 ``flow/atu_top/budget_arrivals.tcl`` at WC and BC, the media outputs' margin in
 ``flow/atu_top/layout.sdc`` (``OUTPUT_MARGIN`` = 40), and ``flow/atu_top/gate_vt.tcl``
-(``ECO_GATE_MARGIN`` = 20). Sign-off, the hand-off views and the top's own views read the
+(``ECO_GATE_MARGIN`` = 20), the clk scan outputs' margin, and the slices' edge shapes as
+obstructions (``flow/atu_top/slice_edges.tcl``, ``SLICE_EDGE_KEEPOUT`` = 0.045 um). Sign-off, the hand-off views and the top's own views read the
 top's constraints as they stand.

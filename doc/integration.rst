@@ -6,11 +6,16 @@ hardened slice ``atu_slice`` in a row along its north edge and a strip of shared
 along its south edge. The chip sees only the top's ports, listed in the interface's section
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
-Figures here name the layout they come from. Unless a figure says otherwise, both levels
-are those of release 1.2 (tag ``v1.2``), laid out and signed off by run 1 of the release
-record release-2026-12-24, a single ``make signoff`` from a clean checkout, with the
-project's own checks (flat timing, slice budgets, idle power and scan) on sign-off's
-extraction. Two of those checks fail on this layout and are listed at the end of this note.
+Figures here name the layout they come from. Figures in this note are those of run 1 of
+the release record release-2026-12-24 (commit 9601c31) unless they name run 3. The release
+is run 3 (commit b18718f, tag ``v1.2``), a single ``make signoff`` from a clean checkout
+that laid out the top again: both levels SIGNOFF PASS, and every own check passes on
+sign-off's extraction: flat timing 18 of 18 (setup +2.3 ps at SS, hold +9.7 ps at FF), the
+slice budget check 48 of 48 (least +4.2 ps), idle power 9.7%, IR sum 1.72%. In run 3 the top
+has 78,457 cells, setup +10.2 ps at SS, hold +9.8 ps at FF, port skew 41.1 ps and clock
+latency 427.6 ps; run 3's ``make handoff`` output gives its tables, which this note has not
+yet taken in. The flat timing and budget misses described below are run 1's and are
+closed in run 3.
 The slice is laid out as in release 1.1. The top's south strip is 73 um high instead of
 135 um. The media command ports and the copy write data now leave through two-entry pin
 stations, the media read data registers are clocked up to about 30 ps ahead of the mean of

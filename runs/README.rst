@@ -38,6 +38,8 @@ top-2026-12-24-strip        atu_top     global route     -222/+30    below      
 top-2026-12-24-outline      atu_top     ECO, 73-135 um   +20.8       0          +10.5        650-11,354  0 (drt)                  99,929 to 127,487 die
 release-2026-12-24 run 1    both        sign-off, PASS   +13.1       0          +11.1        0 (drt)     0 (207 windows)          99,929 die
 top-2026-12-24-budgets      atu_top     sign-off slack   +23.7       0          +8.9         0 (drt)     not run                  99,929 die
+release-2026-12-24 run 2    both        sign-off, FAIL   +23.7       0          +8.9         0 (drt)     1 rule (207 windows)     99,929 die
+release-2026-12-24 run 3    both        sign-off, PASS   +10.2       0          +9.8         0 (drt)     0 (207 windows)          99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records

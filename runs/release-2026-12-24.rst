@@ -93,6 +93,39 @@ slice's outline where the abstract does not show it. The fix, the slice's supply
 beyond its outline as obstructions of the top's router, is trial 5 to 7 of the budget
 record; run 3 builds it.
 
+Run 3, commit b18718f: the release
+----------------------------------
+
+The top's router now keeps clear of the slices' supply shapes beyond their outlines, and
+the clk chains' scan outputs are held 40 ps short like the media outputs (the budget
+record, trials 5 to 9). One ``make signoff THREADS=12`` of commit b18718f in a fresh clone
+exited 0 after 1 h 02 min (08:46 to 09:48 UTC)::
+
+    SIGNOFF PASS atu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS atu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  drc          3 of 3 items passed, 1805 s
+    PASS  clocks       16 of 16 items passed, 2459 s     (top port skew 41.1 ps, at most 44.4)
+    PASS flat_timing func SS setup: +2.3 ps worst slack, 0.0 ps total
+    PASS flat_timing func FF hold: +9.7 ps worst slack, 0.0 ps total
+    18 passed, 0 failed                                 (flat timing)
+    48 passed, 0 failed                                 (budgets, least +4.2 ps at u_slice3 req_data[39], SS setup)
+    PASS idle_power share: idle 4.144 mW is 9.7% of full load 42.557 mW (at most 15%)
+    PASS ir_sum sum: 0.39% + 1.33% = 1.72% (at most 3%)
+    PASS gating design: 99.4% of 40022 flops behind 623 clock gates (at least 90%), top and 4 slices
+    PASS slvt design: 9.1% SLVT of 166933 cells (at most 25%), top and 4 slices
+    scan 13 of 13 chains, xprop 50 of 50
+
+The slice is release 1.1's layout, with its figures (setup +1.4 ps SS, hold +8.4 ps FF).
+The top has 78,457 cells (12.3% SLVT), setup +10.2 ps at SS at channel 1's read data
+inputs and hold +9.8 ps at FF, clock latency 427.6 ps and IR drop 1.33%. Its hold cells,
+by ``make hold-cells-top`` on this run's layout: 12,824 routed (HB 5,319), of which 8,014 at
+the media read data (channel 0 1,814, channel 1 2,688, channel 2 2,983, channel 3 529), 927
+at the slice pins, which the output budgets' earliest arcs now ask for, and 2,070 on the
+scan and reset paths. Top mutants 28 of 30, as in run 1. Flat setup (+2.3 ps), top setup
+(+10.2 ps) and port skew (41.1 of 44.4 ps) pass with little in hand. The Release 1.1 and
+1.2 table below and the hold cell table are run 1's; the README gives run 3's figures for
+both.
+
 Hold cells
 ----------
 
@@ -164,9 +197,7 @@ run 9's 75,317 cells. Its other figures are run 9's.
 Not run or not checked
 ----------------------
 
-- The flat timing and budget misses were not repaired. A further clean run did not fit in
-  the time that was left.
-- The tag ``v1.2`` adds to commit 9601c31 only documents and reporting scripts that neither
-  the layout nor ``make signoff`` runs, and no clean run of the tag itself was made.
+- The tag ``v1.2`` points at the documents and records commit after run 3's commit
+  b18718f, and adds only those to it.
 - Power and IR drop rest on the staging and slice SRAMs' abstract, typical-only views and are
   estimates.

@@ -33,15 +33,15 @@ atu_top,bench_table_writes_per_kcycle,250
 atu_top,bench_translations_per_kcycle,4000
 atu_top,bench_workload_end_ns,8515
 atu_top,bench_workload_start_ns,5784
-atu_top,cell_area_um2,12107.8
+atu_top,cell_area_um2,12375.1
 atu_top,core_area_um2,99928.6
 atu_top,die_area_um2,99928.6
 atu_top,excepted_endpoints,0
 atu_top,exceptions,4
-atu_top,hold_slack_ns,0.011124
+atu_top,hold_slack_ns,0.009769
 atu_top,period_ns,0.8889
-atu_top,power_mw,236.812
-atu_top,setup_slack_ns,0.013086
+atu_top,power_mw,237.378
+atu_top,setup_slack_ns,0.010242
 atu_top,synth_cells,43199
 atu_top,timed_endpoints,84094
-atu_top,wire_length_um,1.49847e+06
+atu_top,wire_length_um,1.51005e+06

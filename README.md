@@ -13,69 +13,65 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-**Both levels give SIGNOFF PASS; two of the project's own checks miss, so the design is not
-yet signed off.** The release is tagged `v1.2`. One `make signoff THREADS=12` of its code
-(commit 9601c31) in a fresh clone (run 1 of `runs/release-2026-12-24.rst`, 1 h 01 min) gives
-SIGNOFF PASS for the slice and for the top, whose die is now 443.8 x 225.2 um (99,929 um2, a
-73 um strip) against the specification's 100,000 um2. The flat timing across both levels
-misses setup at SS by 15.6 ps at the media command outputs, and the slice budget
-check passes 42 of 48, missing by up to 9.2 ps at three slice outputs. Both stand in
-`tb/pending` with the outline ratio and the one-bank write rate. Every other own check
-passes. Release 1.1 (tag `v1.1`, 135 um strip) stays buildable from its tag.
+**Both levels give SIGNOFF PASS and every own check passes.** The release is tagged `v1.2`.
+One `make signoff THREADS=12` of commit b18718f in a fresh clone (run 3 of
+`runs/release-2026-12-24.rst`, 1 h 02 min, exit 0) gives SIGNOFF PASS for the slice and for
+the top (99,929 um2, 443.8 x 225.2 um, a 73 um strip), flat timing 18 of 18 and the slice
+budget check 48 of 48. `tb/pending` keeps the outline ratio and the one-bank write rate.
+Release 1.1 (tag `v1.1`, 135 um strip) stays buildable from its tag.
 
-![Routed top, release run 1 of 2026-12-24](doc/images/atu_top_route.png)
+![Routed top, release run 3 of 2026-12-24](doc/images/atu_top_route.png)
 
 ## Targets and results
 
 Figures name the run that made them. Unless a row says otherwise, every figure comes from
-run 1 of the release record `runs/release-2026-12-24.rst`: one `make signoff THREADS=12` of
-commit 9601c31 in a fresh clone, which laid out both levels, signed each off and ran the
+run 3 of the release record `runs/release-2026-12-24.rst`: one `make signoff THREADS=12` of
+commit b18718f in a fresh clone, which laid out both levels, signed each off and ran the
 project's own checks on what sign-off extracted. The tag `v1.2` adds to that commit only
-documents and three reporting scripts (hold cells and port arrivals by channel, and the
-congestion map), which neither the layout nor `make signoff` runs. Bench figures are the RTL bench's, which sign-off runs.
+documents and records. The clock tree row is run 1's. Bench figures are the RTL bench's, which sign-off runs.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +1.4 ps, hold +8.4 ps (FF); top setup +13.1 ps, hold +11.1 ps (FF) | sign-off of both levels | met at both levels |
+| Clock, slow corner SS 0.63 V 100 C | 888.9 ps | slice setup +1.4 ps, hold +8.4 ps (FF); top setup +10.2 ps, hold +9.8 ps (FF) | sign-off of both levels | met at both levels |
 | Translations per kcycle | 4000 | 4000 | bench `workload` | met (RTL) |
 | Hit latency | at most 12 cycles | 11 | bench `workload` | met (RTL) |
 | Miss latency | at most 16 cycles | 11 | bench `workload` | met (RTL) |
 | Table writes with full throughput | one per 16 cycles per slice (250 per kcycle) | 250 | bench `workload` | met (RTL) |
 | All-miss stream on one bank | 14/16 at the highest write rate | 3716 per kcycle | bench `onebank` | listed, writes arrive slower |
 | All-miss stream with directory writes | 15/16 | 3752 per kcycle | bench `dirwrite` | met (RTL) |
-| SLVT share | at most 25% | slice 6.2%, top 11.2%, design 8.5% (routed) | `make check-slvt` | met |
+| SLVT share | at most 25% | slice 6.2%, top 12.3%, design 9.1% (routed) | `make check-slvt` | met |
 | Flops behind clock gates | at least 90% | slice 99.8%, top 99.0%, design 99.4% | `make check-gating` | met |
 | Scan shift through every chain | every bit | slice 2 chains, top 9 chains, 13 of 13 | `make check-scan` | met |
-| Idle power against full load | at most 15% | 10.3% (4.32 of 41.97 mW, routed, extracted) | `make check-idle-power` | met |
-| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.39%, top 1.50%, sum 1.89% | sign-off, `make check-ir-sum` | met |
+| Idle power against full load | at most 15% | 9.7% (4.14 of 42.56 mW, routed, extracted) | `make check-idle-power` | met |
+| Static IR drop | 3% in total, 1.0% slice, 2.0% top | slice 0.39%, top 1.33%, sum 1.72% | sign-off, `make check-ir-sum` | met |
 | Slice outline | 1.4:1 tall, 54% start, at most 16,000 um2 | 106.92 x 149.04 um, 15,935 um2 | slice sign-off goals | met |
 | Channels between slices | at most 12 um | 4 um | top floorplan | met |
 | Top area | at most 100,000 um2 | 99,929 um2 (443.8 x 225.2 um, 73 um strip) | top sign-off goals, `runs/top-2026-12-24-outline.rst` | met |
 | Outline | about 2.5:1 | 1.97:1 | plan derivation, DR-9 | open: not reachable with these slices |
-| Clock trees | insertion and skew recorded | clk registers 479.4 ps mean, 60.6 ps spread (SS); slice pins 205.3 to 212.6 ps; axi_clk 478.6 ps; port skew at sign-off slice 17.6 ps, top 30.4 ps (at most 44.4) | `make tree-report-top` | recorded |
-| Flat timing across both levels | met | setup -15.6 ps (SS, func), hold +10.4 ps (FF), both modes, SS FF TT | `make check-flat-timing` | open: 17 of 18 |
-| One set of slice budgets in all four placements | met | 42 of 48; misses at SS in both modes: hold -0.9 ps (slice 1) and -3.6 ps (slice 2), setup -9.2 ps (slice 3) | `make check-budgets` | open |
+| Clock trees | insertion and skew recorded | clk registers 479.4 ps mean, 60.6 ps spread (SS); slice pins 205.3 to 212.6 ps; axi_clk 478.6 ps; port skew at sign-off slice 17.6 ps, top 41.1 ps in run 3 (at most 44.4) | `make tree-report-top` | recorded |
+| Flat timing across both levels | met | setup +2.3 ps (SS, func), hold +9.7 ps (FF), both modes, SS FF TT, 18 of 18 | `make check-flat-timing` | met |
+| One set of slice budgets in all four placements | met | 48 of 48, least margin +4.2 ps (setup, slice 3 `req_data[39]`, SS) | `make check-budgets` | met |
 | Sign-off at slice and top | SIGNOFF PASS | slice PASS; top PASS | `signoff run` | met |
 
 Cell counts: at first synthesis the slice has 13,735 cells and the top 43,199 with the
-slices as black boxes; routed, the slice has 22,119 and the top 75,369, or 163,845 in the
+slices as black boxes; routed, the slice has 22,119 and the top 78,457, or 166,933 in the
 whole design, against the requirements' estimate of about 104,000. Most of the top's
-growth is hold repair (9,898 cells, of which 6,233 sit at the media read data inputs), the
+growth is hold repair (12,824 cells, of which 8,014 sit at the media read data inputs and 927 at the slice pins), the
 crossbars' two-entry queues and the 512-bit copy data registers, two per write station
 since release 1.2. The specification explains it.
 
 ### Release 1.1 and 1.2
 
-| Figure | Release 1.1 (run 9 of release-2026-12-23) | Release 1.2 (run 1 of release-2026-12-24) |
+| Figure | Release 1.1 (run 9 of release-2026-12-23) | Release 1.2 (run 3 of release-2026-12-24) |
 |---|---|---|
 | Die area, strip height | 127,487 um2, 135 um | 99,929 um2, 73 um |
-| Top cells, routed | 75,317 | 75,369 |
-| Hold cells, routed (HB delay cells among them) | 15,790 (11,198) | 9,898 (4,306) |
-| Standard-cell power, full load and idle | 37.39 and 4.05 mW, 10.8% | 41.97 and 4.32 mW, 10.3% |
-| Top setup SS, hold FF | +12.1 ps, +7.7 ps | +13.1 ps, +11.1 ps |
-| Top port skew | 26.1 ps | 30.4 ps |
-| Flat timing, setup SS and hold FF | +8.6 ps, +5.8 ps | -15.6 ps, +10.4 ps |
-| Budget check | 48 of 48 | 42 of 48 |
+| Top cells, routed | 75,317 | 78,457 |
+| Hold cells, routed (HB delay cells among them) | 15,790 (11,198) | 12,824 (5,319) |
+| Standard-cell power, full load and idle | 37.39 and 4.05 mW, 10.8% | 42.56 and 4.14 mW, 9.7% |
+| Top setup SS, hold FF | +12.1 ps, +7.7 ps | +10.2 ps, +9.8 ps |
+| Top port skew | 26.1 ps | 41.1 ps |
+| Flat timing, setup SS and hold FF | +8.6 ps, +5.8 ps | +2.3 ps, +9.7 ps |
+| Budget check | 48 of 48 | 48 of 48 |
 | Top sign-off | OPEN, area goal | PASS |
 
 Release 1.1's hold cells were counted on its flow laid out again at 135 um; its other
@@ -89,17 +85,16 @@ cells to 2,373. The detailed route was then clean at every strip from 135 um dow
 
 ### Open items
 
-- `check-flat-timing`: the flat run misses setup at SS by 15.6 ps (172.4 ps in total) from
-  the E station's read pointer of media channel 2 through the pin station's output select to
-  `med2_cmd_data[4]`, and on channel 1's command outputs. The top alone meets that output at
-  sign-off with +61.7 ps. The flat run counts the output budget from a slice register
-  clocked at 402.8 ps, about 40 ps ahead of the top registers' mean of 443 ps.
-- `check-budgets`: 42 of 48. The top's layout holds only the slices' inputs to their
-  budgets (the budget view) and times their outputs and hold on the slice's own view, and on
-  the 73 um strip three slice outputs miss their budgets at SS by 0.9, 3.6 and 9.2 ps.
+- Run 1 of release 1.2 missed flat timing by 15.6 ps and the budget check at three slice
+  outputs. The top's layout now holds the slices' outputs to their budgets, holds the media
+  and clk scan outputs 40 ps short of theirs, gives late clock gates the SLVT cell and keeps
+  clear of the slices' supply shapes beyond their outlines (`runs/top-2026-12-24-budgets.rst`);
+  run 2 failed one DRC marker that the last of these fixes. Run 3 passes both checks, with
+  little in hand: flat setup +2.3 ps and top setup +10.2 ps, both at channel 1's read data
+  inputs, whose hold chains carry up to 300 ps at SS, and top port skew 41.1 of 44.4 ps.
 - `outline-ratio`: 1.97:1 against 2.5:1.
 - `onebank-rate`: the bench's one-bank write rate against the specification's write slots.
-- The media read data still carry 6,233 hold cells, about three a bit. Channel 1's read
+- The media read data still carry 8,014 hold cells in run 3 (6,233 in run 1), three to five a bit. Channel 1's read
   registers found no branch of the clock tree within reach to clock them earlier and need
   about five cells a bit; the others lead the mean by 12 to 19 ps at FF and need one or two
   (`runs/release-2026-12-24.rst`). A shorter clock insertion delay, which needs a new slice
@@ -118,8 +113,7 @@ cells to 2,373. The detailed route was then clean at every strip from 135 um dow
   is locked.
 - The slice's setup slack at SS is +1.4 ps, at a north feedthrough input at its 520 ps
   budget; the sign-off passes it, with little in hand.
-- Run 1 built commit 9601c31, and the tag `v1.2` adds only documents and reporting scripts
-  to it. A clean `make signoff` of the tag itself has not been run.
+- Run 3 built commit b18718f; the tag `v1.2` adds only documents and records to it.
 
 ## Building and testing
 
@@ -147,6 +141,6 @@ both levels' views, the budget table, the flat timing and idle power summaries a
 plan into `build/handoff/`. `make hold-cells-top` counts the top's hold cells by stage and
 port group, and `make port-arrivals-top` gives its port registers' clock arrivals against
 the mean. The last run of `.ci/run` in a fresh clone, with an empty HOME, passed all eight
-steps on commit 6a6eda7, whose code is release 1.2's (796 s).
+steps on commit e143042, whose code is release 1.2's run 3 (925 s).
 
 Run records are in [runs/](runs/README.rst).

@@ -99,8 +99,10 @@ POWER_CHECK = $(PYTHON) scripts/power_check.py
 TIMING_CHECK = $(PYTHON) scripts/timing_check.py
 IR_CHECK = $(PYTHON) scripts/ir_check.py
 
+POWER_DESIGN ?= designs/atu_top.json
+
 check-idle-power:
-	$(POWER_CHECK) --slice-netlist $(SIGNOFF_OUT)/atu_slice/layout/final.v \
+	$(POWER_CHECK) --design $(POWER_DESIGN) --slice-netlist $(SIGNOFF_OUT)/atu_slice/layout/final.v \
 	  --top-netlist $(SIGNOFF_OUT)/atu_top/layout/final.v --slice-spef $(SIGNOFF_OUT)/atu_slice/parasitics/TT.spef \
 	  --top-spef $(SIGNOFF_OUT)/atu_top/parasitics/TT.spef --out $(CHECK_BUILD)/idle_power
 

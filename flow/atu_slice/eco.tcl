@@ -1,0 +1,158 @@
+# Functional ECO of the routed slice
+# Starts from release 1.2's final database, applies the netlist patch that
+# scripts/eco_patch.py derived from the patched RTL's synthesis, places the
+# new cells with every other cell held, and routes the touched nets again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_start.odb 6_start.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set out $::env(ECO_REPORTS)
+file mkdir $out
+set log [open $out/eco.txt w]
+
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_summary {label} {
+  with_output_to_variable setup {report_worst_slack -max -digits 1}
+  with_output_to_variable hold {report_worst_slack -min -digits 1}
+  with_output_to_variable setup_total {report_tns -digits 1}
+  return "$label: setup [lindex $setup end] ps, hold [lindex $hold end] ps, setup total [lindex $setup_total end] ps"
+}
+
+# Before
+extract $out/before.spef
+puts $log [slack_summary before]
+set cells_before [llength [$block getInsts]]
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+# Netlist patch
+source $::env(ECO_PATCH_TCL)
+puts $log "cells added [llength $::eco_new_cells], removed [llength $::eco_removed_cells], loads moved $::eco_moved_pins"
+
+# Nets whose pins changed: the new cells' nets, and the nets that lost or
+# gained a pin
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    lappend touched $net
+  }
+}
+foreach name $::eco_new_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+
+# New cells start at the middle of the cells they connect to. A cell that
+# only meets other new cells waits for them.
+proc pin_centre {inst placed} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} {
+        continue
+      }
+      lassign [$neighbour getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$xs eq ""} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0} {
+    dict set placed [$inst getName] 1
+  }
+}
+set waiting $::eco_new_cells
+while {$waiting ne ""} {
+  set still {}
+  foreach name $waiting {
+    set inst [$block findInst $name]
+    set centre [pin_centre $inst $placed]
+    if {$centre eq ""} {
+      lappend still $name
+      continue
+    }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+    dict set placed $name 1
+  }
+  if {[llength $still] == [llength $waiting]} {
+    error "new cells with no placed neighbour: $still"
+  }
+  set waiting $still
+}
+
+# Legalise the new cells alone. Every start cell is locked meanwhile and
+# gets its own status back afterwards.
+remove_fillers
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Routing of the touched nets
+global_route -start_incremental
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts $log "nets routed again [llength $touched]"
+foreach net $touched {
+  puts $log "  [$net getName]"
+}
+foreach name $::eco_new_cells {
+  set inst [$block findInst $name]
+  puts $log "  placed $name [[$inst getMaster] getName] at [$inst getLocation]"
+}
+
+# After
+extract $out/after.spef
+puts $log [slack_summary after]
+puts $log "instances before $cells_before, after [llength [$block getInsts]] (fillers included)"
+close $log
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+

@@ -6,7 +6,8 @@ specification and the run that covers it. DR rows come from the review of the pl
 rows from the second review, SP rows from faults found while the specification was
 written and by the protocol models, and CR rows from the reviews of the changes after the
 RTL freeze (the slices' H-tree, the slice budgets, media read hold, the shared copy read
-bus tried on the branch ``copybus``, and from CR-8 the media pin stations of release 1.2). Bench runs are named as in the testbench, and model runs
+bus tried on the branch ``copybus``, from CR-8 the media pin stations of release 1.2, and
+from CR-12 the table port ECO of release 1.3). Bench runs are named as in the testbench, and model runs
 as in the models' Makefile.
 
 .. list-table::
@@ -69,7 +70,8 @@ as in the models' Makefile.
        stride of 16 blocks behaves the same.
      - serious
      - Each slice parks its write, takes a free cycle within 8 or holds S0 for one. The
-       streams without a free cycle run below full rate and stay listed (see SP-1).
+       streams without a free cycle run below full rate and stay listed (see SP-1). Release
+       1.3 holds for an entry write's two accesses at fixed cycles instead (CR-12).
      - onebank, dirwrite
    * - DR-8
      - Staging macros at the strip centre leave only M6 over them, about 1,220 tracks in a
@@ -332,3 +334,61 @@ as in the models' Makefile.
        falls, and a line that the staging read pipeline delivers meanwhile is lost and read
        again, as before.
      - migration runs with back-pressure, branch coverage
+   * - CR-12
+     - The first form of the release 1.3 change held S0 after 4 waiting cycles for every
+       access and asked for an entry write's write-back slot in ``MERGE`` whenever the read
+       had needed a hold. In streams that release 1.2 ran at full rate it held S0 where a
+       free cycle would have come in time: with every fifth lookup on another bank the
+       one-bank stream fell from 4,000 to 3,860 translations per 1,000 cycles (every sixth
+       3,752, every eighth 3,668), and directory writes with a hit every sixth lookup from
+       4,000 to 3,901, which gained nothing since their rate was met before.
+     - serious
+     - Only entry writes change. Their read holds S0 in cycle 7 if still waiting and their
+       write-back in cycle 11 if not yet made, the latest cycles that keep the 16-cycle
+       spacing; every other access keeps the 8-cycle wait. Every fifth lookup elsewhere:
+       3,997; every eighth: 3,998; directory writes: 4,000.
+     - onebankgap (3,860 on the first form, 3,997 now), onebank, dirwrite
+   * - CR-13
+     - A hold taken at its deadline is spent even when the bank would have been free in
+       time, since the bank of the lookup that reaches S2 two cycles later is not known yet.
+       With every sixth lookup on another bank the lookups reach 3,900 per 1,000 cycles,
+       where release 1.2 reached 4,000 at the same write rate; with every ninth or more no
+       free cycle comes in time and release 1.2 missed the write rate.
+     - moderate
+     - None in this ECO: the plan lists streams that leave a bank only rare free cycles
+       beside the two without any.
+     - onebankgap; the sixth-lookup case in a copy of the bench only
+   * - CR-14
+     - The first form's early hold required room in the response queue, which is always there
+       in ``MERGE`` because the read needed it and nothing is pushed before the write-back. A
+       mutant that drops the term could never be caught.
+     - minor
+     - The term is gone; the write-back asks only for a free drain tracker.
+     - mutants
+   * - CR-15
+     - No bench run meets the new holds together with a refused double-error word, both
+       drain trackers busy in ``MERGE``, or a reset of ``clk`` alone between the read and the
+       write-back. On a directed testbench of the table port alone, with the first form of
+       the change, a refused word spent its hold and answered as before, a busy tracker
+       deferred the write-back's hold, and a reset in ``MERGE`` or ``ENCODE`` left the port
+       idle with the word unchanged. On the final form the same scenarios ran without a
+       collision, but their reset and tracker cycles were set for the first form and were
+       not moved to the new hold cycles.
+     - moderate
+     - Listed. The directed testbench is not kept in the project, and the locked bench
+       has no such run.
+     - resets, faults and scenarios run without errors on the patched RTL
+   * - CR-16
+     - When both drain trackers are busy in ``ENCODE`` and one frees a cycle later, the
+       write-back misses its early hold and holds S0 only when its count reaches 15, so
+       ``tbl_accept`` comes in cycle 19 rather than 14 and the next write is late by up to
+       five cycles.
+     - minor
+     - None: drains longer than two write periods hold back the writes in any case.
+     - none in the bench
+   * - CR-17
+     - A table write interrupted by a reset of ``clk`` alone is answered ``SLVERR``, but its
+       SRAM write may already have been made, as in release 1.2.
+     - minor
+     - The interface notes say so, and that software writes the entry again.
+     - resets

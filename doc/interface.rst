@@ -346,7 +346,8 @@ both together              Everything is cleared, the migration state included. 
                            throughout. The AXI slave keeps
                            its own registers accessible, holds every access to the tables and
                            to ``MIG_CONTROL`` until the reset ends, and answers ``SLVERR`` to a
-                           table write that the reset interrupted.
+                           table write that the reset interrupted. Such a write may or may not
+                           have reached the SRAM, so software writes the entry again.
 ``axi_rst_n`` alone        AXI transactions in flight are dropped and the AXI registers return to
                            their reset values. Translation and copying go on with the window and
                            migration values that the ``clk`` domain holds.

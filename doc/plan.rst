@@ -297,45 +297,58 @@ Each SRAM access of a table operation takes a cycle in which no lookup uses that
 miss reads the directory at S1 and one bank at S2, and a hit reads neither, so in ordinary
 traffic a free cycle comes within a few cycles. A directory write or a whole-word write
 takes one access, and an entry write two on its bank (the read and the write-back). When an
-access has waited 4 cycles without a free one, the slice holds S0 in the next one. The bubble
-frees the directory one cycle later as it passes S1, and every bank two cycles later as it
-passes S2 (DR-7). An entry write whose read needed that hold asks for its write-back's slot
-ahead: it holds S0 again in the cycle in which it merges the word, and that bubble passes S2
-in the first cycle of the write-back, when the encoded word is ready. It asks only when the
-write-back can go then, that is, when the response queue has room and a drain tracker is
-free; neither can fill up in between, since only the operation itself adds to them. A read
-that finds a double-bit error is refused, and its second bubble is then spent for nothing.
+access has waited 8 cycles without a free one, the slice holds S0 in the next one. The
+bubble frees the directory one cycle later as it passes S1, and every bank two cycles later
+as it passes S2 (DR-7).
 
-The table port's sequence of an entry write on a bank that a lookup reads in every cycle,
-counting cycles from the one in which ``tbl_valid`` is high:
+An entry write (``TBL_WR_ENTRY`` or ``TBL_WR_MEDIA``) instead holds S0 only where one of
+its accesses would otherwise come too late for the control block's 16-cycle spacing. Count
+cycles from the one in which ``tbl_valid`` is high. If the read is still waiting in cycle 7,
+the slice holds S0 then and reads in cycle 9 at the latest. If the write-back has not been
+made by cycle 11, the slice holds S0 in cycle 11 and writes back in cycle 13 at the latest,
+so ``tbl_accept`` comes by cycle 14. The control block sees it in time to send the slice's
+next write 16 cycles after this one. The wait count is not cleared between the read and the
+write-back, so it gives the cycle throughout: cycle *n* is count *n* - 1 while the read
+waits, count + 2 in ``MERGE``, count + 3 in ``ENCODE`` and count + 4 during the write-back.
+The write-back asks in ``MERGE`` or ``ENCODE`` only when a drain tracker is free. The
+response queue has room then, because the read needed it and nothing has been pushed since.
+
+On a bank that a lookup reads in every cycle, an entry write runs as follows:
 
 =========  =================================================================
 Cycle      Table port
 =========  =================================================================
-1 to 4     the read waits (``ACCESS``)
-5          the read waits its 5th cycle and holds S0
-6          the read waits, the bubble passes S1
-7          the bubble passes S2 and the word is read
-8          capture
-9          merge, and S0 is held for the write-back
-10         encode
-11         the bubble passes S2 and the word is written back
-12         ``tbl_accept``
+1 to 6     the read waits (``ACCESS``)
+7          the read waits and holds S0
+8          the read waits, the bubble passes S1
+9          the bubble passes S2 and the word is read
+10         capture
+11         merge, and S0 is held for the write-back
+12         encode
+13         the bubble passes S2 and the word is written back
+14         ``tbl_accept``
 =========  =================================================================
 
 With the bank free the word is read in cycle 1, captured, merged and encoded in cycles 2 to 4
-and written back in cycle 5, as in the example above. On a bank that a lookup reads in every
-cycle, ``tbl_accept`` comes in cycle 12, and the control block sees it in time to send the
-slice's next write 16 cycles after the last one. The two holds cost two lookup slots a write.
+and written back in cycle 5, as in the example above. A free cycle before cycle 7 saves the
+read's hold, and one before cycle 11 the write-back's, so a stream that leaves the bank free
+now and then keeps most of its lookups. The two holds cost two lookup slots a write where the
+bank is never free. A read that finds a double-bit error is refused, and a hold that it
+asked for is then spent for nothing. If both drain trackers are still busy in ``ENCODE``, the
+write-back waits for one, and holds S0 when its count reaches 15, at most seven waiting
+cycles later. The write then misses the spacing, but drains that long hold back the writes
+anyway.
 
-Release 1.2 held S0 after 8 waiting cycles and waited again for the write-back's slot, so
-an entry write on such a bank took 28 cycles, and the slices took about 36 writes per slice per
-1,000 cycles where the control block offered 62.5. Release 1.3 changes only these two rules,
-by the patch in ``eco/`` (see ``runs/eco-2026-12-24.rst``). Asking ahead alone is not enough:
-with the 8-cycle wait the write-back is made in cycle 15, ``tbl_accept`` reaches the control
-block a cycle after its 16-cycle spacing has ended, and the slice then takes one write in 18
-cycles. A wait of 6 cycles is the longest that keeps the spacing, with no cycle to spare; 4
-leaves two.
+Release 1.2 waited 8 cycles for each of the two accesses and cleared the count between them,
+so an entry write on such a bank took 28 cycles, and the slices took about 36 writes per
+slice per 1,000 cycles where the control block offered 62.5. Release 1.3 changes only the
+entry write's holds, by the patch in ``eco/`` (run record ``eco-2026-12-24``). Two simpler
+rules were tried on the RTL and rejected. Asking for the write-back's slot early, with the
+8-cycle wait kept, makes the write-back in cycle 15, a cycle too late, and the slice takes
+one write in 18 cycles (223 writes per 1,000 cycles in all). A 4-cycle wait for every access
+with the write-back asked for early reached the write rate, but held S0 in streams that
+release 1.2 ran at full rate: with a free cycle on the bank every sixth lookup, the lookups
+fell from 4,000 to 3,752 per 1,000 cycles, and directory writes gained nothing (CR-12).
 
 Two streams have no free cycle, because a single-port memory is read in every cycle. In a
 stream in which every lookup misses while directory words are written, each write costs one

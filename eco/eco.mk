@@ -57,14 +57,14 @@ endef
 
 eco-slice: $(ECO_SLICE)/eco.done
 
-$(ECO_SLICE)/eco.done: $(ECO_SLICE)/patch/patch.tcl flow/atu_slice/eco.tcl
+$(ECO_SLICE)/eco.done: $(ECO_SLICE)/patch/patch.tcl flow/atu_slice/eco.tcl eco/eco.mk
 	rm -rf $(ECO_SLICE)/orfs $(ECO_SLICE)/reports $(ECO_SLICE)/views
 	mkdir -p $(ECO_RESULTS)
 	cp $(SLICE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_start.odb
 	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_start.sdc
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(eco_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_slice/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_PATCH_TCL=$(ECO_SLICE)/patch/patch.tcl ECO_REPORTS=$(ECO_SLICE)/reports
+	  ECO_PATCH_TCL=$(ECO_SLICE)/patch/patch.tcl ECO_REPORTS=$(ECO_SLICE)/reports ECO_SETUP_MARGIN=20
 	$(eco_flow) do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_SLICE)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_SLICE)/final.gds

@@ -3,11 +3,11 @@
 
 Both netlists are simulated on the same random register states, macro outputs
 and inputs, 64 bits at a time. Every register's next state, clock gate enable,
-macro input and output is compared. Where they differ, we look for one net of
-the routed netlist whose replacement by a net of the new one mends every
-difference and breaks nothing, rebuild that net's cone from the new netlist on
-top of the routed nets that compute the same functions, and move the old net's
-loads onto it. Logic left without loads is removed. The result is a Tcl file of
+macro input and output is compared. Where they differ, we look for a net of the
+routed netlist whose replacement by a net of the new one mends the differences
+that it feeds and breaks nothing, and repeat until none is left. Each new net's
+cone is rebuilt from the new netlist on top of the routed nets that compute the
+same functions, and the old net's loads move onto it. Logic left without loads is removed. The result is a Tcl file of
 database edits and a report. The simulation only proposes the patch: the
 equivalence check of the patched netlist proves it.
 """
@@ -523,16 +523,7 @@ def fan_out(model, net):
     return seen
 
 
-old_common = None
-for key in changed:
-    cone = fan_in(old, key)
-    old_common = cone if old_common is None else old_common & cone
-new_common = None
-for key in changed:
-    cone = fan_in(new, key)
-    new_common = cone if new_common is None else new_common & cone
-
-# Nets of the routed netlist by function, for reuse
+# Routed nets by function, for reuse
 def entropy_ok(value):
     count = bin(value).count("1")
     return 16 <= count <= WIDTH - 16
@@ -551,16 +542,11 @@ for net, value in old_values.items():
     if net.startswith("1'b"):
         continue
     by_value[value].append(net)
+# A port's own net stays as it is, since the layout keeps it for the port's
+# buffer: its buffered copy serves instead.
+ports = set(old.netlist.inputs) | set(old.netlist.outputs)
 for value in by_value:
-    by_value[value].sort(key=lambda net: (old_levels.get(net, 0), net))
-
-# Candidate replacements: a net common to the changed points in the routed
-# netlist, replaced by a new function common to them in the patched one
-candidates_new = [net for net in new_common if new_values[net] not in by_value or not entropy_ok(new_values[net])]
-candidates_old = sorted(old_common, key=lambda net: (old_levels.get(net, 0), net))
-report.write(f"routed nets common to the changed points {len(candidates_old)}\n")
-report.write(f"new functions common to them {len(candidates_new)}\n")
-
+    by_value[value].sort(key=lambda net: (net in ports, old_levels.get(net, 0), net))
 
 def sinks_in(model, nets):
     result = []
@@ -572,6 +558,14 @@ def sinks_in(model, nets):
         elif net in nets:
             result.append(key)
     return result
+
+
+def sink_value(model, values, key):
+    if key[1] == "next":
+        function, names = model.function(*key)
+        pins = model.netlist.instances[key[0]][1]
+        return function({pin: values[pins[pin][0]] for pin in names}, MASK)
+    return values[model.sinks[key]]
 
 
 def cost(net, avoid):
@@ -594,55 +588,78 @@ def cost(net, avoid):
     return built
 
 
-best = None
-for point in candidates_old:
-    cone = fan_out(old, point)
-    order = [net for net in old.order() if net in cone and net != point]
-    affected = sinks_in(old, cone)
-    if not set(changed) <= set(affected):
-        continue
-    for target in candidates_new:
-        for invert in (False, True):
-            value = new_values[target] ^ (MASK if invert else 0)
-            values = dict(old_values)
-            values[point] = value
-            for net in order:
-                values[net] = old.evaluate(net, values)
-            mended = True
-            for key in affected:
-                if key[1] == "next":
-                    function, names = old.function(*key)
-                    pins = old.netlist.instances[key[0]][1]
-                    result = function({pin: values[pins[pin][0]] for pin in names}, MASK)
-                else:
-                    result = values[old.sinks[key]]
-                if result != new_sinks[key]:
-                    mended = False
-                    break
-            if not mended:
-                continue
-            built = cost(target, cone)
-            if built is None:
-                continue
-            size = len(built) + (1 if invert else 0)
-            if best is None or size < best[0]:
-                best = (size, point, target, invert, built, cone)
-    if best is not None and best[0] <= 2:
-        break
+def substitute(values, point, value, cone):
+    result = dict(values)
+    result[point] = value
+    for net in old.order():
+        if net in cone and net != point:
+            result[net] = old.evaluate(net, result)
+    return result
 
-if best is None:
-    report.write("no single net mends every changed point\n")
-    report.close()
-    raise SystemExit("no single net of the routed netlist mends every changed point")
 
-size, point, target, invert, built, cone = best
-report.write(f"replaced net {point}\nby the patched netlist's net {target}{' inverted' if invert else ''}\n")
+# Replacements, one at a time on the model as the earlier ones left it. A
+# candidate net feeds changed points only, and the first tried are those that
+# feed the most of them.
+current_values = dict(old_values)
+replacements = []
+remaining = set(changed)
+new_cones = {key: fan_in(new, key) for key in changed}
+while remaining:
+    reach = defaultdict(set)
+    for key in remaining:
+        for net in fan_in(old, key):
+            reach[net].add(key)
+    best = None
+    for point in sorted(reach, key=lambda net: (-len(reach[net]), old_levels.get(net, 0), net)):
+        if best is not None and len(reach[point]) < best[6]:
+            break
+        cone = fan_out(old, point)
+        affected = sinks_in(old, cone)
+        if not set(affected) <= set(changed):
+            continue
+        keys = reach[point]
+        common = None
+        for key in keys:
+            common = new_cones[key] if common is None else common & new_cones[key]
+        targets = [net for net in common if new_values[net] not in by_value or not entropy_ok(new_values[net])]
+        for target in targets:
+            for invert in (False, True):
+                values = substitute(current_values, point, new_values[target] ^ (MASK if invert else 0), cone)
+                mended = True
+                for key in affected:
+                    value = sink_value(old, values, key)
+                    if key in keys:
+                        mended = value == new_sinks[key]
+                    else:
+                        mended = value == sink_value(old, current_values, key)
+                    if not mended:
+                        break
+                if not mended:
+                    continue
+                built = cost(target, cone)
+                if built is None:
+                    continue
+                size = len(built) + (1 if invert else 0)
+                if best is None or size < best[0]:
+                    best = (size, point, target, invert, built, cone, len(keys))
+    if best is None:
+        report.write(f"no net mends the {len(remaining)} points left\n")
+        report.close()
+        raise SystemExit(f"no net of the routed netlist mends the {len(remaining)} points left")
+    size, point, target, invert, built, cone, count = best
+    current_values = substitute(current_values, point, new_values[target] ^ (MASK if invert else 0), cone)
+    mended_keys = {key for key in remaining if sink_value(old, current_values, key) == new_sinks[key]}
+    report.write(f"replaced net {point} by the patched netlist's net {target}{' inverted' if invert else ''}, "
+                 f"{size} cells, {len(mended_keys)} points mended\n")
+    remaining -= mended_keys
+    replacements.append(best[:6])
 
-# Edits: new gates for the built nets, in an order that has their inputs first
-new_order = [net for net in new.order() if net in built]
-names = {}
-edits = []
+# Edits: new gates for the built nets, in an order that has their inputs
+# first, and the replaced nets' loads moved onto them
 counter = [0]
+edits = []
+cells_added = []
+moves = []
 
 
 def fresh(kind):
@@ -650,49 +667,46 @@ def fresh(kind):
     return f"{args.prefix}_{kind}_{counter[0]}"
 
 
-def routed_net(net):
-    if net in names:
-        return names[net]
-    if net.startswith("1'b"):
-        raise SystemExit(f"constant {net} feeds the patch, and no tie cell is placed for it")
-    matches = [match for match in by_value.get(new_values[net], []) if match not in cone]
-    return matches[0]
+for size, point, target, invert, built, cone in replacements:
+    names = {}
 
+    def routed_net(net):
+        if net in names:
+            return names[net]
+        if net.startswith("1'b"):
+            raise SystemExit(f"constant {net} feeds the patch, and no tie cell is placed for it")
+        matches = [match for match in by_value.get(new_values[net], []) if match not in cone]
+        return matches[0]
 
-cells_added = []
-for net in new_order:
-    gate = new.gates[net]
-    if gate[0] == "alias":
-        names[net] = routed_net(gate[1])
-        continue
-    name, pin = gate
-    cell_name, pins = new.netlist.instances[name]
-    instance = fresh("cell")
-    output = fresh("net")
-    names[net] = output
-    connections = {}
-    for input_pin in cells[cell_name].inputs:
-        if input_pin in pins and pins[input_pin]:
-            connections[input_pin] = routed_net(pins[input_pin][0])
-    connections[pin] = output
-    cells_added.append((instance, cell_name, connections, name))
-    edits.append(("net", output))
-final_net = names.get(target) if target in built else routed_net(target)
-if invert:
-    instance = fresh("cell")
-    output = fresh("net")
-    edits.append(("net", output))
-    inverter = "INVx1_ASAP7_75t_R"
-    cells_added.append((instance, inverter, {"A": final_net, "Y": output}, "inverter"))
-    final_net = output
-
-# Loads of the replaced net move to the new one
-moved = [load for load in old.loads[point] if load[0] != "port"]
-if any(load[0] == "port" for load in old.loads[point]):
-    raise SystemExit(f"the replaced net {point} drives a port")
+    for net in [net for net in new.order() if net in built]:
+        gate = new.gates[net]
+        if gate[0] == "alias":
+            names[net] = routed_net(gate[1])
+            continue
+        name, pin = gate
+        cell_name, pins = new.netlist.instances[name]
+        instance = fresh("cell")
+        output = fresh("net")
+        names[net] = output
+        connections = {}
+        for input_pin in cells[cell_name].inputs:
+            if input_pin in pins and pins[input_pin]:
+                connections[input_pin] = routed_net(pins[input_pin][0])
+        connections[pin] = output
+        cells_added.append((instance, cell_name, connections, name))
+        edits.append(output)
+    final_net = names.get(target) if target in built else routed_net(target)
+    if invert:
+        instance = fresh("cell")
+        output = fresh("net")
+        edits.append(output)
+        cells_added.append((instance, "INVx1_ASAP7_75t_R", {"A": final_net, "Y": output}, "inverter"))
+        final_net = output
+    if any(load[0] == "port" for load in old.loads[point]):
+        raise SystemExit(f"the replaced net {point} drives a port")
+    moves.append((point, final_net, [load for load in old.loads[point]]))
 
 # Logic that then drives nothing goes
-dead = set()
 remaining = defaultdict(int)
 for net, loads in old.loads.items():
     remaining[net] = len(loads)
@@ -701,8 +715,11 @@ for instance, cell_name, connections, _ in cells_added:
     for pin, net in connections.items():
         if pin in cells[cell_name].inputs:
             used_by_new[net] += 1
-stack = [point]
-remaining[point] = 0
+dead = set()
+stack = []
+for point, _, loads in moves:
+    remaining[point] = 0
+    stack.append(point)
 while stack:
     net = stack.pop()
     if remaining[net] + used_by_new[net] > 0 or net not in old.gates or old.gates[net][0] == "alias":
@@ -724,47 +741,46 @@ while stack:
 # Tcl
 with open(args.tcl, "w") as tcl:
     tcl.write(f"# Generated by scripts/eco_patch.py from {os.path.basename(args.old)} and {os.path.basename(args.new)}\n")
-    tcl.write(f"# Net {point} is replaced by the patched netlist's {target}{' inverted' if invert else ''}\n")
+    for size, point, target, invert, built, cone in replacements:
+        tcl.write(f"# Net {point} is replaced by the patched netlist's {target}{' inverted' if invert else ''}\n")
     tcl.write("set block [ord::get_db_block]\nset db [ord::get_db]\n")
     tcl.write("proc eco_net {name} {\n  set net [[ord::get_db_block] findNet $name]\n"
               "  if {$net eq \"NULL\"} { error \"no net $name\" }\n  return $net\n}\n")
-    for kind, name in edits:
+    for name in edits:
         tcl.write(f"odb::dbNet_create $block {{{name}}}\n")
     for instance, cell_name, connections, origin in cells_added:
         tcl.write(f"# {origin}\n")
         tcl.write(f"set inst [odb::dbInst_create $block [$db findMaster {cell_name}] {{{instance}}}]\n")
         for pin, net in connections.items():
             tcl.write(f"[$inst findITerm {pin}] connect [eco_net {{{net}}}]\n")
-    for name, pin in moved:
-        tcl.write(f"set iterm [[$block findInst {{{name}}}] findITerm {pin}]\n")
-        tcl.write(f"$iterm disconnect\n$iterm connect [eco_net {{{final_net}}}]\n")
+    for point, final_net, loads in moves:
+        for name, pin in loads:
+            tcl.write(f"set iterm [[$block findInst {{{name}}}] findITerm {pin}]\n")
+            tcl.write(f"$iterm disconnect\n$iterm connect [eco_net {{{final_net}}}]\n")
     for name in sorted(dead):
         tcl.write(f"odb::dbInst_destroy [$block findInst {{{name}}}]\n")
     tcl.write(f"set ::eco_new_cells {{{' '.join(instance for instance, *_ in cells_added)}}}\n")
     tcl.write(f"set ::eco_removed_cells {{{' '.join(sorted(dead))}}}\n")
-    tcl.write(f"set ::eco_moved_pins {len(moved)}\n")
+    tcl.write(f"set ::eco_moved_pins {sum(len(loads) for *_, loads in moves)}\n")
 
 report.write(f"cells added {len(cells_added)}\n")
 for instance, cell_name, connections, origin in cells_added:
     report.write(f"  {instance} {cell_name} from {origin}\n")
-report.write(f"loads moved {len(moved)}\n")
-for name, pin in moved:
-    report.write(f"  {name}/{pin}\n")
+report.write(f"loads moved {sum(len(loads) for *_, loads in moves)}\n")
+for point, final_net, loads in moves:
+    for name, pin in loads:
+        report.write(f"  {name}/{pin} from {point} to {final_net}\n")
 report.write(f"cells removed {len(dead)}\n")
 for name in sorted(dead):
     report.write(f"  {name} {old.netlist.instances[name][0]}\n")
 
 # The patch, applied to the model, must give the patched netlist's points
-values = dict(old_values)
-values[point] = new_values[target] ^ (MASK if invert else 0)
-for net in old.order():
-    if net in cone and net != point:
-        values[net] = old.evaluate(net, values)
-final = old.sink_values(values)
+final = old.sink_values(current_values)
 misses = [key for key in new_sinks if key in final or key[0] != "port"]
 misses = [key for key in misses if final.get(key) != new_sinks[key]]
 report.write(f"points that differ after the patch {len(misses)}\n")
 report.close()
 if misses:
     raise SystemExit(f"{len(misses)} points still differ after the patch")
-print(f"patch: {len(cells_added)} cells added, {len(dead)} removed, {len(moved)} loads moved; see {args.report}")
+print(f"patch: {len(cells_added)} cells added, {len(dead)} removed, "
+      f"{sum(len(loads) for *_, loads in moves)} loads moved; see {args.report}")

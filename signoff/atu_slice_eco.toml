@@ -75,8 +75,8 @@ to_ns = "workload_end_ns"
 [frozen]
 start = "build/atu_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_16823_", "_16824_"]
-reason = "the OR5 and inverter of release 1.2's hold after 8 waiting cycles, which the patch replaces"
+except = ["_16820_", "_16825_", "_22164_"]
+reason = "the gates of release 1.2's S0 hold and of the wait count's clear at the write-back, which the patch replaces"
 
 # Entry writes on a bank that a lookup reads in every cycle, at one write per
 # 16 cycles in each slice with lookups at 14/16 of full rate

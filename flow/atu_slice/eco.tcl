@@ -39,27 +39,6 @@ foreach net [$block getNets] {
 source $::env(ECO_PATCH_TCL)
 puts $log "cells added [llength $::eco_new_cells], removed [llength $::eco_removed_cells], loads moved $::eco_moved_pins"
 
-# Nets whose pins changed: the new cells' nets, and the nets that lost or
-# gained a pin
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-    lappend touched $net
-  }
-}
-foreach name $::eco_new_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
-    }
-  }
-}
-
 # New cells start at the middle of the cells they connect to. A cell that
 # only meets other new cells waits for them.
 proc pin_centre {inst placed} {
@@ -113,13 +92,82 @@ while {$waiting ne ""} {
   set waiting $still
 }
 
-# Legalise the new cells alone. Every start cell is locked meanwhile and
-# gets its own status back afterwards.
+# Repair of the patch on estimated wires
+# The patch's gates come from synthesis at their smallest sizes, and hang on
+# routed nets whose drivers were sized for their old loads: the first ECO's
+# worst path ran through an INVxp33 that now drove seven pins (215 ps slew)
+# into the S0 clock gate enables, 140 ps short. Only the new cells and the
+# gates that drive them may be sized, and buffers may go on their nets;
+# registers keep their sizes, so the clock tree keeps its loads.
 remove_fillers
+set start_masters {}
+set start_places {}
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0} {
+    dict set start_places [$inst getName] [$inst getLocation]
+  }
+}
+set sizable $::eco_new_cells
+foreach name $::eco_new_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![regexp {^(SDF|DFF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+      lappend sizable [[$driver getInst] getName]
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sizable [$inst getName]] < 0 && [[$inst getMaster] getType] eq "CORE"} {
+    lappend held [$inst getName]
+  }
+}
+estimate_parasitics -placement
+puts $log [slack_summary "patched, estimated"]
+set_dont_touch [get_cells $held]
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_dont_touch [get_cells $held]
+estimate_parasitics -placement
+puts $log [slack_summary "repaired, estimated"]
+
+# Cells that the repair added or sized
+set resized {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    if {[lsearch -exact $::eco_new_cells $name] < 0} {
+      lappend added $name
+    }
+  } elseif {[lsearch -exact $::eco_new_cells $name] < 0
+      && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+}
+puts $log "repair: cells added [llength $added], start cells resized [llength $resized]"
+foreach name [concat $added $resized] {
+  set inst [$block findInst $name]
+  puts $log "  $name [[$inst getMaster] getName]"
+}
+
+# Legalise the new cells alone. Every start cell is locked meanwhile, a
+# resized one back at its own place, since the repair may have moved it, and
+# each gets its own status back afterwards.
+set movable [concat $::eco_new_cells $added]
 set statuses {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0} {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
+  set name [$inst getName]
+  if {[lsearch -exact $movable $name] < 0} {
+    if {[dict exists $start_places $name]} {
+      $inst setLocation {*}[dict get $start_places $name]
+    }
+    dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
 }
@@ -128,6 +176,27 @@ dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
 check_placement
+# Nets whose pins changed or moved: the nets of the new and resized cells,
+# and the nets that lost or gained a pin
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    lappend touched $net
+  }
+}
+foreach name [concat $::eco_new_cells $added $resized] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -6,9 +6,19 @@ const
   TABLE_WRITES : 2;
   QUEUE_DEPTH : 3;
   STEAL_WAIT : 2;      -- 8 in the design
-  WRITE_SPACING : 4;   -- 16 in the design
+  WRITE_SPACING : 6;   -- 16 in the design
   RESPONSE_DELAY : 6;  -- the plan's fixed wait, S0 to S5
   INVALIDATES : 1;
+
+  -- Entry write holds, in cycles after the write arrives in cycle 0. Each is
+  -- the latest hold that still lets the write-back be made by cycle
+  -- WRITE_SPACING - 1, whose response lets the next write go out on the
+  -- spacing. The design holds in cycles 7 and 11 for a write-back by cycle 13,
+  -- with three cycles of capture, merge and encode after the read. Here the
+  -- merge takes one cycle and the response sends the next write a cycle
+  -- sooner. A smaller spacing leaves no room for the read's hold.
+  READ_HOLD : WRITE_SPACING - 5;         -- 7 in the design
+  WRITE_BACK_HOLD : WRITE_SPACING - 3;   -- 11 in the design
 
   -- Rules that the model rejects, set one at a time
   PLAN_RESPONSE : false;   -- the response waits the pipeline depth only
@@ -85,6 +95,7 @@ var
   register_target : target_t;
   register_wait : 0..STEAL_WAIT+3;
   register_stolen : boolean;
+  register_cycle : 0..WRITE_SPACING;
   drain : 0..QUEUE_DEPTH;
 
   -- Control block
@@ -195,9 +206,9 @@ begin
 end;
 
 -- The stolen slot reaches S1 one cycle and S2 two cycles after the hold
-procedure wait_for_slot(var steal : boolean);
+procedure wait_for_slot(var steal : boolean; due : boolean);
 begin
-  if register_wait = STEAL_WAIT & !register_stolen then
+  if due & !register_stolen then
     steal := true;
     register_stolen := true;
   end;
@@ -241,6 +252,7 @@ begin
   undefine register_target;
   register_wait := 0;
   register_stolen := false;
+  register_cycle := 0;
   drain := 0;
   undefine written;
   issued := 0;
@@ -322,7 +334,17 @@ begin
     end;
   end;
 
-  -- Write register takes a free cycle, or holds S0 once after STEAL_WAIT waits
+  -- Cycles since an entry write arrived, not cleared between its accesses.
+  -- The register keeps its write until the response, so a drain tracker is
+  -- always free for the write-back here.
+  if register = REGISTER_READ | register = REGISTER_MERGE | register = REGISTER_WRITE then
+    register_cycle := register_cycle + 1;
+    assert register_cycle < WRITE_SPACING "entry write's accesses overran the write spacing";
+  end;
+
+  -- Write register takes a free cycle or holds S0 once for an access. A
+  -- directory write holds after STEAL_WAIT waits, an entry write only at its
+  -- deadlines.
   made_now := false;
   steal := false;
   switch register
@@ -331,28 +353,48 @@ begin
         directory_version := directory_version + 1;
         made_now := true;
       else
-        wait_for_slot(steal);
+        wait_for_slot(steal, register_wait = STEAL_WAIT);
       end;
     case REGISTER_READ:
       if !bank_busy[bank(target_entry(register_target))] then
         register := REGISTER_MERGE;
         register_wait := 0;
         register_stolen := false;
+        -- A late read holds S0 for the write-back in its own cycle, which
+        -- stands for the slice's MERGE two cycles later
+        if register_cycle >= WRITE_BACK_HOLD then
+          steal := true;
+          register_stolen := true;
+        end;
       else
-        wait_for_slot(steal);
+        wait_for_slot(steal, register_cycle = READ_HOLD);
       end;
     case REGISTER_MERGE:
       register := REGISTER_WRITE;
+      if register_cycle = WRITE_BACK_HOLD then
+        steal := true;
+        register_stolen := true;
+      end;
     case REGISTER_WRITE:
       if !bank_busy[bank(target_entry(register_target))] then
         entry_version[target_entry(register_target)]
           := entry_version[target_entry(register_target)] + 1;
         made_now := true;
       else
-        wait_for_slot(steal);
+        wait_for_slot(steal, register_cycle = WRITE_BACK_HOLD);
       end;
   else
   end;
+
+  -- No entry write holds S0 ahead of its deadline
+  if steal & register != REGISTER_DIRECTORY then
+    if register = REGISTER_READ then
+      assert register_cycle >= READ_HOLD "entry write held S0 before its deadline";
+    else
+      assert register_cycle >= WRITE_BACK_HOLD "entry write held S0 before its deadline";
+    end;
+  end;
+
   cancel := made_now | invalidate;
   if invalidate then invalidates := invalidates + 1; end;
 
@@ -401,6 +443,7 @@ begin
     made := made + 1;
     register_wait := 0;
     register_stolen := false;
+    register_cycle := 0;
     if PLAN_RESPONSE then
       timer[made] := RESPONSE_DELAY;
       register := REGISTER_IDLE;
@@ -574,6 +617,7 @@ begin
     end;
     register_wait := 0;
     register_stolen := false;
+    register_cycle := 0;
   end;
 
   -- Control block sends the next write
@@ -628,6 +672,15 @@ cover "write held at S0"
 
 cover "S0 held to steal a slot"
   register_stolen;
+
+cover "entry read held S0"
+  register = REGISTER_READ & register_stolen;
+
+cover "entry write-back held S0"
+  register = REGISTER_WRITE & register_stolen;
+
+cover "entry write-back left to its last cycle"
+  register = REGISTER_WRITE & register_cycle = WRITE_SPACING - 2;
 
 cover "duplicate fill suppressed"
   exists i : 3..5 do

@@ -84,7 +84,6 @@
    "+test=backpressure",
    "+test=onebank",
    "+test=dirwrite",
-   "+test=onebankgap",
    "+test=tablewrites",
    "+test=random +seed=1",
    "+test=random +seed=2",

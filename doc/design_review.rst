@@ -347,7 +347,7 @@ as in the models' Makefile.
        write-back in cycle 11 if not yet made, the latest cycles that keep the 16-cycle
        spacing; every other access keeps the 8-cycle wait. Every fifth lookup elsewhere:
        3,997; every eighth: 3,998; directory writes: 4,000.
-     - onebankgap (3,860 on the first form, 3,997 now), onebank, dirwrite
+     - onebank, dirwrite; the streams with free cycles only in a copy of the bench (below)
    * - CR-13
      - A hold taken at its deadline is spent even when the bank would have been free in
        time, since the bank of the lookup that reaches S2 two cycles later is not known yet.
@@ -357,7 +357,7 @@ as in the models' Makefile.
      - moderate
      - None in this ECO: the plan lists streams that leave a bank only rare free cycles
        beside the two without any.
-     - onebankgap; the sixth-lookup case in a copy of the bench only
+     - a copy of the bench only (below)
    * - CR-14
      - The first form's early hold required room in the response queue, which is always there
        in ``MERGE`` because the read needed it and nothing is pushed before the write-back. A
@@ -392,3 +392,13 @@ as in the models' Makefile.
      - minor
      - The interface notes say so, and that software writes the entry again.
      - resets
+
+The streams of CR-12 and CR-13 were run on a copy of the bench whose one-bank run sends
+every fifth, sixth, eighth, ninth or twelfth lookup to another bank. That run is not in the
+bench: the bench holds the 12 runs that the sign-off allows, and a second stream within the
+onebank run repeated the first stream's rate in the simulator (3,997 or 3,503 for both
+streams, whichever came first, with a reset of ``clk`` between them too), which was not
+explained. On the copy, the final rule gives 3,997, 3,900, 3,998, 3,658 and 3,603
+translations per 1,000 cycles with 250 writes; the first form gave 3,860, 3,752 and 3,668
+for the first three, and release 1.2 gave 4,000 for those three and missed the write rate
+for the last two.

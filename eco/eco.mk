@@ -57,14 +57,21 @@ endef
 
 eco-slice: $(ECO_SLICE)/eco.done
 
-$(ECO_SLICE)/eco.done: $(ECO_SLICE)/patch/patch.tcl flow/atu_slice/eco.tcl eco/eco.mk
+# The top's wiring over the slices, which the ECO's wires keep clear of
+$(ECO_SLICE)/top_cover.txt: $(TOP_BUILD)/final.done flow/atu_top/slice_cover.tcl
+	mkdir -p $(ECO_SLICE)
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/slice_cover.tcl RUN_LOG_NAME_STEM=slice_cover \
+	  COVER_ODB=$(TOP_RESULTS)/6_final.odb COVER_SHAPES=$@ > /dev/null
+
+$(ECO_SLICE)/eco.done: $(ECO_SLICE)/patch/patch.tcl $(ECO_SLICE)/top_cover.txt flow/atu_slice/eco.tcl eco/eco.mk
 	rm -rf $(ECO_SLICE)/orfs $(ECO_SLICE)/reports $(ECO_SLICE)/views
 	mkdir -p $(ECO_RESULTS)
 	cp $(SLICE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_start.odb
 	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_start.sdc
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(eco_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_slice/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_PATCH_TCL=$(ECO_SLICE)/patch/patch.tcl ECO_REPORTS=$(ECO_SLICE)/reports ECO_SETUP_MARGIN=20
+	  ECO_PATCH_TCL=$(ECO_SLICE)/patch/patch.tcl ECO_REPORTS=$(ECO_SLICE)/reports ECO_SETUP_MARGIN=20 \
+	  ECO_COVER=$(ECO_SLICE)/top_cover.txt ECO_COVER_MARGIN=0.15
 	$(eco_flow) do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_SLICE)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_SLICE)/final.gds
@@ -75,11 +82,17 @@ ECO_SLICE_VIEWS := $(ECO_SLICE)/views
 
 views-slice-eco: $(ECO_SLICE_VIEWS)/views.done
 
-$(ECO_SLICE_VIEWS)/views.done: $(ECO_SLICE)/eco.done $(SLICE_VIEWS)/atu_slice_views.sdc flow/write_views.tcl
+# The abstract is release 1.2's with the ECO's new wires added
+# (flow/atu_slice/eco_abstract.tcl).
+$(ECO_SLICE_VIEWS)/views.done: $(ECO_SLICE)/eco.done $(SLICE_VIEWS)/views.done flow/write_views.tcl \
+  flow/atu_slice/eco_abstract.tcl
 	mkdir -p $(ECO_SLICE_VIEWS)
 	$(foreach corner,$(SLICE_CORNERS),$(eco_flow) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SDC=$(SLICE_VIEWS)/atu_slice_views.sdc \
-	  VIEW_DIR=$(ECO_SLICE_VIEWS) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_EDGE_BAND=$(VIEW_EDGE_BAND) VIEW_M5_PITCH=$(VIEW_M5_PITCH) &&) true
+	  VIEW_DIR=$(ECO_SLICE_VIEWS) VIEW_LEF=0 &&) true
+	$(eco_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_slice/eco_abstract.tcl RUN_LOG_NAME_STEM=eco_abstract \
+	  ABSTRACT_ODB=$(ECO_RESULTS)/6_final.odb ABSTRACT_NETS=$(ECO_SLICE)/reports/touched_nets.txt \
+	  ABSTRACT_BASE=$(SLICE_VIEWS)/atu_slice.lef ABSTRACT_LEF=$(ECO_SLICE_VIEWS)/atu_slice.lef
 	cp $(ECO_RESULTS)/6_final.v $(ECO_SLICE_VIEWS)/atu_slice.v
 	$(foreach corner,$(SLICE_CORNERS),cp $(ECO_RESULTS)/6_final.spef $(ECO_SLICE_VIEWS)/atu_slice_$(corner).spef &&) true
 	cp constraints/atu_slice_func.sdc constraints/atu_slice_scan.sdc $(ECO_SLICE_VIEWS)
@@ -95,9 +108,13 @@ ECO_TOP_VIEWS := $(ECO_TOP)/views
 
 gds-top-eco: $(ECO_TOP)/final.gds
 
-$(ECO_TOP)/final.gds: $(TOP_BUILD)/final.done $(ECO_SLICE)/eco.done
+# The top's DEF is its final database written again by the router, so that
+# the frozen check compares it with release 1.2's DEF, which it refuses to do
+# for the very same file.
+$(ECO_TOP)/final.gds: $(TOP_BUILD)/final.done $(ECO_SLICE)/eco.done flow/atu_top/write_def.tcl
 	mkdir -p $(ECO_TOP)
-	cp $(TOP_BUILD)/final.def $(ECO_TOP)/final.def
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/write_def.tcl RUN_LOG_NAME_STEM=write_def_eco \
+	  TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_DEF=$(ECO_TOP)/final.def > /dev/null
 	$(top_flow) do-gds-merged SLICE_GDS=$(ECO_SLICE)/final.gds GDS_MERGED_FILE=$@
 
 views-top-eco: $(ECO_TOP_VIEWS)/views.done

@@ -200,6 +200,55 @@ foreach name [concat $::eco_new_cells $added $resized] {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# The top's wires over the slices
+# The top was routed on release 1.2's abstract, which leaves it the room
+# between the slice's own wires on M2 to M6. The first release 1.3 top
+# shorted three of its nets to ECO wires there, so those wires, from all four
+# placements, are obstructions for this routing. Their margin covers the
+# layer's spacing beyond the growth that the abstract gives each of the
+# slice's shapes: at the spacing alone the top's wires sat inside the ECO
+# abstract's obstructions, 32 shorts and 3 spacing faults in the top's
+# routing check, though the layout itself traced clean. Boxes on the slice's
+# own pins are the top's connections to them and stay open.
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set tech [[ord::get_db] getTech]
+set margin [expr {round($::env(ECO_COVER_MARGIN) * [$block getDbUnitsPerMicron])}]
+set obstructions {}
+set cover [open $::env(ECO_COVER)]
+while {[gets $cover line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line layer_name x1 y1 x2 y2
+  if {![regexp {^(M[1-6]|V[1-5])$} $layer_name]} {
+    continue
+  }
+  set layer [$tech findLayer $layer_name]
+  set on_pin 0
+  foreach pin $pin_boxes {
+    lassign $pin pin_layer px1 py1 px2 py2
+    if {$pin_layer eq $layer_name && $x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} {
+      set on_pin 1
+      break
+    }
+  }
+  if {$on_pin} {
+    continue
+  }
+  set space [expr {[$layer getType] eq "CUT" ? [$layer getSpacing] : $margin}]
+  lappend obstructions [odb::dbObstruction_create $block $layer \
+    [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]]
+}
+close $cover
+puts $log "top wires over the slice taken as obstructions [llength $obstructions]"
+
 # Routing of the touched nets
 global_route -start_incremental
 foreach net $touched {
@@ -209,6 +258,14 @@ foreach net $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set names [open $out/touched_nets.txt w]
+foreach net $touched {
+  puts $names [$net getName]
+}
+close $names
 puts $log "nets routed again [llength $touched]"
 foreach net $touched {
   puts $log "  [$net getName]"

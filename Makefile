@@ -238,7 +238,8 @@ include eco/eco.mk
 # a step of its own: make signoff-record.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) views-slice final-top
+	$(MAKE) views-slice
+	$(MAKE) final-top
 	$(MAKE) eco-slice views-slice-eco
 	signoff run signoff/atu_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) gds-top-eco views-top-eco tree-report-top-eco

@@ -6,35 +6,80 @@ hardened slice ``atu_slice`` in a row along its north edge and a strip of shared
 along its south edge. The chip sees only the top's ports, listed in the interface's section
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
-Figures here name the layout they come from. Figures in this note are those of run 1 of
-the release record release-2026-12-24 (commit 9601c31) unless they name run 3. The release
-is run 3 (commit b18718f, tag ``v1.2``), a single ``make signoff`` from a clean checkout
-that laid out the top again: both levels SIGNOFF PASS, and every own check passes on
-sign-off's extraction: flat timing 18 of 18 (setup +2.3 ps at SS, hold +9.7 ps at FF), the
-slice budget check 48 of 48 (least +4.2 ps), idle power 9.7%, IR sum 1.72%. In run 3 the top
-has 78,457 cells, setup +10.2 ps at SS, hold +9.8 ps at FF, port skew 41.1 ps and clock
-latency 427.6 ps; run 3's ``make handoff`` output gives its tables, which this note has not
-yet taken in. The flat timing and budget misses described below are run 1's and are
-closed in run 3.
-The slice is laid out as in release 1.1. The top's south strip is 73 um high instead of
-135 um. The media command ports and the copy write data now leave through two-entry pin
-stations, the media read data registers are clocked up to about 30 ps ahead of the mean of
-the ``clk`` registers, and the scan chains are ordered along the clock tree. Nothing at the
-ports has changed.
+Figures here name the layout they come from. Every figure in this note is from run 5 of the
+release record release-2026-12-24 (release 1.3, commit 575ca4d) unless it names another run.
+That run is a single ``make signoff`` from a clean checkout. It builds release 1.2's slice
+and top, applies release 1.3's ECO to the routed slice, signs off the ECO slice and the top
+on it, collects the hand-off set and runs the project's own checks on sign-off's
+extraction. Both levels give SIGNOFF PASS and every own check passes: flat timing 18 of 18
+(setup +3.9 ps at SS, hold +9.7 ps at FF), the slice budget check 48 of 48 (least margin
++4.5 ps), idle power 9.7% and IR sum 1.72%. The top has 78,457 cells, setup +10.2 ps at SS,
+hold +9.8 ps at FF, port skew 41.1 ps and clock latency 427.6 ps. The slice has 22,215
+cells, setup +2.5 ps at SS and hold +8.6 ps at FF.
 
-``make handoff`` writes every figure that depends on the layout
-(size, pin positions, insertion delays, bus lengths, check results) again for the layout at
-hand. The copies in ``build/handoff`` are the ones to use, and the tables below belong to the
-layout named above.
+``make signoff`` writes every figure that depends on the layout (size, pin positions,
+insertion delays, bus lengths, check results) again for the layout at hand. The copies in
+``build/handoff`` are the ones to use, and the tables below belong to the run named above.
+
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of the slice on release 1.2's routed databases (run record
+eco-2026-12-24). It changes only how the slice's table port finds SRAM cycles for a block
+table entry write. Such a write now holds the lookups at S0 only in the latest cycles that
+still keep the control block's 16-cycle spacing, and every other table access keeps the
+8-cycle wait of release 1.2 (the specification's section "Slots"). In the slice, the ECO
+added 99 cells (17 for the new logic, 82 in timing repair), removed 3 gates left without
+loads, resized 6 and changed the wiring of 465 nets. Sign-off's frozen check found the
+slice's ports, pins, pin order, outline, placement and clock tree unchanged, apart from the
+three removed gates. The top's own layout is release 1.2's, with no change on any layer,
+and its GDS now merges the ECO slice.
+
+=====================================  ====================================================
+Item                                   Release 1.3 against release 1.2
+=====================================  ====================================================
+ports, pins and pin positions          unchanged at both levels
+outline                                unchanged, top 443.772 x 225.18 um, slice
+                                       106.92 x 149.04 um
+LEF pins, supply pins                  unchanged at both levels
+port budgets                           unchanged, the top's and the slice's
+slice abstract (``atu_slice.lef``)     release 1.2's, with the wires that the ECO routed
+                                       again added as obstructions
+slice internals                        cells added and removed by the ECO, new table port
+                                       behaviour
+timing views, GDS                      new at both levels
+table writes on a bank read in every   one per 16 cycles a slice, met
+cycle
+=====================================  ====================================================
+
+For the chip nothing at the block's boundary moves, so the floorplan, the pin access, the
+power connection and the constraints made for release 1.2 still hold. Every file of the
+hand-off set must be replaced all the same, because the timing views and the GDS are new,
+and the figures below are release 1.3's.
+
+Software sees the one-bank write rate met. In release 1.2 a block table entry write to a
+bank that the lookups read in every cycle took about 28 cycles, so such writes came slower
+than the control block's spacing (144 writes per 1,000 cycles over the four slices in the
+bench's one-bank run). Release 1.3 completes that write within 14 cycles. The bench's
+one-bank run now takes 250 writes per 1,000 cycles, one per 16 cycles in each slice, while
+the lookups run at 3,503 per 1,000 cycles (14/16 of full rate, as the interface's section
+"Translation" gives). The other streams are as in release 1.2, with 4,000 translations per
+1,000 cycles and 11-cycle latency in the workload run.
+
+A chip moving up from release 1.1 also takes release 1.2's changes to the top. Its south
+strip is 73 um high instead of 135 um, the media command ports and the copy write
+data leave through two-entry pin stations, the media read data registers are clocked ahead
+of the mean of the ``clk`` registers, and the scan chains are ordered along the clock tree.
+Nothing at the ports changed in that release either.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from a clean checkout and collects what integration
-receives in ``build/handoff/atu_top`` and ``build/handoff/atu_slice``. The timing, power and
-scan results read what sign-off extracted and traced, so ``make signoff`` runs first. The
-results are the project's own checks' figures, rerun only when the sign-off extraction is
-newer than them.
+``make signoff`` builds both levels from a clean checkout and collects what integration
+receives in ``build/handoff/atu_top`` and ``build/handoff/atu_slice``, taking the slice and
+the top as they stand after the ECO. ``make handoff`` alone collects release 1.2's levels.
+The timing, power and scan results read what sign-off extracted and traced, and are the
+project's own checks' figures.
 
 ===============================  ==============  ======================================================
 File                             Level           Contents
@@ -109,8 +154,8 @@ full height of the block, 41 of each, every 10.8 um, with ``VSS`` from x = 2.2 u
 as well. The slices' supply pins are on M6 and are joined from above inside the block, so
 the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid above
 must meet every M9 strap. Static IR drop is at most 3% per rail inside the block, 1.0% in a
-slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.39% in the
-slice and 1.50% at the top in their sign-off runs, 1.89% for the two together. The chip's
+slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.40% in the
+slice and 1.33% at the top in their sign-off runs, 1.72% for the two together. The chip's
 own drop to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64
 (32 macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
 estimates, since the SRAM views are abstract, and so are both drops.
@@ -133,25 +178,26 @@ corner. In the layout named above it is:
 ===========  ============  ========  ======  ======  =========
 Clock        Corner        Mean, ps  Min     Max     Registers
 ===========  ============  ========  ======  ======  =========
-``clk``      slow (SS)     438.8     397.8   458.2   17,939
-``clk``      fast (FF)     267.2     243.7   286.7   17,939
-``clk``      typical (TT)  328.5     303.5   347.7   17,939
-``axi_clk``  slow (SS)     471.5     466.7   474.6   635
-``axi_clk``  fast (FF)     272.2     268.7   280.1   635
-``axi_clk``  typical (TT)  344.8     341.2   350.6   635
+``clk``      slow (SS)     410.9     351.1   437.5   17,939
+``clk``      fast (FF)     248.6     213.6   273.4   17,939
+``clk``      typical (TT)  306.6     263.1   331.4   17,939
+``axi_clk``  slow (SS)     455.2     439.8   460.3   635
+``axi_clk``  fast (FF)     267.5     260.7   272.3   635
+``axi_clk``  typical (TT)  335.7     327.8   340.5   635
 ===========  ============  ========  ======  ======  =========
 
 Like the Liberty views, the ``.latency`` views are timed without the input drivers, so the
 chip's own clock driver comes on top of them. The flow's clock tree report, the flat run and
 the budget check time the clock pins through the BUFx4 that the block's constraints put on
-every input, and so give later figures. In the flow's report the top's own ``clk``
-registers are at 479.4 ps mean (438.0 to 498.6 ps) and the ``axi_clk`` registers at 478.6 ps
-at SS. The top clocks the four slices through an H-tree of its own from the ``clk`` port,
-and the report puts their clock pins at 205.3 to 212.6 ps at SS. In the flat run the slices'
-flops see ``clk`` at a mean of 431.8 to 439.3 ps at SS, 171 to 179 ps later than in the
-slice alone (260.6 ps). ``axi_clk`` is built to the ``clk`` arrival at the crossing
-registers, not to the ``clk`` mean, so in the ``.latency`` views its mean is later. The
-chip drives both pins with aligned edges and leaves this offset to the block.
+every input, and so give later figures. In the flow's report on the top with the ECO slice,
+the top's own ``clk`` registers are at 451.6 ps mean (391.5 to 478.1 ps) and the ``axi_clk``
+registers at 462.3 ps mean (446.9 to 467.4 ps) at SS. The top clocks the four slices through
+an H-tree of its own from the ``clk`` port, and the report puts their clock pins at 201.2 to
+208.4 ps at SS. In the flat run the slices' flops see ``clk`` at a mean of 429.1 to 436.6 ps
+at SS, 168.0 to 175.6 ps later than in the slice alone (261.0 ps). ``axi_clk`` is built to
+the ``clk`` arrival at the crossing registers, not to the ``clk`` mean, so in the
+``.latency`` views its mean is later. The chip drives both pins with aligned edges and
+leaves this offset to the block.
 
 Both resets are synchronous and active low. ``rst_n`` must be synchronous to ``clk`` and
 ``axi_rst_n`` to ``axi_clk`` at the pins, so the chip's reset controller drives each one
@@ -169,10 +215,11 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's port registers, with 0 ps for hold
-on every port. At SS sign-off puts that mean at 443 ps, and every ``clk`` port register lies
-within 30.4 ps of it (44.4 ps is allowed), the earliest being the media read data
-registers. Every port has a buffer set down at its pin and meets a register near it, so
-the chip's wire to the pin is the only other delay in each budget.
+on every port. At SS sign-off puts that mean at 419.3 ps, and every ``clk`` port register lies
+within 41.1 ps of it (44.4 ps is allowed). The farthest is a queue register of the response
+crossbar for fabric port 0, clocked early. Every port has a buffer set down at its pin and
+meets a register near it, so the chip's wire to the pin is the only other delay in each
+budget. The budgets are release 1.2's.
 
 =================================  ==============  ==========================================
 Ports                              Outside, max    Clock
@@ -190,16 +237,13 @@ The top's constraints drive every input with a BUFx4 and load every output with 
 ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 Flat timing of the top and its four slices, each level with its own extracted parasitics,
-meets hold in both modes at SS, FF and TT, and setup everywhere except in the functional
-mode at SS. There the worst setup slack is -15.6 ps (-172.4 ps in total), from the read
-pointer of the egress station of media port 2
-(``u_egress_xbar.g_channel[2].u_channel.u_station.read_pointer``) through the pin station's
-output select to ``med2_cmd_data[4]``. Most of the other failing paths end at
-``med1_cmd_data`` and a few at ``med1_wr_data``, all leaving through a pin station. The top
-alone meets these outputs at sign-off, with +61.7 ps on the worst path. The worst hold slack
-is +10.4 ps (FF, in both modes, inside ``u_slice0`` from ``u_s0.spare_data[25]`` to
-``u_ft_rsp.spare_data[3]``), with 338 of 168,255 drivers without parasitics (constants and
-unloaded nets).
+meets setup and hold in both modes at SS, FF and TT. The worst setup slack is +3.9 ps, in
+the functional mode at SS, from ``med1_rd_data[299]`` to its register in the copy engine
+(``u_copy_engine.g_channel[1].u_channel.read_data[299]``). The same path sets the top's own
+setup slack at sign-off (+10.2 ps). The worst hold slack is +9.7 ps at FF in both modes, on
+a scan connection inside the copy engine's channel 2 (from ``u_write_station.first_data[202]``
+to ``read_data[192]``). 337 of 171,727 drivers have no parasitics (constants and unloaded
+nets).
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
@@ -214,11 +258,9 @@ that input to its budget, so the top's repair keeps its paths into the slices wi
 that they count from and the port's worst slack in each placement, and the budget check
 compares the slice alone with each placement of the flat top.
 
-On this layout the budget check passes 42 of its 48 items. The six that fail are three
-items at SS, each failing in both modes. ``u_slice1`` misses hold by 0.9 ps at
-``flt_data[7]``, ``u_slice2`` misses hold by 3.6 ps at ``cmd_data[17]`` and ``u_slice3``
-misses setup by 9.2 ps at ``flt_data[33]``. At FF and TT every item passes, the tightest
-being hold at +2.8 ps (``u_slice2`` ``ft_rsp_out_data[15]``, FF).
+On this layout the budget check passes all 48 of its items. The least margin is +4.5 ps,
+setup at SS in both modes at ``u_slice3`` ``flt_data[32]``. The least hold margin is
++6.6 ps at FF, at ``u_slice3`` ``ft_rsp_out_data[12]``.
 
 Scan
 ----
@@ -233,18 +275,20 @@ the routed layouts named above:
 Chain    Flops   Inversions  Through
 =======  ======  ==========  ==============================
 0        4,923   5,023       ``u_slice0`` chain 0
-1        4,923   5,007       ``u_slice0`` chain 1
-2        4,924   5,064       ``u_slice1`` chain 0
-3        4,923   5,041       ``u_slice1`` chain 1
-4        4,923   5,027       ``u_slice2`` chain 0
-5        4,924   5,043       ``u_slice2`` chain 1
-6        4,923   5,026       ``u_slice3`` chain 0
-7        4,924   5,012       ``u_slice3`` chain 1
-8        635     637         top only
+1        4,923   5,023       ``u_slice0`` chain 1
+2        4,924   5,054       ``u_slice1`` chain 0
+3        4,923   5,037       ``u_slice1`` chain 1
+4        4,923   5,033       ``u_slice2`` chain 0
+5        4,924   5,029       ``u_slice2`` chain 1
+6        4,923   5,025       ``u_slice3`` chain 0
+7        4,924   5,015       ``u_slice3`` chain 1
+8        635     640         top only
 =======  ======  ==========  ==============================
 
-Each slice chain holds 2,681 flops. A chain with an odd number of inversions (chains 0, 1,
-3, 4, 5 and 8 here) shifts out the complement of what was shifted in.
+Each slice chain holds 2,681 flops, with 2,765 inversions in chain 0 and 2,755 in chain 1 of
+the slice alone. A chain with an odd number of inversions (chains 0, 1 and 3 to 7 here)
+shifts out the complement of what was shifted in, and chains 2 and 8 shift out what was
+shifted in.
 
 Software power-on sequence
 --------------------------
@@ -264,7 +308,10 @@ word first, so software must initialise the tables before traffic:
 
 The control block spaces the writes to one slice by at least 16 ``clk`` cycles itself, and
 the AXI slave answers each write only when it has been made, so software needs no delays of
-its own. For a migration, ``MIG_ENTRY`` must be the migrating block's own entry.
+its own. Since release 1.3 an entry write is made within that spacing even on a bank that
+the lookups read in every cycle, so software can count on one table write per 16 cycles in
+each slice under any traffic. For a migration, ``MIG_ENTRY`` must be the migrating block's
+own entry.
 
 Neighbouring controllers
 ------------------------
@@ -292,15 +339,15 @@ one cycle. The fabric buses are split at the slice's north and south edges, and 
 rows hold its own part of the hop into its station and of the hop out of it. Width counts
 the pins that a hop is traced from, with one ready per destination where the ready comes
 from a queue at each destination. Layers and lengths are measured on the routed databases by
-``make handoff`` (``scripts/bus_plan.tcl`` in the router's session), from the register or
-pin at one end of each bit through its repeaters to the next register, logic or pin, and the
-slice's rows on the slice's own database. Layers carrying at least 5% of a hop's wire are
-named. Stations and cycles are the specification's.
+the hand-off step of ``make signoff`` (``scripts/bus_plan.tcl`` in the router's session),
+from the register or pin at one end of each bit through its repeaters to the next register,
+logic or pin, and the slice's rows on the ECO slice's own database. Layers carrying at least
+5% of a hop's wire are named. Stations and cycles are the specification's.
 
 The specification keeps the 4 um channels between the slices free of signals. The top's
 router has obstructions on M2 to M7 over them, and the table's column of wire in the
-channels is zero for every hop (release 1.0 had about 700 um there).
-Figures are from the layout named at the top of this note.
+channels (``channel_um`` in ``bus_plan.csv``) is zero for every hop (release 1.0 had about
+700 um there). Figures are from the layout named at the top of this note.
 
 .. list-table::
    :header-rows: 1
@@ -317,9 +364,9 @@ Figures are from the layout named at the top of this note.
      - Route
    * - fabric request, pins to slice p
      - 106, 4 of them
-     - M3 59%, M5 33%
+     - M3 61%, M5 31%
      - 3
-     - 5
+     - 4
      - 0
      - F in slice p
      - 1
@@ -328,43 +375,43 @@ Figures are from the layout named at the top of this note.
      - 106 in + 109 out
      - M5 77%, M3 12%, M6 5%
      - 84
-     - 212
+     - 214
      - 0
      - F in slice p
      - 1
      - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
      - 109, 4 of them
-     - M4 33%, M2 32%, M3 11%, M5 10%, M6 8%, M7 5%
-     - 207
-     - 459
+     - M4 35%, M2 25%, M5 14%, M6 10%, M3 10%, M7 6%
+     - 211
+     - 705
      - 0
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
      - 108, 4 of them
-     - M6 67%, M4 14%, M7 14%
-     - 190
-     - 440
+     - M6 67%, M7 15%, M4 12%
+     - 204
+     - 485
      - 0
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
      - 39, 4 of them
-     - M2 29%, M4 29%, M7 14%, M3 11%, M6 11%, M5 7%
-     - 198
-     - 510
+     - M4 29%, M2 19%, M7 18%, M6 16%, M3 10%, M5 7%
+     - 228
+     - 564
      - 0
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
      - 34, 4 of them
-     - M6 43%, M4 36%, M7 9%, M5 7%
-     - 109
-     - 274
+     - M6 44%, M4 29%, M7 13%, M5 7%
+     - 112
+     - 323
      - 0
      - response station in slice p
      - 1
@@ -380,7 +427,7 @@ Figures are from the layout named at the top of this note.
      - feedthrough over slice p
    * - fabric response, slice p to pins
      - 34, 4 of them
-     - M5 70%, M3 23%
+     - M5 69%, M3 25%
      - 3
      - 4
      - 0
@@ -389,117 +436,117 @@ Figures are from the layout named at the top of this note.
      - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
      - 109, 4 of them
-     - M4 34%, M2 25%, M6 12%, M5 11%, M3 10%, M7 7%
-     - 220
-     - 488
+     - M4 37%, M2 23%, M5 13%, M6 11%, M3 10%, M7 5%
+     - 213
+     - 505
      - 0
      - EQ queues at media port c
      - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
      - 35
-     - M4 40%, M2 38%, M3 16%
-     - 126
-     - 171
+     - M4 43%, M2 29%, M3 15%, M5 7%
+     - 117
+     - 200
      - 0
      - EQ queues at media port c
      - 1
      - south strip
    * - media commands, E to the pins of port c
      - 98, 4 of them
-     - M6 34%, M7 26%, M5 16%, M4 15%, M3 7%
-     - 74
-     - 283
+     - M6 34%, M7 23%, M4 17%, M5 16%, M3 6%
+     - 89
+     - 277
      - 0
      - E at the pins
      - 1
      - south edge, below slice c
    * - copy read data, pins of port c to its pin register
      - 514, 4 of them
-     - M3 59%, M2 22%, M4 7%, M5 6%
-     - 9
-     - 250
+     - M3 56%, M2 23%, M4 10%, M5 7%
+     - 11
+     - 273
      - 0
      - pin register
      - 1
      - south edge, below slice c
    * - copy read data, pin register to the staging station
      - 512, 4 of them
-     - M4 31%, M2 21%, M6 17%, M3 16%, M5 10%
-     - 105
-     - 526
+     - M4 31%, M6 24%, M5 16%, M2 12%, M3 10%, M7 5%
+     - 110
+     - 468
      - 0
      - one station, then the staging macros
      - 1
      - south strip, to both ends
    * - copy write data, staging read station to the pin registers
      - 512
-     - M4 33%, M6 21%, M2 21%, M3 11%, M5 9%
-     - 422
-     - 651
+     - M4 33%, M6 22%, M2 18%, M5 11%, M3 9%, M7 6%
+     - 429
+     - 627
      - 0
      - pin register of every port
      - 1
      - south strip, from both ends
    * - copy write data, pin register to the pins of port c
      - 514, 4 of them
-     - M5 43%, M3 42%, M4 6%
-     - 16
-     - 117
+     - M5 51%, M3 34%, M4 6%
+     - 17
+     - 82
      - 0
      - pin register at the pins
      - 1
      - south edge, below slice c
    * - broadcast, engine station to the stations below every slice
      - 94
-     - M2 41%, M4 23%, M7 13%, M3 13%, M6 7%
-     - 486
-     - 748
+     - M2 34%, M4 30%, M3 13%, M7 12%, M6 6%, M5 5%
+     - 481
+     - 738
      - 0
      - one beside the engine, one below each slice
      - 1 (3 to S0 of every slice)
      - south strip
    * - broadcast, station to slice s
      - 94, 4 of them
-     - M7 80%, M3 7%, M2 6%
-     - 57
-     - 543
+     - M7 72%, M3 9%, M2 8%, M4 5%
+     - 41
+     - 268
      - 0
      - input register of slice s
      - 1 (3 to S0 of every slice)
      - south strip, below slice s
    * - fence status, slice s to the engine
      - 1, 4 of them
-     - M2 44%, M4 25%, M5 19%, M3 12%
-     - 32
-     - 71
+     - M4 42%, M2 26%, M5 17%, M3 14%
+     - 47
+     - 111
      - 0
      - one below slice s, one beside the engine
      - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
      - 88, 4 of them (91 wires)
-     - M4 33%, M6 25%, M2 19%, M7 10%, M5 8%, M3 6%
-     - 421
-     - 571
+     - M4 34%, M2 27%, M6 13%, M5 10%, M3 10%, M7 5%
+     - 428
+     - 563
      - 0
      - output register of the control block
      - 1
      - south strip
    * - table answers and error events, slices to the control block
      - 37, 4 of them
-     - M2 44%, M4 23%, M3 14%, M5 7%, M6 7%
-     - 118
-     - 349
+     - M4 32%, M2 30%, M6 12%, M3 11%, M5 10%, M7 6%
+     - 130
+     - 357
      - 0
      - output registers of each slice
      - 1
      - south strip
    * - AXI4-Lite, pins to the slave
      - 124
-     - M3 52%, M5 33%, M2 11%
-     - 34
-     - 100
+     - M5 51%, M3 32%, M4 6%, M2 6%
+     - 36
+     - 127
      - 0
      - AXI slave registers
      - 1 of axi_clk
@@ -508,21 +555,20 @@ Figures are from the layout named at the top of this note.
 What was not run, and estimates
 -------------------------------
 
-* Both levels are signed off, but two of the project's own checks fail on this layout and
-  are open.
-* Flat timing misses setup in the functional mode at SS by 15.6 ps (-172.4 ps in total).
-  The worst path runs from ``u_egress_xbar.g_channel[2].u_channel.u_station.read_pointer``
-  through the pin station's output select to ``med2_cmd_data[4]``, and the top alone meets
-  it at sign-off.
-* The slice budget check passes 42 of its 48 items. At SS, in both modes, hold misses by
-  0.9 ps at ``u_slice1`` ``flt_data[7]`` and by 3.6 ps at ``u_slice2`` ``cmd_data[17]``,
-  and setup misses by 9.2 ps at ``u_slice3`` ``flt_data[33]``.
+* Both levels are signed off and every own check passes, some with little in hand. The
+  slice's setup slack at SS is +2.5 ps, at a north feedthrough input (``ft_req_in_hdr[6]``)
+  at its 520 ps budget. The top's setup slack at SS (+10.2 ps) and the flat run's (+3.9 ps)
+  are both set at channel 1's read data inputs, and the top's port skew is 41.1 of 44.4 ps.
+* The top was not laid out again for release 1.3. Its layout is release 1.2's, signed off
+  again on the ECO slice's views.
 * The sign-off deck runs on a sample of windows, 207 of the top's 1,035 and 36 of the
   slice's 165.
+* The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins at
+  both levels and extracts no device.
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
   view with a 10% derate, and every power and IR-drop figure that includes them is an
   estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
-  drops. The standard-cell share of idle power (10.3%, 4.320 of 41.969 mW at TT) does not
+  drops. The standard-cell share of idle power (9.7%, 4.151 of 42.606 mW at TT) does not
   include them.
 * The kit has one set of extraction rules, so the SPEF is the same at every corner.
 * The chip's own supply drop to the block's M9 straps, chip wires over the block and the

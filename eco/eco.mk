@@ -164,3 +164,14 @@ handoff-eco: eco-levels $(ECO_SLICE_VIEWS)/views.done $(ECO_TOP_VIEWS)/views.don
 	$(call collect_handoff,atu_top,$(ECO_TOP)/final.gds,$(ECO_TOP_VIEWS))
 	$(MAKE) --no-print-directory handoff-reports $(ECO_CHECK_SETTINGS) \
 	  HANDOFF_SLICE_ODB=$(ECO_RESULTS)/6_final.odb
+
+# Picture of the routed ECO slice
+.PHONY: image-slice-eco
+image-slice-eco: $(ECO_SLICE)/eco.done
+	mkdir -p doc/images
+	IMAGE_DEF=$(ECO_SLICE)/final.def IMAGE_FILE=$(CURDIR)/doc/images/atu_slice_eco_route.png \
+	IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl

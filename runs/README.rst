@@ -40,6 +40,9 @@ release-2026-12-24 run 1    both        sign-off, PASS   +13.1       0          
 top-2026-12-24-budgets      atu_top     sign-off slack   +23.7       0          +8.9         0 (drt)     not run                  99,929 die
 release-2026-12-24 run 2    both        sign-off, FAIL   +23.7       0          +8.9         0 (drt)     1 rule (207 windows)     99,929 die
 release-2026-12-24 run 3    both        sign-off, PASS   +10.2       0          +9.8         0 (drt)     0 (207 windows)          99,929 die
+eco-2026-12-24              atu_slice   ECO, sign-off    +2.5        0          +8.6         0 (drt)     0 (36 windows)           15,935 die
+release-2026-12-24 run 4    both        sign-off, PASS   +10.2       0          +9.8         0 (drt)     0 (207 windows)          99,929 die
+release-2026-12-24 run 5    both        sign-off, PASS   +10.2       0          +9.8         0 (drt)     0 (207 windows)          99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -66,3 +69,4 @@ Records
 * `top-2026-12-24-outline <top-2026-12-24-outline.rst>`_
 * `release-2026-12-24 <release-2026-12-24.rst>`_
 * `top-2026-12-24-budgets <top-2026-12-24-budgets.rst>`_
+* `eco-2026-12-24 <eco-2026-12-24.rst>`_

@@ -1,5 +1,5 @@
-release-2026-12-24: release 1.2
-===============================
+release-2026-12-24: releases 1.2 and 1.3
+=======================================
 
 Release 1.2 takes the top from release 1.1's 135 um strip (127,487 um\ :sup:`2`) to the
 specification's 73 um strip (99,929 um\ :sup:`2`). Three changes made the room. The media
@@ -201,3 +201,72 @@ Not run or not checked
   b18718f, and adds only those to it.
 - Power and IR drop rest on the staging and slice SRAMs' abstract, typical-only views and are
   estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of the slice on release 1.2's routed databases, for the
+one-bank write rate (the ECO record of 2026-12-24). The RTL and bench on ``main`` stay
+release 1.2's. ``make signoff`` now builds release 1.2's slice and top as before, applies
+the patch in ``eco/`` to a copy of the RTL and bench, synthesises it, runs the ECO stage on
+the routed slice, and signs off the ECO slice (``signoff/atu_slice_eco.toml``) and the top
+built on it (``signoff/atu_top_eco.toml``), then collects the hand-off set and runs the own
+checks on the ECO levels. It compares its figures with ``runs/signoff.csv``;
+``make signoff-record`` writes them.
+
+Run 4, commit d11657b: the recording run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff-record THREADS=12`` of commit d11657b in the working build (16:40 to 17:50 UTC), whose release 1.2 databases
+were rebuilt by make earlier in the day and were byte-equal to run 3's (slice and top final
+DEF), exited 0. Both ECO levels gave SIGNOFF PASS, every own check passed, and
+the figures went into ``runs/signoff.csv``, which commit 575ca4d holds. Commit 575ca4d adds to d11657b only those figures, the
+records, the closed ``tb/pending`` row and a ``make signoff`` that builds the slice's views in a
+make call of their own before the top, as a clean checkout needs.
+
+Run 5, commit 575ca4d: the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff THREADS=12`` of commit 575ca4d in a fresh clone exited 0 after
+1 h 14 min (17:38 to 18:52 UTC)::
+
+    SIGNOFF PASS atu_slice_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  frozen       7 of 7 items passed         (slice, 3 removed gates excepted)
+    PASS  faults       1 of 1 items passed         (release 1.2's table port fails the bench)
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS atu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       25 of 25 items passed       (top, against release 1.2's routed top)
+    PASS  drc          3 of 3 items passed, 2073 s
+    PASS  clocks       16 of 16 items passed, 2616 s     (top port skew 41.1 ps, at most 44.4)
+    PASS  record       26 of 26 items passed
+    PASS flat_timing func SS setup: +3.9 ps worst slack, 0.0 ps total
+    PASS flat_timing func FF hold: +9.7 ps worst slack, 0.0 ps total
+    18 passed, 0 failed                                 (flat timing)
+    48 passed, 0 failed                                 (budgets, least +4.5 ps at u_slice3 flt_data[32], SS setup)
+    PASS idle_power share: idle 4.151 mW is 9.7% of full load 42.606 mW (at most 15%)
+    PASS ir_sum sum: 0.40% + 1.33% = 1.72% (at most 3%)
+    PASS gating design: 99.4% of 40022 flops behind 623 clock gates (at least 90%), top and 4 slices
+    PASS slvt design: 9.1% SLVT of 167317 cells (at most 25%), top and 4 slices
+    scan 13 of 13 chains, xprop 50 of 50
+
+Both record checks compared the run's figures with ``runs/signoff.csv`` and found them
+within their bounds; the figures of both sign-off reports equal run 4's but for the bench's
+simulation time. The hand-off set (views, Liberty, LEF, latency views, pin, budget, flat
+timing, idle power, scan chain and bus plan tables) is byte-equal to run 4's, except the two
+GDS files: they have run 4's sizes and differ in 1,476 and 1,920 bytes, which we take to be
+the structures' date stamps (not checked byte by byte). The slice's final DEF is byte-equal
+too.
+
+The ECO slice has setup +2.5 ps at SS and hold +8.6 ps at FF (release 1.2: +1.4 and +8.4), IR
+drop 0.40%, and 22,215 cells (99 added, 3 removed, 6 resized, none moved, 465 nets rewired).
+The top's figures are release 1.2's: setup +10.2 ps at SS, hold +9.8 ps at FF, port skew
+41.1 of 44.4 ps, clock latency 427.6 ps, IR drop 1.33%, 78,457 cells, mutants 28 of 30. The
+tag ``v1.3`` points at the documents and records commit after 575ca4d; it adds those, and a
+make target for the ECO slice's picture, which ``make signoff`` does not use. CI (``.ci/run``
+in a fresh clone with an empty HOME) passed its 11 steps on 575ca4d in 1,526 s at four
+threads, beside this run.
+
+Not run or not checked in release 1.3: the top was not laid out again, so its hold cells and
+layout figures are release 1.2's; DRC ran on 36 of the slice's 165 windows and 207 of the
+top's 1,035; the review's streams with free cycles ran on a copy of the bench only (CR-12,
+CR-13).

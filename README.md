@@ -25,7 +25,9 @@ the ECO stage on the routed slice, and gives SIGNOFF PASS for the ECO slice and 
 built on it, with its layout unchanged (the frozen checks of both levels pass). `tb/pending`
 keeps the outline ratio. Releases 1.2 and 1.1 stay buildable from their tags.
 
-![Routed top, release 1.3](doc/images/atu_top_route.png)
+![Routed top, release 1.2's layout, which release 1.3 keeps](doc/images/atu_top_route.png)
+
+![Routed ECO slice, release 1.3 run 5](doc/images/atu_slice_eco_route.png)
 
 ## Targets and results
 

@@ -2058,6 +2058,7 @@ module atu_tb;
       $display("FIGURE dirwrite_translations_per_kcycle %0d", rate);
     end else begin
       $display("FIGURE onebank_translations_per_kcycle %0d", rate);
+      $display("FIGURE onebank_table_writes_per_kcycle %0d", int'(longint'(writes) * 1000 / (finish - start)));
     end
     $display("%s: %0d table writes in %0d cycles, %0d per slice per kcycle; at one write per 16 cycles the rate is %0d",
              name, writes, finish - start, int'(longint'(writes) * 250 / (finish - start)), directory_writes ? 3750 : 3500);
@@ -2068,6 +2069,12 @@ module atu_tb;
     // Directory writes take one slot each, so every slice keeps up with one write per 16 cycles
     if (directory_writes && writes * 16 < int'(finish - start) * 4 * 97 / 100) begin
       error($sformatf("dirwrite: %0d directory writes taken in %0d cycles, below one per 16 cycles in each slice", writes,
+                      finish - start));
+    end
+    // An entry write takes its two slots within its 16 cycles, so every slice keeps up with one
+    // write per 16 cycles here too
+    if (!directory_writes && writes * 16 < int'(finish - start) * 4 * 97 / 100) begin
+      error($sformatf("onebank: %0d entry writes taken in %0d cycles, below one per 16 cycles in each slice", writes,
                       finish - start));
     end
   endtask

@@ -2,7 +2,8 @@
 // each of its memory accesses takes a cycle in which no lookup uses that
 // memory, or after 8 cycles without one holds S0 for one cycle so that the
 // bubble frees the memory. An entry write reads, corrects and merges its word
-// before encoding it into a register and writing it back. Once its accesses
+// before encoding it into a register and writing it back, and holds S0 only
+// where its read or write-back would otherwise miss the 16-cycle spacing. Once its accesses
 // are made the operation frees the register with tbl_accept and leaves its
 // response in a queue, where a write waits on one of two drain trackers until
 // the commands translated before it have been accepted at the media.
@@ -77,6 +78,7 @@ module atu_slice_table
   logic granted;
   logic write_issue;
   logic [3:0] wait_count;
+  logic entry_hold;
   logic [63:0] word;
   logic word_load;
   logic word_clk;
@@ -151,7 +153,19 @@ module atu_slice_table
   assign bank_write = state == WRITE;
   assign granted = directory_access | (|bank_access);
   assign write_issue = (directory_access & directory_write) | ((|bank_access) & bank_write);
-  assign slot_hold = requesting & (wait_count == 4'd8);
+  // An entry write counts its cycles from the read on, since the count is
+  // not cleared for the write-back: cycle n after tbl_valid is count n - 1 in
+  // ACCESS, count + 2 in MERGE, + 3 in ENCODE and + 4 in WRITE. It holds S0
+  // in cycle 7 if the read is still waiting, and in cycle 11 if the
+  // write-back is, so that tbl_accept comes by cycle 14 and the next write
+  // can follow 16 cycles after this one. The write-back asks in MERGE or
+  // ENCODE only when a drain tracker is free; the response queue has room,
+  // since the read needed it and nothing has been pushed since.
+  assign entry_hold = ((state == ACCESS) & requesting & (wait_count == 4'd6))
+                    | ((state == MERGE) & (wait_count >= 4'd9) & tracker_free)
+                    | ((state == ENCODE) & (wait_count == 4'd8) & tracker_free)
+                    | ((state == WRITE) & requesting & (wait_count[2:0] == 3'd7));
+  assign slot_hold = op_merge ? entry_hold : requesting & (wait_count == 4'd8);
 
   // Read, correct, merge and encode
   assign word_load = ((state == CAPTURE) & ~op_directory) | ((state == MERGE) & op_merge) | (state == ENCODE);
@@ -252,7 +266,6 @@ module atu_slice_table
         end
         ENCODE: begin
           state <= WRITE;
-          wait_count <= '0;
         end
         WRITE: begin
           if (granted) begin

@@ -224,40 +224,23 @@ include scripts/checks.mk
 
 include flow/handoff.mk
 
-include eco/eco.mk
-
 # Whole sign-off
-# Release 1.3: release 1.2's slice and top are built as before, the ECO
-# stage patches the routed slice (eco/eco.mk), and the sign-off command judges
-# the ECO slice and the top built on it, one at a time, with the ECO
-# configurations. The slice is signed off first, since the top's power, drop
-# and level checks read its report. The hand-off set is collected before the
-# own checks' verdict, so that a missed target still leaves it.
-.PHONY: signoff signoff-record signoff-base own-checks
-# A run compares its figures with runs/signoff.csv. Recording them there is
-# a step of its own: make signoff-record.
+# The slice is signed off first, since the top's power, drop and level checks
+# read its report. The hand-off set is collected before the own checks'
+# verdict, so that a missed target still leaves it. A run compares its
+# figures with runs/signoff.csv; recording them there is a step of its own.
+.PHONY: signoff signoff-record own-checks
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) views-slice
-	$(MAKE) final-top
-	$(MAKE) eco-slice views-slice-eco
-	signoff run signoff/atu_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) gds-top-eco views-top-eco tree-report-top-eco
-	signoff run signoff/atu_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) handoff-eco
-	$(MAKE) own-checks-eco
-
-signoff-record:
-	$(MAKE) signoff SIGNOFF_FLAGS=--record
-
-# Release 1.2's own sign-off, of the slice and the top as laid out
-signoff-base:
 	$(MAKE) views-slice handoff-slice
 	signoff run signoff/atu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) final-top views-top tree-report-top handoff-top
 	signoff run signoff/atu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 	$(MAKE) own-checks
+
+signoff-record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 own-checks:
 	$(MAKE) -k check-scan check-xprop check-gating check-slvt check-flat-timing check-budgets \

@@ -31,9 +31,6 @@ step() {
 step lock signoff lock
 step function-slice signoff run signoff/atu_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-ci/atu_slice
 step function-top signoff run signoff/atu_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-ci/atu_top
-step eco-sources make --no-print-directory eco-sources
-step function-slice-eco signoff run signoff/atu_slice_eco.toml --only lock,design,bench -j "$threads" --out build/signoff-ci/atu_slice_eco
-step function-top-eco signoff run signoff/atu_top_eco.toml --only lock,design,bench -j "$threads" --out build/signoff-ci/atu_top_eco
 step flow-slice make --no-print-directory ci-flow THREADS="$threads"
 step early-slice signoff run signoff/atu_slice.toml --early build/atu_slice/placed.def -j "$threads" --out build/signoff-ci/atu_slice.early
 step synth-top make --no-print-directory synth-top THREADS="$threads"

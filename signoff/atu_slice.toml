@@ -68,3 +68,18 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# The table port's entry-write slots of release 1.3
+[[goal]]
+figure = "bench_onebank_table_writes_per_kcycle"
+min = 243
+
+[[goal]]
+figure = "bench_onebank_translations_per_kcycle"
+min = 3480
+
+# Release 1.2's table port, which waits for a free cycle before each entry
+# write, must fail the onebank run's write rate.
+[[fault]]
+patch = "tests/faults/release_1_2_table_port.patch"
+fails = "bench"

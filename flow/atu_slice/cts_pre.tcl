@@ -44,3 +44,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Port nets kept: $kept"
+
+source $::env(PROJECT_DIR)/flow/clock_gates.tcl

@@ -117,17 +117,27 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(FLOW_DIR)/layout.sdc
-export TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export CTS_ARGS = -buf_list {$(TREE_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L \
-  -tree_buf BUFx12f_ASAP7_75t_L -max_skew 20 -max_slew 50 \
-  -sink_clustering_enable -repair_clock_nets
+export TREE_BUFFERS ?= BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export TREE_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL ?= ICGx2_ASAP7_75t_SL
+export TREE_EXTRA_ARGS ?=
+export CTS_ARGS = -buf_list {$(TREE_BUFFERS)} -root_buf $(TREE_ROOT_BUFFER) \
+  -tree_buf $(TREE_ROOT_BUFFER) -max_skew 20 -max_slew 50 \
+  -sink_clustering_enable -repair_clock_nets $(TREE_EXTRA_ARGS)
 export SRAM_CLOCK_ADVANCE = 40
 export SLICE_CLOCK_SPAN = 80
+export SLICE_TRUNK_SPAN ?= 110
+export SLICE_TRUNK_LAYERS ?= M6-M7
+export STRIP_CLOCK_TRUNK ?= 0
+export STRIP_TREE_REPAIR ?=
 export SRAM_CLOCK_SCENES = slow fast
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export MEDIA_INPUTS = med*_rd_data* med*_rd_valid med*_cmd_ready med*_wr_ready
 export MEDIA_OUTPUTS = med*_cmd_valid med*_cmd_data* med*_wr_valid med*_wr_data* med*_rd_ready
 export PORT_CLOCK_SPAN ?= 38
+export PORT_CLOCK_LEAD ?= 20
+export PORT_CLOCK_TRIMS ?= 16
 export PORT_CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_L
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10

@@ -6,6 +6,10 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$::env(STRIP_TREE_REPAIR) ne ""} {
+  repair_clock_tree {*}$::env(STRIP_TREE_REPAIR)
+  estimate_parasitics -placement
+}
 
 proc mean_arrival {clock pins} {
   set total 0.0
@@ -60,10 +64,11 @@ set tree_loads [$clk_root getITerms]
 set chain_master [[ord::get_db] findMaster [lindex $::env(TREE_BUFFERS) 0]]
 set row [$chain_master getHeight]
 set span [ord::microns_to_dbu $::env(SLICE_CLOCK_SPAN)]
+set trunk_span [ord::microns_to_dbu $::env(SLICE_TRUNK_SPAN)]
 
 # Buffers from one point up, then across to another; returns the last net
 proc clock_chain {feed x1 y1 x2 y2 name} {
-  upvar block block chain_master master span span
+  upvar block block chain_master master trunk_span span
   set rise [expr {abs($y2 - $y1)}]
   set length [expr {$rise + abs($x2 - $x1)}]
   set stages [expr {max(1, int(ceil(double($length) / $span)))}]
@@ -98,7 +103,17 @@ if {[llength $pins] != 4} {
   error "the slice clock tree has places for four slices, not [llength $pins]"
 }
 set branch_y [expr {min([lindex $pins 0 2], [lindex $pins 3 2]) - 2 * $row}]
-set trunk [clock_chain $clk_root $port_x $port_y $port_x $branch_y slice_clk_trunk]
+
+# A buffer at the port drives the trunk, whose first wire would otherwise
+# hang on the port's own driver.
+set slice_root [odb::dbInst_create $block $chain_master slice_clk_root]
+set slice_root_net [odb::dbNet_create $block slice_clk_root_net]
+$slice_root_net setSigType CLOCK
+$slice_root setLocation [expr {$port_x - [$chain_master getWidth] / 2}] [expr {$port_y + $row}]
+$slice_root setPlacementStatus PLACED
+[$slice_root findITerm A] connect $clk_root
+[$slice_root findITerm Y] connect $slice_root_net
+set trunk [clock_chain $slice_root_net $port_x $port_y $port_x $branch_y slice_clk_trunk]
 foreach {first second} $pins side {west east} {
   set middle [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
   set branch [clock_chain $trunk $port_x $branch_y $middle $branch_y slice_clk_$side]
@@ -109,6 +124,17 @@ foreach {first second} $pins side {west east} {
   }
 }
 global_connect
+
+# Trunk layers
+# The trunk's wires run on the upper layers at twice the width and spacing,
+# which takes their resistance to about a third of M5's.
+create_ndr -name slice_clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+  if {[regexp {^(slice_clk_|u_slice[0-9]_clkbuf_)} [$net getName]]} {
+    set_net_routing -layers $::env(SLICE_TRUNK_LAYERS) [get_nets [$net getName]]
+    assign_ndr -ndr slice_clock_trunk -net [$net getName]
+  }
+}
 estimate_parasitics -placement
 
 set registers {}
@@ -141,11 +167,33 @@ while {[slice_arrival] + $slice_latency - [mean_arrival clk $registers] > $::env
     error "the register tree still leads the slices after $delayed buffers"
   }
 }
+
+# Where the register tree comes out later than the slices, the trunk waits
+set slice_delayed 0
+set feed $clk_root
+while {[mean_arrival clk $registers] - [slice_arrival] - $slice_latency > $::env(AXI_BALANCE_STEP)} {
+  set name slice_clk_delay_$slice_delayed
+  set inst [odb::dbInst_create $block $delay_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$slice_root findITerm A] disconnect
+  [$slice_root findITerm A] connect $net
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  set feed $net
+  $inst setLocation [expr {$port_x + [$delay_master getWidth]}] [expr {$port_y + (2 + $slice_delayed) * [$delay_master getHeight]}]
+  $inst setPlacementStatus PLACED
+  incr slice_delayed
+  estimate_parasitics -placement
+  if {$slice_delayed > 40} {
+    error "the slices still lead the register tree after $slice_delayed buffers"
+  }
+}
 foreach name $::slice_clocks {
   puts [format "Clock tree: %s clock pin at %.1f ps" $name [mean_arrival clk [get_pins $name/clk]]]
 }
-puts [format "Clock tree: slices %.1f ps plus %.1f ps inside, registers %.1f ps, %d delay buffers" \
-  [slice_arrival] $slice_latency [mean_arrival clk $registers] $delayed]
+puts [format "Clock tree: slices %.1f ps plus %.1f ps inside, registers %.1f ps, %d delay buffers, %d on the trunk" \
+  [slice_arrival] $slice_latency [mean_arrival clk $registers] $delayed $slice_delayed]
 
 set bridge {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -465,16 +513,49 @@ foreach group [moving_groups $early_registers] {
     estimate_parasitics -placement
     set levels 0
   }
+  set planned 0
+  if {[tcl::mathfunc::max {*}[arrivals [group_pins $group]]] > $mean - $::env(PORT_CLOCK_LEAD)} {
+    # Planned branch
+    # No branch of the tree within reach leads the mean far enough, so the
+    # group gets a chain of its own from the port, along the south rows to
+    # its gate, and trim buffers bring it back to the window.
+    if {$levels} {
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $origin
+      }
+      odb::dbInst_destroy $branch
+      odb::dbNet_destroy $net
+      set levels 0
+    }
+    if {![info exists media_root_net]} {
+      set media_root [odb::dbInst_create $block $chain_master media_clk_root]
+      set media_root_net [odb::dbNet_create $block media_clk_root_net]
+      $media_root_net setSigType CLOCK
+      $media_root setLocation [expr {$port_x + 4 * [$chain_master getWidth]}] [expr {$port_y + $row}]
+      $media_root setPlacementStatus PLACED
+      [$media_root findITerm A] connect $clk_root
+      [$media_root findITerm Y] connect $media_root_net
+    }
+    lassign [[lindex $pins 0] getAvgXY] - pin_x pin_y
+    set chain [clock_chain $media_root_net $port_x $port_y $pin_x [expr {$pin_y + 2 * $row}] media_root_$branch_index]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $chain
+    }
+    estimate_parasitics -placement
+    set planned 1
+  }
   set trims 0
   lassign [[[lindex $pins 0] getInst] getLocation] x y
-  while {$levels && [earliest $group] < $floor && $trims < 8} {
+  while {($levels || $planned) && [earliest $group] < $floor && $trims < $::env(PORT_CLOCK_TRIMS)} {
     delay_pins $pins $trim_master port_clock_$moved $x $y
     incr moved
     incr trims
   }
   set after [arrivals [group_pins $group]]
-  puts [format "Clock tree: %d media capture registers on a buffer %d branches up, %d trim buffers, %.1f to %.1f ps, were %.1f to %.1f ps" \
-    [llength $after] $levels $trims [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+  puts [format "Clock tree: %d media capture registers on a buffer %d branches up%s, %d trim buffers, %.1f to %.1f ps, were %.1f to %.1f ps" \
+    [llength $after] $levels [expr {$planned ? " (planned branch)" : ""}] $trims [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
   incr branch_index
 }

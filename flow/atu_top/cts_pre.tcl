@@ -28,3 +28,9 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $::sram_clocks] staging and [llength $::slice_clocks] slice clock pins held back"
 
 set_wire_rc -clock -layer M5
+
+if {$::env(STRIP_CLOCK_TRUNK)} {
+  source $::env(PROJECT_DIR)/flow/atu_top/clock_trunk.tcl
+}
+
+source $::env(PROJECT_DIR)/flow/clock_gates.tcl

@@ -657,13 +657,73 @@ above. Static IR drop is at most 3% per rail, split into 1.0% inside a slice and
 top, since the drops of the two levels add. At the slow corner's 0.63 V these are 6.3 mV and
 12.6 mV.
 
-The clock enters at the south centre. Each slice adds its own tree behind its clock pin, so
-the pins are clocked that much ahead of the strip's registers. They get an H-tree of their
-own from the port: a trunk up the middle of the strip, a branch to the middle of each pair
-of slices and a leaf to each pin, with a buffer at most 80 um apart, so that all four pins see
-the same wire and buffers. The register tree is then delayed at its root until it trails the
-slices by their mean insertion delay, and the ``axi_clk`` tree is built to the ``clk``
-insertion delay at the crossing registers (DR-11).
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their trees from SLVT cells, and every clock gate becomes an SLVT ICGx2
+before the tree is built. The RTL instantiates the kit's RVT ICGx1, which drives a tree
+buffer in 28 to 37 ps at SS, and each register sits behind one or two gates. The SLVT ICGx2
+has the same function and pins and takes 19 to 24 ps. The tree's buffers (BUFx16f down to
+BUFx4f) are about a quarter faster in SLVT than in LVT. They are a few hundred cells a level,
+so the SLVT share stays far below its 25% limit.
+
+The slice's tree starts at its ``clk`` pin, at the middle of the south edge. A BUFx16f at the
+pin feeds the branch gate (``u_branch_gate``, 4,500 of the 5,362 flops) and the six gates and
+60 flops outside it. Below the branch gate two BUFx16f levels reach the 91 leaf gates spread
+over the southern 65 um, and below each leaf gate one root buffer and one leaf level (BUFx4f
+to BUFx16f, 10 to 30 flops each) reach the flops. That is seven stages after the pin. The
+tree builder balances the short paths outside the branch gate against these, and its skew
+bound of 20 ps keeps the port registers near the mean. The wires run on M4 to M6. The SRAMs
+leave the tree while it is built and join it 40 ps ahead of the flops beside them, as before.
+
+At SS a stage takes 19 to 35 ps, most of it wire on the upper levels, whose buffers stand up
+to 60 um apart. Trials with larger or smaller clusters, a looser slew aim and larger gates
+all came out 5 to 35 ps slower at the tree stage (the clock record of 2026-12-24 in runs/).
+The slice's insertion delay is thus budgeted as follows.
+
+=====================  =========  =========  =========================================
+Part                   SS         FF         Note
+=====================  =========  =========  =========================================
+pin and root buffer    35 ps      20 ps      the port's driver in the slice's views
+branch gate            20 ps      12 ps
+two buffer levels      60 ps      40 ps      to 91 leaf gates
+leaf gate              22 ps      13 ps
+root and leaf buffers  55 ps      35 ps      10 to 30 flops a leaf
+slice, mean            200 ps     130 ps     196.7 and 130.3 ps routed
+=====================  =========  =========  =========================================
+
+The top's ``clk`` enters at the south centre, and three trees leave a BUFx16f each at the
+port. The slices' H-tree runs up the middle of the strip (71 um), across to the middle of
+each pair of slices (about 112 um) and to each pin (55 um), with at most 120 um between
+buffers, so all four pins see the same wire and buffers and one set of slice budgets holds
+in every placement. Its nets run on M6 across and M7 up, where the resistance is 12 ohm/um
+against M5's 19, with a non-default rule of twice the width and spacing. A buffer at the
+port keeps the trunk's first wire off the port's own driver, which had slowed every tree
+from the port by about 25 ps.
+
+The strip's registers get the builder's tree from the port. It is balanced to its farthest
+sinks, the fabric ports' input stations at the north edge, 150 um above their gates in the
+strip, and so reaches its registers through six levels above the gates. Its mean at SS
+is about 345 ps at the tree stage and 373 ps routed. Each slice's flops must be clocked with
+the strip's registers, so whichever of the two comes out earlier at the tree stage is
+delayed at its root: the registers trail the slices' pins by the slices' mean insertion
+delay. The ``axi_clk`` tree is delayed at its root to the ``clk`` arrival at the crossing
+registers of the control block (DR-11).
+
+=====================  =========  =========  =========================================
+Part                   SS         FF         Note
+=====================  =========  =========  =========================================
+H-tree to slice pins   140 ps     90 ps      five buffers; 178 and 123 ps routed
+slice inside           200 ps     130 ps
+strip registers, mean  340 ps     220 ps     373 and 241 ps routed, see below
+=====================  =========  =========  =========================================
+
+The registers' 340 ps is not met. The builder's own tree sets it, and two other trees were
+tried. A trunk of our own to four taps in the middles of the strip's quarters reached the
+taps at 150 ps and let the builder build only below them, but the builder then balanced no
+gated branch against the rest, and the registers spread from 211 to 513 ps. A single buffer
+at the strip's middle as the builder's root was built over again, 34 ps later than the
+builder's own tree.
 
 Each media read data bit is captured at its pin, so its hold check decides where the capture
 register is clocked. The bit's budget counts from the early arrival of the reference register,
@@ -674,34 +734,46 @@ the data takes d from the port through the pin buffer, the bit needs
 
     0.10 T - 1.05 A + t\ :sub:`hold` + 8 ps - d
 
-of hold delay. The terms at the tree stage, with the pin buffer as placed (BUFx2), are:
+of hold delay. With the routed trees and the pin buffer as placed (BUFx2), the terms are:
 
 ======  ======  =======  ==================  ======  ==============  ================
 Corner  T       0.10 T   t\ :sub:`hold`      d       Need at A = 0   Lead for no need
 ======  ======  =======  ==================  ======  ==============  ================
-SS      440 ps  44 ps    7 ps                30 ps   29 ps           28 ps
-FF      260 ps  26 ps    7 ps                15 ps   26 ps           25 ps
+SS      373 ps  37 ps    7 ps                30 ps   22 ps           21 ps
+FF      241 ps  24 ps    7 ps                15 ps   24 ps           23 ps
 ======  ======  =======  ==================  ======  ==============  ================
 
-In release 1.1 the tree put the read data registers 2 to 11 ps behind the mean, and the
-routed top gave the bits about 6,600 hold cells. Sign-off holds every register on a port path
-within 5% of the period of the mean, 44.4 ps, at every corner. The read data registers of a
-channel are therefore clocked ahead of the mean: their gate, whose enable comes from registers
-alone, hangs on a tree buffer of its own on a higher branch, with the earliest register at
-most 38 ps ahead of the mean at SS at the tree stage. That leaves 6 ps of the window for
-routing. Part of the lead is wire, whose delay is the same at both corners, so the lead at FF
-comes out at 0.6 to 0.7 of that at SS. A channel whose registers lead by 33 ps at SS and 20 ps
-at FF needs no hold delay at SS and about 5 ps a bit at FF, which one delay cell or a pin
-buffer sized up gives. The gate's new buffer may sit at most 80 um from the gate, like the
-buffers of the slices' H-tree, since a longer wire moves at global route by more than the
-window leaves. A channel without such a branch keeps its place in the tree and its hold delay.
+Release 1.3 had T at 452 and 260 ps and needed 26 ps a bit at FF without a lead.
+
+Sign-off holds every register on a port path within 5% of the period of the mean, 44.4 ps,
+at every corner. Each channel's read data registers are clocked ahead of the mean through
+their gate, whose enable comes from registers alone, with the earliest register at most
+38 ps ahead at SS at the tree stage. That leaves 6 ps of the window for routing. The gate
+first tries a tree buffer of its own on a branch up to 80 um away, as in release 1.3. Where
+no branch leads the mean by at least 20 ps (channel 1 in release 1.3, channels 0 and 1 now),
+the gate gets a planned branch: a BUFx16f at the port feeds a chain along the south rows to
+the gate, at most 120 um between buffers, and BUFx2 trim buffers at the gate bring its
+earliest register back to the window. Once routed, such a chain came out about 20 ps slower
+than its estimate at the tree stage, so it is trimmed to 20 ps more lead. Part of the lead is
+wire, whose delay is the same at both corners, so the lead at FF comes out at 0.6 to 0.7 of
+that at SS.
+
+The four channels' routed leads and hold cells are recorded in the clock record of
+2026-12-24 in runs/. With leads of 15 to 19 ps at FF each bit still needs 3 to 8 ps, which
+one delay cell gives, and the hold repair after global routing adds one to two more a bit
+where its estimate of the pin wires comes out slower. The media read data took about 4,400
+hold cells against about 8,000 in release 1.3.
 
 Only registers that a media input reaches through buffers alone are moved. The valid, ready,
 pointer and full flag registers take their inputs through a gate or more and have their own
-delay, and several of them drive media outputs as well. The mean moves 1 to 3 ps earlier,
-which the budgets follow. Delaying the launch registers to hold it in place was tried and not
-adopted: they drifted up to 62 ps past the mean at global route and needed 700 more hold cells
-at their own inputs (the hold record of 2026-12-24 in runs/).
+delay, and several of them drive media outputs as well. Delaying the launch registers to
+hold the mean in place was tried in release 1.2 and not adopted: they drifted up to 62 ps
+past the mean at global route and needed 700 more hold cells at their own inputs (the hold
+record of 2026-12-24 in runs/).
+
+Scan shift runs at 100 MHz on the same trees, with ``scan_en`` holding every gate open, so
+its setup has 10 ns and its hold sees the same skew as the functional clock. The chains are
+strung leaf by leaf of the built tree (see Scan).
 
 Outline
 ~~~~~~~

@@ -127,7 +127,7 @@ export CTS_ARGS = -buf_list {$(TREE_BUFFERS)} -root_buf $(TREE_ROOT_BUFFER) \
   -sink_clustering_enable -repair_clock_nets $(TREE_EXTRA_ARGS)
 export SRAM_CLOCK_ADVANCE = 40
 export SLICE_CLOCK_SPAN = 80
-export SLICE_TRUNK_SPAN ?= 110
+export SLICE_TRUNK_SPAN ?= 120
 export SLICE_TRUNK_LAYERS ?= M6-M7
 export STRIP_CLOCK_TRUNK ?= 0
 export STRIP_TREE_REPAIR ?=
@@ -138,6 +138,7 @@ export MEDIA_OUTPUTS = med*_cmd_valid med*_cmd_data* med*_wr_valid med*_wr_data*
 export PORT_CLOCK_SPAN ?= 38
 export PORT_CLOCK_LEAD ?= 20
 export PORT_CLOCK_TRIMS ?= 16
+export PORT_CLOCK_ROUTE_ALLOWANCE ?= 20
 export PORT_CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_L
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10

@@ -548,7 +548,11 @@ foreach group [moving_groups $early_registers] {
   }
   set trims 0
   lassign [[[lindex $pins 0] getInst] getLocation] x y
-  while {($levels || $planned) && [earliest $group] < $floor && $trims < $::env(PORT_CLOCK_TRIMS)} {
+  # A planned branch's long wire along the south rows comes out about 20 ps
+  # slower once routed than its estimate here, so it keeps that much more
+  # lead.
+  set group_floor [expr {$planned ? $floor - $::env(PORT_CLOCK_ROUTE_ALLOWANCE) : $floor}]
+  while {($levels || $planned) && [earliest $group] < $group_floor && $trims < $::env(PORT_CLOCK_TRIMS)} {
     delay_pins $pins $trim_master port_clock_$moved $x $y
     incr moved
     incr trims

@@ -6,10 +6,6 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {$::env(STRIP_TREE_REPAIR) ne ""} {
-  repair_clock_tree {*}$::env(STRIP_TREE_REPAIR)
-  estimate_parasitics -placement
-}
 
 proc mean_arrival {clock pins} {
   set total 0.0

@@ -29,8 +29,4 @@ puts "Clock tree: [llength $::sram_clocks] staging and [llength $::slice_clocks]
 
 set_wire_rc -clock -layer M5
 
-if {$::env(STRIP_CLOCK_TRUNK)} {
-  source $::env(PROJECT_DIR)/flow/atu_top/clock_trunk.tcl
-}
-
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl

@@ -144,7 +144,7 @@ clean-top:
 cts-top: $(TOP_RUN)/cts.done
 
 $(TOP_RUN)/cts.done: $(TOP_RUN)/place.done flow/atu_top/cts_pre.tcl flow/atu_top/cts_post.tcl flow/atu_top/scan_order.tcl \
-  flow/atu_slice/cts_post.tcl flow/clock_gates.tcl flow/atu_top/clock_trunk.tcl
+  flow/atu_slice/cts_post.tcl flow/clock_gates.tcl
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	$(top_flow) cts
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_cts \

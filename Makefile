@@ -190,6 +190,12 @@ image-slice: $(SLICE_BUILD)/place.done $(SLICE_BUILD)/final.done
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	IMAGE_DEF=$(SLICE_BUILD)/final.def IMAGE_FILE=$(CURDIR)/doc/images/atu_slice_clock.png IMAGE_WIDTH=600 \
+	IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/clock_image.tcl
 
 early-slice: $(SLICE_BUILD)/place.done
 	signoff run signoff/atu_slice.toml --early $(SLICE_BUILD)/placed.def

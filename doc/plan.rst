@@ -761,7 +761,7 @@ that at SS.
 The four channels' routed leads and hold cells are recorded in the clock record of
 2026-12-24 in runs/. With leads of 15 to 19 ps at FF each bit still needs 3 to 8 ps, which
 one delay cell gives, and the hold repair after global routing adds one to two more a bit
-where its estimate of the pin wires comes out slower. The media read data took about 4,400
+on three of the four channels, for reasons not traced. The media read data took about 4,400
 hold cells against about 8,000 in release 1.3.
 
 Only registers that a media input reaches through buffers alone are moved. The valid, ready,

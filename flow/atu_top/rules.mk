@@ -135,6 +135,8 @@ image-top: $(TOP_RUN)/place.done $(TOP_BUILD)/final.done
 	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 	IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$(CURDIR)/doc/images/atu_top_route.png \
 	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$(CURDIR)/doc/images/atu_top_clock.png IMAGE_WIDTH=900 \
+	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/clock_image.tcl
 
 clean-top:
 	rm -rf $(TOP_BUILD)

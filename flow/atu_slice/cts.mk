@@ -1,17 +1,18 @@
 # Clock tree
-# The tree is built from SLVT cells on M5, and every clock gate becomes an
-# SLVT ICGx2. With the stock LVT buffers and the RTL's RVT ICGx1 gates the
-# routed slice clocked its flops at 258 ps mean at SS over eight stages; the
-# same levels in SLVT take 197 ps (doc/plan.rst, Clock trees). The skew bound stops the tree
+# The tree is built from SLVT cells up to BUFx12f on M5, and every clock gate
+# becomes an SLVT ICGx2. With the stock LVT buffers and the RTL's RVT ICGx1
+# gates the routed slice clocked its flops at 258 ps mean at SS over eight
+# stages; the same levels in SLVT take about 197 ps (doc/plan.rst, Clock
+# trees). BUFx16f gained nothing over BUFx12f and draws more power. The skew bound stops the tree
 # builder from spending skew on timing, so that the port registers stay near
 # the mean arrival that the port budgets count from.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
-export TREE_BUFFERS ?= BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
-  BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export TREE_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export TREE_BUFFERS ?= BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+  BUFx4f_ASAP7_75t_SL
+export TREE_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 export CLOCK_GATE_CELL ?= ICGx2_ASAP7_75t_SL
 export TREE_EXTRA_ARGS ?=
 export CTS_ARGS = -buf_list {$(TREE_BUFFERS)} -root_buf $(TREE_ROOT_BUFFER) \

@@ -46,7 +46,8 @@ SLICE_CONFIG := flow/atu_slice/config.mk
 SLICE_FLOORPLAN_SCRIPTS := flow/atu_slice/floorplan.mk flow/atu_slice/outline.tcl \
   flow/atu_slice/scan_swap.tcl flow/atu_slice/macros.tcl flow/atu_slice/tapcell.tcl \
   flow/atu_slice/pdn.tcl flow/atu_slice/pdn_pins.tcl
-SLICE_PLACE_SCRIPTS := flow/atu_slice/place.mk flow/atu_slice/scan_stitch.tcl flow/atu_slice/pins.tcl
+SLICE_PLACE_SCRIPTS := flow/atu_slice/place.mk flow/atu_slice/scan_stitch.tcl flow/atu_slice/pins.tcl \
+  flow/spares.tcl
 SLICE_CTS_SCRIPTS := flow/atu_slice/cts.mk flow/atu_slice/cts_pre.tcl flow/atu_slice/cts_post.tcl
 SLICE_ROUTE_SCRIPTS := flow/atu_slice/route.mk flow/atu_slice/grt_pre.tcl flow/atu_slice/route_pre.tcl
 SLICE_VIEWS := $(SLICE_BUILD)/views

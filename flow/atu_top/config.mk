@@ -91,6 +91,13 @@ export PIN_BUFFER_ROWS = 5
 export PIN_REGISTER_ROWS = 60
 export PIN_REGISTER_SPREAD = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+# Spare cells on a grid over the strip, between the staging macros and above
+# the pin register rows (placed at the end of pin_registers.tcl)
+export SPARE_GRID = 13 6
+export SPARE_BELOW = atu_slice
+export SPARE_BETWEEN = fakeram7_64x256
+export SPARE_FLOOR_ROWS = $(shell expr $(PIN_BUFFER_ROWS) + $(PIN_REGISTER_ROWS))
+export SPARE_HALO = 1.08
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 # The top's cells fill about a quarter of the core. At a density of 0.60 the

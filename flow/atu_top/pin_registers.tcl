@@ -198,3 +198,6 @@ dict for {side entries} $edges {
   }
 }
 puts "Port buffers: $placed set down at their pins"
+
+# Spare cells
+source $::env(PROJECT_DIR)/flow/spares.tcl

@@ -49,7 +49,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/atu_top/config.mk flow/atu_top/sizes.tcl flow/atu_
   flow/atu_slice/scan_swap.tcl flow/atu_top/macros.tcl flow/atu_top/regions.tcl flow/atu_top/tapcell.tcl \
   flow/atu_top/pdn.tcl
 TOP_PLACE_SCRIPTS := flow/atu_top/pins.tcl flow/atu_top/pin_registers.tcl flow/atu_top/global_place_post.tcl \
-  flow/atu_top/scan_stitch.tcl flow/atu_top/place_repair.tcl
+  flow/atu_top/scan_stitch.tcl flow/atu_top/place_repair.tcl flow/spares.tcl
 
 define top_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -120,10 +120,10 @@ proc output_sink {bterm} {
   return $sink
 }
 
-# Flops by clock
+# Flops by clock, spares left out
 set domains {clk {} axi_clk {}}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]

@@ -260,10 +260,25 @@ set failures {}
 if {$::env(SCAN_CHAINS) != $target_chains} {
   lappend failures "the flow stitches $::env(SCAN_CHAINS) chains"
 }
+# Spare flops have their clock on a tie cell and stay off the chains.
+proc tie_driven {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set flops [$inst getName] 0
+    if {[tie_driven [$inst findITerm CLK]]} {
+      incr spare_flops
+    } else {
+      dict set flops [$inst getName] 0
+    }
   }
 }
 set ports {}
@@ -357,7 +372,41 @@ foreach name [dict keys $flops] {
 if {[dict size $domains] != 1 || [dict exists $domains none]} {
   lappend failures "clocks from [join [dict keys $domains] {, }]"
 }
-report "scan chains" $failures "[llength $lengths] chains of [join $lengths { and }] flops, all on [join [dict keys $domains] {, }]"
+report "scan chains" $failures "[llength $lengths] chains of [join $lengths { and }] flops, all on\
+  [join [dict keys $domains] {, }], and $spare_flops spare flops with a tied clock off the chains"
+
+# Spare cells
+# One group at each point of the grid, every cell fixed, every input on the
+# group's tie cell and every output open
+set failures {}
+lassign $::env(SPARE_GRID) columns grid_rows
+set groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(\d+)_} [$inst getName] -> row column]} {
+    continue
+  }
+  dict lappend groups "${row}_$column" $inst
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    lappend failures "[$inst getName] is [$inst getPlacementStatus]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![tie_driven $iterm]} {
+      lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && \
+        ![string match TIE* [[$inst getMaster] getName]]} {
+      lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is connected"
+    }
+  }
+}
+if {[dict size $groups] != $columns * $grid_rows} {
+  lappend failures "[dict size $groups] groups on a grid of $columns x $grid_rows"
+}
+set sizes [lsort -unique [lmap {name cells} $groups {llength $cells}]]
+if {[llength $sizes] > 1} {
+  lappend failures "groups of [join $sizes { and }] cells"
+}
+report "spare cells" $failures "[dict size $groups] groups of $sizes cells, fixed and tied"
 
 # Routing layers
 # Signals stay within the specification's layers, and the supply pins are

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 # Logic cells by threshold voltage
 # Taps, fill and decap carry no logic, so they are left out of the cells.
-set counts {cells 0 LVT 0 RVT 0 SLVT 0 flops 0 gated_flops 0 clock_gates 0 tied_gates 0}
+set counts {cells 0 LVT 0 RVT 0 SLVT 0 spare_cells 0 flops 0 spare_flops 0 gated_flops 0 clock_gates 0 tied_gates 0}
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr counts cells
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spare_cells
+  }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
     error "[$inst getName] is a $name, of no known threshold voltage"
   }
@@ -54,10 +57,17 @@ proc working_gate {inst} {
 }
 
 # Flops behind a working clock gate, through the tree's buffers and inverters
+# A spare flop has its clock on a tie cell and takes no clock power until an
+# ECO connects it, so it is counted apart from the clocked flops.
 set gates {}
 foreach flop $flops {
-  dict incr counts flops
   set net [[$flop findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    dict incr counts spare_flops
+    continue
+  }
+  dict incr counts flops
   set gated 0
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {

@@ -7,7 +7,8 @@ import os
 import checklib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-KEYS = ["cells", "LVT", "RVT", "SLVT", "flops", "gated_flops", "clock_gates", "tied_gates"]
+KEYS = ["cells", "LVT", "RVT", "SLVT", "spare_cells", "flops", "spare_flops", "gated_flops", "clock_gates",
+        "tied_gates"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--check", choices=["gating", "slvt"], required=True)
@@ -100,6 +101,8 @@ for level, counts, source in levels:
                 f" (at least 90%), {source}")
         if counts["tied_gates"]:
             text += f", gates with a tied enable, not counted: {counts['tied_gates']}"
+        if counts["spare_flops"]:
+            text += f", spare flops with a tied clock, not counted: {counts['spare_flops']}"
         report.item(level, share >= 90.0, text)
     else:
         if counts["cells"] == 0:
@@ -107,7 +110,8 @@ for level, counts, source in levels:
             continue
         share = 100.0 * counts["SLVT"] / counts["cells"]
         text = (f"{share:.1f}% SLVT of {counts['cells']} cells (at most 25%), LVT {counts['LVT']},"
-                f" RVT {counts['RVT']}, SLVT {counts['SLVT']}, {source}")
+                f" RVT {counts['RVT']}, SLVT {counts['SLVT']}, spare cells among them {counts['spare_cells']},"
+                f" {source}")
         report.item(level, share <= 25.0, text)
 
 report.close()

@@ -20,10 +20,26 @@ if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
   }
 }
 
+# Spare flops have their clock on a tie cell, so they never shift and stay
+# off the chains. They are counted apart.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set flops [$inst getName] 0
+    if {[tied_clock $inst]} {
+      incr spares
+    } else {
+      dict set flops [$inst getName] 0
+    }
   }
 }
 
@@ -119,7 +135,7 @@ set loose 0
 dict for {name seen} $flops {
   incr loose [expr {!$seen}]
 }
-puts $out "flops [dict size $flops] $loose"
+puts $out "flops [dict size $flops] $loose $spares"
 
 # A net named like a port that it is not on turns into that port in a
 # Verilog netlist, and shorts it.

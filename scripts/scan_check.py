@@ -60,8 +60,8 @@ def trace(level, def_file, lefs, block_chains):
             elif len(words) > 2 and words[0] == "broken":
                 report.fail(f"{level} chain {words[1]}", " ".join(words[2:]))
                 whole = False
-            elif len(words) == 3 and words[0] == "flops":
-                flops = (int(words[1]), int(words[2]))
+            elif len(words) == 4 and words[0] == "flops":
+                flops = (int(words[1]), int(words[2]), int(words[3]))
             elif len(words) == 2 and words[0] == "clash":
                 report.fail(f"{level} net {words[1]}",
                             f"a net named like port {words[1]} is not on it, so a Verilog netlist joins the two")
@@ -72,9 +72,10 @@ def trace(level, def_file, lefs, block_chains):
     if flops is None:
         report.fail(f"{level} chains", f"{chains_file} gives no flop count")
         return None
-    total, loose = flops
+    total, loose, spares = flops
     report.item(f"{level} flops", loose == 0 and total > 0,
-                f"{total - loose} of {total} scan flops of the level on {len(chains)} chains")
+                f"{total - loose} of {total} scan flops of the level on {len(chains)} chains,"
+                f" and {spares} spare flops with a tied clock off the chains")
     if not chains:
         report.fail(f"{level} chains", "no chain runs from scan_in to scan_out")
         return None

@@ -1,7 +1,7 @@
 # Bad case for the floorplan check: a slice outline at the least width, with
-# the banks, channels, pins, supply pins and two short scan chains as the
-# floorplan has them, except that the west bank of the east pair in the south
-# row stands unmirrored. The check must fail on the macro orientations alone.
+# the banks, channels, pins, supply pins, two short scan chains and the spare
+# grid as the floorplan has them, except that the west bank of the east pair
+# in the south row stands unmirrored. The check must fail on the macro orientations alone.
 foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
@@ -101,6 +101,27 @@ foreach chain {0 1} {
       set net [odb::dbNet_create $block "chain${chain}_link"]
     }
     [$inst findITerm QN] connect $net
+  }
+}
+
+# Spare groups of a tie cell and a flop on the flow's grid
+set tie [$db findMaster TIELOx1_ASAP7_75t_R]
+lassign $::env(SPARE_GRID) columns grid_rows
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [odb::dbNet_create $block "spare_${row}_${column}_low"]
+    set x [expr {3.024 + 20.034 * $column}]
+    set y [expr {2.7 + 13.5 * $row}]
+    set low [odb::dbInst_create $block $tie "spare_${row}_${column}_tielo"]
+    [$low findITerm L] connect $net
+    set spare [odb::dbInst_create $block $flop "spare_${row}_${column}_flop_0"]
+    foreach pin {CLK D SE SI} {
+      [$spare findITerm $pin] connect $net
+    }
+    $low setLocation [dbu $x] [dbu $y]
+    $spare setLocation [dbu [expr {$x + 0.162}]] [dbu $y]
+    $low setPlacementStatus LOCKED
+    $spare setPlacementStatus LOCKED
   }
 }
 

@@ -290,6 +290,49 @@ the slice alone. A chain with an odd number of inversions (chains 0, 1 and 3 to 
 shifts out the complement of what was shifted in, and chains 2 and 8 shift out what was
 shifted in.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for a metal-only ECO. Each group is one row of eleven cells at
+a point of a regular grid, with every input on the group's own tie cell and every output
+open. A group contains:
+
+=====  ===================  ================================================================
+Kind   Cell                 Names
+=====  ===================  ================================================================
+nand2  NAND2x1_ASAP7_75t_R  ``spare_<row>_<column>_nand2_0``, ``..._nand2_1``
+nor2   NOR2x1_ASAP7_75t_R   ``spare_<row>_<column>_nor2_0``, ``..._nor2_1``
+inv    INVx1_ASAP7_75t_R    ``spare_<row>_<column>_inv_0``, ``..._inv_1``
+buf    BUFx2_ASAP7_75t_R    ``spare_<row>_<column>_buf_0``
+aoi22  AOI22x1_ASAP7_75t_R  ``spare_<row>_<column>_aoi22_0``
+xor2   XOR2x1_ASAP7_75t_R   ``spare_<row>_<column>_xor2_0``
+flop   SDFHx1_ASAP7_75t_R   ``spare_<row>_<column>_flop_0`` (clock, D, SE and SI tied)
+tie    TIELOx1_ASAP7_75t_R  ``spare_<row>_<column>_tielo``, net ``spare_<row>_<column>_low``
+=====  ===================  ================================================================
+
+==============  ===========  ======  =====  ======================================
+Level           Grid         Groups  Cells  Where
+==============  ===========  ======  =====  ======================================
+``atu_slice``   4 x 5        20      220    logic below the banks, in each copy
+``atu_top``     13 x 6       78      858    strip, between the staging macros
+==============  ===========  ======  =====  ======================================
+
+Row 0 is the southmost and column 0 the westmost. Each level's ``spares.txt``, among its
+placement reports, gives every group's place. The four slices hold 880 spare cells between
+them, ``u_slice<n>/spare_*`` in flat names. The pattern ``spare_*`` matches all spares of a
+level and nothing else, as long as it is anchored at the start of the name (the skid buffers
+have registers named ``spare_data``).
+
+The spares are fixed in place and marked dont_touch. A metal-only ECO works on the final
+database. It clears dont_touch on the spares and tie nets that it uses, takes each used input
+off the tie net and onto its new net, connects the output to the new load, and routes only
+the changed nets again. Inputs that the new function does not use stay on the tie. A spare
+flop joins the clock tree when its clock pin is moved from the tie to a leaf of the tree, so
+check its hold at the fast corner. It is on no scan chain, and the chains stay as traced in
+`Scan`_. The ECO's sign-off configuration lists ``spare_*`` under its ``[frozen]`` section's
+``except``, with the reason that the spares were placed for this change. The cells,
+their places and the layers below the changed wires are then held as before.
+
 Software power-on sequence
 --------------------------
 

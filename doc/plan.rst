@@ -738,6 +738,49 @@ less than a staging macro and about a third of what the wiring needs, and wideni
 to 2.5:1 would add about a quarter more area of empty silicon. No fix exists within the
 slice rules, and the outline stays an open item with this derivation (DR-9).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for later metal-only changes. A group is one row of eleven
+abutted cells, 4.6 um long: two NAND2, two NOR2, two inverters, a BUFx2, an AOI22, an XOR2
+and an SDFHx1, the scan flop that the rest of the design uses, all RVT and none of the
+platform's xp cells. A TIELO cell at the west end of the group holds every input low. The
+outputs are open. The flop's clock, scan enable and scan input are tied low as well, so the
+flop is no sink of the clock tree and stays off the scan chains.
+
+The groups stand on a regular grid, each at the centre of its grid cell on the nearest row.
+A group that would meet a macro halo, a blockage or a fixed cell moves east past it, or west
+where the east side has no room.
+
+=========  ==============================================================  =======  ======  =====
+Level      Grid area                                                       Grid     Groups  Cells
+=========  ==============================================================  =======  ======  =====
+atu_slice  logic below the banks, 106.92 x 64.56 um less a 1.08 um margin  4 x 5    20      220
+atu_top    strip between the staging macros, above the lowest 65 rows      13 x 6   78      858
+=========  ==============================================================  =======  ======  =====
+
+Each is about 1% of its level's cells (22,000 in the slice, 78,000 in the top's strip). The
+lowest 65 rows of the top hold its port buffers (5 rows) and the media pin registers (60
+rows), and the slice's pair channels lie in its bank rows, so neither grid reaches them. A
+5 x 4 slice grid was tried first. That layout missed hold by 3 ps at the fast corner on
+``ft_req_in_hdr[54]`` into its input register, where the same RTL without spares kept
++12.2 ps. The 4 x 5 grid kept +11.0 ps.
+
+Cells are named ``spare_<row>_<column>_<kind>_<n>``, with row 0 in the south, column 0 in the
+west and the kinds ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``, ``xor2`` and ``flop``.
+The tie cell is ``spare_<row>_<column>_tielo`` and its net ``spare_<row>_<column>_low``, so
+``spare_*`` matches every cell and net of the spares at either level. Note that the pattern
+must start at the name's beginning, because the skid buffers have registers named
+``spare_data``.
+
+The groups are placed by ``flow/spares.tcl`` ahead of the global placement, from the slice's
+own hook for that step and from the end of the top's pin register hook. They are LOCKED, so
+the placer, the legaliser and the tree builder leave them where they are (the top frees the
+pin registers after the global placement, and those alone, which are FIRM). Their cells and
+tie nets are dont_touch, so repair neither removes nor resizes nor buffers them. Each run
+lists the groups' places in ``spares.txt`` among its placement reports, and the spares stand
+at those places in the placed and in the final DEF of both levels.
+
 Sizes and margins
 -----------------
 

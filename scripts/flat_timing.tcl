@@ -52,8 +52,18 @@ with_output_to_variable annotation [list report_parasitic_annotation]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no count in '$annotation'"
 }
-set drivers [llength [get_pins -hierarchical -quiet -filter "direction == output" *]]
-puts $out "parasitics $unannotated $drivers"
+set outputs [get_pins -hierarchical -quiet -filter "direction == output" *]
+set drivers [llength $outputs]
+
+# Open outputs, among them every spare cell's, have no net and so no
+# parasitics. They are counted apart.
+set open 0
+foreach pin $outputs {
+  if {![llength [get_nets -quiet -of_objects $pin]]} {
+    incr open
+  }
+}
+puts $out "parasitics [expr {$unannotated - $open}] $drivers $open"
 
 # Slack
 foreach {check side} {setup max hold min} {
@@ -87,7 +97,13 @@ if {[info exists ::env(TIMING_BOUNDARY)]} {
           && ![string match {SDF*} [get_property $cell ref_name]]} {
         continue
       }
-      set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      # A spare flop's clock is tied, so its clock pin has no arrival.
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {abs($early) > 1e9 || abs($late) > 1e9} {
+        continue
+      }
+      set sum [expr {$sum + ($early + $late) / 2.0}]
       incr count
     }
     puts $out "mean $label [expr {$count ? $sum / $count : 0.0}] $count"

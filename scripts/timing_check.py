@@ -70,8 +70,8 @@ def slacks(name, lines):
     for words in lines:
         if words[0] == "slack" and len(words) == 4:
             found[words[1]] = (float(words[2]), float(words[3]))
-        elif words[0] == "parasitics" and len(words) == 3:
-            found["parasitics"] = (int(words[1]), int(words[2]))
+        elif words[0] == "parasitics" and len(words) == 4:
+            found["parasitics"] = (int(words[1]), int(words[2]), int(words[3]))
         else:
             report.fail(name, f"a line cannot be read: {' '.join(words)!r}")
             return None
@@ -164,9 +164,10 @@ for mode, top_sdc in top_modes.items():
                 # A few drivers, of constants and unloaded nets, carry no
                 # parasitics in either level alone. Far more means a level's
                 # extraction did not join.
-                unannotated, drivers = found.pop("parasitics")
+                unannotated, drivers, open_outputs = found.pop("parasitics")
                 report.item(f"{name} parasitics", unannotated <= 0.01 * drivers,
-                            f"{unannotated} of {drivers} drivers without parasitics (at most 1%)")
+                            f"{unannotated} of {drivers} drivers without parasitics (at most 1%),"
+                            f" and {open_outputs} open outputs, the spare cells' among them, which have no net")
                 for check, (slack, tns) in found.items():
                     report.item(f"{name} {check}", slack >= 0.0, f"{slack:+.1f} ps worst slack, {tns:.1f} ps total")
             continue

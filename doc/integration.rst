@@ -324,14 +324,16 @@ level and nothing else, as long as it is anchored at the start of the name (the 
 have registers named ``spare_data``).
 
 The spares are fixed in place and marked dont_touch. A metal-only ECO works on the final
-database. It clears dont_touch on the spares and tie nets that it uses, takes each used input
-off the tie net and onto its new net, connects the output to the new load, and routes only
-the changed nets again. Inputs that the new function does not use stay on the tie. A spare
-flop joins the clock tree when its clock pin is moved from the tie to a leaf of the tree, so
-check its hold at the fast corner. It is on no scan chain, and the chains stay as traced in
-`Scan`_. The ECO's sign-off configuration lists ``spare_*`` under its ``[frozen]`` section's
-``except``, with the reason that the spares were placed for this change. The cells,
-their places and the layers below the changed wires are then held as before.
+database. It first clears dont_touch on the spares and tie nets that it uses, because the
+database refuses to connect or disconnect a pin of a dont_touch cell. It then takes each
+used input off the tie net and onto its new net, connects the output to the new load, and
+routes only the changed nets again. Inputs that the new function does not use stay on the
+tie. A spare flop joins the clock tree when its clock pin is moved from the tie to a leaf of
+the tree, so check its hold at the fast corner. It is on no scan chain, and the chains stay
+as traced in `Scan`_. The ECO's sign-off configuration lists ``spare_*`` under its
+``[frozen]`` section's ``except``, with the reason that the spares were placed for this
+change. The other cells, their places and the layers below the changed wires are then held
+as before.
 
 Software power-on sequence
 --------------------------

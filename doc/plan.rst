@@ -761,10 +761,9 @@ atu_top    strip between the staging macros, above the lowest 65 rows      13 x 
 
 Each is about 1% of its level's cells (22,000 in the slice, 78,000 in the top's strip). The
 lowest 65 rows of the top hold its port buffers (5 rows) and the media pin registers (60
-rows), and the slice's pair channels lie in its bank rows, so neither grid reaches them. A
-5 x 4 slice grid was tried first. That layout missed hold by 3 ps at the fast corner on
-``ft_req_in_hdr[54]`` into its input register, where the same RTL without spares kept
-+12.2 ps. The 4 x 5 grid kept +11.0 ps.
+rows), and the slice's pair channels lie in its bank rows, so neither grid reaches them.
+The slice's grid has more rows than columns because a 5 x 4 grid cost its fabric inputs
+their hold margin (the spares record of 2026-12-24 in runs/).
 
 Cells are named ``spare_<row>_<column>_<kind>_<n>``, with row 0 in the south, column 0 in the
 west and the kinds ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``, ``xor2`` and ``flop``.

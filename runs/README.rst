@@ -43,6 +43,8 @@ release-2026-12-24 run 3    both        sign-off, PASS   +10.2       0          
 eco-2026-12-24              atu_slice   ECO, sign-off    +2.5        0          +8.6         0 (drt)     0 (36 windows)           15,935 die
 release-2026-12-24 run 4    both        sign-off, PASS   +10.2       0          +9.8         0 (drt)     0 (207 windows)          99,929 die
 release-2026-12-24 run 5    both        sign-off, PASS   +10.2       0          +9.8         0 (drt)     0 (207 windows)          99,929 die
+spares-2026-12-24           atu_slice   sign-off, FAIL   +8.2        0          +12.7        0 (drt)     0 (36 windows)           15,935 die
+spares-2026-12-24           atu_top     sign-off, part   -31.5       -170.6     +12.7        0 (drt)     not run                  99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -70,3 +72,4 @@ Records
 * `release-2026-12-24 <release-2026-12-24.rst>`_
 * `top-2026-12-24-budgets <top-2026-12-24-budgets.rst>`_
 * `eco-2026-12-24 <eco-2026-12-24.rst>`_
+* `spares-2026-12-24 <spares-2026-12-24.rst>`_

@@ -107,17 +107,20 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# As in the slice: BUFx12f on M5 and a skew bound, with the constraints read
-# again on the built tree. The slices get an H-tree of their own from the
-# port, and the register tree is delayed at its root until it trails them by
-# the slices' insertion delay. The staging macros join the register tree 40 ps
-# ahead of their registers, and the axi_clk tree is delayed at its root to
-# the clk arrival at the control bridge. The media pin registers that an
-# input reaches through buffers alone then hang on buffers of their own
-# higher up the tree, at most PORT_CLOCK_SPAN ahead of the registers' mean.
-# Sign-off allows 44.4 ps, and the rest is kept for routing.
-# Before hold repair the scan chains are strung again leaf by leaf of the
-# built tree, so that few shift paths cross between its branches.
+# As in the slice: SLVT cells up to BUFx12f and SLVT ICGx2 gates, a skew
+# bound, and the constraints read again on the built tree. The slices get an
+# H-tree of their own from a BUFx16f at the port, with at most
+# SLICE_TRUNK_SPAN um between its BUFx16f buffers, on M6 and M7. The register
+# tree is delayed at its root until it trails them by the slices' insertion
+# delay. The staging macros join the register tree 40 ps ahead of their
+# registers, and the axi_clk tree is delayed at its root to the clk arrival at
+# the control bridge. Each channel's media read registers then hang, through
+# their gate, on a buffer of their own higher up the tree, at most
+# PORT_CLOCK_SPAN ahead of the registers' mean. Where no branch within
+# SLICE_CLOCK_SPAN um leads by PORT_CLOCK_LEAD, the gate gets a chain of its
+# own from the port. Sign-off allows 44.4 ps, and the rest is kept for
+# routing. Before hold repair the scan chains are strung again leaf by leaf of
+# the built tree, so that few shift paths cross between its branches.
 # Hold repair may use the kit's delay cells, which take a third of the cells
 # that buffers do for the same delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -144,7 +147,6 @@ export MEDIA_OUTPUTS = med*_cmd_valid med*_cmd_data* med*_wr_valid med*_wr_data*
 export PORT_CLOCK_SPAN ?= 38
 export PORT_CLOCK_LEAD ?= 20
 export PORT_CLOCK_TRIMS ?= 16
-export PORT_CLOCK_ROUTE_ALLOWANCE ?= 20
 export PORT_CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_L
 export AXI_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export AXI_BALANCE_STEP = 10

@@ -164,32 +164,11 @@ while {[slice_arrival] + $slice_latency - [mean_arrival clk $registers] > $::env
   }
 }
 
-# Where the register tree comes out later than the slices, the trunk waits
-set slice_delayed 0
-set feed $clk_root
-while {[mean_arrival clk $registers] - [slice_arrival] - $slice_latency > $::env(AXI_BALANCE_STEP)} {
-  set name slice_clk_delay_$slice_delayed
-  set inst [odb::dbInst_create $block $delay_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$slice_root findITerm A] disconnect
-  [$slice_root findITerm A] connect $net
-  [$inst findITerm A] connect $feed
-  [$inst findITerm Y] connect $net
-  set feed $net
-  $inst setLocation [expr {$port_x + [$delay_master getWidth]}] [expr {$port_y + (2 + $slice_delayed) * [$delay_master getHeight]}]
-  $inst setPlacementStatus PLACED
-  incr slice_delayed
-  estimate_parasitics -placement
-  if {$slice_delayed > 40} {
-    error "the slices still lead the register tree after $slice_delayed buffers"
-  }
-}
 foreach name $::slice_clocks {
   puts [format "Clock tree: %s clock pin at %.1f ps" $name [mean_arrival clk [get_pins $name/clk]]]
 }
-puts [format "Clock tree: slices %.1f ps plus %.1f ps inside, registers %.1f ps, %d delay buffers, %d on the trunk" \
-  [slice_arrival] $slice_latency [mean_arrival clk $registers] $delayed $slice_delayed]
+puts [format "Clock tree: slices %.1f ps plus %.1f ps inside, registers %.1f ps, %d delay buffers" \
+  [slice_arrival] $slice_latency [mean_arrival clk $registers] $delayed]
 
 set bridge {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -544,11 +523,7 @@ foreach group [moving_groups $early_registers] {
   }
   set trims 0
   lassign [[[lindex $pins 0] getInst] getLocation] x y
-  # A planned branch's long wire along the south rows comes out about 20 ps
-  # slower once routed than its estimate here, so it keeps that much more
-  # lead.
-  set group_floor [expr {$planned ? $floor - $::env(PORT_CLOCK_ROUTE_ALLOWANCE) : $floor}]
-  while {($levels || $planned) && [earliest $group] < $group_floor && $trims < $::env(PORT_CLOCK_TRIMS)} {
+  while {($levels || $planned) && [earliest $group] < $floor && $trims < $::env(PORT_CLOCK_TRIMS)} {
     delay_pins $pins $trim_master port_clock_$moved $x $y
     incr moved
     incr trims

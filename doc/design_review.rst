@@ -7,7 +7,8 @@ rows from the second review, SP rows from faults found while the specification w
 written and by the protocol models, and CR rows from the reviews of the changes after the
 RTL freeze (the slices' H-tree, the slice budgets, media read hold, the shared copy read
 bus tried on the branch ``copybus``, from CR-8 the media pin stations of release 1.2, and
-from CR-12 the table port ECO of release 1.3). Bench runs are named as in the testbench, and model runs
+from CR-12 the table port ECO of release 1.3, and CK rows from the review of the clock
+trees of release 1.4). Bench runs are named as in the testbench, and model runs
 as in the models' Makefile.
 
 .. list-table::
@@ -392,13 +393,82 @@ as in the models' Makefile.
      - minor
      - The interface notes say so, and that software writes the entry again.
      - resets
+   * - CK-1
+     - Planned branches trimmed to 20 ps more lead than the window (the first form of
+       release 1.4) left 361 of channel 1's 512 read data registers 44.5 to 46.1 ps ahead
+       of the mean at SS in the trial t10 (``read_data[209]`` worst), outside the 44.4 ps
+       port window. The routed loss of lead ran from 10 ps (channel 1) to 22 ps (channel 0),
+       so no fixed allowance holds.
+     - major
+     - Planned branches are trimmed to the same window as tree branches, at most 38 ps
+       ahead at the tree stage. Measuring the leads at FF as well and trimming again on the
+       extracted database were not done.
+     - clocks (port skew at SS and FF), ``make tree-report-top``
+   * - CK-2
+     - The slices' H-tree's non-default rule shows as taper in the routed DEF, so its wires
+       have the default width, and the tree-stage estimate, which takes every clock net on
+       M5, put the slice pins 26 to 35 ps earlier than the routed wires.
+     - major
+     - The plan no longer claims the double width. The trunk is not delayed on that
+       estimate any more (see CK-3). Why the router tapers the nets was not traced.
+     - ``make tree-report-top``, flat timing, budgets
+   * - CK-3
+     - The balance rule added the slice views' late-derated latency (196.7 ps) to
+       midpoint arrivals, a bias of 9.4 ps at SS, and judged it once at SS on tree-stage
+       estimates. In t10 both delay loops fired, and once routed the slices' flops sat 7 ps
+       behind the strip at SS and 10 ps at FF, where the tree stage had them 18.5 ps ahead.
+     - major
+     - The trunk's delay loop was removed, so only the register tree is delayed, as in
+       release 1.3. The frame of the latency file and a rebalance on extracted wires are
+       open.
+     - flat timing, budgets, slack
+   * - CK-4
+     - The plan's slice table summed to 192 and 120 ps where it said 200 and 130; the
+       hold-need table used late-derated T; the lead at FF of planned branches came out
+       at 0.8 to 0.9 of that at SS, or more, not 0.6 to 0.7; three comments named old
+       buffer sizes or spans.
+     - minor
+     - Tables and comments rewritten from the release run's reports, in one frame.
+     - plan, Clock trees
+   * - CK-5
+     - Capture registers on tree branches share about 30 ps of clock path with the
+       reference register, which the timer credits, so the hold-need formula overstates
+       their need; a planned branch gives that credit up.
+     - minor
+     - The plan says so. The planned branch stays the fallback only.
+     - ``make hold-cells-top``, slack (hold at FF)
+   * - CK-6
+     - Every ICG of both levels becomes an SLVT ICGx2, so the ECO stage's swap of slow
+       gates to SLVT (gate_vt.tcl) now finds nothing to swap, and the size change had not
+       been through equivalence.
+     - minor
+     - Sign-off's rtl and equiv items of both levels judge the swapped netlists in the
+       release run. An upsizing step for late enables was not added.
+     - equiv, rtl, slack (gating checks)
+   * - CK-7
+     - Shift paths out of a planned group into a tree-clocked neighbour launch 29 to 46 ps
+       early at SS with no shared path, which costs hold cells in scan mode.
+     - minor
+     - Not traced. The release run has no planned branch.
+     - ``make hold-cells-top``, check-scan, slack (hold in scan mode)
+   * - CK-8
+     - The SLVT trees' leakage and internal power and the drop at the H-tree's branch
+       buffers, where release 1.3's worst drop sat, were not judged for the new trees.
+       BUFx16f leaks about ten times more in SLVT than in LVT.
+     - minor
+     - Judged in the release run (power, idle power, ir, IR sum). The trees use BUFx12f at
+       most, and BUFx16f only on the slices' H-tree and planned branches. No
+       electromigration limit exists in the kit's LEF.
+     - power, ir, check-idle-power, check-ir-sum
 
 The streams of CR-12 and CR-13 were run on a copy of the bench whose one-bank run sends
 every fifth, sixth, eighth, ninth or twelfth lookup to another bank. That run is not in the
-bench: the bench holds the 12 runs that the sign-off allows, and a second stream within the
-onebank run repeated the first stream's rate in the simulator (3,997 or 3,503 for both
-streams, whichever came first, with a reset of ``clk`` between them too), which was not
-explained. On the copy, the final rule gives 3,997, 3,900, 3,998, 3,658 and 3,603
-translations per 1,000 cycles with 250 writes; the first form gave 3,860, 3,752 and 3,668
+bench, which holds the 12 runs that the sign-off allows. A second stream within the onebank
+run on a copy first seemed to repeat the first stream's rate. The cause was the copy: the
+bench's throughput task clears its measurement window only when the scoreboard is built,
+once a simulation, so a second call counted nothing in its own window and printed the
+first stream's counts again. The locked bench calls it once, and its figures stand. On the
+copy, the final rule gives 3,997, 3,900, 3,998, 3,658 and 3,603 translations per 1,000
+cycles with 250 writes, and the same within 3 as second streams once the window is cleared; the first form gave 3,860, 3,752 and 3,668
 for the first three, and release 1.2 gave 4,000 for those three and missed the write rate
 for the last two.

@@ -254,7 +254,7 @@ report "pair channels" $failures [format "%.3f um each, (%.3f - %.2f) / 2" $plan
 
 # Scan chains
 # Each chain runs from scan_in to scan_out through SI and QN, across the
-# buffers and inverter pairs that repair may add, and every flop's clock
+# buffers and inverters (CKINVDC among them) that repair may add, and every flop's clock
 # comes from one port.
 set failures {}
 if {$::env(SCAN_CHAINS) != $target_chains} {
@@ -322,7 +322,7 @@ foreach port $ports {
             dict set flops [$inst getName] 1
             incr length
             set next [[$inst findITerm QN] getNet]
-          } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             lappend behind [[$inst findITerm Y] getNet]
           }
         }

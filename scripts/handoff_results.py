@@ -65,8 +65,8 @@ if args.kind == "timing":
                     words = line.split()
                     if words and words[0] == "slack" and len(words) == 4:
                         figures[words[1]] = (float(words[2]), float(words[3]))
-                    elif words and words[0] == "parasitics" and len(words) == 3:
-                        figures["parasitics"] = (int(words[1]), int(words[2]))
+                    elif words and words[0] == "parasitics" and len(words) == 4:
+                        figures["parasitics"] = (int(words[1]), int(words[2]), int(words[3]))
             if set(figures) != {"setup", "hold", "parasitics"}:
                 fail(f"{name}.txt lacks slack or parasitics")
             row = {"mode": mode, "corner": corner}
@@ -78,6 +78,7 @@ if args.kind == "timing":
                 row[f"{check}_to"] = end
             row["drivers_without_parasitics"] = figures["parasitics"][0]
             row["drivers"] = figures["parasitics"][1]
+            row["open_outputs"] = figures["parasitics"][2]
             rows.append(row)
 
     lines = [
@@ -97,6 +98,7 @@ if args.kind == "timing":
         "     - Hold WNS, ps",
         "     - Hold TNS, ps",
         "     - Drivers without parasitics",
+        "     - Open outputs",
     ]
     for row in rows:
         lines += [
@@ -107,6 +109,7 @@ if args.kind == "timing":
             f"     - {row['hold_wns_ps']}",
             f"     - {row['hold_tns_ps']}",
             f"     - {row['drivers_without_parasitics']} of {row['drivers']}",
+            f"     - {row['open_outputs']}",
         ]
     lines += ["", "Worst paths:", ""]
     for row in rows:

@@ -679,44 +679,46 @@ leave the tree while it is built and join it 40 ps ahead of the flops beside the
 At SS a stage takes 19 to 35 ps, most of it wire on the upper levels, whose buffers stand up
 to 60 um apart. Trials with larger or smaller clusters, a looser slew aim and larger gates
 all came out 5 to 35 ps slower at the tree stage (the clock record of 2026-12-24 in runs/).
-The slice's insertion delay is thus budgeted as follows.
+The slice's insertion delay is thus budgeted as follows, as late arrivals (the 5% late
+derate on), the frame of the slice's latency views and the flow's tree report.
 
 =====================  =========  =========  =========================================
 Part                   SS         FF         Note
 =====================  =========  =========  =========================================
-pin and root buffer    35 ps      20 ps      the port's driver in the slice's views
+pin and root buffer    35 ps      22 ps      the port's driver in the slice's views
 branch gate            20 ps      12 ps
-two buffer levels      60 ps      40 ps      to 91 leaf gates
-leaf gate              22 ps      13 ps
-root and leaf buffers  55 ps      35 ps      10 to 30 flops a leaf
-slice, mean            200 ps     130 ps     196.7 and 130.3 ps routed
+two buffer levels      65 ps      42 ps      to 91 leaf gates
+leaf gate              22 ps      14 ps
+root and leaf buffers  58 ps      40 ps      10 to 30 flops a leaf
+slice, mean            200 ps     130 ps     197.2 and 126.8 ps in the release run
 =====================  =========  =========  =========================================
 
-The top's ``clk`` enters at the south centre, and three trees leave a BUFx16f each at the
+The top's ``clk`` enters at the south centre, and three trees leave a buffer each at the
 port. The slices' H-tree runs up the middle of the strip (71 um), across to the middle of
-each pair of slices (about 112 um) and to each pin (55 um), with at most 120 um between
-buffers, so all four pins see the same wire and buffers and one set of slice budgets holds
-in every placement. Its nets run on M6 across and M7 up, where the resistance is 12 ohm/um
-against M5's 19, with a non-default rule of twice the width and spacing. A buffer at the
-port keeps the trunk's first wire off the port's own driver, which had slowed every tree
-from the port by about 25 ps.
+each pair of slices (about 112 um) and to each pin (55 um), on BUFx16f buffers at most
+120 um apart, so all four pins see the same wire and buffers and one set of slice budgets
+holds in every placement. Its nets are held to M6 across and M7 up, where the resistance
+is 12 ohm/um against M5's 19. The non-default rule of twice the width and spacing that the
+flow gives them shows as taper in the routed DEF, so the wires kept the default width (CK-2).
+A buffer at the port keeps the trunk's first wire off the port's own driver, which had
+slowed every tree from the port by about 25 ps.
 
 The strip's registers get the builder's tree from the port. It is balanced to its farthest
 sinks, the fabric ports' input stations at the north edge, 150 um above their gates in the
-strip, and so reaches its registers through six levels above the gates. Its mean at SS
-is about 345 ps at the tree stage and 373 ps routed. Each slice's flops must be clocked with
-the strip's registers, so whichever of the two comes out earlier at the tree stage is
-delayed at its root: the registers trail the slices' pins by the slices' mean insertion
-delay. The ``axi_clk`` tree is delayed at its root to the ``clk`` arrival at the crossing
-registers of the control block (DR-11).
+strip, and so reaches its registers through six levels above the gates. The register tree
+is delayed at its root where it comes out earlier than the slices' pins plus the slices'
+mean insertion delay, and the ``axi_clk`` tree is delayed at its root to the ``clk``
+arrival at the control block's registers (DR-11). The trunk to the slices is not delayed:
+the tree stage, which estimates every clock net on M5, put the slice pins 26 to 35 ps
+earlier than the routed wires did (CK-3).
 
-=====================  =========  =========  =========================================
-Part                   SS         FF         Note
-=====================  =========  =========  =========================================
-H-tree to slice pins   140 ps     90 ps      five buffers; 178 and 123 ps routed
-slice inside           200 ps     130 ps
-strip registers, mean  340 ps     220 ps     373 and 241 ps routed, see below
-=====================  =========  =========  =========================================
+=====================  =========  =========  ==============================================
+Part                   SS         FF         Release run, late arrivals
+=====================  =========  =========  ==============================================
+H-tree to slice pins   140 ps     90 ps      177.4 to 188.2 ps at SS, 113.0 to 122.3 at FF
+slice inside           200 ps     130 ps     197.2 and 126.8 ps
+strip registers, mean  340 ps     220 ps     381.0 and 243.8 ps
+=====================  =========  =========  ==============================================
 
 The registers' 340 ps is not met. The builder's own tree sets it, and two other trees were
 tried. A trunk of our own to four taps in the middles of the strip's quarters reached the
@@ -734,16 +736,21 @@ the data takes d from the port through the pin buffer, the bit needs
 
     0.10 T - 1.05 A + t\ :sub:`hold` + 8 ps - d
 
-of hold delay. With the routed trees and the pin buffer as placed (BUFx2), the terms are:
+of hold delay. T is the nominal mean, midway between the early and late arrivals, which
+the late arrivals of the release run give as 381.0 / 1.05 and 243.8 / 1.05. With the pin
+buffer as placed (BUFx2), the terms are:
 
 ======  ======  =======  ==================  ======  ==============  ================
 Corner  T       0.10 T   t\ :sub:`hold`      d       Need at A = 0   Lead for no need
 ======  ======  =======  ==================  ======  ==============  ================
-SS      373 ps  37 ps    7 ps                30 ps   22 ps           21 ps
-FF      241 ps  24 ps    7 ps                15 ps   24 ps           23 ps
+SS      363 ps  36 ps    7 ps                30 ps   21 ps           20 ps
+FF      232 ps  23 ps    7 ps                15 ps   23 ps           22 ps
 ======  ======  =======  ==================  ======  ==============  ================
 
-Release 1.3 had T at 452 and 260 ps and needed 26 ps a bit at FF without a lead.
+Release 1.3 had T at about 430 and 250 ps and needed 26 ps a bit at FF without a lead. Where
+the capture registers hang on a branch of the register tree, they share about 30 ps of
+clock path with the reference register, which the timer credits, and the need is that much
+less. A planned branch from the port shares nothing (CK-5).
 
 Sign-off holds every register on a port path within 5% of the period of the mean, 44.4 ps,
 at every corner. Each channel's read data registers are clocked ahead of the mean through
@@ -753,16 +760,16 @@ first tries a tree buffer of its own on a branch up to 80 um away, as in release
 no branch leads the mean by at least 20 ps (channel 1 in release 1.3, channels 0 and 1 now),
 the gate gets a planned branch: a BUFx16f at the port feeds a chain along the south rows to
 the gate, at most 120 um between buffers, and BUFx2 trim buffers at the gate bring its
-earliest register back to the window. Once routed, such a chain came out about 20 ps slower
-than its estimate at the tree stage, so it is trimmed to 20 ps more lead. Part of the lead is
-wire, whose delay is the same at both corners, so the lead at FF comes out at 0.6 to 0.7 of
-that at SS.
+earliest register back to the window. Once routed, such a chain lost 10 to 22 ps of its
+lead, and the lead at FF came out at 0.8 to 0.9 of that at SS or more, so a planned branch
+is the fallback only (CK-1). On a tree branch part of the lead is wire, whose delay is the
+same at both corners, and the lead at FF comes out at 0.6 to 0.7 of that at SS.
 
-The four channels' routed leads and hold cells are recorded in the clock record of
-2026-12-24 in runs/. With leads of 15 to 19 ps at FF each bit still needs 3 to 8 ps, which
-one delay cell gives, and the hold repair after global routing adds one to two more a bit
-on three of the four channels, for reasons not traced. The media read data took about 4,400
-hold cells against about 8,000 in release 1.3.
+In the release run each channel's gate found a tree branch two to four levels up, and no
+planned branch was built. On the flow's extraction the channels' read data registers led
+the mean by 16, 28, 6 and 7 ps at FF (channels 0 to 3), and took 573, 603, 1,267 and 1,247
+hold cells, 3,690 in all, where release 1.3 took about 8,000. Channels 2 and 3, with the
+least lead, took most of theirs in the hold repair after global routing (568 and 547).
 
 Only registers that a media input reaches through buffers alone are moved. The valid, ready,
 pointer and full flag registers take their inputs through a gate or more and have their own

@@ -6,58 +6,48 @@ hardened slice ``atu_slice`` in a row along its north edge and a strip of shared
 along its south edge. The chip sees only the top's ports, listed in the interface's section
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
-Figures here name the layout they come from. Every figure in this note is from run 5 of the
-release record release-2026-12-24 (release 1.3, commit 575ca4d) unless it names another run.
-That run is a single ``make signoff`` from a clean checkout. It builds release 1.2's slice
-and top, applies release 1.3's ECO to the routed slice, signs off the ECO slice and the top
-on it, collects the hand-off set and runs the project's own checks on sign-off's
-extraction. Both levels give SIGNOFF PASS and every own check passes: flat timing 18 of 18
-(setup +3.9 ps at SS, hold +9.7 ps at FF), the slice budget check 48 of 48 (least margin
-+4.5 ps), idle power 9.7% and IR sum 1.72%. The top has 78,457 cells, setup +10.2 ps at SS,
-hold +9.8 ps at FF, port skew 41.1 ps and clock latency 427.6 ps. The slice has 22,215
-cells, setup +2.5 ps at SS and hold +8.6 ps at FF.
+Figures here name the layout they come from. Every figure in this note is from the release
+record release-1.4-2026-12-24 (release 1.4) unless it names another run. Its runs are single
+``make signoff`` calls that build both levels from the RTL to GDS, sign off the slice and the
+top, collect the hand-off set and run the project's own checks on sign-off's extraction.
+Both levels give SIGNOFF PASS and every own check passes: flat timing 18 of 18 (setup
++23.6 ps at SS, hold +10.2 ps at FF), the slice budget check 48 of 48 (least margin +1.8 ps),
+idle power 10.5% and IR sum 2.05%. The top has 77,149 cells, setup +27.1 ps at SS, hold
++8.2 ps at FF, port skew 40.7 ps and clock latency 364.0 ps. The slice has 20,335 cells,
+setup +24.5 ps at SS and hold +7.9 ps at FF.
 
 ``make signoff`` writes every figure that depends on the layout (size, pin positions,
 insertion delays, bus lengths, check results) again for the layout at hand. The copies in
 ``build/handoff`` are the ones to use, and the tables below belong to the run named above.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a functional ECO of the slice on release 1.2's routed databases (run record
-eco-2026-12-24). It changes only how the slice's table port finds SRAM cycles for a block
-table entry write. Such a write now holds the lookups at S0 only in the latest cycles that
-still keep the control block's 16-cycle spacing, and every other table access keeps the
-8-cycle wait of release 1.2 (the specification's section "Slots"). In the slice, the ECO
-added 99 cells (17 for the new logic, 82 in timing repair), removed 3 gates left without
-loads, resized 6 and changed the wiring of 465 nets. Sign-off's frozen check found the
-slice's ports, pins, pin order, outline, placement and clock tree unchanged, apart from the
-three removed gates. The top's own layout is release 1.2's, with no change on any layer,
-and its GDS now merges the ECO slice.
+Release 1.4 is a new layout of both levels from the RTL, which now holds release 1.3's table
+port. Nothing at the block's boundary moves: ports, pins and pin positions, the outline, the
+LEF supply pins and the port budgets are release 1.3's, so the floorplan, the pin access,
+the power connection and the constraints made for release 1.3 still hold. Every file of the
+hand-off set is new and must be replaced. The clock trees are shorter (the specification's
+section "Clock trees"), which changes the insertion delays that the chip's clock tree
+balances against, and both levels now carry spare cells.
 
 =====================================  ====================================================
-Item                                   Release 1.3 against release 1.2
+Item                                   Release 1.4 against release 1.3
 =====================================  ====================================================
 ports, pins and pin positions          unchanged at both levels
 outline                                unchanged, top 443.772 x 225.18 um, slice
                                        106.92 x 149.04 um
 LEF pins, supply pins                  unchanged at both levels
 port budgets                           unchanged, the top's and the slice's
-slice abstract (``atu_slice.lef``)     release 1.2's, with the wires that the ECO routed
-                                       again added as obstructions
-slice internals                        cells added and removed by the ECO, new table port
-                                       behaviour
-timing views, GDS                      new at both levels
-table writes on a bank read in every   one per 16 cycles a slice, met
-cycle
+``clk`` insertion, ``.latency`` views  top 342.5 ps at SS (was 410.9), slice 197.2 ps
+                                       (was 258.4)
+slice internals                        new layout, table port as in release 1.3, spare
+                                       cells
+top internals                          new layout, spare cells
+timing views, GDS, abstracts           new at both levels
 =====================================  ====================================================
 
-For the chip nothing at the block's boundary moves, so the floorplan, the pin access, the
-power connection and the constraints made for release 1.2 still hold. Every file of the
-hand-off set must be replaced all the same, because the timing views and the GDS are new,
-and the figures below are release 1.3's.
-
-Software sees the one-bank write rate met. In release 1.2 a block table entry write to a
+Software sees the one-bank write rate of release 1.3. In release 1.2 a block table entry write to a
 bank that the lookups read in every cycle took about 28 cycles, so such writes came slower
 than the control block's spacing (144 writes per 1,000 cycles over the four slices in the
 bench's one-bank run). Release 1.3 completes that write within 14 cycles. The bench's
@@ -76,8 +66,8 @@ Hand-off views
 --------------
 
 ``make signoff`` builds both levels from a clean checkout and collects what integration
-receives in ``build/handoff/atu_top`` and ``build/handoff/atu_slice``, taking the slice and
-the top as they stand after the ECO. ``make handoff`` alone collects release 1.2's levels.
+receives in ``build/handoff/atu_top`` and ``build/handoff/atu_slice``. ``make handoff``
+alone collects them from the levels as built.
 The timing, power and scan results read what sign-off extracted and traced, and are the
 project's own checks' figures.
 
@@ -155,7 +145,8 @@ as well. The slices' supply pins are on M6 and are joined from above inside the 
 the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid above
 must meet every M9 strap. Static IR drop is at most 3% per rail inside the block, 1.0% in a
 slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.40% in the
-slice and 1.33% at the top in their sign-off runs, 1.72% for the two together. The chip's
+slice and 1.66% at the top in their sign-off runs, 2.05% for the two together. The top's
+drop grew from release 1.3's 1.33% with its SLVT clock buffers. The chip's
 own drop to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64
 (32 macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
 estimates, since the SRAM views are abstract, and so are both drops.
@@ -178,26 +169,26 @@ corner. In the layout named above it is:
 ===========  ============  ========  ======  ======  =========
 Clock        Corner        Mean, ps  Min     Max     Registers
 ===========  ============  ========  ======  ======  =========
-``clk``      slow (SS)     410.9     351.1   437.5   17,939
-``clk``      fast (FF)     248.6     213.6   273.4   17,939
-``clk``      typical (TT)  306.6     263.1   331.4   17,939
-``axi_clk``  slow (SS)     455.2     439.8   460.3   635
-``axi_clk``  fast (FF)     267.5     260.7   272.3   635
-``axi_clk``  typical (TT)  335.7     327.8   340.5   635
+``clk``      slow (SS)     342.5     300.2   363.9   17,939
+``clk``      fast (FF)     228.4     191.8   246.1   17,939
+``clk``      typical (TT)  267.6     229.3   285.3   17,939
+``axi_clk``  slow (SS)     385.3     381.4   388.4   635
+``axi_clk``  fast (FF)     226.5     223.6   232.5   635
+``axi_clk``  typical (TT)  283.7     281.2   288.1   635
 ===========  ============  ========  ======  ======  =========
 
 Like the Liberty views, the ``.latency`` views are timed without the input drivers, so the
 chip's own clock driver comes on top of them. The flow's clock tree report, the flat run and
 the budget check time the clock pins through the BUFx4 that the block's constraints put on
-every input, and so give later figures. In the flow's report on the top with the ECO slice,
-the top's own ``clk`` registers are at 451.6 ps mean (391.5 to 478.1 ps) and the ``axi_clk``
-registers at 462.3 ps mean (446.9 to 467.4 ps) at SS. The top clocks the four slices through
-an H-tree of its own from the ``clk`` port, and the report puts their clock pins at 201.2 to
-208.4 ps at SS. In the flat run the slices' flops see ``clk`` at a mean of 429.1 to 436.6 ps
-at SS, 168.0 to 175.6 ps later than in the slice alone (261.0 ps). ``axi_clk`` is built to
-the ``clk`` arrival at the crossing registers, not to the ``clk`` mean, so in the
-``.latency`` views its mean is later. The chip drives both pins with aligned edges and
-leaves this offset to the block.
+every input, and so give later figures. In the flow's report the top's own ``clk``
+registers are at 381.0 ps mean (338.8 to 402.3 ps) and the ``axi_clk`` registers at
+392.8 ps mean (388.9 to 395.8 ps) at SS. The top clocks the four slices through an H-tree
+of its own from the ``clk`` port, and the report puts their clock pins at 177.4 to 188.2 ps
+at SS, slices 0 and 1 the later. In the flat run the slices' flops see ``clk`` 149.6 to
+169.0 ps later at SS than in the slice alone (197.2 ps). ``axi_clk`` is built to the ``clk``
+arrival at the control block's registers, not to the ``clk`` mean, so in the ``.latency``
+views its mean is later. The chip drives both pins with aligned edges and leaves this
+offset to the block.
 
 Both resets are synchronous and active low. ``rst_n`` must be synchronous to ``clk`` and
 ``axi_rst_n`` to ``axi_clk`` at the pins, so the chip's reset controller drives each one
@@ -215,9 +206,8 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's port registers, with 0 ps for hold
-on every port. At SS sign-off puts that mean at 419.3 ps, and every ``clk`` port register lies
-within 41.1 ps of it (44.4 ps is allowed). The farthest is a queue register of the response
-crossbar for fabric port 0, clocked early. Every port has a buffer set down at its pin and
+on every port. At SS sign-off puts that mean at 364.0 ps, and every ``clk`` port register lies
+within 40.7 ps of it (44.4 ps is allowed). Every port has a buffer set down at its pin and
 meets a register near it, so the chip's wire to the pin is the only other delay in each
 budget. The budgets are release 1.2's.
 
@@ -237,18 +227,18 @@ The top's constraints drive every input with a BUFx4 and load every output with 
 ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 Flat timing of the top and its four slices, each level with its own extracted parasitics,
-meets setup and hold in both modes at SS, FF and TT. The worst setup slack is +3.9 ps, in
-the functional mode at SS, from ``med1_rd_data[299]`` to its register in the copy engine
-(``u_copy_engine.g_channel[1].u_channel.read_data[299]``). The same path sets the top's own
-setup slack at sign-off (+10.2 ps). The worst hold slack is +9.7 ps at FF in both modes, on
-a scan connection inside the copy engine's channel 2 (from ``u_write_station.first_data[202]``
-to ``read_data[192]``). 337 of 171,727 drivers have no parasitics (constants and unloaded
-nets).
+meets setup and hold in both modes at SS, FF and TT. The worst setup slack is +23.6 ps, in
+the functional mode at SS, from ``med0_rd_valid`` to the read ready register of copy channel
+0 (``u_copy_engine.g_channel[0].u_channel.med_rd_ready``). The worst hold slack is +10.2 ps
+at FF in both modes, inside an error counter of the control block
+(``u_ctrl.g_counter[3].u_corrected.count[2]`` to ``count[3]``). 291 of 162,891 drivers have
+no parasitics (constants and unloaded nets), and 1,636 outputs are open, the spare cells'
+among them.
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
 slice's own flops. The top clocks the four slice pins through one H-tree, so they sit within
-8 ps of each other, and the budgets give each group what the routed top takes outside the
+11 ps of each other, and the budgets give each group what the routed top takes outside the
 slice, from 400 ps (reset and scan enable) and 480 ps (requests and table
 inputs) to 610 ps (the table port's outputs to the control block). The north inputs may
 change up to 30 ps before the clock, and the south outputs must hold for 45 ps after it.
@@ -258,9 +248,9 @@ that input to its budget, so the top's repair keeps its paths into the slices wi
 that they count from and the port's worst slack in each placement, and the budget check
 compares the slice alone with each placement of the flat top.
 
-On this layout the budget check passes all 48 of its items. The least margin is +4.5 ps,
-setup at SS in both modes at ``u_slice3`` ``flt_data[32]``. The least hold margin is
-+6.6 ps at FF, at ``u_slice3`` ``ft_rsp_out_data[12]``.
+On this layout the budget check passes all 48 of its items. The least margin is +1.8 ps,
+setup at SS in both modes at ``u_slice3`` ``req_data[48]``. The least hold margin is
++12.7 ps at FF, at ``u_slice0`` ``req_data[88]``.
 
 Scan
 ----
@@ -274,21 +264,21 @@ the routed layouts named above:
 =======  ======  ==========  ==============================
 Chain    Flops   Inversions  Through
 =======  ======  ==========  ==============================
-0        4,923   5,023       ``u_slice0`` chain 0
-1        4,923   5,023       ``u_slice0`` chain 1
-2        4,924   5,054       ``u_slice1`` chain 0
-3        4,923   5,037       ``u_slice1`` chain 1
-4        4,923   5,033       ``u_slice2`` chain 0
-5        4,924   5,029       ``u_slice2`` chain 1
-6        4,923   5,025       ``u_slice3`` chain 0
-7        4,924   5,015       ``u_slice3`` chain 1
-8        635     640         top only
+0        4,923   5,045       ``u_slice0`` chain 0
+1        4,923   4,991       ``u_slice0`` chain 1
+2        4,924   5,094       ``u_slice1`` chain 0
+3        4,923   5,060       ``u_slice1`` chain 1
+4        4,923   5,075       ``u_slice2`` chain 0
+5        4,924   4,999       ``u_slice2`` chain 1
+6        4,923   5,041       ``u_slice3`` chain 0
+7        4,924   4,979       ``u_slice3`` chain 1
+8        635     641         top only
 =======  ======  ==========  ==============================
 
-Each slice chain holds 2,681 flops, with 2,765 inversions in chain 0 and 2,755 in chain 1 of
-the slice alone. A chain with an odd number of inversions (chains 0, 1 and 3 to 7 here)
-shifts out the complement of what was shifted in, and chains 2 and 8 shift out what was
-shifted in.
+Each slice chain holds 2,681 flops, with 2,785 inversions in chain 0 and 2,717 in chain 1 of
+the slice alone. A chain with an odd number of inversions (chains 0, 1 and 4 to 8 here)
+shifts out the complement of what was shifted in, and chains 2 and 3 shift out what was
+shifted in. The spare flops (20 in each slice, 78 in the top) are on no chain.
 
 Spare cells
 -----------
@@ -386,7 +376,8 @@ the pins that a hop is traced from, with one ready per destination where the rea
 from a queue at each destination. Layers and lengths are measured on the routed databases by
 the hand-off step of ``make signoff`` (``scripts/bus_plan.tcl`` in the router's session),
 from the register or pin at one end of each bit through its repeaters to the next register,
-logic or pin, and the slice's rows on the ECO slice's own database. Layers carrying at least
+logic or pin, and the slice's rows on the slice's own database. The table is the hand-off
+set's ``bus_plan.rst``. Layers carrying at least
 5% of a hop's wire are named. Stations and cycles are the specification's.
 
 The specification keeps the 4 um channels between the slices free of signals. The top's
@@ -396,14 +387,13 @@ channels (``channel_um`` in ``bus_plan.csv``) is zero for every hop (release 1.0
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 20 8 8 8 16 8 14
+   :widths: 26 12 22 9 9 18 8 16
 
    * - Bus
      - Width
      - Layers
      - Mean bit, um
      - Longest bit, um
-     - In channels, um
      - Stations
      - Cycles
      - Route
@@ -411,188 +401,167 @@ channels (``channel_um`` in ``bus_plan.csv``) is zero for every hop (release 1.0
      - 106, 4 of them
      - M3 61%, M5 31%
      - 3
-     - 4
-     - 0
+     - 5
      - F in slice p
      - 1
      - north edge, pins above slice p
    * - fabric request through slice p
      - 106 in + 109 out
-     - M5 77%, M3 12%, M6 5%
-     - 84
-     - 214
-     - 0
+     - M5 76%, M3 17%
+     - 79
+     - 169
      - F in slice p
      - 1
      - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
      - 109, 4 of them
-     - M4 35%, M2 25%, M5 14%, M6 10%, M3 10%, M7 6%
+     - M4 38%, M2 24%, M5 12%, M3 11%, M6 10%, M7 5%
      - 211
-     - 705
-     - 0
+     - 602
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
      - 108, 4 of them
-     - M6 67%, M7 15%, M4 12%
-     - 204
-     - 485
-     - 0
+     - M6 65%, M7 17%, M4 12%
+     - 196
+     - 460
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
      - 39, 4 of them
-     - M4 29%, M2 19%, M7 18%, M6 16%, M3 10%, M5 7%
-     - 228
-     - 564
-     - 0
+     - M4 27%, M2 20%, M7 17%, M6 16%, M3 11%, M5 9%
+     - 225
+     - 530
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
      - 34, 4 of them
-     - M6 44%, M4 29%, M7 13%, M5 7%
-     - 112
-     - 323
-     - 0
+     - M6 47%, M4 26%, M7 15%, M5 6%
+     - 124
+     - 296
      - response station in slice p
      - 1
      - south strip, below slice p
    * - fabric response through slice p
      - 34 in + 34 out
-     - M5 67%, M3 27%
-     - 80
-     - 163
-     - 0
+     - M5 53%, M3 38%
+     - 82
+     - 194
      - response station in slice p
      - 1
      - feedthrough over slice p
    * - fabric response, slice p to pins
      - 34, 4 of them
-     - M5 69%, M3 25%
-     - 3
-     - 4
-     - 0
+     - M5 30%, M2 27%, M3 27%, M4 16%
+     - 7
+     - 17
      - response station in slice p
      - 1
      - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
      - 109, 4 of them
-     - M4 37%, M2 23%, M5 13%, M6 11%, M3 10%, M7 5%
-     - 213
-     - 505
-     - 0
+     - M4 38%, M2 24%, M5 13%, M6 11%, M3 11%
+     - 209
+     - 705
      - EQ queues at media port c
      - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
      - 35
-     - M4 43%, M2 29%, M3 15%, M5 7%
-     - 117
-     - 200
-     - 0
+     - M4 42%, M2 32%, M3 16%, M5 6%
+     - 122
+     - 169
      - EQ queues at media port c
      - 1
      - south strip
    * - media commands, E to the pins of port c
      - 98, 4 of them
-     - M6 34%, M7 23%, M4 17%, M5 16%, M3 6%
-     - 89
-     - 277
-     - 0
+     - M7 26%, M6 23%, M5 21%, M4 13%, M3 13%
+     - 51
+     - 304
      - E at the pins
      - 1
      - south edge, below slice c
    * - copy read data, pins of port c to its pin register
      - 514, 4 of them
-     - M3 56%, M2 23%, M4 10%, M5 7%
-     - 11
-     - 273
-     - 0
+     - M3 63%, M2 17%, M4 7%, M5 6%
+     - 7
+     - 247
      - pin register
      - 1
      - south edge, below slice c
    * - copy read data, pin register to the staging station
      - 512, 4 of them
-     - M4 31%, M6 24%, M5 16%, M2 12%, M3 10%, M7 5%
-     - 110
-     - 468
-     - 0
+     - M4 29%, M6 25%, M5 16%, M2 12%, M3 11%, M7 6%
+     - 112
+     - 455
      - one station, then the staging macros
      - 1
      - south strip, to both ends
    * - copy write data, staging read station to the pin registers
      - 512
-     - M4 33%, M6 22%, M2 18%, M5 11%, M3 9%, M7 6%
-     - 429
-     - 627
-     - 0
+     - M4 33%, M2 20%, M6 20%, M3 12%, M5 11%
+     - 433
+     - 697
      - pin register of every port
      - 1
      - south strip, from both ends
    * - copy write data, pin register to the pins of port c
      - 514, 4 of them
-     - M5 51%, M3 34%, M4 6%
-     - 17
-     - 82
-     - 0
+     - M3 44%, M5 43%
+     - 16
+     - 90
      - pin register at the pins
      - 1
      - south edge, below slice c
    * - broadcast, engine station to the stations below every slice
      - 94
-     - M2 34%, M4 30%, M3 13%, M7 12%, M6 6%, M5 5%
-     - 481
-     - 738
-     - 0
+     - M4 35%, M2 33%, M3 15%, M6 7%, M7 6%, M5 5%
+     - 444
+     - 678
      - one beside the engine, one below each slice
      - 1 (3 to S0 of every slice)
      - south strip
    * - broadcast, station to slice s
      - 94, 4 of them
-     - M7 72%, M3 9%, M2 8%, M4 5%
-     - 41
-     - 268
-     - 0
+     - M7 65%, M3 15%, M2 8%, M5 7%
+     - 24
+     - 254
      - input register of slice s
      - 1 (3 to S0 of every slice)
      - south strip, below slice s
    * - fence status, slice s to the engine
      - 1, 4 of them
-     - M4 42%, M2 26%, M5 17%, M3 14%
-     - 47
-     - 111
-     - 0
+     - M4 45%, M5 37%, M3 12%, M2 7%
+     - 20
+     - 52
      - one below slice s, one beside the engine
      - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
      - 88, 4 of them (91 wires)
-     - M4 34%, M2 27%, M6 13%, M5 10%, M3 10%, M7 5%
-     - 428
-     - 563
-     - 0
+     - M4 32%, M2 26%, M6 16%, M3 11%, M5 10%, M7 6%
+     - 434
+     - 693
      - output register of the control block
      - 1
      - south strip
    * - table answers and error events, slices to the control block
      - 37, 4 of them
-     - M4 32%, M2 30%, M6 12%, M3 11%, M5 10%, M7 6%
-     - 130
-     - 357
-     - 0
+     - M4 35%, M2 29%, M3 13%, M6 10%, M5 9%
+     - 126
+     - 345
      - output registers of each slice
      - 1
      - south strip
    * - AXI4-Lite, pins to the slave
      - 124
-     - M5 51%, M3 32%, M4 6%, M2 6%
-     - 36
-     - 127
-     - 0
+     - M5 46%, M3 36%, M2 7%, M4 5%
+     - 34
+     - 98
      - AXI slave registers
      - 1 of axi_clk
      - south edge, centre
@@ -601,11 +570,14 @@ What was not run, and estimates
 -------------------------------
 
 * Both levels are signed off and every own check passes, some with little in hand. The
-  slice's setup slack at SS is +2.5 ps, at a north feedthrough input (``ft_req_in_hdr[6]``)
-  at its 520 ps budget. The top's setup slack at SS (+10.2 ps) and the flat run's (+3.9 ps)
-  are both set at channel 1's read data inputs, and the top's port skew is 41.1 of 44.4 ps.
-* The top was not laid out again for release 1.3. Its layout is release 1.2's, signed off
-  again on the ECO slice's views.
+  slice's hold slack at FF is +7.9 ps, at its fabric inputs. The top's port skew is 40.7 of
+  44.4 ps, and the budget check's least margin is +1.8 ps (``u_slice3`` ``req_data[48]``,
+  setup at SS).
+* The slices' clock pins differ by up to 11 ps at SS (slices 0 and 1 later), where one set
+  of budgets serves all four placements. The H-tree's wires kept the default width,
+  although the flow gives them a rule of twice the width and spacing.
+* The spare cells have not been used in any ECO. The integration step above for them is
+  the flow's plan, and its dont_touch step was checked on the database only.
 * The sign-off deck runs on a sample of windows, 207 of the top's 1,035 and 36 of the
   slice's 165.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins at
@@ -613,7 +585,7 @@ What was not run, and estimates
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
   view with a 10% derate, and every power and IR-drop figure that includes them is an
   estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
-  drops. The standard-cell share of idle power (9.7%, 4.151 of 42.606 mW at TT) does not
+  drops. The standard-cell share of idle power (10.5%, 4.318 of 41.293 mW at TT) does not
   include them.
 * The kit has one set of extraction rules, so the SPEF is the same at every corner.
 * The chip's own supply drop to the block's M9 straps, chip wires over the block and the

@@ -45,6 +45,9 @@ release-2026-12-24 run 4    both        sign-off, PASS   +10.2       0          
 release-2026-12-24 run 5    both        sign-off, PASS   +10.2       0          +9.8         0 (drt)     0 (207 windows)          99,929 die
 spares-2026-12-24           atu_slice   sign-off, FAIL   +8.2        0          +12.7        0 (drt)     0 (36 windows)           15,935 die
 spares-2026-12-24           atu_top     sign-off, part   -31.5       -170.6     +12.7        0 (drt)     not run                  99,929 die
+clock-2026-12-24 slice      atu_slice   tree stage, GDS  +15.3       0          +2.4         0           not run                  15,935 die
+clock-2026-12-24 top        atu_top     tree stage, GDS  +17.9       0          +10.4        below       not run                  99,929 die
+release-1.4 run 1           both        sign-off, PASS   +24.5/+27.1 0          +7.9/+8.2    0 (drt)     0 (207 windows)          99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -73,3 +76,5 @@ Records
 * `top-2026-12-24-budgets <top-2026-12-24-budgets.rst>`_
 * `eco-2026-12-24 <eco-2026-12-24.rst>`_
 * `spares-2026-12-24 <spares-2026-12-24.rst>`_
+* `clock-2026-12-24 <clock-2026-12-24.rst>`_
+* `release-1.4-2026-12-24 <release-1.4-2026-12-24.rst>`_

@@ -108,5 +108,31 @@ channel 1's lead and cut its cells, but channel 0's rose, and the sum moved with
 spread that the repair after global routing gives from run to run. Both changes were kept,
 as each follows from the routed figures.
 
+Release layout
+--------------
+
+After the routed trials, the review of the trees (CK-1 to CK-8 in doc/design_review.rst)
+found that the 20 ps allowance put channel 1 of t10 outside the port window at SS, and
+that the trunk's delay loop judged the slices on an estimate 26 to 35 ps early. Both were
+taken out (fad67ee), and the trees were capped at BUFx12f (4821b18), which reached the
+same insertion delay at the slice's tree stage (222.5 ps against 223.5). With the spare
+cells in place, release 1.4's layout (recording run of release-1.4-2026-12-24) gave:
+
+==========================  ====================
+Figure                      release layout
+==========================  ====================
+slice, SS and FF (views)    197.2 ps, 126.8 ps
+slice pins, SS              177.4 to 188.2 ps
+registers, SS and FF        381.0 ps, 243.8 ps
+media branches              tree, 2 to 4 levels up
+read data hold cells        573 603 1,267 1,247
+read data hold cells, sum   3,690
+all hold cells              9,018
+top cells                   77,149
+setup, sign-off             +27.1 ps
+hold, sign-off              +8.2 ps
+port skew, sign-off         40.7 ps
+==========================  ====================
+
 Not done: the H-tree's non-default rule shows as taper in the routed DEF, so its wires kept
 the default width. No run looked into why.

@@ -93,3 +93,13 @@ session stopped on the spare flops, whose clock pins have no arrival, when it to
 clock arrival, and now leaves them out of that mean.
 
 Not run: the top's drc, a whole ``make signoff``, and the idle power and IR sum checks.
+
+Later, on release 1.4's trees
+-----------------------------
+
+The misses above were on release 1.3's clock trees. With the SLVT trees of the clock record
+of 2026-12-24 and the same spare grids (4 x 5 in the slice, 13 x 6 in the top), the recording
+run of release-1.4-2026-12-24 gave SIGNOFF PASS at both levels: slice setup +24.5 ps and hold
++7.9 ps, top setup +27.1 ps, hold +8.2 ps and port skew 40.7 ps, flat timing 18 of 18 and
+budgets 48 of 48. Why the top on release 1.3's trees missed its slices' input budgets with
+the spares in place was not traced further.

@@ -66,8 +66,9 @@ read data registers of media channel 2, which the top alone meets with +12.7 ps.
 top on the 5 x 4 slice met setup with +13.4 ps in its flow, and its repairs added about
 3,500 fewer cells. The slice's timing view changed with its new placement (the setup arc of
 ``req_data[76]`` went from 53 to 106 ps), and the top's layout, which times the slices'
-inputs against their budgets, did not keep to them this time. The cause is not known yet,
-and the misses stand in signoff/pending.
+inputs against their budgets, did not keep to them this time. The cause was not found.
+The misses were listed as pending in that trial's branch only; the release layout below
+does not have them.
 
 Checks that the spares touch
 ----------------------------

@@ -110,7 +110,12 @@ attempt was made.
   everywhere in the strip, and only detailed routing shows that it fits.
 - The SRAM and staging buffer figures rest on abstract, typical-only views and are
   estimates.
-- Surviving mutants: MUTANTS_LINE
+- Surviving mutants: the slice's draw leaves four (two of 30, two of 20 in control logic),
+  of the same kind as release 1.3's: they only open a slice's branch clock gate more, or
+  change a busy flag that no port shows. The top's draw leaves three (two of 30, one of 20):
+  a write station's second entry gate held closed in reset, the saturation of a 32-bit error
+  counter that software cannot preset, and a slice's branch clock gate. No test at the ports
+  can see these, and the bench is locked.
 
 ## Building and testing
 
@@ -136,6 +141,7 @@ does so.
 `build/` is made by the flow; it is not part of the repository. `make handoff` collects
 both levels' views, the budget table, the flat timing and idle power summaries and the bus
 plan into `build/handoff/`. The last run of `.ci/run` in a fresh clone, with an empty HOME,
-passed all 11 steps on commit 575ca4d, the release run's commit (1,526 s at four threads, beside the release run).
+passed all 8 steps on commit 056db9d, the release run's commit (1,276 s at four threads,
+beside the release run).
 
 Run records are in [runs/](runs/README.rst).

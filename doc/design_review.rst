@@ -410,7 +410,8 @@ as in the models' Makefile.
        M5, put the slice pins 26 to 35 ps earlier than the routed wires.
      - major
      - The plan no longer claims the double width. The trunk is not delayed on that
-       estimate any more (see CK-3). Why the router tapers the nets was not traced.
+       estimate any more (see CK-3). The router keeps wires of a wide rule at the least
+       width, since the vias under them would have to be as wide as the metal.
      - ``make tree-report-top``, flat timing, budgets
    * - CK-3
      - The balance rule added the slice views' late-derated latency (196.7 ps) to

@@ -699,7 +699,9 @@ each pair of slices (about 112 um) and to each pin (55 um), on BUFx16f buffers a
 120 um apart, so all four pins see the same wire and buffers and one set of slice budgets
 holds in every placement. Its nets are held to M6 across and M7 up, where the resistance
 is 12 ohm/um against M5's 19. The non-default rule of twice the width and spacing that the
-flow gives them shows as taper in the routed DEF, so the wires kept the default width (CK-2).
+flow gives them shows as taper in the routed DEF, so the wires kept the default width: the
+router keeps wires of a wide rule at the least width, since the vias under them would have
+to be as wide as the metal (CK-2).
 A buffer at the port keeps the trunk's first wire off the port's own driver, which had
 slowed every tree from the port by about 25 ps.
 

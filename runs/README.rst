@@ -48,6 +48,7 @@ spares-2026-12-24           atu_top     sign-off, part   -31.5       -170.6     
 clock-2026-12-24 slice      atu_slice   tree stage, GDS  +15.3       0          +2.4         0           not run                  15,935 die
 clock-2026-12-24 top        atu_top     tree stage, GDS  +17.9       0          +10.4        below       not run                  99,929 die
 release-1.4 run 1           both        sign-off, PASS   +24.5/+27.1 0          +7.9/+8.2    0 (drt)     0 (207 windows)          99,929 die
+release-1.4 run 2           both        sign-off, PASS   +24.5/+27.1 0          +7.9/+8.2    0 (drt)     0 (207 windows)          99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records

@@ -134,5 +134,6 @@ hold, sign-off              +8.2 ps
 port skew, sign-off         40.7 ps
 ==========================  ====================
 
-Not done: the H-tree's non-default rule shows as taper in the routed DEF, so its wires kept
-the default width. No run looked into why.
+The H-tree's non-default rule shows as taper in the routed DEF, so its wires kept the
+default width: the router keeps wires of a wide rule at the least width, since the vias
+under them would have to be as wide as the metal.

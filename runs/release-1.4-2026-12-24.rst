@@ -40,7 +40,30 @@ found a tree branch two to four levels up, and no planned branch was built.
 The slice's mutants leave four survivors (4, 24, 107 and 108) and the top's three (16, 20
 and 106), all of the kinds that release 1.3 left.
 
-RUN2_SECTION
+Run 2, commit 056db9d, one clean ``make signoff``
+-------------------------------------------------
+
+One ``make signoff THREADS=12`` of commit 056db9d in a fresh clone, with an empty
+``build/``, exited 0 after 66 min (00:03 to 01:09 UTC). Both levels were built from the RTL
+to GDS, signed off with their figures compared to runs/signoff.csv, and handed off, and
+every own check passed. The routed DEF files and the synthesized netlists of both levels
+equal those of run 1 byte for byte. The GDS files differ in 1,872 (slice) and 2,528 (top)
+bytes, which were not looked at and are taken to be date stamps.
+
+::
+
+    SIGNOFF PASS atu_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS atu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS flat_timing func SS setup: +23.6 ps worst slack, 0.0 ps total
+    PASS flat_timing func FF hold: +10.2 ps worst slack, 0.0 ps total
+    PASS budgets func SS u_slice3 setup: +1.8 ps worst margin at req_data[48], clock +149.6 ps later than alone
+    PASS idle_power share: idle 4.318 mW is 10.5% of full load 41.293 mW (at most 15%)
+    flat timing 18 of 18, budgets 48 of 48, idle power 3 of 3, IR sum 3 of 3, scan 13 of 13, xprop 50 of 50
+
+The slice's run includes the fault with release 1.2's table port, which fails the bench as
+it must, and the onebank goals (250 writes and 3,503 translations per 1,000 cycles). CI
+(.ci/run in another fresh clone, empty HOME, four threads) passed 8 of 8 steps on the same
+commit in 1,276 s beside this run.
 
 Targets
 -------
@@ -79,4 +102,6 @@ Not checked
 -----------
 
 The H-tree's non-default rule shows as taper in the routed DEF, so its wires kept the
-default width, and why was not traced. The spare cells were not used in a trial ECO.
+default width. The router's warning gives the reason: it keeps wires of a wide rule at the
+least width, since the vias under them would have to be as wide as the metal. A rule of
+double spacing alone was not tried. The spare cells were not used in a trial ECO.

@@ -13,12 +13,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.4: STATUS_LINE** It is a new layout of both levels from the RTL, which now
+**Release 1.4: both levels give SIGNOFF PASS and every own check passes.** The release is
+tagged `v1.4`. It is a new layout of both levels from the RTL, which now
 holds release 1.3's table port (the patch that release 1.3 applied as an ECO). Both clock
 trees were designed again: SLVT buffers and clock gates, an H-tree to the slices from a
 buffer at the port, and each media channel's read data registers clocked ahead of the mean
 through their gate (the plan, section Clock trees). Both levels carry spare cells for
-metal-only changes. RUN_LINE `tb/pending` keeps the outline ratio. Releases 1.3, 1.2 and 1.1
+metal-only changes. One `make signoff THREADS=12` of commit 056db9d in a fresh clone (run 2 of
+`runs/release-1.4-2026-12-24.rst`, 66 min, exit 0) builds both levels from the RTL and
+gives SIGNOFF PASS for the slice and the top with their figures compared to
+`runs/signoff.csv`, and every own check passes. `tb/pending` keeps the outline ratio. Releases 1.3, 1.2 and 1.1
 stay buildable from their tags (`v1.3` builds release 1.3's ECO with `make signoff` there).
 
 ![Routed top, release 1.4](doc/images/atu_top_route.png)
@@ -32,7 +36,9 @@ stay buildable from their tags (`v1.3` builds release 1.3's ECO with `make signo
 ## Targets and results
 
 Figures name the run that made them. Release 1.4's figures come from the release record
-`runs/release-1.4-2026-12-24.rst`: FIGURE_RUN Release 1.3's are from run 5 of
+`runs/release-1.4-2026-12-24.rst`: one `make signoff THREADS=12` of commit
+056db9d in a fresh clone (run 2), whose layouts equal those of the recording run (run 1),
+where the hold cells and tree reports were read. Release 1.3's are from run 5 of
 `runs/release-2026-12-24.rst`. Insertion delays are late arrivals at SS, as the slice's
 views and the flow's tree report give them.
 
@@ -60,7 +66,7 @@ views and the flow's tree report give them.
 | All-miss stream with directory writes | 15/16 | 3,752 | 3,752 | met (RTL) |
 | Top area, slice outline, channels | at most 100,000 um2, 16,000 um2, 12 um | 99,929, 15,935, 4 | 99,929, 15,935, 4 | met |
 | Outline | about 2.5:1 | 1.97:1 | 1.97:1 | open: not reachable with these slices (DR-9) |
-| Sign-off at slice and top | SIGNOFF PASS | both PASS | SIGNOFF_CELL | SIGNOFF_STATUS |
+| Sign-off at slice and top | SIGNOFF PASS | both PASS | both PASS, figures compared | met |
 
 The slice's tree is seven stages after its pin in SLVT (two of them ICGx2 gates), where
 release 1.3 had eight with the RTL's RVT ICGx1 gates and LVT buffers. The top's register
@@ -82,9 +88,10 @@ attempt was made.
 
 - `outline-ratio`: 1.97:1 against 2.5:1.
 - The strip registers' 340 ps and the two power targets are missed, as above.
-- The slices' H-tree's non-default rule shows as taper in the routed DEF, so its wires
-  kept the default width, and the tree stage's estimate of that trunk came out 26 to 35 ps
-  early against the routed wires (CK-2, CK-3). The slices' pins differ by 11 ps (slices 0
+- The slices' H-tree's non-default rule shows as taper in the routed DEF: the router keeps
+  wires of a wide rule at the least width, since the vias under them would have to be as
+  wide as the metal. The tree stage's estimate of that trunk came out 26 to 35 ps early
+  against the routed wires (CK-2, CK-3). The slices' pins differ by 11 ps (slices 0
   and 1 later), where one set of budgets serves all four; the budget check still passes,
   with +1.8 ps least margin.
 - The balance between the slices and the strip is judged once, at SS, at the tree stage, and

@@ -14,7 +14,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst).
 
 **Release 1.4: both levels give SIGNOFF PASS and every own check passes.** The release is
-tagged `v1.4`. It is a new layout of both levels from the RTL, which now
+tagged `v1.4`, on a commit that adds only documents, run records and pictures to the
+release run's commit 056db9d. It is a new layout of both levels from the RTL, which now
 holds release 1.3's table port (the patch that release 1.3 applied as an ECO). Both clock
 trees were designed again: SLVT buffers and clock gates, an H-tree to the slices from a
 buffer at the port, and each media channel's read data registers clocked ahead of the mean
@@ -29,7 +30,7 @@ stay buildable from their tags (`v1.3` builds release 1.3's ECO with `make signo
 
 ![Clock wiring of the routed top over its cells, release 1.4](doc/images/atu_top_clock.png)
 
-![Routed slice and its clock wiring, release 1.4](doc/images/atu_slice_route.png)
+![Routed slice, release 1.4](doc/images/atu_slice_route.png)
 
 ![Clock wiring of the routed slice](doc/images/atu_slice_clock.png)
 

@@ -1436,6 +1436,16 @@ package atu_ref_model;
       mig_entry_register = 12'd0;
     endfunction
 
+    // Joint reset: the clk copy of the window and the migration are cleared
+    function void on_joint_reset(longint cycle);
+      window = 12'd0;
+      mig_valid = 1'b0;
+      mig_running = 1'b0;
+      mig_ecc_stop = 1'b0;
+      mig_retry_open = 1'b0;
+      status_w_last = 0;
+    endfunction
+
     // Expected read data where the model knows it; returns 0 when it does not
     function bit expected_read(logic [17:0] addr, output logic [31:0] data, output logic [3:0] allowed);
       int s;

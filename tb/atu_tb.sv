@@ -179,6 +179,13 @@ module atu_tb;
     end
   end
 
+  // The joint reset: an axi_clk edge at which both resets are low
+  always @(posedge axi_clk) begin
+    if (judge && !rst_n && !axi_rst_n) begin
+      scoreboard.on_joint_reset(now_cycle);
+    end
+  end
+
   // Cycle count and the checks of the clk domain around a reset
   always @(posedge clk) begin
     now_cycle <= now_cycle + 1;
@@ -763,6 +770,26 @@ module atu_tb;
     axi_rst_n = 1'b1;
   endtask
 
+  // Resets of both domains on a schedule of clk edges counted from an axi_clk edge, which
+  // is edge 0, so axi_clk edges are the even ones. Each reset is given by the first and
+  // last edge at which it is sampled low. axi_rst_n changes half a clk cycle after an
+  // axi_clk edge, and rst_n half a cycle before the edge that first samples it.
+  task automatic reset_schedule(int axi_first, int axi_last, int clk_first, int clk_last);
+    int last;
+    last = axi_last > clk_last ? axi_last : clk_last;
+    @(posedge axi_clk);
+    for (int k = 0; k <= last + 1; k++) begin
+      @(negedge clk);
+      rst_n = !(k + 1 >= clk_first && k + 1 <= clk_last);
+      if (k % 2 == 0) begin
+        axi_rst_n = !(k + 2 >= axi_first && k + 2 <= axi_last);
+      end
+      if (k < last + 1) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
   function automatic void set_media_ready(int mode);
     for (int c = 0; c < 4; c++) begin
       cmd_ready_mode[c] = mode;
@@ -1164,6 +1191,7 @@ module atu_tb;
       plan_words(s, 160, 163);
       plan_words(s, 168, 171);
     end
+    plan_words(0, 0, 1);
     initialise();
     target_slice = 1;
     target_segment = 1;
@@ -1354,6 +1382,14 @@ module atu_tb;
     clk_reset(16);
     rd_valid_mode[old_block[13:12]] = READY_ALWAYS;
 
+    // Each reset alone, one right after the other: axi_rst_n is low at 20 axi_clk edges up
+    // to edge 40, and rst_n at 20 clk edges from edge 42 or 43. No edge samples both low.
+    resets_in_turn("axi_rst_n then rst_n at the edge after", 2, 40, 42, 61, entry);
+    resets_in_turn("axi_rst_n then rst_n one edge later", 2, 40, 43, 62, entry);
+
+    // The other order: rst_n low from edge 2 to 21 and axi_rst_n from edge 22
+    resets_in_turn("rst_n then axi_rst_n at the edge after", 22, 60, 2, 21, entry);
+
     wait_watermark(LINES, 400000);
     wait_migration(3, 20000);
     stop_traffic();
@@ -1367,6 +1403,69 @@ module atu_tb;
     if (data[0] !== 1'b0) begin
       error($sformatf("resets: STATUS reads %h after the resets", data));
     end
+    joint_reset_by_one_edge();
+  endtask
+
+  // Each reset alone, on the schedule given, in mid-copy with traffic running. The window,
+  // the migration and the protection of its entry must come through both. An entry write
+  // to slice 0 entry 0 shows that no other entry has taken over the protection.
+  task automatic resets_in_turn(string name, int axi_first, int axi_last, int clk_first, int clk_last, int entry);
+    logic [31:0] status;
+    int w_before;
+    read_migration_status(status);
+    w_before = int'(status[31:16]);
+    $display("resets: %s, axi_rst_n low at edges %0d to %0d and rst_n at %0d to %0d, W %0d", name, axi_first, axi_last,
+             clk_first, clk_last, w_before);
+    reset_schedule(axi_first, axi_last, clk_first, clk_last);
+    wait_cycles(8);
+    read_migration_status(status);
+    if (status[0] !== 1'b1 || int'(status[31:16]) < w_before) begin
+      error($sformatf("resets: %s: MIG_STATUS %h, the migration was active with W %0d before the resets", name, status,
+                      w_before));
+    end
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, 1'b0, p, 1, (p + 8) % 16, 32 + p);
+    end
+    entry_write(target_slice, entry, entry_plan[target_slice][entry], RESP_SLVERR);
+    entry_write(0, 0, entry_plan[0][0], RESP_OKAY);
+    axi_write_expect(ADDR_WINDOW, {20'd0, window_value}, RESP_OKAY);
+    wait_cycles(200);
+  endtask
+
+  // rst_n low from edge 2 to 21 and axi_rst_n from edge 20, so that the axi_clk edge 20
+  // samples both low: the joint reset, which clears the window and the migration. The
+  // migration is held before its first copy read, so no copy traffic is cut by the reset.
+  task automatic joint_reset_by_one_edge();
+    logic [13:0] old_block;
+    logic [13:0] new_block;
+    int block;
+    int entry;
+    logic [31:0] status;
+    block = 9;
+    old_block = media_of(target_slice, block);
+    new_block = new_media(old_block[13:12], 3);
+    entry = 96 + block;
+    cmd_ready_mode[old_block[13:12]] = READY_NEVER;
+    start_migration(target_slice, target_segment, block, old_block, new_block, entry, RESP_OKAY);
+    word_write(target_slice, entry >> 1, entry_plan[target_slice][entry & ~1], entry_plan[target_slice][entry | 1], 32'd0,
+               RESP_SLVERR);
+    $display("resets: rst_n low at edges 2 to 21 and axi_rst_n from edge 20, with a migration active");
+    reset_schedule(20, 58, 2, 21);
+    cmd_ready_mode[old_block[13:12]] = READY_ALWAYS;
+    wait_cycles(8);
+    read_migration_status(status);
+    if (status !== 32'd0) begin
+      error($sformatf("resets: MIG_STATUS reads %h after the joint reset", status));
+    end
+    axi_read_expect(ADDR_WINDOW, 32'd0, RESP_OKAY);
+
+    // Requests in the old window now fault as out of window
+    for (int p = 0; p < 4; p++) begin
+      send_block(p, 1'b0, p, 1, (p + 8) % 16, 40 + p);
+    end
+    wait_quiet(2000);
+    word_write(target_slice, entry >> 1, entry_plan[target_slice][entry & ~1], entry_plan[target_slice][entry | 1], 32'd0,
+               RESP_OKAY);
   endtask
 
   // Channel c, which the copy uses, saturated by reads from all four slices. The slices

@@ -280,6 +280,8 @@ module atu_tb_axi
     if (!axi_rst_n) begin
       if (write_busy || read_busy || write_ids.size() > 0 || read_ids.size() > 0) begin
         drop_all();
+      end else begin
+        scoreboard.on_axi_reset(now_cycle);
       end
       awvalid <= 1'b0;
       wvalid <= 1'b0;

@@ -7,6 +7,7 @@ module atu_ctrl
   input  logic rst_n,
   input  logic axi_clk,
   input  logic axi_rst_n,
+  input  logic power_on_rst_n,
   input  logic scan_en,
 
   // AXI4-Lite slave
@@ -80,7 +81,6 @@ module atu_ctrl
 
   logic clk_in_reset;
   logic axi_in_reset;
-  logic power_on;
   logic register_write;
   logic [5:0] register_write_offset;
   logic [27:0] register_write_data;
@@ -126,8 +126,6 @@ module atu_ctrl
   always_ff @(posedge axi_clk) begin
     axi_in_reset <= ~axi_rst_n;
   end
-
-  assign power_on = ~rst_n & axi_in_reset;
 
   // Accepted and ignored: protection, strobes and the byte offset
   assign unused_inputs = ^{s_axil_awprot, s_axil_arprot, s_axil_wstrb, s_axil_awaddr[1:0], s_axil_araddr[1:0]};
@@ -213,6 +211,7 @@ module atu_ctrl
   ) u_table_port (
     .clk(clk),
     .rst_n(rst_n),
+    .power_on_rst_n(power_on_rst_n),
     .scan_en(scan_en),
     .axi_in_reset(axi_in_reset),
     .op_toggle(op_toggle),
@@ -274,13 +273,13 @@ module atu_ctrl
 
   atu_clock_gate u_window_gate (
     .clk(clk),
-    .enable(window_load | ~rst_n),
+    .enable(window_load | ~rst_n | ~power_on_rst_n),
     .test_enable(scan_en),
     .gated_clk(window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    if (power_on) begin
+    if (!power_on_rst_n) begin
       window_base <= '0;
     end else if (window_load) begin
       window_base <= window;

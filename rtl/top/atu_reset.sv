@@ -1,4 +1,4 @@
-// Reset registers of both domains and the power-on reset of the copy engine
+// Reset registers of both domains and the joint reset of both
 module atu_reset (
   input  logic clk,
   input  logic axi_clk,
@@ -18,12 +18,12 @@ module atu_reset (
     axi_side_rst_n <= axi_rst_n;
   end
 
-  // Both domains in reset together. The axi_clk reset register is read in
-  // clk, which is a timed crossing of related clocks and takes no
-  // synchronizer. Taking rst_n from the pin lets this register fall and rise
-  // on the same edges as core_rst_n.
-  always_ff @(posedge clk) begin
-    power_on_rst_n <= rst_n | axi_side_rst_n;
+  // Joint reset. Both pins are sampled at the same axi_clk edge, so the two
+  // resets count as one only when an edge of axi_clk finds both low, and
+  // every consumer takes this one register. rst_n is a clk input, and a clk
+  // edge coincides with every axi_clk edge, so the path is timed as in clk.
+  always_ff @(posedge axi_clk) begin
+    power_on_rst_n <= rst_n | axi_rst_n;
   end
 
 endmodule

@@ -13,6 +13,7 @@ module atu_table_port
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic power_on_rst_n,
   input  logic scan_en,
   input  logic axi_in_reset,
 
@@ -86,7 +87,6 @@ module atu_table_port
     logic discard;
   } pending_t;
 
-  logic power_on;
   logic [SLICES-1:0] parked;
   logic [SLICES-1:0][3:0] spacing;
   logic [SLICES-1:0] spaced;
@@ -129,9 +129,6 @@ module atu_table_port
   logic result_clk;
   logic config_clk;
   logic read_data_clk;
-
-  // Both domains in reset together
-  assign power_on = ~rst_n & axi_in_reset;
 
   // Offered operation
   assign op_pending = rst_n & ~axi_in_reset & (op_toggle != op_taken) & (control_wait == 2'd0);
@@ -214,13 +211,13 @@ module atu_table_port
   // before the reset is not lost
   atu_clock_gate u_result_gate (
     .clk(clk),
-    .enable((|result_flip) | ~rst_n),
+    .enable((|result_flip) | ~rst_n | ~power_on_rst_n),
     .test_enable(scan_en),
     .gated_clk(result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    if (power_on) begin
+    if (!power_on_rst_n) begin
       result_toggle <= '0;
       result_error <= '0;
       result_table_error <= '0;
@@ -371,13 +368,13 @@ module atu_table_port
   // Read result, held through a clk reset alone like its toggle
   atu_clock_gate u_read_data_gate (
     .clk(clk),
-    .enable(read_load | ~rst_n),
+    .enable(read_load | ~rst_n | ~power_on_rst_n),
     .test_enable(scan_en),
     .gated_clk(read_data_clk)
   );
 
   always_ff @(posedge read_data_clk) begin
-    if (power_on) begin
+    if (!power_on_rst_n) begin
       result_read_data <= '0;
     end else if (rst_n) begin
       result_read_data <= '0;
@@ -393,13 +390,13 @@ module atu_table_port
   // reset of either domain alone
   atu_clock_gate u_config_gate (
     .clk(clk),
-    .enable(config_load | ~rst_n),
+    .enable(config_load | ~rst_n | ~power_on_rst_n),
     .test_enable(scan_en),
     .gated_clk(config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (power_on) begin
+    if (!power_on_rst_n) begin
       cfg_slice <= '0;
       cfg_block <= '0;
       cfg_old <= '0;

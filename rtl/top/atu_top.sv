@@ -433,6 +433,7 @@ module atu_top
     .rst_n(core_rst_n),
     .axi_clk(axi_clk),
     .axi_rst_n(axi_side_rst_n),
+    .power_on_rst_n(power_on_rst_n),
     .scan_en(scan_en),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

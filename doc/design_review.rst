@@ -7,7 +7,7 @@ rows from the second review, SP rows from faults found while the specification w
 written and by the protocol models, and CR rows from the reviews of the changes after the
 RTL freeze (the slices' H-tree, the slice budgets, media read hold, the shared copy read
 bus tried on the branch ``copybus``, from CR-8 the media pin stations of release 1.2, and
-from CR-12 the table port ECO of release 1.3, and CK rows from the review of the clock
+from CR-12 the table port ECO of release 1.3, CR-18 the joint reset, and CK rows from the review of the clock
 trees of release 1.4). Bench runs are named as in the testbench, and model runs
 as in the models' Makefile.
 
@@ -376,14 +376,17 @@ as in the models' Makefile.
        collision, but their reset and tracker cycles were set for the first form and were
        not moved to the new hold cycles.
      - moderate
-     - Listed. The directed testbench is not kept in the project, and the locked bench
-       has no such run.
+     - Listed. The directed testbench is not kept in the project, and the bench has no
+       such run.
      - resets, faults and scenarios run without errors on the patched RTL
    * - CR-16
-     - When both drain trackers are busy in ``ENCODE`` and one frees a cycle later, the
-       write-back misses its early hold and holds S0 only when its count reaches 15, so
-       ``tbl_accept`` comes in cycle 19 rather than 14 and the next write is late by up to
-       five cycles.
+     - In an all-miss stream on one bank, two entry writes to the bank keep both drain
+       trackers busy while the media ports hold back ``cmd_done``. A third entry write to
+       the bank, whose first tracker frees during its ``ENCODE`` or just after, misses its
+       early hold, since the write-back holds S0 only when its count reaches 15. Its
+       ``tbl_accept`` comes nine cycles after the first write's ``tbl_done`` frees the
+       tracker, at the earliest in cycle 22 (counted from the cycle after ``tbl_valid``)
+       rather than 14.
      - minor
      - None: drains longer than two write periods hold back the writes in any case.
      - none in the bench
@@ -392,6 +395,20 @@ as in the models' Makefile.
        SRAM write may already have been made, as in release 1.2.
      - minor
      - The interface notes say so, and that software writes the entry again.
+     - resets
+   * - CR-18
+     - Two resets that share no sampling edge acted as the joint reset in part. With
+       ``axi_rst_n`` first high again at an ``axi_clk`` edge and ``rst_n`` first low at that
+       edge, the copy engine abandoned the migration and the ``clk`` copy of the window
+       became 0, so every request in the window faulted as out of window. With ``rst_n`` one
+       edge later the window was lost and the entry protection moved to slice 0 entry 0.
+       In the other order, one shared ``axi_clk`` edge cleared the migration but kept the
+       window and the protection. The joint reset was decoded in two places from the two
+       resets at different lags.
+     - serious
+     - One ``axi_clk`` register samples both pins at the same edge and clears every state
+       that only the joint reset clears, clock gate enables included. The interface states
+       that one shared ``axi_clk`` edge makes the joint reset.
      - resets
    * - CK-1
      - Planned branches trimmed to 20 ps more lead than the window (the first form of
@@ -468,7 +485,7 @@ bench, which holds the 12 runs that the sign-off allows. A second stream within 
 run on a copy first seemed to repeat the first stream's rate. The cause was the copy: the
 bench's throughput task clears its measurement window only when the scoreboard is built,
 once a simulation, so a second call counted nothing in its own window and printed the
-first stream's counts again. The locked bench calls it once, and its figures stand. On the
+first stream's counts again. The bench calls it once, and its figures stand. On the
 copy, the final rule gives 3,997, 3,900, 3,998, 3,658 and 3,603 translations per 1,000
 cycles with 250 writes, and the same within 3 as second streams once the window is cleared; the first form gave 3,860, 3,752 and 3,668
 for the first three, and release 1.2 gave 4,000 for those three and missed the write rate

@@ -200,7 +200,7 @@ alone loses every request and command in flight inside the block, so the fabric 
 must treat requests outstanding at that reset as lost. Each reset is registered on its way
 in, so it takes hold by the third edge of its clock at which it is low, and a port may stay
 closed for up to three edges after it rises. The interface's section "Resets" gives the
-exact edges.
+exact edges and when two resets count as together.
 
 Port budgets
 ------------

@@ -110,7 +110,8 @@ Bits      Field           Use
 55:44     source          the request's source port ID; 0xFFF for copy commands
 43:9      media address   media block (14 bits) and address bits 20:0
 8:7       ingress port    the fabric port that the request came from; 0 for copies
-6         migrated        the request was steered to the new block of a migration
+6         migrated        the request was steered to the new block of a migration; 0 for
+                          copy commands
 5         corrected       the block table word had a corrected single-bit error
 4         copy            issued by the copy engine
 3:0       reserved        0
@@ -195,6 +196,9 @@ Lookup against a table write               A request accepted before the write's
                                            response may see the old or the new contents. Every
                                            request accepted in the cycle of the response or
                                            later sees the new contents.
+Request against a ``WINDOW`` write         A request accepted after the edge of the write's
+                                           AXI response uses the new window, and one accepted
+                                           earlier may use either.
 Cache fill against an invalidation         The invalidation wins. A miss in flight when a
                                            table write or a migration invalidates the cache
                                            does not fill it.
@@ -235,7 +239,8 @@ write                       while a batch is being fenced  held until the fence 
 ==========================  =============================  ==================================
 
 Faults are found as for any request. A held write holds the slice's input, so requests
-behind it wait too. Before each batch the engine fences writes to the block and waits until
+behind it wait too. While a migration is active, no other block table entry may map to
+``MIG_OLD`` or ``MIG_NEW``, because steering follows only the block that ``MIG_BLOCK`` names. Before each batch the engine fences writes to the block and waits until
 every write to the old channel that left the owner slice's input before the slice saw the
 fence has been accepted at the media port, including writes translated before the migration
 started. Copy reads of a batch therefore follow every earlier write to the old block.
@@ -291,12 +296,14 @@ Address            Name                         Access  Contents
 0x20058            ``MIG_NEW``                  RW      bits 13:0, new media block
 0x2005C            ``MIG_ENTRY``                RW      bits 11:0, the block's table entry
 0x20060            ``MIG_CONTROL``              WO      bit 0 start, bit 1 retry
-0x20064            ``MIG_STATUS``               RO      bit 0 active, 1 copying, 2 ecc_stop,
+0x20064            ``MIG_STATUS``               RO      bit 0 active, 1 copying (``active``
+                                                        with ``W`` below 32,768), 2 ecc_stop,
                                                         3 done, 31:16 ``W``
 =================  ===========================  ======  =======================================
 
-Other addresses inside 0x20000-0x200FF read 0 and ignore writes. Addresses elsewhere
-answer ``DECERR``.
+Writes to read-only registers and to unused addresses inside 0x20000-0x200FF are ignored
+and answered ``OKAY``. Unused addresses there read 0, and so do ``WORD_WRITE`` and
+``MIG_CONTROL``. Addresses elsewhere answer ``DECERR``.
 
 A block table entry write reads the word, corrects it, replaces the entry, recomputes the
 check bits and writes the word back. It answers ``SLVERR`` and leaves the word unchanged
@@ -317,40 +324,51 @@ computed. One bit gives a correctable word, two an uncorrectable one.
 ``MIG_CONTROL.start`` answers ``SLVERR`` while a migration is active. ``retry`` answers
 ``SLVERR`` unless ``ecc_stop`` is set. ``done`` clears at the next start.
 
-Every table write invalidates the whole cache of its slice. The response is sent when the
+Every table write invalidates the whole cache of its slice, and a refused write leaves the
+cache as it is. The response is sent when the
 write has been made and every command that the slice translated before it has been accepted
 at its media port. Writes to one slice are at least 16 ``clk`` cycles apart.
 
 Resets
 ------
 
-Each reset must be held for at least 16 cycles of its clock. Both resets are registered on
-their way in (``rst_n`` once at the top and once more in each slice), so a reset takes hold by
-the third rising edge of its clock at which it is low. A transfer at the first two such edges
-is made as in normal operation, and what it carried is then dropped by the reset. From the
-third edge until the reset ends, the ports behind the domain accept nothing: every ready of
-that domain is low and every valid is low. After the reset rises, a port may stay closed for
-up to three more edges of its clock before it opens.
+Each reset must be held for at least 16 cycles of its clock. The two resets act together,
+as the joint reset, when a rising edge of ``axi_clk`` finds both low, and one such edge is
+enough. Resets that share no such edge each act alone, in either order and however closely
+one follows the other.
+
+Both resets are registered on their way in (``rst_n`` once at the top and once more in each
+slice), so a reset takes hold by the third rising edge of its clock at which it is low. On
+the fabric and media ports a transfer at the first two such edges is made as in normal
+operation, and what it carried is then dropped by the reset. The AXI4-Lite port can transfer
+only at the first such edge of ``axi_rst_n``, and its readies and valids are low from the
+second. From the third edge until the reset ends, the ports behind the domain accept
+nothing: every ready of that domain is low and every valid is low. After the reset rises, a
+port may stay closed for up to three more edges of its clock before it opens.
 
 =========================  ========================================================================
 Reset                      Effect
 =========================  ========================================================================
 both together              Everything is cleared, the migration state included. SRAM contents are
                            undefined until software writes them.
-``rst_n`` alone            Pipelines, queues, caches and the ECC counters are cleared. The SRAM contents and the
-                           migration state (``active``, the block, both media blocks and ``W``)
-                           are kept. A copy pauses, reads in flight are dropped, ``R`` returns to
-                           ``W`` (or past the last line whose write command or data was
-                           accepted, when that lies beyond ``W``) and the copy resumes from ``W``
-                           when the reset ends, so requests to the block are steered correctly
-                           throughout. The AXI slave keeps
-                           its own registers accessible, holds every access to the tables and
-                           to ``MIG_CONTROL`` until the reset ends, and answers ``SLVERR`` to a
-                           table write that the reset interrupted. Such a write may or may not
-                           have reached the SRAM, so software writes the entry again.
-``axi_rst_n`` alone        AXI transactions in flight are dropped and the AXI registers return to
-                           their reset values. Translation and copying go on with the window and
-                           migration values that the ``clk`` domain holds.
+``rst_n`` alone            Pipelines, queues, caches and the ECC counters are cleared. The SRAM
+                           contents and the migration state (``active``, the block, both media
+                           blocks and ``W``) are kept. A copy pauses, reads in flight are
+                           dropped, ``R`` returns to ``W`` (or past the last line whose write
+                           command or data was accepted, when that lies beyond ``W``) and the
+                           copy resumes from ``W`` when the reset ends, so requests to the block
+                           are steered correctly throughout. The AXI slave keeps its own
+                           registers accessible and holds every access to the tables,
+                           ``WORD_WRITE`` and ``MIG_CONTROL`` until the reset ends. Such an
+                           address may still be taken up to the third edge at which ``rst_n`` is
+                           low. That access is made after the reset or answered ``SLVERR``. A
+                           table write that the reset interrupted is answered ``SLVERR``. It may
+                           or may not have reached the SRAM, so software writes the entry again.
+``axi_rst_n`` alone        AXI transactions in flight are dropped. ``WINDOW``, ``WORD_EVEN``,
+                           ``WORD_ODD``, ``ECC_INJECT``, ``TABLE_ERROR``, ``MIG_BLOCK``,
+                           ``MIG_OLD``, ``MIG_NEW`` and ``MIG_ENTRY`` return to 0. The ECC
+                           counters and ``MIG_STATUS`` are kept. Translation and copying go on
+                           with the window and migration values that the ``clk`` domain holds.
 =========================  ========================================================================
 
 Media ports across a reset of ``rst_n`` alone: the engine keeps the counts of copy write

@@ -231,8 +231,10 @@ no SRAM.
 
 A miss fills the cache at S5 only when it translated without a fault and its fill was not
 cancelled. A miss at S1 whose tag matches an older miss still in S2 to S5 with its fill
-pending does not fill, so no tag is ever held twice. Replacement takes the lowest invalid
-entry, and when every entry is valid, the entry under a round-robin pointer. The cache holds
+pending does not fill, so no tag is ever held twice. If the older miss then faults, whether
+the younger one fills is free. Replacement takes the lowest invalid entry, and when every
+entry is valid, the entry under a round-robin pointer. The pointer starts at entry 0 after a
+reset, steps by one on each fill of a full cache and is kept across invalidations. The cache holds
 the table's translation even for a block that is being migrated, because steering replaces
 the media block at S5 for hits and misses alike.
 
@@ -258,6 +260,12 @@ Operation          Work in the slice
 ``TBL_RD_DIR``     return the directory word
 =================  ======================================================================
 
+The operation codes on ``tbl_op`` are ``TBL_WR_ENTRY`` 0, ``TBL_WR_DIR`` 1, ``TBL_WR_WORD`` 2,
+``TBL_RD_ENTRY`` 3, ``TBL_RD_DIR`` 4 and ``TBL_WR_MEDIA`` 5, and 6 and 7 are not used.
+``tbl_index`` is the entry, word or directory index. ``tbl_data`` carries the entry in bits
+27:0, the word with the odd entry in bits 55:28 above the even one, or the directory word in
+bits 31:0.
+
 A double-bit error found by ``TBL_WR_ENTRY`` or ``TBL_WR_MEDIA`` leaves the word unwritten
 and returns an error with its ``tbl_done`` (DR-4). A read of an uncorrectable word returns 0
 with the error. The injection mask of ``ECC_INJECT`` travels with an entry or whole-word
@@ -277,8 +285,8 @@ At most five are outstanding in one slice, four answers and the parked operation
 Operations to different slices may be outstanding together, and the copy engine's rewrite
 goes ahead of software's operations.
 
-For example, take an entry write whose bank is free, and count cycles from the one in which
-``tbl_valid`` is high. The slice reads the word in cycle 1, captures, merges and encodes it
+For example, take an entry write whose bank is free, and count cycles from the one after
+the cycle in which ``tbl_valid`` is high. The slice reads the word in cycle 1, captures, merges and encodes it
 in cycles 2 to 4, and writes it back in cycle 5. ``tbl_accept`` follows in cycle 6, so the
 register is free long before the 16-cycle spacing allows the next write. With the slice
 otherwise idle, ``tbl_done`` comes in cycle 12.
@@ -303,7 +311,7 @@ as it passes S2 (DR-7).
 
 An entry write (``TBL_WR_ENTRY`` or ``TBL_WR_MEDIA``) instead holds S0 only where one of
 its accesses would otherwise come too late for the control block's 16-cycle spacing. Count
-cycles from the one in which ``tbl_valid`` is high. If the read is still waiting in cycle 7,
+cycles from the one after the cycle in which ``tbl_valid`` is high. If the read is still waiting in cycle 7,
 the slice holds S0 then and reads in cycle 9 at the latest. If the write-back has not been
 made by cycle 11, the slice holds S0 in cycle 11 and writes back in cycle 13 at the latest,
 so ``tbl_accept`` comes by cycle 14. The control block sees it in time to send the slice's
@@ -402,7 +410,24 @@ Broadcast and steering
 
 The engine broadcasts ``active``, ``fence``, ``invalidate``, the block's slice and number,
 both media blocks, ``W`` and ``R`` to every slice, and the control block adds the window
-base, 94 bits in all. The tree has exactly two register stations to each slice, one beside
+base, 94 bits in all:
+
+=========  ===================
+Bits       Field
+=========  ===================
+93         ``active``
+92         ``fence``
+91         ``invalidate``
+90:89      slice
+88:72      block
+71:58      old media block
+57:44      new media block
+43:28      ``W``
+27:12      ``R``
+11:0       window base
+=========  ===================
+
+The tree has exactly two register stations to each slice, one beside
 the engine and one below each slice, and each slice registers the broadcast once more on
 entry. A change therefore reaches S0 of every slice through three register stages, at the
 same edge. The broadcast stations carry no reset. Each one loads whenever its input has
@@ -549,7 +574,11 @@ Resets
 ------
 
 Each domain has its own synchronous, active-low reset (``rst_n`` for ``clk``, ``axi_rst_n``
-for ``axi_clk``), which must be held for at least 16 cycles of its clock (DR-16). The minimum
+for ``axi_clk``), which must be held for at least 16 cycles of its clock (DR-16). The joint
+reset is decoded once, by an ``axi_clk`` register that samples both reset pins at the same
+edge, and that one register clears the copy engine and its kept counts, the ``clk`` copy of
+the window, the engine's configuration with the entry protection, and the table port's
+results, and opens their clock gates (CR-17). The minimum
 also lets the reset-free broadcast stations fill with the engine's values before any slice
 leaves reset. Every clock gate is enabled while its domain is in reset, so every gated flop
 takes the reset (DR-2).

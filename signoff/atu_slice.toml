@@ -69,7 +69,9 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# The table port's entry-write slots of release 1.3
+# Regression bounds on the onebank run, a margin below its measured 250
+# writes and 3,503 translations per 1,000 cycles. The requirement is 4,000
+# translations with 250 table writes, which the run misses (signoff/pending).
 [[goal]]
 figure = "bench_onebank_table_writes_per_kcycle"
 min = 243

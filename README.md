@@ -63,8 +63,9 @@ views and the flow's tree report give them.
 | Scan shift through every chain | every bit | 13 of 13 | 13 of 13 | met |
 | Spare cells | about 1% of each level | none | slice 20 groups, 220 cells; top 78 groups, 858 cells | met |
 | Translations, latency, table writes | 4,000, 12 and 16 cycles, 250 | 4,000, 11, 11, 250 | 4,000, 11, 11, 250 | met (RTL) |
-| All-miss stream on one bank | at least 243 writes, 3,480 translations | 250, 3,503 | 250, 3,503 | met (RTL, slice goals) |
-| All-miss stream with directory writes | 15/16 | 3,752 | 3,752 | met (RTL) |
+| All-miss stream on one bank, per 1,000 cycles | 4,000 translations with 250 table writes, hit or miss | 3,503 with 250 entry writes | 3,503 with 250 entry writes | missed: each entry write takes two lookup slots of its single-port bank |
+| All-miss stream with directory writes, per 1,000 cycles | 4,000 translations with 250 table writes, hit or miss | 3,752 with 250 directory writes | 3,752 with 250 directory writes | missed: each directory write takes a lookup slot |
+| One-bank stream with every sixth lookup on another bank, per 1,000 cycles | 4,000 translations with 250 table writes, hit or miss | 3,900 (copy of the bench) | 3,900 (copy of the bench) | missed: a hold taken at its deadline is spent even where the bank would have been free in time (CR-13) |
 | Top area, slice outline, channels | at most 100,000 um2, 16,000 um2, 12 um | 99,929, 15,935, 4 | 99,929, 15,935, 4 | met |
 | Outline | about 2.5:1 | 1.97:1 | 1.97:1 | open: not reachable with these slices (DR-9) |
 | Sign-off at slice and top | SIGNOFF PASS | both PASS | both PASS, figures compared | met |
@@ -103,15 +104,22 @@ attempt was made.
   needed none (CK-1, CK-7).
 - Every clock gate is an SLVT ICGx2 from the tree stage on, so the ECO stage's swap of late
   gates to SLVT has nothing left to swap (CK-6).
-- The deadline holds cost lookups where a bank is free only now and then: with every sixth
-  lookup on another bank the one-bank stream reaches 3,900 translations per kcycle where
-  release 1.2 reached 4,000 (CR-13). Those streams were run on a copy of the bench only. The
-  second stream in one run that had repeated the first one's rate was a fault of that copy,
-  which did not clear the bench's measurement window; the bench's own figures stand.
+- Throughput with table writes misses the requirement of 4,000 translations per 1,000
+  cycles with 250 table writes, hit or miss, in three streams (`throughput-*` in
+  `signoff/pending`). The all-miss stream on one bank gives 3,503 with 250 entry writes, and
+  the all-miss stream with directory writes 3,752 with 250 directory writes (bench runs
+  onebank and dirwrite), because the banks and the directory are single-port memories and
+  each table access takes a lookup slot (DR-7). With every sixth lookup on another bank the
+  one-bank stream gives 3,900, since a hold taken at its deadline is spent even where the
+  bank would have been free in time (CR-13). That stream was run on a copy of the bench
+  only. The slice's sign-off goals (at least 243 writes and 3,480 translations in the
+  onebank run) are regression bounds below the measured figures, not the requirement.
 - No bench run meets the new holds together with a refused double-error word, both drain
-  trackers busy or a reset of `clk` alone between the read and the write-back (CR-15); a
-  write whose trackers free up during `ENCODE` misses the spacing by up to five cycles
-  (CR-16).
+  trackers busy or a reset of `clk` alone between the read and the write-back (CR-15). An
+  entry write that meets both drain trackers busy, with the first one freeing during its
+  `ENCODE` or just after, gives `tbl_accept` nine cycles after that tracker frees, at the
+  earliest in cycle 22 (counted from the cycle after `tbl_valid`) instead of 14, because the
+  write-back holds S0 only when its count reaches 15 (CR-16).
 - Thin margins: slice hold +7.9 ps at its fabric inputs, top port skew 40.7 of 44.4 ps,
   budget margin +1.8 ps.
 - The 73 um layout rests on the router's reserve: its global route overflows nearly

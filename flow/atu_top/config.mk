@@ -171,6 +171,9 @@ export ECO_CAP_MARGIN = 10
 # gate of the same size (gate_vt.tcl), before the repair after global routing
 # and in the ECO stage.
 export ECO_GATE_MARGIN = 20
+# The register trees trail the slices' flops by at most this much at SS once
+# routed (tree_balance.tcl).
+export TREE_BALANCE_STEP = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

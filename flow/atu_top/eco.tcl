@@ -61,8 +61,19 @@ foreach line $gates_swapped {
   puts $log "  $line"
 }
 
-# Repair
+# Register trees against the slices
 remove_fillers
+source $::env(PROJECT_DIR)/flow/atu_top/tree_balance.tcl
+set balance [::tree_balance::apply]
+puts $log "tree balance buffers [llength $balance]"
+if {[llength $balance]} {
+  detailed_placement
+  detailed_route
+  extract $out/balanced.spef
+  puts $log [summary balanced]
+}
+
+# Repair
 source $::env(ECO_REPAIR_TCL)
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -173,7 +173,8 @@ $(TOP_RUN)/route.done: $(TOP_RUN)/grt.done
 .PHONY: eco-top
 eco-top: $(TOP_RUN)/eco.done
 
-$(TOP_RUN)/eco.done: $(TOP_RUN)/route.done flow/atu_top/eco.tcl flow/atu_top/gate_vt.tcl tools/top_eco.tcl
+$(TOP_RUN)/eco.done: $(TOP_RUN)/route.done flow/atu_top/eco.tcl flow/atu_top/gate_vt.tcl \
+  flow/atu_top/tree_balance.tcl tools/top_eco.tcl
 	rm -f $(TOP_RESULTS)/6_*
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/atu_top/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_RUN)/eco
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc

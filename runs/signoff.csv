@@ -59,18 +59,18 @@ atu_top,bench_table_writes_per_kcycle,250
 atu_top,bench_translations_per_kcycle,4000
 atu_top,bench_workload_end_ns,8515
 atu_top,bench_workload_start_ns,5784
-atu_top,cell_area_um2,12026.8
+atu_top,cell_area_um2,11795.5
 atu_top,core_area_um2,99928.6
 atu_top,die_area_um2,99928.6
 atu_top,excepted_endpoints,0
 atu_top,exceptions,4
-atu_top,hold_slack_ns,0.008243
+atu_top,hold_slack_ns,0.011595
 atu_top,period_ns,0.8889
-atu_top,power_mw,236.303
-atu_top,setup_slack_ns,0.027109
-atu_top,synth_cells,43199
+atu_top,power_mw,235.895
+atu_top,setup_slack_ns,0.025015
+atu_top,synth_cells,42481
 atu_top,timed_endpoints,84094
-atu_top,wire_length_um,1.50578e+06
+atu_top,wire_length_um,1.46426e+06
 atu_top_eco,bench_cycles,9599
 atu_top_eco,bench_dirwrite_translations_per_kcycle,3752
 atu_top_eco,bench_hit_latency_max,11

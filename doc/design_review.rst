@@ -7,7 +7,7 @@ rows from the second review, SP rows from faults found while the specification w
 written and by the protocol models, and CR rows from the reviews of the changes after the
 RTL freeze (the slices' H-tree, the slice budgets, media read hold, the shared copy read
 bus tried on the branch ``copybus``, from CR-8 the media pin stations of release 1.2, and
-from CR-12 the table port ECO of release 1.3, CR-18 the joint reset, and CK rows from the review of the clock
+from CR-12 the table port ECO of release 1.3, CR-18 and CR-19 release 1.5, and CK rows from the review of the clock
 trees of release 1.4). Bench runs are named as in the testbench, and model runs
 as in the models' Makefile.
 
@@ -410,6 +410,18 @@ as in the models' Makefile.
        that only the joint reset clears, clock gate enables included. The interface states
        that one shared ``axi_clk`` edge makes the joint reset.
      - resets
+   * - CR-19
+     - The tree stage estimated the slices' H-tree at 124 ps at SS in release 1.5's first
+       layout, and routed it came out at 175 to 190 ps. The strip's registers, delayed only
+       to the estimate, led the slices' flops by 48 ps on extracted wires. Both levels still
+       gave SIGNOFF PASS, but flat timing missed hold by 1.9 ps at ``med2_wr_data[501]``,
+       whose budget it counts from the mean over both levels, and the budget check missed
+       the slices' hold budgets by 3.1 to 5.8 ps.
+     - serious
+     - The ECO stage measures both on its extraction and delays the register trees at their
+       roots until they trail the slices' flops by at most 10 ps at SS. It times the new
+       nets unwired, and routed they leave the registers about 19 ps later than that.
+     - flat timing, budgets, ``make tree-report-top``
    * - CK-1
      - Planned branches trimmed to 20 ps more lead than the window (the first form of
        release 1.4) left 361 of channel 1's 512 read data registers 44.5 to 46.1 ps ahead
@@ -437,8 +449,8 @@ as in the models' Makefile.
        behind the strip at SS and 10 ps at FF, where the tree stage had them 18.5 ps ahead.
      - major
      - The trunk's delay loop was removed, so only the register tree is delayed, as in
-       release 1.3. The frame of the latency file and a rebalance on extracted wires are
-       open.
+       release 1.3. The ECO stage rebalances the register trees on extracted wires (CR-19).
+       The frame of the latency file is open.
      - flat timing, budgets, slack
    * - CK-4
      - The plan's slice table summed to 192 and 120 ps where it said 200 and 130; the

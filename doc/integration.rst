@@ -7,45 +7,46 @@ along its south edge. The chip sees only the top's ports, listed in the interfac
 "Ports of ``atu_top``". This note gives what the chip needs around the block.
 
 Figures here name the layout they come from. Every figure in this note is from the release
-record release-1.4-2026-12-24 (release 1.4) unless it names another run. Its runs are single
+record release-1.5-2026-12-25 (release 1.5) unless it names another run. Its runs are single
 ``make signoff`` calls that build both levels from the RTL to GDS, sign off the slice and the
 top, collect the hand-off set and run the project's own checks on sign-off's extraction.
 Both levels give SIGNOFF PASS and every own check passes: flat timing 18 of 18 (setup
-+23.6 ps at SS, hold +10.2 ps at FF), the slice budget check 48 of 48 (least margin +1.8 ps),
-idle power 10.5% and IR sum 2.05%. The top has 77,149 cells, setup +27.1 ps at SS, hold
-+8.2 ps at FF, port skew 40.7 ps and clock latency 364.0 ps. The slice has 20,335 cells,
-setup +24.5 ps at SS and hold +7.9 ps at FF.
++31.8 ps at SS, hold +8.9 ps at FF), the slice budget check 48 of 48 (least setup margin
++15.9 ps, least hold margin +3.0 ps), idle power 10.0% and IR sum 1.86%. The top has 71,332
+cells, setup +25.0 ps at SS, hold +11.6 ps at FF, port skew 33.8 ps and clock latency
+370.7 ps. The slice has 20,335 cells, setup +24.5 ps at SS and hold +7.9 ps at FF.
 
 ``make signoff`` writes every figure that depends on the layout (size, pin positions,
 insertion delays, bus lengths, check results) again for the layout at hand. The copies in
 ``build/handoff`` are the ones to use, and the tables below belong to the run named above.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a new layout of both levels from the RTL, which now holds release 1.3's table
-port. Nothing at the block's boundary moves: ports, pins and pin positions, the outline, the
-LEF supply pins and the port budgets are release 1.3's, so the floorplan, the pin access,
-the power connection and the constraints made for release 1.3 still hold. Every file of the
-hand-off set is new and must be replaced. The clock trees are shorter (the specification's
-section "Clock trees"), which changes the insertion delays that the chip's clock tree
-balances against, and both levels now carry spare cells.
+Release 1.5 changes the top's reset logic and nothing at the block's boundary. Two resets now
+act as the joint reset only when a rising edge of ``axi_clk`` finds both low, and resets
+that share no such edge each act alone (the interface's section "Resets"). In release 1.4 a
+reset of ``clk`` alone that began at the ``axi_clk`` edge where ``axi_rst_n`` was first high
+again, or one ``clk`` edge later, cleared the window, the migration or the entry protection
+(CR-18). The slice is release 1.4's layout. The top is laid out again, and its ECO stage
+delays the register trees on the routed wires until they trail the slices' flops.
 
 =====================================  ====================================================
-Item                                   Release 1.4 against release 1.3
+Item                                   Release 1.5 against release 1.4
 =====================================  ====================================================
 ports, pins and pin positions          unchanged at both levels
-outline                                unchanged, top 443.772 x 225.18 um, slice
-                                       106.92 x 149.04 um
-LEF pins, supply pins                  unchanged at both levels
+outline, LEF pins, supply pins         unchanged at both levels
 port budgets                           unchanged, the top's and the slice's
-``clk`` insertion, ``.latency`` views  top 342.5 ps at SS (was 410.9), slice 197.2 ps
-                                       (was 258.4)
-slice internals                        new layout, table port as in release 1.3, spare
-                                       cells
-top internals                          new layout, spare cells
-timing views, GDS, abstracts           new at both levels
+``clk`` insertion, ``.latency`` views  top 384.5 ps at SS (was 342.5), slice 197.2 ps
+                                       (unchanged)
+slice                                  unchanged: RTL, layout, views and GDS
+top internals                          joint reset decoded once, new layout
+top timing views, GDS, abstract        new
 =====================================  ====================================================
+
+Release 1.4 was a new layout of both levels from the RTL, which then took in release 1.3's
+table port, with shorter clock trees (the specification's section "Clock trees") and spare
+cells at both levels. Nothing at the block's boundary moved there either.
 
 Software sees the one-bank write rate of release 1.3. In release 1.2 a block table entry write to a
 bank that the lookups read in every cycle took about 28 cycles, so such writes came slower
@@ -145,8 +146,7 @@ as well. The slices' supply pins are on M6 and are joined from above inside the 
 the chip connects only to the top's M9 straps (or the M8 strap ends). The chip's grid above
 must meet every M9 strap. Static IR drop is at most 3% per rail inside the block, 1.0% in a
 slice and 2.0% at the top, counted from the block's own M9 straps, and measured 0.40% in the
-slice and 1.66% at the top in their sign-off runs, 2.05% for the two together. The top's
-drop grew from release 1.3's 1.33% with its SLVT clock buffers. The chip's
+slice and 1.47% at the top in their sign-off runs, 1.86% for the two together. The chip's
 own drop to the straps comes on top. SRAM power at full rate is taken as 2.0 mW per 256x64
 (32 macros), 1.2 mW per 256x32 (4) and 3.0 mW per 64x256 (2), 74.8 mW in all. These are
 estimates, since the SRAM views are abstract, and so are both drops.
@@ -169,25 +169,25 @@ corner. In the layout named above it is:
 ===========  ============  ========  ======  ======  =========
 Clock        Corner        Mean, ps  Min     Max     Registers
 ===========  ============  ========  ======  ======  =========
-``clk``      slow (SS)     342.5     300.2   363.9   17,939
-``clk``      fast (FF)     228.4     191.8   246.1   17,939
-``clk``      typical (TT)  267.6     229.3   285.3   17,939
-``axi_clk``  slow (SS)     385.3     381.4   388.4   635
-``axi_clk``  fast (FF)     226.5     223.6   232.5   635
-``axi_clk``  typical (TT)  283.7     281.2   288.1   635
+``clk``      slow (SS)     384.5     346.9   403.6   17,938
+``clk``      fast (FF)     242.6     218.2   258.9   17,938
+``clk``      typical (TT)  292.0     263.2   307.3   17,938
+``axi_clk``  slow (SS)     388.6     380.8   392.9   636
+``axi_clk``  fast (FF)     229.2     224.3   233.1   636
+``axi_clk``  typical (TT)  286.6     280.9   290.5   636
 ===========  ============  ========  ======  ======  =========
 
 Like the Liberty views, the ``.latency`` views are timed without the input drivers, so the
 chip's own clock driver comes on top of them. The flow's clock tree report, the flat run and
 the budget check time the clock pins through the BUFx4 that the block's constraints put on
 every input, and so give later figures. In the flow's report the top's own ``clk``
-registers are at 381.0 ps mean (338.8 to 402.3 ps) and the ``axi_clk`` registers at
-392.8 ps mean (388.9 to 395.8 ps) at SS. The top clocks the four slices through an H-tree
-of its own from the ``clk`` port, and the report puts their clock pins at 177.4 to 188.2 ps
-at SS, slices 0 and 1 the later. In the flat run the slices' flops see ``clk`` 149.6 to
-169.0 ps later at SS than in the slice alone (197.2 ps). ``axi_clk`` is built to the ``clk``
+registers are at 399.3 ps mean (361.7 to 418.4 ps) and the ``axi_clk`` registers at
+396.7 ps mean (389.0 to 401.0 ps) at SS. The top clocks the four slices through an H-tree
+of its own from the ``clk`` port, and the report puts their clock pins at 174.5 to 190.1 ps
+at SS, slices 2 and 3 the later. In the flat run the slices' flops see ``clk`` 146.5 to
+161.6 ps later at SS than in the slice alone (197.2 ps). ``axi_clk`` is built to the ``clk``
 arrival at the control block's registers, not to the ``clk`` mean, so in the ``.latency``
-views its mean is later. The chip drives both pins with aligned edges and leaves this
+views its mean lies up to 14 ps from the ``clk`` mean. The chip drives both pins with aligned edges and leaves this
 offset to the block.
 
 Both resets are synchronous and active low. ``rst_n`` must be synchronous to ``clk`` and
@@ -206,8 +206,8 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's port registers, with 0 ps for hold
-on every port. At SS sign-off puts that mean at 364.0 ps, and every ``clk`` port register lies
-within 40.7 ps of it (44.4 ps is allowed). Every port has a buffer set down at its pin and
+on every port. At SS sign-off puts that mean at 370.7 ps, and every ``clk`` port register lies
+within 33.8 ps of it (44.4 ps is allowed). Every port has a buffer set down at its pin and
 meets a register near it, so the chip's wire to the pin is the only other delay in each
 budget. The budgets are release 1.2's.
 
@@ -227,13 +227,12 @@ The top's constraints drive every input with a BUFx4 and load every output with 
 ``scan_in`` and ``scan_out`` get 3 ns of the 10 ns period.
 
 Flat timing of the top and its four slices, each level with its own extracted parasitics,
-meets setup and hold in both modes at SS, FF and TT. The worst setup slack is +23.6 ps, in
-the functional mode at SS, from ``med0_rd_valid`` to the read ready register of copy channel
-0 (``u_copy_engine.g_channel[0].u_channel.med_rd_ready``). The worst hold slack is +10.2 ps
-at FF in both modes, inside an error counter of the control block
-(``u_ctrl.g_counter[3].u_corrected.count[2]`` to ``count[3]``). 291 of 162,891 drivers have
-no parasitics (constants and unloaded nets), and 1,636 outputs are open, the spare cells'
-among them.
+meets setup and hold in both modes at SS, FF and TT. The worst setup slack is +31.8 ps, in
+the functional mode at SS, inside each slice's table port (``u_table.word[34]`` to
+``word[14]``). The worst hold slack is +8.9 ps at FF in both modes, at ``med2_wr_data[501]``
+from the second entry of copy channel 2's write station, whose budget flat timing counts
+from the mean clock arrival over both levels. 290 of 157,074 drivers have no parasitics
+(constants and unloaded nets), and 1,636 outputs are open, the spare cells' among them.
 
 The slice is timed alone with one set of port budgets for all four placements, one outside
 delay for each group of its ports, counted like the top's from the mean clock arrival at the
@@ -248,9 +247,9 @@ that input to its budget, so the top's repair keeps its paths into the slices wi
 that they count from and the port's worst slack in each placement, and the budget check
 compares the slice alone with each placement of the flat top.
 
-On this layout the budget check passes all 48 of its items. The least margin is +1.8 ps,
-setup at SS in both modes at ``u_slice3`` ``req_data[48]``. The least hold margin is
-+12.7 ps at FF, at ``u_slice0`` ``req_data[88]``.
+On this layout the budget check passes all 48 of its items. The least setup margin is
++15.9 ps, at SS in both modes at ``u_slice2`` ``req_data[52]``. The least hold margin is
++3.0 ps at TT, at ``u_slice1`` ``ft_rsp_out_data[17]``, and +13.0 ps at FF.
 
 Scan
 ----
@@ -265,20 +264,20 @@ the routed layouts named above:
 Chain    Flops   Inversions  Through
 =======  ======  ==========  ==============================
 0        4,923   5,045       ``u_slice0`` chain 0
-1        4,923   4,991       ``u_slice0`` chain 1
-2        4,924   5,094       ``u_slice1`` chain 0
-3        4,923   5,060       ``u_slice1`` chain 1
-4        4,923   5,075       ``u_slice2`` chain 0
-5        4,924   4,999       ``u_slice2`` chain 1
-6        4,923   5,041       ``u_slice3`` chain 0
-7        4,924   4,979       ``u_slice3`` chain 1
-8        635     641         top only
+1        4,923   4,979       ``u_slice0`` chain 1
+2        4,923   5,057       ``u_slice1`` chain 0
+3        4,924   5,012       ``u_slice1`` chain 1
+4        4,923   5,081       ``u_slice2`` chain 0
+5        4,923   5,000       ``u_slice2`` chain 1
+6        4,923   5,035       ``u_slice3`` chain 0
+7        4,924   4,968       ``u_slice3`` chain 1
+8        636     638         top only
 =======  ======  ==========  ==============================
 
 Each slice chain holds 2,681 flops, with 2,785 inversions in chain 0 and 2,717 in chain 1 of
-the slice alone. A chain with an odd number of inversions (chains 0, 1 and 4 to 8 here)
-shifts out the complement of what was shifted in, and chains 2 and 3 shift out what was
-shifted in. The spare flops (20 in each slice, 78 in the top) are on no chain.
+the slice alone. A chain with an odd number of inversions (chains 0, 1, 2, 4 and 6 here)
+shifts out the complement of what was shifted in, and chains 3, 5, 7 and 8 shift out what
+was shifted in. The spare flops (20 in each slice, 78 in the top) are on no chain.
 
 Spare cells
 -----------
@@ -399,7 +398,7 @@ channels (``channel_um`` in ``bus_plan.csv``) is zero for every hop (release 1.0
      - Route
    * - fabric request, pins to slice p
      - 106, 4 of them
-     - M3 61%, M5 31%
+     - M3 61%, M5 32%
      - 3
      - 5
      - F in slice p
@@ -415,33 +414,33 @@ channels (``channel_um`` in ``bus_plan.csv``) is zero for every hop (release 1.0
      - feedthrough over slice p
    * - request crossbar in, slice p to the queues below every slice
      - 109, 4 of them
-     - M4 38%, M2 24%, M5 12%, M3 11%, M6 10%, M7 5%
-     - 211
-     - 602
+     - M4 37%, M2 20%, M6 15%, M5 14%, M3 9%
+     - 214
+     - 495
      - X queues below slice s
      - 1
      - south strip
    * - request crossbar out, queues to slice s
      - 108, 4 of them
-     - M6 65%, M7 17%, M4 12%
+     - M6 59%, M7 20%, M4 14%, M5 5%
      - 196
-     - 460
+     - 485
      - S0 in slice s
      - 1
      - south strip, below slice s
    * - faults, slice s to the queues below every slice
      - 39, 4 of them
-     - M4 27%, M2 20%, M7 17%, M6 16%, M3 11%, M5 9%
-     - 225
-     - 530
+     - M4 32%, M2 22%, M7 13%, M3 12%, M5 11%, M6 10%
+     - 224
+     - 555
      - R queues below slice p
      - 1
      - south strip
    * - response crossbar out, queues to slice p
      - 34, 4 of them
-     - M6 47%, M4 26%, M7 15%, M5 6%
-     - 124
-     - 296
+     - M6 46%, M4 25%, M7 15%, M5 6%, M2 6%
+     - 108
+     - 399
      - response station in slice p
      - 1
      - south strip, below slice p
@@ -455,113 +454,113 @@ channels (``channel_um`` in ``bus_plan.csv``) is zero for every hop (release 1.0
      - feedthrough over slice p
    * - fabric response, slice p to pins
      - 34, 4 of them
-     - M5 30%, M2 27%, M3 27%, M4 16%
-     - 7
-     - 17
+     - M5 69%, M3 24%
+     - 3
+     - 4
      - response station in slice p
      - 1
      - north edge, pins above slice p
    * - egress commands, slice s to the queues at every media port
      - 109, 4 of them
-     - M4 38%, M2 24%, M5 13%, M6 11%, M3 11%
-     - 209
-     - 705
+     - M4 37%, M2 18%, M5 16%, M6 14%, M3 9%
+     - 216
+     - 518
      - EQ queues at media port c
      - 1 (EQ, then E)
      - south strip
    * - engine commands to the queues at every media port
      - 35
-     - M4 42%, M2 32%, M3 16%, M5 6%
-     - 122
-     - 169
+     - M4 40%, M2 30%, M3 14%, M5 8%, M6 7%
+     - 146
+     - 226
      - EQ queues at media port c
      - 1
      - south strip
    * - media commands, E to the pins of port c
      - 98, 4 of them
-     - M7 26%, M6 23%, M5 21%, M4 13%, M3 13%
-     - 51
-     - 304
+     - M5 50%, M3 24%, M7 10%, M4 8%
+     - 28
+     - 261
      - E at the pins
      - 1
      - south edge, below slice c
    * - copy read data, pins of port c to its pin register
      - 514, 4 of them
-     - M3 63%, M2 17%, M4 7%, M5 6%
+     - M3 64%, M2 19%, M4 7%, M5 6%
      - 7
-     - 247
+     - 195
      - pin register
      - 1
      - south edge, below slice c
    * - copy read data, pin register to the staging station
      - 512, 4 of them
-     - M4 29%, M6 25%, M5 16%, M2 12%, M3 11%, M7 6%
-     - 112
-     - 455
+     - M4 31%, M6 28%, M5 14%, M2 12%, M3 10%, M7 6%
+     - 104
+     - 497
      - one station, then the staging macros
      - 1
      - south strip, to both ends
    * - copy write data, staging read station to the pin registers
      - 512
-     - M4 33%, M2 20%, M6 20%, M3 12%, M5 11%
-     - 433
-     - 697
+     - M4 33%, M6 28%, M2 16%, M5 9%, M3 7%, M7 7%
+     - 406
+     - 617
      - pin register of every port
      - 1
      - south strip, from both ends
    * - copy write data, pin register to the pins of port c
      - 514, 4 of them
-     - M3 44%, M5 43%
+     - M3 45%, M5 43%
      - 16
-     - 90
+     - 140
      - pin register at the pins
      - 1
      - south edge, below slice c
    * - broadcast, engine station to the stations below every slice
      - 94
-     - M4 35%, M2 33%, M3 15%, M6 7%, M7 6%, M5 5%
-     - 444
-     - 678
+     - M4 33%, M2 30%, M3 14%, M6 8%, M5 7%, M7 7%
+     - 467
+     - 754
      - one beside the engine, one below each slice
      - 1 (3 to S0 of every slice)
      - south strip
    * - broadcast, station to slice s
      - 94, 4 of them
-     - M7 65%, M3 15%, M2 8%, M5 7%
-     - 24
-     - 254
+     - M7 77%, M3 10%, M2 6%
+     - 35
+     - 259
      - input register of slice s
      - 1 (3 to S0 of every slice)
      - south strip, below slice s
    * - fence status, slice s to the engine
      - 1, 4 of them
-     - M4 45%, M5 37%, M3 12%, M2 7%
-     - 20
-     - 52
+     - M4 50%, M5 49%
+     - 16
+     - 42
      - one below slice s, one beside the engine
      - 1 (3 in all)
      - south strip
    * - table port, control block to the slices
      - 88, 4 of them (91 wires)
-     - M4 32%, M2 26%, M6 16%, M3 11%, M5 10%, M7 6%
-     - 434
-     - 693
+     - M4 34%, M2 20%, M6 17%, M5 14%, M3 9%, M7 6%
+     - 454
+     - 619
      - output register of the control block
      - 1
      - south strip
    * - table answers and error events, slices to the control block
      - 37, 4 of them
-     - M4 35%, M2 29%, M3 13%, M6 10%, M5 9%
-     - 126
-     - 345
+     - M4 34%, M2 29%, M6 12%, M3 11%, M5 9%
+     - 145
+     - 420
      - output registers of each slice
      - 1
      - south strip
    * - AXI4-Lite, pins to the slave
      - 124
-     - M5 46%, M3 36%, M2 7%, M4 5%
-     - 34
-     - 98
+     - M5 30%, M3 30%, M4 19%, M2 9%, M7 8%
+     - 39
+     - 113
      - AXI slave registers
      - 1 of axi_clk
      - south edge, centre
@@ -570,10 +569,9 @@ What was not run, and estimates
 -------------------------------
 
 * Both levels are signed off and every own check passes, some with little in hand. The
-  slice's hold slack at FF is +7.9 ps, at its fabric inputs. The top's port skew is 40.7 of
-  44.4 ps, and the budget check's least margin is +1.8 ps (``u_slice3`` ``req_data[48]``,
-  setup at SS).
-* The slices' clock pins differ by up to 11 ps at SS (slices 0 and 1 later), where one set
+  slice's hold slack at FF is +7.9 ps, at its fabric inputs, and the budget check's least
+  hold margin is +3.0 ps (``u_slice1`` ``ft_rsp_out_data[17]``, at TT).
+* The slices' clock pins differ by up to 15.6 ps at SS (slices 2 and 3 later), where one set
   of budgets serves all four placements. The H-tree's wires kept the default width,
   although the flow gives them a rule of twice the width and spacing.
 * The spare cells have not been used in any ECO. The integration step above for them is
@@ -585,7 +583,7 @@ What was not run, and estimates
 * The SRAM views are abstract and typical only. Their timing at SS and FF is the typical
   view with a 10% derate, and every power and IR-drop figure that includes them is an
   estimate: the SRAM power above, the macro power in ``idle_power.rst`` and both levels'
-  drops. The standard-cell share of idle power (10.5%, 4.318 of 41.293 mW at TT) does not
+  drops. The standard-cell share of idle power (10.0%, 4.093 of 41.068 mW at TT) does not
   include them.
 * The kit has one set of extraction rules, so the SPEF is the same at every corner.
 * The chip's own supply drop to the block's M9 straps, chip wires over the block and the

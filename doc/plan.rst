@@ -739,20 +739,26 @@ sinks, the fabric ports' input stations at the north edge, 150 um above their ga
 strip, and so reaches its registers through six levels above the gates. The register tree
 is delayed at its root where it comes out earlier than the slices' pins plus the slices'
 mean insertion delay, and the ``axi_clk`` tree is delayed at its root to the ``clk``
-arrival at the control block's registers (DR-11). The trunk to the slices is not delayed:
-the tree stage, which estimates every clock net on M5, put the slice pins 26 to 35 ps
-earlier than the routed wires did (CK-3).
+arrival at the control block's registers (DR-11). The trunk to the slices is not delayed.
+The tree stage estimates the H-tree 25 to 60 ps earlier than it routes (CK-3), so the ECO
+stage measures the slices' flops and both register trees again on its extraction, and puts
+further delay buffers at the roots until the ``clk`` registers trail the slices' flops, and
+the ``axi_clk`` registers the control block's ``clk`` registers, by at most 10 ps at SS
+(CR-19). Without it the strip's registers can lead the slices' flops by tens of ps, and the
+paths into the slices and the ports, whose budgets flat timing counts from the mean over
+both levels, lose that much hold.
 
 =====================  =========  =========  ==============================================
 Part                   SS         FF         Release run, late arrivals
 =====================  =========  =========  ==============================================
-H-tree to slice pins   140 ps     90 ps      177.4 to 188.2 ps at SS, 113.0 to 122.3 at FF
+H-tree to slice pins   140 ps     90 ps      174.5 to 190.1 ps at SS, 124.8 to 139.2 at FF
 slice inside           200 ps     130 ps     197.2 and 126.8 ps
-strip registers, mean  340 ps     220 ps     381.0 and 243.8 ps
+strip registers, mean  340 ps     220 ps     399.3 and 249.5 ps
 =====================  =========  =========  ==============================================
 
-The registers' 340 ps is not met. The builder's own tree sets it, and two other trees were
-tried. A trunk of our own to four taps in the middles of the strip's quarters reached the
+The registers' 340 ps is not met. They must trail the slices' flops, which sit near 380 ps
+behind pins at 175 to 190 ps, and the ECO stage's balance, which times its new nets unwired,
+left them about 19 ps further on. Two other trees were tried in release 1.4. A trunk of our own to four taps in the middles of the strip's quarters reached the
 taps at 150 ps and let the builder build only below them, but the builder then balanced no
 gated branch against the rest, and the registers spread from 211 to 513 ps. A single buffer
 at the strip's middle as the builder's root was built over again, 34 ps later than the
@@ -768,14 +774,14 @@ the data takes d from the port through the pin buffer, the bit needs
     0.10 T - 1.05 A + t\ :sub:`hold` + 8 ps - d
 
 of hold delay. T is the nominal mean, midway between the early and late arrivals, which
-the late arrivals of the release run give as 381.0 / 1.05 and 243.8 / 1.05. With the pin
+the late arrivals of release 1.5's run give as 399.3 / 1.05 and 249.5 / 1.05. With the pin
 buffer as placed (BUFx2), the terms are:
 
 ======  ======  =======  ==================  ======  ==============  ================
 Corner  T       0.10 T   t\ :sub:`hold`      d       Need at A = 0   Lead for no need
 ======  ======  =======  ==================  ======  ==============  ================
-SS      363 ps  36 ps    7 ps                30 ps   21 ps           20 ps
-FF      232 ps  23 ps    7 ps                15 ps   23 ps           22 ps
+SS      380 ps  38 ps    7 ps                30 ps   23 ps           22 ps
+FF      238 ps  24 ps    7 ps                15 ps   24 ps           23 ps
 ======  ======  =======  ==================  ======  ==============  ================
 
 Release 1.3 had T at about 430 and 250 ps and needed 26 ps a bit at FF without a lead. Where
@@ -796,11 +802,11 @@ lead, and the lead at FF came out at 0.8 to 0.9 of that at SS or more, so a plan
 is the fallback only (CK-1). On a tree branch part of the lead is wire, whose delay is the
 same at both corners, and the lead at FF comes out at 0.6 to 0.7 of that at SS.
 
-In the release run each channel's gate found a tree branch two to four levels up, and no
-planned branch was built. On the flow's extraction the channels' read data registers led
-the mean by 16, 28, 6 and 7 ps at FF (channels 0 to 3), and took 573, 603, 1,267 and 1,247
-hold cells, 3,690 in all, where release 1.3 took about 8,000. Channels 2 and 3, with the
-least lead, took most of theirs in the hold repair after global routing (568 and 547).
+In release 1.5's run each channel's gate found a tree branch two or three levels up, and no
+planned branch was built. The channels took 1,051, 1,454, 836 and 1,019 hold cells
+(channels 0 to 3), 4,360 in all, about 515 each at the tree stage and 300 to 933 in the
+repair after global routing, where release 1.4 took 3,690 and release 1.3 about 8,000. The
+target of 4,000 is missed. The leads of this layout at FF were not read.
 
 Only registers that a media input reaches through buffers alone are moved. The valid, ready,
 pointer and full flag registers take their inputs through a gate or more and have their own

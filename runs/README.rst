@@ -49,6 +49,9 @@ clock-2026-12-24 slice      atu_slice   tree stage, GDS  +15.3       0          
 clock-2026-12-24 top        atu_top     tree stage, GDS  +17.9       0          +10.4        below       not run                  99,929 die
 release-1.4 run 1           both        sign-off, PASS   +24.5/+27.1 0          +7.9/+8.2    0 (drt)     0 (207 windows)          99,929 die
 release-1.4 run 2           both        sign-off, PASS   +24.5/+27.1 0          +7.9/+8.2    0 (drt)     0 (207 windows)          99,929 die
+release-1.5 run 1           both        PASS, own FAIL   +24.5/+31.7 0          +7.9/+11.6   0 (drt)     0 (207 windows)          99,929 die
+release-1.5 run 2           both        sign-off, PASS   +24.5/+25.0 0          +7.9/+11.6   0 (drt)     0 (207 windows)          99,929 die
+release-1.5 run 3           both        sign-off, PASS   +24.5/+25.0 0          +7.9/+11.6   0 (drt)     0 (207 windows)          99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -79,3 +82,4 @@ Records
 * `spares-2026-12-24 <spares-2026-12-24.rst>`_
 * `clock-2026-12-24 <clock-2026-12-24.rst>`_
 * `release-1.4-2026-12-24 <release-1.4-2026-12-24.rst>`_
+* `release-1.5-2026-12-25 <release-1.5-2026-12-25.rst>`_

@@ -360,8 +360,9 @@ both together              Everything is cleared, the migration state included. 
                            are steered correctly throughout. The AXI slave keeps its own
                            registers accessible and holds every access to the tables,
                            ``WORD_WRITE`` and ``MIG_CONTROL`` until the reset ends. Such an
-                           address may still be taken up to the third edge at which ``rst_n`` is
-                           low. That access is made after the reset or answered ``SLVERR``. A
+                           address may still be taken up to the second rising edge of
+                           ``axi_clk`` at which ``rst_n`` is low (the third or the fourth edge of
+                           ``clk``). That access is made after the reset or answered ``SLVERR``. A
                            table write that the reset interrupted is answered ``SLVERR``. It may
                            or may not have reached the SRAM, so software writes the entry again.
 ``axi_rst_n`` alone        AXI transactions in flight are dropped. ``WINDOW``, ``WORD_EVEN``,

@@ -578,7 +578,7 @@ for ``axi_clk``), which must be held for at least 16 cycles of its clock (DR-16)
 reset is decoded once, by an ``axi_clk`` register that samples both reset pins at the same
 edge, and that one register clears the copy engine and its kept counts, the ``clk`` copy of
 the window, the engine's configuration with the entry protection, and the table port's
-results, and opens their clock gates (CR-17). The minimum
+results, and opens their clock gates (CR-18). The minimum
 also lets the reset-free broadcast stations fill with the engine's values before any slice
 leaves reset. Every clock gate is enabled while its domain is in reset, so every gated flop
 takes the reset (DR-2).

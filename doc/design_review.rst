@@ -148,7 +148,7 @@ as in the models' Makefile.
    * - DR-19
      - A table write accepted before a ``clk`` reset could wait for its response for ever.
      - minor
-     - A write lost to the reset is answered ``SLVERR``.
+     - A write lost to the reset is answered ``SLVERR``, and a read ``SLVERR`` with data 0.
      - resets
    * - DR-20
      - At ten pins per micron the south edge has no room for the AXI, clock and scan pins.

@@ -1210,12 +1210,15 @@ migration         a block of slice 2 copied while all four ports read and write 
                   written line read back (DR-3, DR-6, DR-17, SR-2)
 resets            ``rst_n`` alone in mid-traffic with a table write outstanding in every
                   slice and in mid-copy, table reads of every slice and its ECC counters
-                  against the lookups seen after the reset, copy writes cut between command
-                  and data in both orders, copy read beats owed at a reset, one grant in four
-                  for the engine on its channel while all four slices saturate it,
-                  ``axi_rst_n`` alone during traffic and during a copy, minimum-length
-                  resets, an access in the first cycle after each reset ends, and closed
-                  ports from the edge given in the interface (DR-1, DR-16, DR-19, SR-5, SP-3)
+                  against the lookups seen after the reset, a table read with ``rst_n``
+                  falling 0 to 23 ``clk`` edges after its address, answered with the entry
+                  or, when the reset takes it, ``SLVERR`` with data 0, copy writes cut
+                  between command and data in both orders, copy read beats owed at a reset,
+                  one grant in four for the engine on its channel while all four slices
+                  saturate it, ``axi_rst_n`` alone during traffic and during a copy,
+                  minimum-length resets, an access in the first cycle after each reset
+                  ends, and closed ports from the edge given in the interface (DR-1, DR-16,
+                  DR-19, SR-5, SP-3)
 faults            every fault code and their order, write permission on hits and misses,
                   single and double errors by injection, table reads that correct a flipped
                   bit at each of the 64 word positions, the cache's fill, hits and

@@ -1290,6 +1290,7 @@ module atu_tb;
       axi_read_expect(entry_address(s, 96 + 6), {4'd0, entry_plan[s][96 + 6]}, RESP_OKAY);
       axi_read_expect(entry_address(s, 96 + 7), {4'd0, entry_plan[s][96 + 7]}, RESP_OKAY);
     end
+    table_read_across_reset();
     for (int p = 0; p < 4; p++) begin
       gen_enable[p] = 1'b1;
     end
@@ -1557,6 +1558,71 @@ module atu_tb;
                         p, first_accept_edge[p], RESET_OPEN_EDGE));
       end
       first_accept_edge[p] = 0;
+    end
+  endtask
+
+  // A table read with rst_n alone falling 0 to READ_RESET_OFFSETS - 1 clk edges after its
+  // address handshake, so that the reset meets it in every stage from the slave to the
+  // slice and back. Each read must be answered: before the reset with the entry, or after
+  // it with the entry or with SLVERR and zero data (lost to the reset). Some offset must
+  // lose the read, or the answer to a lost read was not seen.
+  localparam int READ_RESET_OFFSETS = 24;
+
+  task automatic table_read_across_reset();
+    int id;
+    int s;
+    int e;
+    int waited;
+    int answered_before;
+    int made_after;
+    int lost;
+    longint reset_start;
+    logic [31:0] expected;
+    answered_before = 0;
+    made_after = 0;
+    lost = 0;
+    for (int k = 0; k < READ_RESET_OFFSETS; k++) begin
+      s = k % 4;
+      e = 96 + 6 + (k / 4) % 2;
+      expected = {4'd0, entry_plan[s][e]};
+      id = axi_post_read(entry_address(s, e));
+      waited = 0;
+      while (axi_results[id].issue_cycle < 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (axi_results[id].issue_cycle < 0) begin
+        error($sformatf("resets: the table read of slice %0d entry %0d was not taken", s, e));
+        return;
+      end
+      repeat (k) @(posedge clk);
+      reset_start = now_cycle;
+      clk_reset(16);
+      wait_axi(id);
+      if (!axi_results[id].done) begin
+        error($sformatf("resets: the table read of slice %0d with rst_n falling %0d edges after its address was never answered",
+                        s, k));
+        return;
+      end
+      if (axi_results[id].done_cycle <= reset_start) begin
+        answered_before++;
+        if (axi_results[id].resp !== RESP_OKAY || axi_results[id].rdata !== expected) begin
+          error($sformatf("resets: the table read of slice %0d entry %0d answered %h with response %0d before the reset, expected %h",
+                          s, e, axi_results[id].rdata, axi_results[id].resp, expected));
+        end
+      end else if (axi_results[id].resp === RESP_SLVERR && axi_results[id].rdata === 32'd0) begin
+        lost++;
+      end else if (axi_results[id].resp === RESP_OKAY && axi_results[id].rdata === expected) begin
+        made_after++;
+      end else begin
+        error($sformatf("resets: the table read of slice %0d entry %0d across the reset answered %h with response %0d, expected %h or SLVERR with zero data",
+                        s, e, axi_results[id].rdata, axi_results[id].resp, expected));
+      end
+    end
+    $display("resets: table reads with rst_n falling 0 to %0d edges after the address: %0d answered before the reset, %0d lost to it, %0d answered with the entry after it began",
+             READ_RESET_OFFSETS - 1, answered_before, lost, made_after);
+    if (lost == 0) begin
+      error("resets: no table read was lost to a reset of clk, so the answer to a lost read was not seen");
     end
   endtask
 

@@ -163,8 +163,9 @@ module atu_tb_axi
       end
     end
 
-    // A reset of clk interrupts the table writes and reads in flight
-    if (core_reset == 1) begin
+    // A reset of clk interrupts the table writes and reads in flight. axi_clk rises at
+    // every other clk edge, so its first edge in the reset is the reset's first or second.
+    if (core_reset == 1 || core_reset == 2) begin
       foreach (read_interrupted[i]) begin
         read_interrupted[i] = 1'b1;
       end

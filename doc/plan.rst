@@ -1187,8 +1187,8 @@ the table responses. It serves as the testbench's scoreboard. It does not model 
 since no result depends on a hit. It also rejects a table with overlapping directory ranges
 (DR-15).
 
-The self-checking top-level testbench is written from this specification and the interface
-by an engineer other than the RTL's authors. It runs in the simulator in two states and in
+The self-checking top-level testbench is written from this specification and the
+interface, not from the RTL. It runs in the simulator in two states and in
 four, and each run prints ``BENCH PASS`` or ``BENCH FAIL``. Its runs, selected by ``+test``,
 are:
 

@@ -52,6 +52,7 @@ release-1.4 run 2           both        sign-off, PASS   +24.5/+27.1 0          
 release-1.5 run 1           both        PASS, own FAIL   +24.5/+31.7 0          +7.9/+11.6   0 (drt)     0 (207 windows)          99,929 die
 release-1.5 run 2           both        sign-off, PASS   +24.5/+25.0 0          +7.9/+11.6   0 (drt)     0 (207 windows)          99,929 die
 release-1.5 run 3           both        sign-off, PASS   +24.5/+25.0 0          +7.9/+11.6   0 (drt)     0 (207 windows)          99,929 die
+signoff-2026-12-26          both        sign-off, PASS   +24.5/+25.0 0          +7.9/+11.6   0 (drt)     0 (207 windows)          99,929 die
 ==========================  ==========  ===============  ==========  =========  ===========  ==========  =======================  ==============================
 
 Records
@@ -83,3 +84,4 @@ Records
 * `clock-2026-12-24 <clock-2026-12-24.rst>`_
 * `release-1.4-2026-12-24 <release-1.4-2026-12-24.rst>`_
 * `release-1.5-2026-12-25 <release-1.5-2026-12-25.rst>`_
+* `signoff-2026-12-26 <signoff-2026-12-26.rst>`_

@@ -26,7 +26,10 @@ b417eb2. One `make signoff THREADS=12` of that commit in a fresh clone (run 3 of
 for the slice and the top with their figures compared to `runs/signoff.csv`, and every own
 check passes. `signoff/pending` lists the outline ratio and the three throughput streams
 below. Releases 1.4, 1.3 and 1.2 stay buildable from their tags (`v1.3` builds
-release 1.3's ECO with `make signoff` there).
+release 1.3's ECO with `make signoff` there). Since the tag, the resets run also meets a
+table read with `rst_n` at each stage from the slave to the slice and back; one `make
+signoff THREADS=12` of commit 8c9a591 gives SIGNOFF PASS at both levels with release 1.5's
+figures and every own check passes (`runs/signoff-2026-12-26.rst`).
 
 ![Routed top, release 1.5](doc/images/atu_top_route.png)
 
@@ -167,8 +170,8 @@ does so.
 `build/` is made by the flow; it is not part of the repository. `make handoff` collects
 both levels' views, the budget table, the flat timing and idle power summaries and the bus
 plan into `build/handoff/`. The last run of `.ci/run` in a fresh clone, with an empty HOME,
-passed all 8 steps on commit b417eb2, the release run's commit (1,188 s at four threads,
-beside the release run).
+passed all 8 steps on commit 8c9a591 (1,885 s at three threads, beside a whole `make
+signoff`).
 
 `scripts/eco_patch.py`, `flow/atu_slice/eco.tcl` and `flow/atu_slice/eco_abstract.tcl` made
 release 1.3's functional ECO of the routed slice. The present layouts need none of them, no
